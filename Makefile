@@ -1,0 +1,11 @@
+# Gatineau-ATG implementation
+SHELL := /bin/bash
+BUILD ?= build
+
+.PHONY: all test model bench place signoff
+all: place
+
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+include signoff/signoff.mk
