@@ -185,3 +185,389 @@ def pack_entry(entry):
 def unpack_entry(codeword):
     return Entry(bits(codeword, 63, 63), bits(codeword, 62, 47), bits(codeword, 46, 37),
                  bits(codeword, 36, 16), bits(codeword, 15, 12))
+
+
+# TREE PSEUDO-LRU
+# Three bits a set, each pointing at the half to evict next. Bit 0 picks the pair (0 = ways 0-1,
+# 1 = ways 2-3), bit 1 the way within ways 0-1 (0 = way 0), bit 2 the way within ways 2-3 (0 = way 2).
+# A use of a way points every bit on its path away from it. Reset state 0 evicts way 0.
+def plru_victim(state):
+    if bits(state, 0, 0) == 0:
+        return bits(state, 1, 1)
+    return 2 + bits(state, 2, 2)
+
+
+def plru_touch(state, way):
+    away = 1 - (way & 1)
+    if way < 2:
+        return (state & 0b100) | (away << 1) | 1
+    return (state & 0b010) | (away << 2)
+
+
+# PERMISSIONS
+def operation_of(opcode):
+    return bits(opcode, 5, 3)
+
+
+def permitted(opcode, perm):
+    operation = operation_of(opcode)
+    if operation == OPERATION_WRITE:
+        return bits(perm, 1, 1) == 1
+    if operation == OPERATION_ATOMIC:
+        return bits(perm, 2, 2) == 1
+    return bits(perm, 0, 0) == 1
+
+
+# WEST REQUEST
+class Request:
+    def __init__(self, opcode, agent, transaction, address, attributes):
+        self.opcode = opcode
+        self.agent = agent
+        self.transaction = transaction
+        self.address = address
+        self.attributes = attributes
+
+    @property
+    def window(self):
+        return window_of(self.address)
+
+    @property
+    def offset(self):
+        return offset_of(self.address)
+
+
+def pack_request(request):
+    return (place(request.opcode, 79, 74) | place(request.agent, 73, 68)
+            | place(request.transaction, 67, 60) | place(request.address, 59, 12)
+            | place(request.attributes, 11, 0))
+
+
+def unpack_request(data):
+    return Request(bits(data, 79, 74), bits(data, 73, 68), bits(data, 67, 60),
+                   bits(data, 59, 12), bits(data, 11, 0))
+
+
+# EAST REQUEST HEADERS
+def global_tag(bank, index):
+    return (bank << 7) | index
+
+
+def pack_east_request(opcode, kind, requester, tag, node, frame, offset):
+    return (place(opcode, 79, 74) | place(kind, 73, 72) | place(requester, 71, 62)
+            | place(tag, 61, 52) | place(node, 51, 42) | place(frame, 41, 21)
+            | place(offset, 20, 0))
+
+
+def translated_header(request, requester, tag, entry, kind=KIND_TRANSLATED):
+    return pack_east_request(request.opcode, kind, requester, tag, entry.node, entry.frame,
+                             request.offset)
+
+
+def deferred_header(request, requester, tag):
+    return pack_east_request(request.opcode, KIND_DEFERRED, requester, tag, 0, 0, request.offset)
+
+
+def rejected_header(request, requester, held_tag=None):
+    """Rejected header. With held_tag the link drops the payload it holds under that tag (HELD = 1)."""
+    if held_tag is None:
+        return pack_east_request(request.opcode, KIND_REJECTED, requester, 0, 0, 0, 0)
+    return pack_east_request(request.opcode, KIND_REJECTED, requester, held_tag, 0, 0, 1)
+
+
+def without_tag(header):
+    return header & ~place(mask(10), 61, 52)
+
+
+# RESPONSES
+def pack_east_response(tag, status, opcode, user):
+    return place(tag, 39, 30) | place(status, 29, 28) | place(opcode, 27, 22) | place(user, 21, 16)
+
+
+def pack_west_response(agent, transaction, status, opcode, attributes, user):
+    return (place(agent, 39, 34) | place(transaction, 33, 26) | place(status, 25, 24)
+            | place(opcode, 23, 18) | place(attributes, 17, 6) | place(user, 5, 0))
+
+
+def local_completion(request, status):
+    return pack_west_response(request.agent, request.transaction, status, request.opcode,
+                              request.attributes, 0)
+
+
+def pack_reverse_map(request):
+    return (place(request.agent, 63, 58) | place(request.transaction, 57, 50)
+            | place(request.opcode, 49, 44) | place(request.attributes, 43, 32))
+
+
+def rewrite_response(reverse_entry, status, user):
+    return pack_west_response(bits(reverse_entry, 63, 58), bits(reverse_entry, 57, 50), status,
+                              bits(reverse_entry, 49, 44), bits(reverse_entry, 43, 32), user)
+
+
+# RELEASE TIMING
+def east_release_cycle(accept_cycle):
+    return accept_cycle + EAST_RELEASE_CYCLES
+
+
+def west_release_cycle(accept_cycle):
+    return accept_cycle + WEST_RELEASE_CYCLES
+
+
+# REMAP TABLE
+class RemapTable:
+    def __init__(self):
+        self.requester = [0] * AGENTS
+        self.valid = [0] * AGENTS
+
+    def write(self, agent, register):
+        """Register value as written over AXI: [31] valid [9:0] requester."""
+        self.requester[agent] = bits(register, 9, 0)
+        self.valid[agent] = bits(register, 31, 31)
+
+    def register(self, agent):
+        return place(self.valid[agent], 31, 31) | self.requester[agent]
+
+    def read(self, agent):
+        """Return (requester, valid). The requester reads 0 while the agent is unmapped."""
+        if not self.valid[agent]:
+            return 0, 0
+        return self.requester[agent], 1
+
+
+# PAGE TABLE FILE
+def pack_page_entry(window, found, node, frame, perm):
+    return (place(window, 63, 37) | place(found, 36, 36) | place(node, 35, 26)
+            | place(frame, 25, 5) | place(perm, 4, 1))
+
+
+def unpack_page_entry(line_value):
+    """Return (window, found, node, frame, perm)."""
+    return (bits(line_value, 63, 37), bits(line_value, 36, 36), bits(line_value, 35, 26),
+            bits(line_value, 25, 5), bits(line_value, 4, 1))
+
+
+# TRANSLATION BANK
+class Pending:
+    def __init__(self, request, requester, tag_index, tag, set_index):
+        self.request = request
+        self.requester = requester
+        self.tag_index = tag_index
+        self.tag = tag
+        self.set_index = set_index
+        self.miss_outstanding = 0
+
+
+class Bank:
+    """One bank in acceptance order, without pipeline timing.
+
+    Headers carry the full global tag including the bank number, as they leave the top.
+    Local completions collect in self.completions, miss requests (tag, set) in
+    self.miss_requests and ECC events (double, set, way) in self.ecc_events.
+    """
+
+    def __init__(self, number, pending_depth=PENDING_DEPTH):
+        self.number = number
+        self.pending_depth = pending_depth
+        self.rows = [[0] * WAYS for _ in range(SETS)]
+        self.plru = [0] * SETS
+        self.free_tags = set(range(TAGS_PER_BANK))
+        self.reverse_map = [0] * TAGS_PER_BANK
+        self.pending = []
+        self.completions = []
+        self.miss_requests = []
+        self.ecc_events = []
+
+    # table read with correction
+    def read_row(self, set_index):
+        """Corrected codewords of the set. A way with a double error reads as invalid (zero)."""
+        words = []
+        worst = None
+        for way in range(WAYS):
+            word, error = secded_decode(self.rows[set_index][way])
+            if error == ECC_DOUBLE:
+                word = 0
+            words.append(word)
+            if error == ECC_DOUBLE and (worst is None or worst[0] == 0):
+                worst = (1, set_index, way)
+            elif error == ECC_SINGLE and worst is None:
+                worst = (0, set_index, way)
+        if worst is not None:
+            self.ecc_events.append(worst)
+        return words
+
+    def hit_way(self, words, tag):
+        for way, word in enumerate(words):
+            entry = unpack_entry(word)
+            if entry.valid and entry.tag == tag:
+                return way
+        return None
+
+    def allocate_tag(self, request):
+        index = min(self.free_tags)
+        self.free_tags.remove(index)
+        self.reverse_map[index] = pack_reverse_map(request)
+        return index
+
+    def free_tag(self, index):
+        if index in self.free_tags:
+            raise ValueError(f"bank {self.number} tag {index} is not in use")
+        self.free_tags.add(index)
+
+    def request_miss(self, pending):
+        for other in self.pending:
+            if other.tag == pending.tag and other.set_index == pending.set_index and other.miss_outstanding:
+                return
+        pending.miss_outstanding = 1
+        self.miss_requests.append((pending.tag, pending.set_index))
+
+    # first lookup
+    def lookup(self, request, requester, requester_valid, tag, set_index):
+        words = self.read_row(set_index)
+        way = self.hit_way(words, tag)
+        parked_ahead = any(p.tag == tag and p.set_index == set_index for p in self.pending)
+        if way is not None:
+            self.plru[set_index] = plru_touch(self.plru[set_index], way)
+
+        if not requester_valid:
+            self.completions.append(local_completion(request, STATUS_FAULT))
+            return rejected_header(request, 0)
+
+        if way is not None and not parked_ahead:
+            entry = unpack_entry(words[way])
+            if not permitted(request.opcode, entry.perm):
+                self.completions.append(local_completion(request, STATUS_FAULT))
+                return rejected_header(request, requester)
+            if not self.free_tags:
+                self.completions.append(local_completion(request, STATUS_RETRY))
+                return rejected_header(request, requester)
+            index = self.allocate_tag(request)
+            return translated_header(request, requester, global_tag(self.number, index), entry)
+
+        if not self.free_tags or len(self.pending) >= self.pending_depth:
+            self.completions.append(local_completion(request, STATUS_RETRY))
+            return rejected_header(request, requester)
+        index = self.allocate_tag(request)
+        pending = Pending(request, requester, index, tag, set_index)
+        if not parked_ahead:
+            self.request_miss(pending)
+        self.pending.append(pending)
+        return deferred_header(request, requester, global_tag(self.number, index))
+
+    # replay of one parked entry
+    def replay(self, pending):
+        """Return the east header of the replay slot and whether the entry resolved."""
+        words = self.read_row(pending.set_index)
+        way = self.hit_way(words, pending.tag)
+        tag = global_tag(self.number, pending.tag_index)
+        if way is None:
+            self.request_miss(pending)
+            return deferred_header(pending.request, pending.requester, tag), False
+
+        self.plru[pending.set_index] = plru_touch(self.plru[pending.set_index], way)
+        entry = unpack_entry(words[way])
+        if not permitted(pending.request.opcode, entry.perm):
+            self.completions.append(local_completion(pending.request, STATUS_FAULT))
+            self.free_tag(pending.tag_index)
+            return rejected_header(pending.request, pending.requester, tag), True
+        return translated_header(pending.request, pending.requester, tag, entry, KIND_REPLAYED), True
+
+    def scan(self, set_index):
+        headers = []
+        for pending in list(self.pending):
+            if pending.set_index != set_index:
+                continue
+            header, resolved = self.replay(pending)
+            headers.append(header)
+            if resolved:
+                self.pending.remove(pending)
+        return headers
+
+    def clear_outstanding(self, tag, set_index):
+        for pending in self.pending:
+            if pending.tag == tag and pending.set_index == set_index:
+                pending.miss_outstanding = 0
+
+    # maintenance
+    def fill(self, tag, set_index, node, frame, perm, inject_mode=0, bit_a=0, bit_b=0):
+        """Write the window, then replay the set. Return the replay headers in age order."""
+        words = self.read_row(set_index)
+        way = self.hit_way(words, tag)
+        if way is None:
+            invalid = [w for w in range(WAYS) if not unpack_entry(words[w]).valid]
+            way = invalid[0] if invalid else plru_victim(self.plru[set_index])
+
+        word = pack_entry(Entry(1, tag, node, frame, perm))
+        if inject_mode >= 1:
+            word ^= 1 << bit_a
+        if inject_mode == 2:
+            word ^= 1 << bit_b
+        words[way] = word
+        self.rows[set_index] = words
+        self.clear_outstanding(tag, set_index)
+        return self.scan(set_index)
+
+    def negative_fill(self, tag, set_index):
+        """Reject every entry parked on the window, then replay the rest of the set."""
+        self.rows[set_index] = self.read_row(set_index)
+        self.clear_outstanding(tag, set_index)
+        headers = []
+        for pending in list(self.pending):
+            if pending.tag != tag or pending.set_index != set_index:
+                continue
+            tag_field = global_tag(self.number, pending.tag_index)
+            headers.append(rejected_header(pending.request, pending.requester, tag_field))
+            self.completions.append(local_completion(pending.request, STATUS_UNMAPPED))
+            self.free_tag(pending.tag_index)
+            self.pending.remove(pending)
+        return headers + self.scan(set_index)
+
+    def invalidate(self, set_index, node):
+        words = self.read_row(set_index)
+        for way in range(WAYS):
+            entry = unpack_entry(words[way])
+            if entry.valid and entry.node == node:
+                words[way] = 0
+        self.rows[set_index] = words
+
+    # response rewrite
+    def response(self, index, status, user):
+        self.free_tag(index)
+        return rewrite_response(self.reverse_map[index], status, user)
+
+
+# GATEWAY
+class Gateway:
+    """Eight banks and the remap table in acceptance order."""
+
+    def __init__(self, pending_depth=PENDING_DEPTH):
+        self.remap = RemapTable()
+        self.banks = [Bank(number, pending_depth) for number in range(BANKS)]
+
+    def request(self, data):
+        request = unpack_request(data)
+        bank, set_index, tag = locate(request.window)
+        requester, valid = self.remap.read(request.agent)
+        return self.banks[bank].lookup(request, requester, valid, tag, set_index)
+
+    def response(self, data):
+        tag = bits(data, 39, 30)
+        return self.banks[bits(tag, 9, 7)].response(bits(tag, 6, 0), bits(data, 29, 28),
+                                                    bits(data, 21, 16))
+
+    def fill(self, window, found, node=0, frame=0, perm=0, inject_mode=0, bit_a=0, bit_b=0):
+        bank, set_index, tag = locate(window)
+        if not found:
+            return self.banks[bank].negative_fill(tag, set_index)
+        return self.banks[bank].fill(tag, set_index, node, frame, perm, inject_mode, bit_a, bit_b)
+
+    def invalidate_node(self, node):
+        for bank in self.banks:
+            for set_index in range(SETS):
+                bank.invalidate(set_index, node)
+
+    def miss_windows(self):
+        """Drain the miss requests of every bank, in bank order, as windows."""
+        windows = []
+        for bank in self.banks:
+            windows += [window_from(bank.number, set_index, tag) for tag, set_index in bank.miss_requests]
+            bank.miss_requests = []
+        return windows
