@@ -424,6 +424,8 @@ class Bank:
         words = self.read_row(set_index)
         way = self.hit_way(words, tag)
         parked_ahead = any(p.tag == tag and p.set_index == set_index for p in self.pending)
+
+        # Every lookup or replay that finds its window moves the PLRU, whatever its result. Fills do not.
         if way is not None:
             self.plru[set_index] = plru_touch(self.plru[set_index], way)
 
@@ -458,6 +460,7 @@ class Bank:
         words = self.read_row(pending.set_index)
         way = self.hit_way(words, pending.tag)
         tag = global_tag(self.number, pending.tag_index)
+        # A replay slot must carry a header, so a replay that misses sends its deferred header again.
         if way is None:
             self.request_miss(pending)
             return deferred_header(pending.request, pending.requester, tag), False
