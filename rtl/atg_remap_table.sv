@@ -1,0 +1,58 @@
+// Agent to global requester map: 64 rows of valid and requester, four lookup ports and one readback port.
+module atg_remap_table (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+
+  // LOOKUP PORTS
+  input  logic [23:0] read_agent,
+  output logic [39:0] read_requester,
+  output logic [3:0]  read_valid,
+
+  // READBACK PORT
+  input  logic [5:0]  probe_agent,
+  output logic [9:0]  probe_requester,
+  output logic        probe_valid,
+
+  // WRITE PORT
+  input  logic        write_enable,
+  input  logic [5:0]  write_agent,
+  input  logic [9:0]  write_requester,
+  input  logic        write_valid
+);
+
+  logic [63:0] row_valid;
+  logic [9:0]  row_requester [64];
+  logic [9:0]  write_data;
+  logic        write_data_valid;
+
+  // ROW STORAGE
+  // The reset shares the write data path, so every row is loaded with zero while the reset is held.
+  assign write_data = core_rst_n ? write_requester : 10'd0;
+  assign write_data_valid = core_rst_n & write_valid;
+
+  for (genvar row = 0; row < 64; row++) begin : g_row
+    logic row_enable;
+
+    assign row_enable = ~core_rst_n | (write_enable & (write_agent == 6'(row)));
+
+    always_ff @(posedge core_clk) begin
+      if (row_enable) begin
+        row_valid[row] <= write_data_valid;
+        row_requester[row] <= write_data;
+      end
+    end
+  end
+
+  // TABLE READS
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic [5:0] agent;
+
+    assign agent = read_agent[6*port +: 6];
+    assign read_requester[10*port +: 10] = row_requester[agent];
+    assign read_valid[port] = row_valid[agent];
+  end
+
+  assign probe_requester = row_requester[probe_agent];
+  assign probe_valid = row_valid[probe_agent];
+
+endmodule
