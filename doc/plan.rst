@@ -1,0 +1,678 @@
+Gatineau-ATG design plan
+========================
+
+Gatineau-ATG is the address translation gateway between the on-die coherent fabric to the west and the
+scale-out link layer to the east. It turns 80-bit local request headers into global headers and rewrites
+the 40-bit response headers that come back, up to four of each per cycle at 1.0625 GHz (941 ps) in ASAP7.
+Payloads wait in a fixed delay line in the fabric, so the gateway puts a request header on the east pins
+11 cycles after accepting it and a response header on the west pins 9 cycles after accepting it, whichever
+bank serves it. Eight identical translation banks (``atg_bank``, instances ``u_bank_0`` to ``u_bank_7``)
+each hold a 4-way, 256-set table of 2 MB windows in two SRAM macros. They sit in two rows of four on either
+side of a horizontal spine that holds the whole top level (``atg_top``): the ingress at the west end, the
+egress at the east end, the crossbars along the spine, and the fill unit and control block in the middle.
+
+What is seen at the ports and registers, and every outcome where requests meet, is fixed in the
+*Gatineau-ATG interface specification*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Place
+     - Job
+   * - ``atg_ingress``
+     - spine, west end
+     - Bank hash on the input path, four in-order lane queues, slot calendars, ready rule, dispatch
+       registers, replay tokens, maintenance booking, west response release buffers, east request credit
+       counters, completion queue reservations.
+   * - ``atg_remap_table``
+     - spine, west end
+     - 64 local agents to 10-bit global requesters in flops, four read ports, written over AXI.
+   * - ``atg_request_crossbar``
+     - spine, each column
+     - Four forward lane buses with a 4:1 select per bank, the maintenance bus, and four return lane
+       buses merged by AND-OR.
+   * - ``atg_response_crossbar``
+     - spine, each column
+     - The same at 40 bits for responses.
+   * - ``atg_egress``
+     - spine, east end
+     - East request release buffers, four lane queues on ``east_rsp``, response calendars and ready rule,
+       completion tokens, west response credit counters.
+   * - ``atg_fill_unit``
+     - spine, middle
+     - Miss requests of the eight banks to ``fill_req``, fills from ``fill_rsp`` into a 4-entry FIFO and on
+       to the ingress as maintenance ops, ECC injection, the invalidate walk.
+   * - ``atg_control``
+     - spine, middle
+     - AXI4-Lite slave on ``cfg_clk``, registers, ECC log and counters, the 2:1 crossing.
+   * - ``atg_bank``
+     - partition
+     - Lookup pipeline, pending queue, fills and invalidates, tags and reverse map, completion queue,
+       post-reset walk.
+
+Pipelines
+---------
+
+Cycle 0 is the cycle in which a transfer is accepted (valid and ready both high). A transfer that waits
+``w`` cycles (0 to 3) in its lane queue shifts every later bank stage by ``w``. The release buffer at the
+far end takes that up again, so the pin cycle does not depend on the wait.
+
+.. list-table:: Request pipeline
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - west end
+     - Bank hash on the input path, slot booked in the bank calendar, west input register.
+   * - 1
+     - west end
+     - Remap read, dispatch register (loaded at the end of cycle ``1 + w``).
+   * - 2
+     - spine
+     - Crossing to the bank input register.
+   * - 3
+     - bank
+     - Hazard check, SRAM read issues to both macros.
+   * - 4
+     - bank
+     - SRAM data, SEC-DED correction of four ways.
+   * - 5
+     - bank
+     - 4-way compare, permission check, pseudo-LRU update.
+   * - 6
+     - bank
+     - Header build, tag allocation, reverse-map write, bank output register.
+   * - 7
+     - spine
+     - Crossing to the east release buffer.
+   * - 8 to 10
+     - east end
+     - Held in the release buffer, east output register loaded at the end of cycle 10.
+   * - 11
+     - pins
+     - Header on ``east_req_*``.
+
+.. list-table:: Response pipeline
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - east end
+     - East input register, bank taken from global tag bits [9:7], slot booked.
+   * - 1
+     - east end
+     - Dispatch register (end of cycle ``1 + w``).
+   * - 2
+     - spine
+     - Crossing to the bank input register.
+   * - 3
+     - bank
+     - Reverse-map read.
+   * - 4
+     - bank
+     - Header rewrite, tag freed, bank output register.
+   * - 5
+     - spine
+     - Crossing to the west release buffer.
+   * - 6 to 8
+     - west end
+     - Held in the release buffer, west output register loaded at the end of cycle 8.
+   * - 9
+     - pins
+     - Header on ``west_rsp_*``.
+
+Every accepted request leaves east on its own lane in cycle 11, and every accepted response leaves west on
+its own lane in cycle 9, whatever the outcome. A request that waited three cycles reaches the east end in
+cycle 10, which is the cycle in which the output register loads, so the release buffer passes such an
+arrival straight to the output register. The same holds for a response in cycle 8. There is therefore no
+spare cycle in this numbering. A second register stage on a spine crossing would cost one cycle of the wait
+bound.
+
+The release buffers hold four entries per lane, in order, because a lane accepts at most one transfer per
+cycle and a transfer spends at most four cycles in the buffer. An assertion in each release buffer fires
+when a transfer arrives after its release cycle.
+
+Lanes and crossbars
+-------------------
+
+Each of the four request lanes and four response lanes has an in-order queue at its receiving end. A lane
+dispatches at most one item per cycle, whether a request, a replay token or a completion token. Because
+the bank pipeline has a fixed depth, each lane bus then has a single driver in every cycle, both on the way
+to the banks and on the way back.
+
+* Forward: four request lane buses run from the ingress along the spine. At each column the request
+  crossbar picks, for each of the two banks there, the lane whose dispatch names that bank (4:1 select).
+  When no lane names the bank, the maintenance bus may drive its input instead.
+* Return: each bank drives its output onto the return bus of the lane named in it. The crossbar merges the
+  eight bank outputs by AND-OR and inserts the bank number into global tag bits [61:59].
+* The response crossbar does the same at 40 bits, east to the banks and back west.
+
+Each bank takes at most one lookup slot and one response slot per cycle.
+
+Slot calendar and ready rule
+----------------------------
+
+The ingress keeps for each bank a calendar of the next eight dispatch cycles. A request accepted in cycle
+``t`` on lane ``L`` for bank ``b`` is booked in the earliest cycle ``s`` in which ``b`` is free, with
+``max(t + 1, last_L + 1) <= s <= t + 4``, where ``last_L`` is the lane's previous dispatch. It dispatches in
+``s``, so it waits ``s - t - 1`` cycles. The hash is on the input path so that the bank is known in cycle
+``t`` and the booking is done in the acceptance cycle.
+
+Ready is a register. In cycle ``t - 1``, after the requests of that cycle are booked, the ingress computes
+for each lane ``L``:
+
+* ``E_L = max(t + 1, last_L + 1)``, the lane's earliest dispatch,
+* ``m_L``, the smallest number of free slots in ``[E_L, t + 4]`` over all eight banks, with maintenance
+  reservations counted as taken,
+* ``c``, the smallest completion queue credit count over all banks.
+
+The lanes are ranked in a rotating priority order. The lane of rank ``k`` (1 to 4) is ready in cycle ``t``
+when ``m_L >= k``, ``c >= k``, it holds an east request credit, no replay bubble is placed on it, every bank
+has finished its post-reset walk and no reset is active.
+
+The wait bound of 3 cycles follows from the ranks. In cycle ``t`` the ready lanes book in rank order. The
+lane of rank ``k`` meets at most ``k - 1`` bookings made before it in that cycle, and each of them takes at
+most one slot of any one bank. Its own bank had at least ``k`` free slots in ``[E_L, t + 4]``, so at least one
+remains and the request dispatches by ``t + 4``. Maintenance ops booked in cycle ``t`` land beyond ``t + 4``,
+and those booked earlier were already counted as taken. When each cycle's four requests go to four
+different banks, every request finds its bank free in ``t + 1``, nothing waits, and all four lanes stay
+ready.
+
+The egress runs the same calendar and rule for reverse-map read slots, with west response credits in place
+of east request credits and without the completion queue term.
+
+Scheduling priorities
+---------------------
+
+* A booked request is never displaced. Its slot was fixed when it was accepted.
+* Replay tokens come next. A bank pulses ``replay_post`` for each pending entry that becomes ready. For a
+  counted replay the ingress picks a lane with an east credit, holds it not ready for one cycle (the
+  bubble) and books a token in that cycle for the bank as if it were a request on that lane, with the same
+  rank. The token dispatches with kind replay, the bank issues its oldest posted entry in that slot, and
+  the resulting header leaves east on the token's lane at bubble cycle plus 11.
+* Completion tokens work the same way at the egress. A bank pulses ``complete_post`` for each local
+  completion that is ready. The egress bubbles one ``east_rsp`` lane, spends a west response credit, and
+  dispatches a completion token. The bank sends the completion in its response slot, and it leaves west at
+  bubble cycle plus 9.
+* Maintenance ops (fills, negative fills, invalidates) are booked by the ingress from requests of the fill
+  unit, one start per cycle over all banks, at most one op per bank at a time. An op booked in cycle ``t``
+  reserves its read slot ``t + 5`` and its write slot ``t + 8``, both beyond every lane window, so it never
+  competes with a booked request. The next op for the same bank is booked only after the previous one has
+  ended its in-flight period.
+* The fill unit takes miss requests from the eight banks in round-robin order.
+
+Bank
+----
+
+Hazards
+~~~~~~~
+
+A lookup issues in cycle 3, the cycle its set address goes to the SRAMs. In that cycle its set is
+compared with every valid pending entry, with the older lookups still in stages 4 to 6, and with any fill
+or invalidate of the bank that is in flight. The match vector travels with the lookup to stage 5, where
+the windows decide:
+
+* a hit completes (translated) unless an older matching pending entry holds its window, or an older lookup
+  of its window still in the pipeline has missed or parked;
+* an older lookup of the same window that hit does not park it;
+* a lookup parks (deferred) behind the older entries, in age order, when it matches an older pending entry
+  of its window, an older in-pipeline lookup of its window that missed or parked, or issues while a fill or
+  invalidate of its set is in flight.
+
+A miss in a set therefore does not hold up hits to other windows of that set.
+
+Misses, fills and replays
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss parks in the pending queue and sends a miss request (tag and set) unless an older entry already has
+one outstanding for the same window. Each entry keeps one bit for that.
+
+A fill or invalidate reads the row in its read slot ``s`` and writes it in ``s + 3``. It is in flight from
+``s`` until every lookup issued before ``s + 3`` has resolved. Its replay scan of the set runs after that,
+so a lookup that read the old row and parked late is still replayed. After a fill's write, the entries of
+its set become ready and are replayed in age order. A replay that misses keeps its entry and its age, and
+sends its own miss request under the same rule, so an eviction cannot strand it. An entry parked behind
+others becomes ready when no older entry of its set and window is left and no fill of its set is in flight.
+
+A fill reads all four ways, reuses the way that holds the same window, else the lowest invalid way, else the
+pseudo-LRU victim. The macros have no write mask, so the whole row is written back, with the other way of
+the row corrected. A way with a double error is written back invalid.
+
+A negative fill (window unmapped) ends every entry parked on its window. Each gets a replay-like east slot
+carrying a rejected header with the held flag and its tag, so the link drops the payload it holds, and a
+local completion with status 3 sent from the entry. The full scan of the set then runs for the other
+entries. A replay that finds a permission fault ends the same way with status 2.
+
+Retries and the pending queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first lookup that needs a tag when none is free, or that must park when the pending queue is full, is
+rejected and answered with a retry completion. The pending queue has ``PENDING_DEPTH`` entries (16
+planned, 8 to 20 allowed), kept in age order.
+
+Tags and reverse map
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank has 128 tags on a free list. A translated or deferred request takes one in stage 6 and writes its
+local agent, transaction, opcode and attributes into the reverse map (a 128 x 64 1R1W macro). A deferred
+request keeps its tag through its replays. The tag is freed by the response in its stage 4, or after a
+rejection of a deferred request once both its rejected header and its completion have been sent.
+
+A tag released by a rejection must not be handed out until four cycles after the rejected header's stage 6.
+That header leaves east at most 5 cycles after its stage 6, and a new header leaves at least 2 cycles after
+its own stage 6, so the link sees the drop before any new use of the tag.
+
+Completion queue
+~~~~~~~~~~~~~~~~
+
+Local completions of first lookups (unmapped agent, permission fault, retry) wait in a 16-entry completion
+queue per bank until a completion token sends them. Entries that were parked send their later completion
+from their own pending entry and need no queue entry. The ingress holds a reservation counter per bank,
+reset to 16. Acceptance of a request for bank ``b`` takes one. The bank pulses ``cq_credit`` to return it
+when the request resolves without a queue entry (translated or deferred), or when its queued completion
+has been sent. The queue cannot overflow, because each entry holds one of the 16 reservations.
+
+Pseudo-LRU
+~~~~~~~~~~
+
+Each set has a 3-bit tree in flops (768 flops per bank). A lookup or replay that finds its window marks
+that way as used. Fills do not change the tree.
+
+SEC-DED
+~~~~~~~
+
+Each 64-bit entry carries seven check bits over its 57 data bits in an extended Hamming code. The all-zero
+word is a valid codeword and reads as an invalid entry. A single-bit error is corrected in use and logged, and a
+double error makes that way invalid for the lookup and is logged. Each lookup or maintenance read reports
+at most one event, the worst of its four ways. A lookup does not write the corrected word back. The next
+fill or invalidate of the row does.
+
+Post-reset walk
+~~~~~~~~~~~~~~~
+
+After a core reset each bank writes zero into every row of both macros (256 cycles) and then raises
+``init_done``. No port accepts a transfer before all eight banks are done.
+
+Flow control
+------------
+
+Credits
+~~~~~~~
+
+East request lanes and west response lanes are credited by their receivers. The counters are 6 bits wide,
+reset to zero, and filled by the receivers' initial credit pulses.
+
+The east request credits are counted in the ingress, next to the ready logic that spends them, although
+the credit pulses arrive at the east edge. The egress registers ``east_req_credit`` at the east edge and
+sends it across the spine registered. The ingress spends one credit at each acceptance and at each replay
+bubble. This is safe because spending and checking happen in one place, and every spent credit becomes a
+transfer 11 cycles later. A returned credit reaches the counter two registers late, which can only make
+the count lower than the link's free space, never higher.
+
+The cost is a longer loop. A credit spent in cycle 0 is used on the pins in cycle 11. If the link returns it
+``d`` cycles later, it reaches the counter at the end of cycle ``12 + d`` and can be spent again in cycle
+``14 + d``. A lane therefore runs at one transfer per cycle when the link grants at least ``14 + d`` credits.
+The west response credits mirror this. They are registered at the west edge and counted in the egress,
+and a fabric station that returns a credit ``d`` cycles after the transfer needs to grant ``12 + d``.
+
+Tag loop
+~~~~~~~~
+
+A tag taken in cycle 6 is held while the header goes to the pins (cycle 11), for the link's round trip
+``R`` (header on ``east_req`` to its response accepted on ``east_rsp``), through the response pipeline to the
+free in stage 4 with up to 3 cycles of wait, and for one more cycle before the free list hands it out
+again.
+
+.. code-block:: text
+
+   hold = (11 - 6) + R + (4 + 3) + 1 = R + 13 cycles
+
+At one allocation per cycle a bank needs ``R + 13`` tags, so 128 tags sustain one lookup per cycle while
+``R + 13 <= 128``, that is ``R <= 115``, a round trip under 116 cycles. Deferred requests hold their tags
+through the miss, fill and replay as well, so misses lower that bound. Past it, lookups are rejected with
+retry.
+
+Completion queue depth
+~~~~~~~~~~~~~~~~~~~~~~
+
+A request that needs no queue entry returns its reservation through the stage 6 output register, the spine
+crossing, the register at the west end and the counter update. For a request that dispatched in cycle
+``s`` the reservation can be spent again in cycle ``s + 9``. The reservations out at any time then belong to
+requests with dispatch slots in ``[t - 8, t + 4]``, at most 13 for one bank, since a bank takes one slot
+per cycle. The 16 entries leave 3 for queued completions. A bank whose future slots hold ``u`` bookings has
+at most ``9 + u`` reservations out, so its count stays at ``7 - u`` or more while its free slots number
+``4 - u`` at most. The completion queue term therefore blocks a lane before the calendar does only when
+more than three completions are queued.
+
+Maintenance
+-----------
+
+Fill path
+~~~~~~~~~
+
+Miss requests go out on ``fill_req`` in round-robin order over the banks. The window number is rebuilt from
+the tag and the index (``w[10:0] = index ^ fold(tag)``). Fills from the walker enter a 4-entry FIFO whose
+registered ready is "not full", are hashed to their bank and set, and are handed to the ingress as
+maintenance ops. The fill unit attaches the pending ECC injection setting to the next fill that writes an
+entry, once.
+
+Invalidate by node
+~~~~~~~~~~~~~~~~~~
+
+An AXI write of the node starts the walk. The fill port closes first (``fill_rsp_ready`` low), and the walk
+waits until every accepted fill has been written (FIFO empty, no fill op outstanding). It then runs all 256
+sets of each bank as invalidate ops, one per bank at a time, banks in parallel. Each op clears the ways
+that hold the node and writes the other ways back corrected. When every bank has finished, the fill port
+reopens and STATUS reports done. The walker must offer, from the start on, only fills that already reflect
+the invalidate.
+
+Clocking, resets and test
+-------------------------
+
+Clocks
+~~~~~~
+
+``core_clk`` (941 ps) enters at the centre of the spine. Its tree balances the top's port and spine
+registers against the arrival at the banks' internal flops, which is the bank's pin latency plus its own
+tree. Flat timing confirms the balance. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway and
+delivered with its rising edges aligned to ``core_clk``. It serves only ``atg_control``, its tree is matched
+to the core tree, and the 2:1 crossing is timed as synchronous. A core event is held in a core register
+until a cfg edge has taken it, using a cfg phase register read in the core domain, and a cfg write strobe
+acts once in the core domain. In shift mode both clocks run at 5,000 ps.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``cfg_rst_n`` may be asserted at any time. Each passes through one ``atg_reset_sync`` (two
+flops) in its own domain, and every functional flop resets synchronously from that output, because the
+ASAP7 scan flops have no asynchronous reset. Each bank gets its ``core_rst_n`` through one more top register.
+``test_mode`` bypasses both synchronisers.
+
+A reset of one domain alone:
+
+* Core: all in-flight state is dropped, the banks run the post-reset walk, and every port stays not ready
+  until it ends, AXI included. The link layer and the fabric station reset their port state together with
+  the core, because tags and credits restart. An invalidate cut short ends with STATUS error.
+* Cfg: the AXI transfer in flight is abandoned without a response. The remap table, ECC log, counters and
+  injection setting live in the core domain and are kept.
+
+Clock gating
+~~~~~~~~~~~~
+
+Wide register groups with an enable (release buffer entries, pending queue entries, remap rows, completion
+queue entries) are clocked through ``atg_clock_gate``, a wrapper of the kit's integrated clock gate. Its test
+enable is ``scan_en``, so every gated flop shifts.
+
+Scan
+~~~~
+
+Full scan with mux-D flops. Each bank has four chains in the core domain, each on its own top-level scan
+port. The top has seven core chains and one cfg chain. ``scan_out`` is tied low in the RTL and the chains are
+stitched by the flow. ``test_mode`` makes the resets controllable from the pins.
+
+Floorplan
+---------
+
+Bank outline
+~~~~~~~~~~~~
+
+The target is 54% utilisation, counting standard cells, taps and macros over the core at placement with
+scan in.
+
+.. code-block:: text
+
+   fakeram_256x128      16.72 x 84.0 = 1,404.5 um2, two per bank = 2,809.0 um2
+   fakeregfile_128x64    8.36 x 33.6 =   280.9 um2
+   macros                             = 3,089.9 um2
+   cells (estimate)                   ~ 3,100 um2
+   total                              ~ 6,190 um2
+   core at 54%                        = 6,190 / 0.54 ~ 11,460 um2
+   outline 80 x 144 um                = 11,520 um2, 53.7%
+
+The cell figure is an estimate until synthesis replaces it. The bank is tall and narrow so that the top
+comes out near square. The 84 um macros do not fit across the 80 um width, so they stand upright in the
+far (south) part of the bank, one against each side, mirrored so that both pin edges face the 46.6 um of
+logic between them. The reverse-map macro stands near the north edge beside the response logic. The
+outline is snapped to whole rows (0.27 um) and sites (0.054 um).
+
+Every signal pin is on the 80 um north edge. The bank has 357 pins (181 inputs, 176 outputs). On M5 at every
+fourth track (0.192 um) they take 68.5 um of the 80 um edge, and spreading them over M3 and M5 leaves more.
+Every bank input goes into a flop before any logic and every output comes from a flop, so one set of port
+budgets holds in all eight placements.
+
+Spine
+~~~~~
+
+The spine height follows from its horizontal wiring. Every signal below is counted as if it ran the full
+length of the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 12 14
+
+   * - Group
+     - Per unit
+     - Units
+     - Wires
+   * - Forward request lane buses (valid, kind 2, bank 3, wait 2, 88 request bits)
+     - 96
+     - 4
+     - 384
+   * - Maintenance bus (valid, bank 3, op 2, set 8, tag 16, node 10, frame 21, perm 4, injection 14)
+     - 79
+     - 1
+     - 79
+   * - Request return lane buses (valid, wait 2, header 80)
+     - 83
+     - 4
+     - 332
+   * - Response forward lane buses (valid, kind, bank 3, wait 2, index 7, status 2, opcode 6, user 6)
+     - 28
+     - 4
+     - 112
+   * - Response return lane buses (valid, wait 2, header 40)
+     - 43
+     - 4
+     - 172
+   * - Bank sideband (five pulses and status bits, miss request 26, ECC event 12)
+     - 43
+     - 8
+     - 344
+   * - Bank scan chains in and out
+     - 8
+     - 8
+     - 64
+   * - Maintenance requests and idle bits, fill unit to ingress
+     - 88
+     - 1
+     - 88
+   * - Remap write port, control to remap table
+     - 18
+     - 1
+     - 18
+   * - Credit returns across the spine
+     - 8
+     - 1
+     - 8
+   * - Bank reset and ``scan_en``
+     - 2
+     - 1
+     - 2
+   * - Total
+     -
+     -
+     - 1,603
+
+Horizontal top-level wiring uses M4 (pitch 0.048 um, 20.8 tracks/um) and M6 (pitch 0.064 um, 15.6
+tracks/um), 36.5 tracks/um together. We keep the full count within 70% of those tracks, which leaves room
+for the spine's own cells, their pin access and the power vias.
+
+.. code-block:: text
+
+   height >= 1,603 / (0.70 x 36.46) = 62.8 um  ->  64 um
+   tracks at 64 um = 2,333, full count at 69%
+
+A real cut through the spine carries fewer wires, since bank sideband ends at its column and the
+maintenance requests and remap writes run only from the middle to the west end. The worst cut, beside the
+middle, holds about 1,400 (60%).
+
+Top outline
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   width  = 4 x 80 + 3 x 12 = 356 um      (4 columns, 12 um plain channels)
+   height = 2 x 144 + 64    = 352 um      (two bank rows and the spine)
+   aspect = 356 / 352       = 1.01        (limit 1.0 to 1.3)
+
+The south row is placed R0 with its pin edge up against the spine. The north row is placed MX, which
+turns the same pin edge down to the spine, so one abstract serves all eight placements. ``u_bank_0`` to
+``u_bank_3`` fill the south row and ``u_bank_4`` to ``u_bank_7`` the north row, west to east. The longest
+crossing, from a bank in the west column to the east end or from the west end to the east column, is
+about 316 um along the spine plus up to 64 um across it.
+
+West ports are pinned at the west mouth of the spine and east ports at its east mouth (496 pins each on
+M4 and M6 over 64 um, 2,333 tracks). Fill and AXI ports are on the north edge and scan ports on the south
+edge, above the middle channel. Their wires reach the spine through that channel on M3, M5 and M7
+(770 tracks in 12 um) and over the banks on M7.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+The bank routes signals and its grid on M1 to M6 and brings its power pins out on M6. The top routes
+signals on M1 to M7, and M7 may cross the banks. The top grid is on M8 and M9 and is fed from bumps at a
+50 um pitch per rail, about 7 x 7 per rail over the outline.
+
+The 3% static IR limit per rail is shared between the levels because the drops add from the bump to a
+bank cell.
+
+.. code-block:: text
+
+   bank  0.75%  (4.7 mV at 0.63 V)
+   top   2.25% (14.2 mV at 0.63 V)
+   sum   3.00%
+
+The bank gets the small share because its grid is fed over its whole area from M6 pins and the current
+spreads less than 144 um. The top carries all eight banks from the bumps through M9 and M8 and the via
+stacks down to M6. The macro power that feeds the analysis is 3 mW per 256 x 128 macro and 1.5 mW per
+128 x 64 macro, 7.5 mW per bank and 60 mW over the gateway.
+
+Latency budget per stage
+------------------------
+
+Every stage is one 941 ps cycle, less 28 ps of setup uncertainty. The table lists the tight path of each
+stage. SRAM figures come from the kit's typical-only macro models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Cycle
+     - Tight path
+     - Budget
+   * - 0 request
+     - ``west_req`` pins, hash (two XOR levels to the bank bits), booking, ready computation
+     - 941 - 376 - 28 = 537 ps
+   * - 1
+     - Remap read (64:1 over flops), dispatch select
+     - 913 ps
+   * - 2, 7
+     - Spine crossing, register to register, up to about 380 um
+     - 706 ps outside the bank, 235 ps inside it
+   * - 3
+     - Set compare against the pending queue, three in-pipeline lookups and the in-flight op, SRAM
+       address
+     - 913 ps less 50 ps SRAM setup
+   * - 4
+     - SRAM data 218 ps after the clock, SEC-DED syndrome and correction of four ways
+     - about 670 ps after the SRAM
+   * - 5
+     - 16-bit tag compare of four ways, permission check, pseudo-LRU
+     - 913 ps
+   * - 6
+     - Header mux, tag free-list pick, reverse-map write setup
+     - 913 ps
+   * - 10
+     - Release buffer or straight arrival into the east output register
+     - 913 ps
+   * - 11
+     - East output register to ``east_req`` pins
+     - 941 - 423 - 28 = 490 ps
+   * - 0 response
+     - ``east_rsp`` pins, tag bank bits, booking, ready computation
+     - 941 - 423 - 28 = 490 ps
+   * - 9
+     - West output register to ``west_rsp`` pins
+     - 941 - 376 - 28 = 537 ps
+
+Cycle 0 is the tightest top path, since the booking of up to four lanes in rank order and the next ready
+must settle in 537 ps. The 706 ps for the spine crossing follows from the split of the bank port budget
+(three quarters of the period outside the bank) and is to be confirmed by placed timing of the top.
+
+Verification
+------------
+
+A reference model in Python follows the gateway in acceptance order without pipeline timing and writes
+the generated test inputs. The self-checking top-level testbench, written from the interface
+specification, has the bench runs below and runs on the RTL and the netlists. The bank's hazard pipeline
+and its miss, fill and replay protocol are model-checked in Murphi (the pipeline model and the protocol
+model, run by ``make model``). A floorplan check in CI holds the placed design to the outline, utilisation,
+pin sides, macro orientation, chains and routing layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bench run
+     - Traffic and checks
+   * - workload
+     - Each cycle four requests to four different banks, uniform over the banks, warm table, responses
+       flowing. Reports translations and responses per cycle and the minimum and maximum hit and response
+       latency.
+   * - random_banks
+     - Banks drawn at random. Reports the translation rate.
+   * - one_bank
+     - Four lanes on one bank, exact latency of every transfer.
+   * - cold
+     - Cold table, misses, fills and replays, a link that grants few credits, credit conservation.
+   * - thrash
+     - Five windows thrashing one set, a stream to a window being filled, back-to-back hits to one window.
+   * - faults
+     - Permission faults, unmapped agents, negative fills, retries for lack of tags and for a full pending
+       queue while the fabric withholds west credits, faults while responses stream to the same bank.
+   * - races
+     - Fill races, a miss mixed with hits to other windows of its set, invalidate by node and remap writes
+       during traffic, an invalidate against an accepted fill.
+   * - ecc
+     - Single and double errors injected, lookups on both core phases, log and counters, invalidates back
+       to back.
+   * - credits
+     - Credit starvation on east request and west response lanes.
+   * - core_reset
+     - Core reset alone in mid-traffic with the port models reset too, and an access in the first cycle
+       the ports open again.
+   * - cfg_reset
+     - Cfg reset alone in mid-AXI transfer, and an AXI access in the first cycle after it.
+   * - collisions
+     - A replay bubble against a delayed request on one lane, a local completion against a delayed
+       response.
+
+Sizing
+------
+
+The cell areas, flop counts, scan chain lengths and the final ``PENDING_DEPTH`` come from the first
+synthesis run and are recorded here when it has been made. ``PENDING_DEPTH`` is planned at 16 and may be
+set from 8 to 20 to bring the bank nearest its estimate of 22,000 cells. It sets how many misses a bank
+holds before it answers with retry. The estimates until then are 22,000 cells per bank and 18,000 at the
+top, 194,000 in all.
