@@ -71,10 +71,10 @@ far end takes that up again, so the pin cycle does not depend on the wait.
      - Work
    * - 0
      - west end
-     - Bank hash on the input path, slot booked in the bank calendar, west input register.
+     - Bank hash on the input path, west input register, acceptance counted for the next ready.
    * - 1
      - west end
-     - Remap read, dispatch register (loaded at the end of cycle ``1 + w``).
+     - Slot chosen, remap read, dispatch register (loaded at the end of cycle ``1 + w``).
    * - 2
      - spine
      - Crossing to the bank input register.
@@ -109,10 +109,10 @@ far end takes that up again, so the pin cycle does not depend on the wait.
      - Work
    * - 0
      - east end
-     - East input register, bank taken from global tag bits [9:7], slot booked.
+     - East input register, bank taken from global tag bits [9:7].
    * - 1
      - east end
-     - Dispatch register (end of cycle ``1 + w``).
+     - Slot chosen, dispatch register (end of cycle ``1 + w``).
    * - 2
      - spine
      - Crossing to the bank input register.
@@ -139,9 +139,10 @@ arrival straight to the output register. The same holds for a response in cycle 
 spare cycle in this numbering. A second register stage on a spine crossing would cost one cycle of the wait
 bound.
 
-The release buffers hold four entries per lane, in order, because a lane accepts at most one transfer per
-cycle and a transfer spends at most four cycles in the buffer. An assertion in each release buffer fires
-when a transfer arrives after its release cycle.
+A transfer is held in the release buffer for at most three cycles (8 to 10 for a request that did not
+wait), and a lane accepts at most one transfer per cycle, so three entries per lane are enough. An entry is
+chosen by its release cycle modulo 3, and an arrival due in the current cycle bypasses the entries. An
+assertion in each release buffer fires when a transfer arrives after its release cycle.
 
 Lanes and crossbars
 -------------------
@@ -166,8 +167,9 @@ Slot calendar and ready rule
 The ingress keeps for each bank a calendar of the next eight dispatch cycles. A request accepted in cycle
 ``t`` on lane ``L`` for bank ``b`` is booked in the earliest cycle ``s`` in which ``b`` is free, with
 ``max(t + 1, last_L + 1) <= s <= t + 4``, where ``last_L`` is the lane's previous dispatch. It dispatches in
-``s``, so it waits ``s - t - 1`` cycles. The hash is on the input path so that the bank is known in cycle
-``t`` and the booking is done in the acceptance cycle.
+``s``, so it waits ``s - t - 1`` cycles. A slot is the cycle in which the item loads its dispatch register.
+The hash is on the input path so that the bank is known in the acceptance cycle, and the slot is chosen
+by the start of cycle ``t + 1``.
 
 Ready is a register. In cycle ``t - 1``, after the requests of that cycle are booked, the ingress computes
 for each lane ``L``:
@@ -189,6 +191,10 @@ and those booked earlier were already counted as taken. When each cycle's four r
 different banks, every request finds its bank free in ``t + 1``, nothing waits, and all four lanes stay
 ready.
 
+The implementation may count the acceptances of cycle ``t - 1`` without their slots, as if each took one
+slot of every bank somewhere in ``[t + 1, t + 4]``, and choose the exact slots in cycle ``t``. That never
+makes a lane ready that the rule above would not, and it keeps the path from the input pins short.
+
 The egress runs the same calendar and rule for reverse-map read slots, with west response credits in place
 of east request credits and without the completion queue term.
 
@@ -196,10 +202,11 @@ Scheduling priorities
 ---------------------
 
 * A booked request is never displaced. Its slot was fixed when it was accepted.
-* Replay tokens come next. A bank pulses ``replay_post`` for each pending entry that becomes ready. For a
-  counted replay the ingress picks a lane with an east credit, holds it not ready for one cycle (the
-  bubble) and books a token in that cycle for the bank as if it were a request on that lane, with the same
-  rank. The token dispatches with kind replay, the bank issues its oldest posted entry in that slot, and
+* Replay tokens come next. A bank pulses ``replay_post`` for each pending entry that becomes ready, and the
+  ingress counts the posts per bank and serves the banks in round-robin order. A token takes the lane of
+  rank 1 in a cycle in which the rule makes that lane ready (so it has an east credit and a slot for any
+  bank). The lane is held not ready for that cycle (the bubble) and the token is booked as its item. It
+  dispatches with kind replay, the bank issues its oldest posted entry in that slot, and
   the resulting header leaves east on the token's lane at bubble cycle plus 11.
 * Completion tokens work the same way at the egress. A bank pulses ``complete_post`` for each local
   completion that is ready. The egress bubbles one ``east_rsp`` lane, spends a west response credit, and
@@ -582,10 +589,11 @@ stage. SRAM figures come from the kit's typical-only macro models and are estima
      - Tight path
      - Budget
    * - 0 request
-     - ``west_req`` pins, hash (two XOR levels to the bank bits), booking, ready computation
+     - ``west_req`` pins, hash (two XOR levels to the bank bits), count of acceptances into the next ready
      - 941 - 376 - 28 = 537 ps
    * - 1
-     - Remap read (64:1 over flops), dispatch select
+     - Exact slot choice of up to four lanes in rank order, remap read (64:1 over flops), dispatch
+       register
      - 913 ps
    * - 2, 7
      - Spine crossing, register to register, up to about 380 um
@@ -610,14 +618,14 @@ stage. SRAM figures come from the kit's typical-only macro models and are estima
      - East output register to ``east_req`` pins
      - 941 - 423 - 28 = 490 ps
    * - 0 response
-     - ``east_rsp`` pins, tag bank bits, booking, ready computation
+     - ``east_rsp`` pins, tag bank bits, count of acceptances into the next ready
      - 941 - 423 - 28 = 490 ps
    * - 9
      - West output register to ``west_rsp`` pins
      - 941 - 376 - 28 = 537 ps
 
-Cycle 0 is the tightest top path, since the booking of up to four lanes in rank order and the next ready
-must settle in 537 ps. The 706 ps for the spine crossing follows from the split of the bank port budget
+Cycle 0 on the response side is the tightest top path, because the next ready must settle 490 ps after
+the pins. This is why the acceptances of a cycle enter the ready rule only as a count. The 706 ps for the spine crossing follows from the split of the bank port budget
 (three quarters of the period outside the bank) and is to be confirmed by placed timing of the top.
 
 Verification
