@@ -13,7 +13,7 @@ Murphi models run by ``make model``.
    :header-rows: 1
    :widths: 4 30 8 30 28
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix

@@ -514,8 +514,10 @@ Input and output delays are measured from the rising edge of the port's clock. T
      - 2,472 ps
      - 6 fF, BUFx2
 
-The minimum input and output delays are 0. ``core_rst_n`` and ``cfg_rst_n`` enter their synchronisers and
-have no delay constraint. ``scan_en`` and ``test_mode`` are static in functional mode.
+The minimum input and output delays are 0. In functional mode ``scan_en``, ``test_mode`` and the scan ports
+are static, and they are constrained like the fill port (470 ps on ``core_clk``, 941 ps on ``cfg_clk`` for
+chain 39) only to keep their wires short. Each reset reaches the first flop of its synchroniser within one
+core cycle of the pin.
 
 Requests
 --------
@@ -614,8 +616,8 @@ A local completion carries the agent, transaction, opcode and attributes of its 
 the tables above and user 0. The testbench matches local completions to requests by agent and
 transaction.
 
-Fill port
----------
+Misses and fills
+----------------
 
 Each miss request carries a window that a waiting request needs. The walker must answer every miss
 request with one fill for the same window, found or not, in any order and after any delay. A fill for a
@@ -944,9 +946,10 @@ Bank port timing
 ~~~~~~~~~~~~~~~~
 
 Every bank input goes into a flop before any logic, and every output comes straight from a flop, apart
-from clock, reset and scan. One budget therefore serves all eight placements. The bank keeps 235 ps of the
-941 ps cycle for each port path inside it, from the pin to the first flop or from the last flop to the pin.
-Its input and output delays are 706 ps.
+from clock, reset and scan. One budget therefore serves all eight placements. The top keeps 600 ps of each
+cycle for the spine crossing, so every bank input and output delay is 600 ps (0 for hold), measured from
+the mean clock arrival at the bank's flops. The bank keeps the other 341 ps, 313 ps after uncertainty, for
+each path between a pin and its flop.
 
 With acceptance in cycle 0 and a wait of ``w`` cycles:
 

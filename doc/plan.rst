@@ -450,11 +450,15 @@ scan in.
 The cell figure is an estimate until synthesis replaces it. The bank is tall and narrow so that the top
 comes out near square. The 84 um macros do not fit across the 80 um width, so they stand upright in the
 far (south) part of the bank, one against each side, mirrored so that both pin edges face the 46.6 um of
-logic between them. The reverse-map macro stands near the north edge beside the response logic. The
-outline is snapped to whole rows (0.27 um) and sites (0.054 um).
+logic between them. The reverse-map macro stands at the east edge just below the port registers, beside
+the response pins.
+
+The flow sizes the core from the synthesised cell area in the same way, at a height of 1.8 times the width
+(144 / 80), snapped to whole row pairs (0.54 um) and sites, with a 1.08 um margin around it. The outline
+therefore moves a little with each synthesis, and the top is rebuilt from it.
 
 Every signal pin is on the 80 um north edge. The bank has 357 pins (181 inputs, 176 outputs). On M5 at every
-fourth track (0.192 um) they take 68.5 um of the 80 um edge, and spreading them over M3 and M5 leaves more.
+third track (0.144 um) they take 51.4 um of the 80 um edge.
 Every bank input goes into a flop before any logic and every output comes from a flop, so one set of port
 budgets holds in all eight placements.
 
@@ -597,7 +601,7 @@ stage. SRAM figures come from the kit's typical-only macro models and are estima
      - 913 ps
    * - 2, 7
      - Spine crossing, register to register, up to about 380 um
-     - 706 ps outside the bank, 235 ps inside it
+     - 600 ps outside the bank, 313 ps inside it
    * - 3
      - Set compare against the pending queue, three in-pipeline lookups and the in-flight op, SRAM
        address
@@ -625,8 +629,9 @@ stage. SRAM figures come from the kit's typical-only macro models and are estima
      - 941 - 376 - 28 = 537 ps
 
 Cycle 0 on the response side is the tightest top path, because the next ready must settle 490 ps after
-the pins. This is why the acceptances of a cycle enter the ready rule only as a count. The 706 ps for the spine crossing follows from the split of the bank port budget
-(three quarters of the period outside the bank) and is to be confirmed by placed timing of the top.
+the pins. This is why the acceptances of a cycle enter the ready rule only as a count. The bank port
+budget gives the spine crossing 600 ps, which leaves about 540 ps for the wire after the launching flop,
+and placed timing of the top confirms it.
 
 Verification
 ------------
