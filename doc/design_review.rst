@@ -3,7 +3,7 @@ Gatineau-ATG design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 12 are the faults found then. Rows 13 to 18 were found
-when the revised plan was reviewed again. Every fault below is fixed in the design as the plan and the
+when the revised plan was reviewed again. The faults below are fixed in the design as the plan and the
 interface specification now describe it.
 
 Bench runs are those listed in the plan (Verification). The pipeline model and the protocol model are the
@@ -31,16 +31,16 @@ Murphi models run by ``make model``.
      - A lane with 8 link credits meets 8 misses or faults after reset. Each takes a credit and sends
        nothing, so no credit returns and the lane stops.
      - serious
-     - Every accepted request yields one east header (translated, deferred or rejected), and each replay
-       takes its own slot and credit.
+     - Each accepted request yields one east header (translated, deferred or rejected), and each replay
+       takes a separate slot and credit.
      - Bench runs cold (few credits, credit conservation) and faults.
    * - 3
      - A request parked behind a replay after the scan began is never replayed. A request parked behind
-       another window's miss finds its own window evicted by that fill and never sends a miss. The
+       another window's miss finds its own window evicted by that fill and no miss request is sent. The
        pending queue fills and the bank stops.
      - serious
      - Parked entries become ready when no older entry of their set and window is left and no fill is in
-       flight. A replay that misses sends its own miss request. A negative fill runs the full scan.
+       flight. A replay that misses sends a new miss request. A negative fill runs the full scan.
      - Bench run thrash, the pipeline model and the protocol model.
    * - 4
      - With the bank taken from the top index bits, an aligned 512 MB block maps to one bank and four
@@ -68,7 +68,7 @@ Murphi models run by ``make model``.
      - serious
      - Four per cycle is stated for traffic spread across banks (four different banks each cycle). The
        random-bank rate is measured and reported. The tag bound is derived in the plan.
-     - Bench run workload (translation and response rates), bench run random_banks (its own rate).
+     - Bench run workload (translation and response rates), bench run random_banks (its rate).
    * - 8
      - After a core reset alone in mid-traffic the free list restarts full, a new request takes a tag
        whose old response is still in the link, and that response is rewritten to the wrong agent.
@@ -92,7 +92,7 @@ Murphi models run by ``make model``.
    * - 11
      - ``east_req_credit`` at 423 ps plus about 350 um of wire and a counter needs 880 to 975 ps of 941.
      - minor
-     - Credit inputs are registered at their own edge and the loop counts the extra cycle.
+     - Credit inputs are registered at the edge where they arrive and the loop counts the extra cycle.
      - Placed timing of the credit paths at the slow corner.
    * - 12
      - The response scheduler grants a bank a reverse-map read and a local completion in one cycle, and

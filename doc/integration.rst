@@ -10,7 +10,7 @@ specification*.
 Clocks
 ------
 
-* ``core_clk`` runs at 941 ps (1.0625 GHz). Every port except AXI is timed to it.
+* ``core_clk`` runs at 941 ps (1.0625 GHz). All ports except AXI are timed to it.
 * ``cfg_clk`` runs at 1,882 ps. The chip's clock controller divides it by 2 from the core clock source and
   delivers it with its rising edges aligned to rising edges of ``core_clk`` at the gateway pins. The gateway
   times the 2:1 crossing as synchronous, so any skew between the two clock pins counts against its
@@ -72,7 +72,7 @@ Scan
 
 Scan is full scan with mux-D flops, shifted at 5,000 ps with ``scan_en`` high and ``test_mode`` high.
 ``test_mode`` bypasses the reset synchronisers so that the resets are held from the pins, and ``scan_en``
-enables every clock gate so that gated flops shift. Each chain is in one clock domain.
+opens the clock gates so that gated flops shift. Each chain is in one clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ outline is 356 x 352 um.
      - 3
      - north
 
-Every bank port is registered inside the bank, so one set of port budgets and one timing model hold in all
+The bank ports are registered inside the bank, so one set of port budgets and one timing model hold in all
 eight placements. The top is signed off with flat timing across both levels with extracted parasitics.
 
 Power

@@ -4,12 +4,12 @@ Gatineau-ATG interface specification
 The gateway ``atg_top`` has four request lanes and four response lanes on each side. On the west side the
 fabric station presents local requests (``west_req``) and takes rewritten responses (``west_rsp``). On the
 east side the link layer takes global requests (``east_req``) and presents responses (``east_rsp``). The
-page-table walker is on the fill port, and software reaches the registers over AXI4-Lite. Every port
-except AXI is synchronous to ``core_clk``. AXI is synchronous to ``cfg_clk``.
+page-table walker is on the fill port, and software reaches the registers over AXI4-Lite. All ports
+except AXI are synchronous to ``core_clk``. AXI is synchronous to ``cfg_clk``.
 
 Lane ``i`` of a 4-lane port uses bit ``i`` of its valid, ready and credit vectors and bits
 ``[80*i+79 : 80*i]`` of an 80-bit data vector or ``[40*i+39 : 40*i]`` of a 40-bit one. Bit 0 is the least
-significant bit of every field.
+significant bit of a field.
 
 Clocks, resets and modes
 ------------------------
@@ -32,7 +32,7 @@ Clocks, resets and modes
    * - ``test_mode``
      - 1 bypasses both reset synchronisers. 0 in functional use.
    * - ``scan_en``
-     - 1 shifts the scan chains and enables every clock gate. 0 in functional use.
+     - 1 shifts the scan chains and opens the clock gates. 0 in functional use.
 
 The modes are ``func`` and ``shift``. Both clocks must run while their reset is asserted.
 
@@ -428,7 +428,7 @@ Handshakes
   Ready is registered and does not depend on valid. A sender may change or withdraw a request that has not
   been accepted.
 * ``east_req`` and ``west_rsp`` use valid and credits. The gateway sends a header only when it holds a credit
-  for that lane and never stalls a header. Each credit pulse returns one credit.
+  for that lane and does not stall a header. Each credit pulse returns one credit.
 * ``fill_req`` and ``fill_rsp`` use valid and ready. The gateway keeps ``fill_req_valid`` and the window stable
   until the walker takes it. ``fill_rsp_ready`` is registered and is high when the 4-entry fill FIFO has
   room and the port is open.
@@ -450,7 +450,7 @@ No other headers appear on ``east_req`` or ``west_rsp``. When each cycle's four 
 different banks and credits do not run out, all four request lanes and all four response lanes stay ready,
 and the gateway translates four requests and rewrites four responses per cycle. The specification's limit
 for that case is 3.96 of each per cycle in the sustained workload, with a hit latency of 11 and a response
-latency of 9 cycles for every bank.
+latency of 9 cycles for all banks.
 
 Ready falls on a lane when an accepted transfer could wait more than 3 cycles for its bank, when the lane
 has no output credit, when a replay or completion takes the lane for a cycle, when a bank's completion
@@ -460,7 +460,7 @@ Credits
 ~~~~~~~
 
 The gateway's credit counters for ``east_req`` and ``west_rsp`` reset to zero. After a core reset the receiver returns its initial credits as pulses, at most one per cycle per lane,
-starting no earlier than 4 core cycles after ``core_rst_n`` rises. A receiver never grants more than 63
+starting no earlier than 4 core cycles after ``core_rst_n`` rises. A receiver grants at most 63
 credits per lane. One credit is spent per accepted transfer and per replay or completion.
 
 A lane runs at one transfer per cycle when its receiver grants at least ``14 + d`` credits on
@@ -600,7 +600,7 @@ requests up. Each replay produces one header under the request's tag.
      - status 3
      - freed
 
-For one tag the link therefore sees one deferred header, possibly more deferred headers, and then exactly
+For one tag the link therefore sees one deferred header, possibly more deferred headers, and then
 one replayed or held rejected header. A fill of a set replays every waiting request of that set, not only
 those of the filled window.
 
@@ -609,7 +609,7 @@ Responses and local completions
 
 The link answers each translated or replayed header with one response carrying its global tag. The
 gateway reads the reverse-map entry of that tag, rewrites the header as in the west response table and
-frees the tag. A response for a tag that is not in use (never given, already answered, deferred and not
+frees the tag. A response for a tag that is not in use (not yet given, already answered, deferred and not
 yet replayed, or released by a rejection) has no defined result.
 
 A local completion carries the agent, transaction, opcode and attributes of its request, the status from
@@ -676,7 +676,7 @@ The registers are on ``cfg_clk``. Addresses are byte addresses of 32-bit registe
 Access rules
 ~~~~~~~~~~~~
 
-* Bits not listed read 0 and are ignored on write. Every register resets to 0.
+* Bits not listed read 0 and are ignored on write. The registers reset to 0.
 * An address not in the table, including any address with bits [1:0] not 0, gives SLVERR with read data
   0, and a write to it has no effect. A write to STATUS and a read of INVALIDATE also give SLVERR.
 * A write with ``wstrb`` 0 to a writable register has no effect and gives OKAY. Any other ``wstrb`` writes
@@ -691,7 +691,7 @@ Access rules
 Register behaviour
 ~~~~~~~~~~~~~~~~~~
 
-* REMAP: a write takes effect for every request accepted after the core cycle in which ``axi_bvalid``
+* REMAP: a write takes effect for requests accepted after the core cycle in which ``axi_bvalid``
   rises. A request accepted earlier may see either value.
 * INVALIDATE: a write when no invalidate is busy starts one for that node and gives OKAY. From the write's
   BVALID on, STATUS reads busy 1, done 0 and error 0 until the walk ends, then busy 0 and done 1. A write
@@ -713,7 +713,7 @@ Invalidate by node
 ~~~~~~~~~~~~~~~~~~
 
 When an invalidate starts, ``fill_rsp_ready`` falls and stays low until the invalidate ends. Fills accepted
-before it fell are written first. Then every entry of every bank whose node matches is made invalid, and
+before it fell are written first. Then each entry in the banks whose node matches is made invalid, and
 the other entries of each row are written back corrected. A request accepted after STATUS reads done
 translates to that node only through a fill accepted after the start. The walker must offer, from the
 start on, only fills that already reflect the change behind the invalidate.
@@ -761,7 +761,7 @@ One window on one lane
 
 Requests of one lane for one bank reach it in acceptance order. For requests of one window the bank's result
 is that of a table looked up in that order: once a request of the window waits, later ones wait behind it
-and are replayed after it. Each header leaves at its own fixed cycle.
+and are replayed after it. Each header leaves at its fixed cycle.
 
 One window across lanes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -775,7 +775,7 @@ One bank from several lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Up to four requests for one bank may be accepted in one cycle. They are looked up in up to four cycles,
-and each still leaves at its own acceptance cycle plus 11.
+and each still leaves at its acceptance cycle plus 11.
 
 Lookup against a fill of its set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,7 +789,7 @@ Fill against fill and fills against invalidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Maintenance ops of one bank run one at a time in the order the fill FIFO hands them over. Two fills for
-one window leave the later one in the table. Fills and invalidates never overlap, as described under
+one window leave the later one in the table. Fills and invalidates do not overlap, as described under
 Invalidate by node.
 
 Invalidate against lookup
@@ -813,9 +813,9 @@ A response against its own tag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A tag is in use from the header that takes it until its response or its held rejection. The reverse map is
-read before the tag is freed, so a response is always rewritten with its own request's entry. A tag
+read before the tag is freed, so a response is always rewritten with the entry of the request that holds the tag. A tag
 released by a held rejection is not handed out again until that rejected header has left, so the link
-never sees a new use of the tag before the drop.
+does not see a new use of the tag before the drop.
 
 Tag choice
 ~~~~~~~~~~
@@ -826,15 +826,15 @@ header does not take a tag that is still in use.
 Replays and completions against delayed transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A replay or completion takes a lane cycle in which that lane accepts nothing, so it never shares an output
+A replay or completion takes a lane cycle in which that lane accepts nothing, so it does not share an output
 cycle with a request or response of that lane, whatever the waits inside the gateway.
 
 Bank partition ports
 --------------------
 
 ``atg_bank`` is instantiated eight times with the same ports and no parameter other than
-``PENDING_DEPTH``. It does not know its own number. It drives global tag bits [61:59] of ``req_out_data``
-as 0, and the top inserts the bank number. Every port is synchronous to ``core_clk``.
+``PENDING_DEPTH``. It does not know its number. It drives global tag bits [61:59] of ``req_out_data``
+as 0, and the top inserts the bank number. All its ports are synchronous to ``core_clk``.
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -947,7 +947,7 @@ Bank port timing
 
 Every bank input goes into a flop before any logic, and every output comes straight from a flop, apart
 from clock, reset and scan. One budget therefore serves all eight placements. The top keeps 600 ps of each
-cycle for the spine crossing, so every bank input and output delay is 600 ps (0 for hold), measured from
+cycle for the spine crossing, so the bank input and output delays are 600 ps (0 for hold), measured from
 the mean clock arrival at the bank's flops. The bank keeps the other 341 ps, 313 ps after uncertainty, for
 each path between a pin and its flop.
 

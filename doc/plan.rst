@@ -11,7 +11,7 @@ each hold a 4-way, 256-set table of 2 MB windows in two SRAM macros. They sit in
 side of a horizontal spine that holds the whole top level (``atg_top``): the ingress at the west end, the
 egress at the east end, the crossbars along the spine, and the fill unit and control block in the middle.
 
-What is seen at the ports and registers, and every outcome where requests meet, is fixed in the
+What is seen at the ports and registers, and the outcome wherever requests meet, is fixed in the
 *Gatineau-ATG interface specification*.
 
 Units
@@ -59,7 +59,7 @@ Pipelines
 ---------
 
 Cycle 0 is the cycle in which a transfer is accepted (valid and ready both high). A transfer that waits
-``w`` cycles (0 to 3) in its lane queue shifts every later bank stage by ``w``. The release buffer at the
+``w`` cycles (0 to 3) in its lane queue shifts the later bank stages by ``w``. The release buffer at the
 far end takes that up again, so the pin cycle does not depend on the wait.
 
 .. list-table:: Request pipeline
@@ -132,8 +132,8 @@ far end takes that up again, so the pin cycle does not depend on the wait.
      - pins
      - Header on ``west_rsp_*``.
 
-Every accepted request leaves east on its own lane in cycle 11, and every accepted response leaves west on
-its own lane in cycle 9, whatever the outcome. A request that waited three cycles reaches the east end in
+An accepted request leaves east on its lane in cycle 11, and an accepted response leaves west on its lane
+in cycle 9, whatever the outcome. A request that waited three cycles reaches the east end in
 cycle 10, which is the cycle in which the output register loads, so the release buffer passes such an
 arrival straight to the output register. The same holds for a response in cycle 8. There is therefore no
 spare cycle in this numbering. A second register stage on a spine crossing would cost one cycle of the wait
@@ -149,7 +149,7 @@ Lanes and crossbars
 
 Each of the four request lanes and four response lanes has an in-order queue at its receiving end. A lane
 dispatches at most one item per cycle, whether a request, a replay token or a completion token. Because
-the bank pipeline has a fixed depth, each lane bus then has a single driver in every cycle, both on the way
+the bank pipeline has a fixed depth, each lane bus then has a single driver in each cycle, both on the way
 to the banks and on the way back.
 
 * Forward: four request lane buses run from the ingress along the spine. At each column the request
@@ -180,20 +180,20 @@ for each lane ``L``:
 * ``c``, the smallest completion queue credit count over all banks.
 
 The lanes are ranked in a rotating priority order. The lane of rank ``k`` (1 to 4) is ready in cycle ``t``
-when ``m_L >= k``, ``c >= k``, it holds an east request credit, no replay bubble is placed on it, every bank
-has finished its post-reset walk and no reset is active.
+when ``m_L >= k``, ``c >= k``, it holds an east request credit, no replay bubble is placed on it, all banks
+have finished their post-reset walk and no reset is active.
 
 The wait bound of 3 cycles follows from the ranks. In cycle ``t`` the ready lanes book in rank order. The
 lane of rank ``k`` meets at most ``k - 1`` bookings made before it in that cycle, and each of them takes at
-most one slot of any one bank. Its own bank had at least ``k`` free slots in ``[E_L, t + 4]``, so at least one
+most one slot of any one bank. Its bank had at least ``k`` free slots in ``[E_L, t + 4]``, so at least one
 remains and the request dispatches by ``t + 4``. Maintenance ops booked in cycle ``t`` land beyond ``t + 4``,
 and those booked earlier were already counted as taken. When each cycle's four requests go to four
-different banks, every request finds its bank free in ``t + 1``, nothing waits, and all four lanes stay
+different banks, each request finds its bank free in ``t + 1``, nothing waits, and all four lanes stay
 ready.
 
 The implementation may count the acceptances of cycle ``t - 1`` without their slots, as if each took one
-slot of every bank somewhere in ``[t + 1, t + 4]``, and choose the exact slots in cycle ``t``. That never
-makes a lane ready that the rule above would not, and it keeps the path from the input pins short.
+slot of every bank somewhere in ``[t + 1, t + 4]``, and choose the exact slots in cycle ``t``. That makes
+no lane ready that the rule above would not, and it keeps the path from the input pins short.
 
 The egress runs the same calendar and rule for reverse-map read slots, with west response credits in place
 of east request credits and without the completion queue term.
@@ -201,7 +201,7 @@ of east request credits and without the completion queue term.
 Scheduling priorities
 ---------------------
 
-* A booked request is never displaced. Its slot was fixed when it was accepted.
+* A booked request keeps the slot it was given at acceptance.
 * Replay tokens come next. A bank pulses ``replay_post`` for each pending entry that becomes ready, and the
   ingress counts the posts per bank and serves the banks in round-robin order. A token takes the lane of
   rank 1 in a cycle in which the rule makes that lane ready (so it has an east credit and a slot for any
@@ -214,8 +214,8 @@ Scheduling priorities
   bubble cycle plus 9.
 * Maintenance ops (fills, negative fills, invalidates) are booked by the ingress from requests of the fill
   unit, one start per cycle over all banks, at most one op per bank at a time. An op booked in cycle ``t``
-  reserves its read slot ``t + 5`` and its write slot ``t + 8``, both beyond every lane window, so it never
-  competes with a booked request. The next op for the same bank is booked only after the previous one has
+  reserves its read slot ``t + 5`` and its write slot ``t + 8``, both beyond every lane window, so it cannot
+  compete with a booked request. The next op for the same bank is booked only after the previous one has
   ended its in-flight period.
 * The fill unit takes miss requests from the eight banks in round-robin order.
 
@@ -228,12 +228,12 @@ Hazards
 A lookup issues in cycle 3, the cycle its set address goes to the SRAMs. In that cycle its set is
 compared with every valid pending entry, with the older lookups still in stages 4 to 6, and with any fill
 or invalidate of the bank that is in flight. The match vector travels with the lookup to stage 5, where
-the windows decide:
+the windows decide.
 
-* a hit completes (translated) unless an older matching pending entry holds its window, or an older lookup
-  of its window still in the pipeline has missed or parked;
-* an older lookup of the same window that hit does not park it;
-* a lookup parks (deferred) behind the older entries, in age order, when it matches an older pending entry
+* A hit completes (translated) unless an older matching pending entry holds its window, or an older lookup
+  of its window still in the pipeline has missed or parked.
+* An older lookup of the same window that hit does not park it.
+* A lookup parks (deferred) behind the older entries, in age order, when it matches an older pending entry
   of its window, an older in-pipeline lookup of its window that missed or parked, or issues while a fill or
   invalidate of its set is in flight.
 
@@ -249,7 +249,7 @@ A fill or invalidate reads the row in its read slot ``s`` and writes it in ``s +
 ``s`` until every lookup issued before ``s + 3`` has resolved. Its replay scan of the set runs after that,
 so a lookup that read the old row and parked late is still replayed. After a fill's write, the entries of
 its set become ready and are replayed in age order. A replay that misses keeps its entry and its age, and
-sends its own miss request under the same rule, so an eviction cannot strand it. An entry parked behind
+sends a new miss request under the same rule, so an eviction cannot strand it. An entry parked behind
 others becomes ready when no older entry of its set and window is left and no fill of its set is in flight.
 
 A fill reads all four ways, reuses the way that holds the same window, else the lowest invalid way, else the
@@ -278,14 +278,14 @@ rejection of a deferred request once both its rejected header and its completion
 
 A tag released by a rejection must not be handed out until four cycles after the rejected header's stage 6.
 That header leaves east at most 5 cycles after its stage 6, and a new header leaves at least 2 cycles after
-its own stage 6, so the link sees the drop before any new use of the tag.
+its stage 6, so the link sees the drop before any new use of the tag.
 
 Completion queue
 ~~~~~~~~~~~~~~~~
 
 Local completions of first lookups (unmapped agent, permission fault, retry) wait in a 16-entry completion
 queue per bank until a completion token sends them. Entries that were parked send their later completion
-from their own pending entry and need no queue entry. The ingress holds a reservation counter per bank,
+from their pending entry and need no queue entry. The ingress holds a reservation counter per bank,
 reset to 16. Acceptance of a request for bank ``b`` takes one. The bank pulses ``cq_credit`` to return it
 when the request resolves without a queue entry (translated or deferred), or when its queued completion
 has been sent. The queue cannot overflow, because each entry holds one of the 16 reservations.
@@ -323,9 +323,9 @@ reset to zero, and filled by the receivers' initial credit pulses.
 The east request credits are counted in the ingress, next to the ready logic that spends them, although
 the credit pulses arrive at the east edge. The egress registers ``east_req_credit`` at the east edge and
 sends it across the spine registered. The ingress spends one credit at each acceptance and at each replay
-bubble. This is safe because spending and checking happen in one place, and every spent credit becomes a
+bubble. This is safe because spending and checking happen in one place, and each spent credit becomes a
 transfer 11 cycles later. A returned credit reaches the counter two registers late, which can only make
-the count lower than the link's free space, never higher.
+the count lower than the link's free space, not higher.
 
 The cost is a longer loop. A credit spent in cycle 0 is used on the pins in cycle 11. If the link returns it
 ``d`` cycles later, it reaches the counter at the end of cycle ``12 + d`` and can be spent again in cycle
@@ -380,7 +380,7 @@ Invalidate by node
 An AXI write of the node starts the walk. The fill port closes first (``fill_rsp_ready`` low), and the walk
 waits until every accepted fill has been written (FIFO empty, no fill op outstanding). It then runs all 256
 sets of each bank as invalidate ops, one per bank at a time, banks in parallel. Each op clears the ways
-that hold the node and writes the other ways back corrected. When every bank has finished, the fill port
+that hold the node and writes the other ways back corrected. When all banks have finished, the fill port
 reopens and STATUS reports done. The walker must offer, from the start on, only fills that already reflect
 the invalidate.
 
@@ -391,7 +391,7 @@ Clocks
 ~~~~~~
 
 ``core_clk`` (941 ps) enters at the centre of the spine. Its tree balances the top's port and spine
-registers against the arrival at the banks' internal flops, which is the bank's pin latency plus its own
+registers against the arrival at the banks' internal flops, which is the bank's pin latency plus the bank's
 tree. Flat timing confirms the balance. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway and
 delivered with its rising edges aligned to ``core_clk``. It serves only ``atg_control``, its tree is matched
 to the core tree, and the 2:1 crossing is timed as synchronous. A core event is held in a core register
@@ -408,7 +408,7 @@ ASAP7 scan flops have no asynchronous reset. Each bank gets its ``core_rst_n`` t
 
 A reset of one domain alone:
 
-* Core: all in-flight state is dropped, the banks run the post-reset walk, and every port stays not ready
+* Core: all in-flight state is dropped, the banks run the post-reset walk, and all ports stay not ready
   until it ends, AXI included. The link layer and the fabric station reset their port state together with
   the core, because tags and credits restart. An invalidate cut short ends with STATUS error.
 * Cfg: the AXI transfer in flight is abandoned without a response. The remap table, ECC log, counters and
@@ -419,12 +419,12 @@ Clock gating
 
 Wide register groups with an enable (release buffer entries, pending queue entries, remap rows, completion
 queue entries) are clocked through ``atg_clock_gate``, a wrapper of the kit's integrated clock gate. Its test
-enable is ``scan_en``, so every gated flop shifts.
+enable is ``scan_en``, so gated flops shift too.
 
 Scan
 ~~~~
 
-Full scan with mux-D flops. Each bank has four chains in the core domain, each on its own top-level scan
+Full scan with mux-D flops. Each bank has four chains in the core domain, each on a separate top-level scan
 port. The top has seven core chains and one cfg chain. ``scan_out`` is tied low in the RTL and the chains are
 stitched by the flow. ``test_mode`` makes the resets controllable from the pins.
 
@@ -457,7 +457,7 @@ The flow sizes the core from the synthesised cell area in the same way, at a hei
 (144 / 80), snapped to whole row pairs (0.54 um) and sites, with a 1.08 um margin around it. The outline
 therefore moves a little with each synthesis, and the top is rebuilt from it.
 
-Every signal pin is on the 80 um north edge. The bank has 357 pins (181 inputs, 176 outputs). On M5 at every
+All signal pins are on the 80 um north edge. The bank has 357 pins (181 inputs, 176 outputs). On M5 at every
 third track (0.144 um) they take 51.4 um of the 80 um edge.
 Every bank input goes into a flop before any logic and every output comes from a flop, so one set of port
 budgets holds in all eight placements.
@@ -527,7 +527,7 @@ length of the spine.
 
 Horizontal top-level wiring uses M4 (pitch 0.048 um, 20.8 tracks/um) and M6 (pitch 0.064 um, 15.6
 tracks/um), 36.5 tracks/um together. We keep the full count within 70% of those tracks, which leaves room
-for the spine's own cells, their pin access and the power vias.
+for the spine's cells, their pin access and the power vias.
 
 .. code-block:: text
 
@@ -582,7 +582,7 @@ stacks down to M6. The macro power that feeds the analysis is 3 mW per 256 x 128
 Latency budget per stage
 ------------------------
 
-Every stage is one 941 ps cycle, less 28 ps of setup uncertainty. The table lists the tight path of each
+Each stage is one 941 ps cycle, less 28 ps of setup uncertainty. The table lists the tight path of each
 stage. SRAM figures come from the kit's typical-only macro models and are estimates.
 
 .. list-table::
