@@ -459,9 +459,10 @@ queue could overflow, and while the gateway is in reset or initialising.
 Credits
 ~~~~~~~
 
-The gateway's credit counters for ``east_req`` and ``west_rsp`` reset to zero. After a core reset the receiver returns its initial credits as pulses, at most one per cycle per lane,
-starting no earlier than 4 core cycles after ``core_rst_n`` rises. A receiver grants at most 63
-credits per lane. One credit is spent per accepted transfer and per replay or completion.
+The gateway's credit counters for ``east_req`` and ``west_rsp`` reset to zero. After a core reset each
+receiver returns its initial credits as pulses, at most one per cycle per lane, starting no earlier than 4
+core cycles after ``core_rst_n`` rises. A receiver grants at most 63 credits per lane. One credit is spent
+per accepted transfer and per replay or completion.
 
 A lane runs at one transfer per cycle when its receiver grants at least ``14 + d`` credits on
 ``east_req`` or ``12 + d`` on ``west_rsp``, where ``d`` is the number of cycles from a header on the pins to
