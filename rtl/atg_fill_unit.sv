@@ -62,11 +62,10 @@ module atg_fill_unit (
   } walk_state_t;
 
   // MISS ARBITER
-  // A bank sees miss_ready through its own input register, so its miss_valid is stale for the two
-  // cycles after a grant. Those banks are left out of the next two grants.
+  // A bank sees miss_ready through its own input register, so its miss_valid is stale in the cycle
+  // after a transfer. A bank is never granted two cycles in a row.
   logic [7:0]  grant;
   logic [7:0]  grant_last;
-  logic [7:0]  grant_before;
   logic [7:0]  miss_eligible;
   logic [7:0]  miss_take;
   logic [2:0]  miss_pointer;
@@ -79,7 +78,7 @@ module atg_fill_unit (
   logic [26:0] taken_window;
   logic        request_full_next;
 
-  assign miss_eligible = miss_valid & ~grant_last & ~grant_before;
+  assign miss_eligible = miss_valid & ~grant_last;
 
   always_comb begin
     miss_found = 1'b0;
@@ -102,11 +101,9 @@ module atg_fill_unit (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       grant_last <= '0;
-      grant_before <= '0;
       miss_pointer <= '0;
     end else begin
       grant_last <= grant;
-      grant_before <= grant_last;
       if (|grant) begin
         miss_pointer <= 3'(miss_pick + 3'd1);
       end
