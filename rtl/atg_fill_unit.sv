@@ -201,37 +201,14 @@ module atg_fill_unit (
     end
   end
 
-  // MAINTENANCE GUARD
-  // maint_idle may lag a booking by a cycle, so a bank that was just booked is not offered again
-  // until the guard has passed, and the walk waits for a quiet spell before trusting it.
+  // MAINTENANCE HANDSHAKE
   logic       accept;
   logic [7:0] accept_bank;
-  logic [7:0] booked_last;
-  logic [7:0] booked_before;
-  logic [7:0] offer_ok;
-  logic [1:0] settle;
   logic       quiet;
 
   assign accept = maint_req_valid & maint_req_ready;
   assign accept_bank = accept ? 8'(1) << maint_req_bank : 8'd0;
-  assign offer_ok = maint_idle & ~booked_last & ~booked_before;
-  assign quiet = (settle == 2'd0) & (&maint_idle);
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      booked_last <= '0;
-      booked_before <= '0;
-      settle <= '0;
-    end else begin
-      booked_last <= accept_bank;
-      booked_before <= booked_last;
-      if (accept) begin
-        settle <= 2'd3;
-      end else if (settle != 2'd0) begin
-        settle <= settle - 2'd1;
-      end
-    end
-  end
+  assign quiet = &maint_idle;
 
   // INVALIDATE WALK
   walk_state_t walk_state;
@@ -249,7 +226,8 @@ module atg_fill_unit (
   assign walking = walk_state == WALK_SETS;
   assign walk_done_after = walk_done | (walking ? accept_bank : 8'd0);
   assign set_complete = &walk_done_after;
-  assign walk_candidates = (set_complete ? 8'hff : ~walk_done_after) & offer_ok & ~accept_bank;
+  // maint_idle of a bank booked in this cycle falls only at the next edge
+  assign walk_candidates = (set_complete ? 8'hff : ~walk_done_after) & maint_idle & ~accept_bank;
 
   always_comb begin
     next_bank = '0;
@@ -317,9 +295,6 @@ module atg_fill_unit (
   assign invalidate_done = (walk_state == WALK_FINISH) & quiet;
 
   // MAINTENANCE REQUEST SELECT
-  logic [2:0] head_bank;
-
-  assign head_bank = head_entry.bank;
   assign fill_pop = ~walking & accept;
 
   always_comb begin
@@ -330,8 +305,8 @@ module atg_fill_unit (
       maint_req_set = walk_set;
       maint_req_node = walk_node;
     end else begin
-      maint_req_valid = head_valid & offer_ok[head_bank];
-      maint_req_bank = head_bank;
+      maint_req_valid = head_valid;
+      maint_req_bank = head_entry.bank;
       maint_req_op = head_entry.found ? OP_FILL : OP_NEGATIVE;
       maint_req_set = head_entry.set;
       maint_req_node = head_entry.node;

@@ -2,6 +2,7 @@
 module atg_remap_table (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // LOOKUP PORTS
   input  logic [23:0] read_agent,
@@ -31,16 +32,27 @@ module atg_remap_table (
   assign write_data_valid = core_rst_n & write_valid;
 
   for (genvar row = 0; row < 64; row++) begin : g_row
-    logic row_enable;
+    logic       row_enable;
+    logic       row_clk;
+    logic       valid_q;
+    logic [9:0] requester_q;
 
     assign row_enable = ~core_rst_n | (write_enable & (write_agent == 6'(row)));
 
-    always_ff @(posedge core_clk) begin
-      if (row_enable) begin
-        row_valid[row] <= write_data_valid;
-        row_requester[row] <= write_data;
-      end
+    atg_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (row_enable),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      valid_q <= write_data_valid;
+      requester_q <= write_data;
     end
+
+    assign row_valid[row] = valid_q;
+    assign row_requester[row] = requester_q;
   end
 
   // TABLE READS

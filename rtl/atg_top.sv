@@ -277,6 +277,7 @@ module atg_top (
   atg_remap_table u_remap_table (
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .scan_en         (scan_en),
     .read_agent      (remap_read_agent),
     .read_requester  (remap_read_requester),
     .read_valid      (remap_read_valid),
