@@ -1,0 +1,32 @@
+# VIEWS
+set block_views {atg_bank build/flow_bank}
+
+# FLOORPLAN
+# Bank b stands in column b mod 4 from the west, in the south row (R0) for b < 4 and the north row (MX)
+# above, so every bank's pin edge faces the spine.
+set bank_sites {
+  u_bank_0 0 south  u_bank_1 1 south  u_bank_2 2 south  u_bank_3 3 south
+  u_bank_4 0 north  u_bank_5 1 north  u_bank_6 2 north  u_bank_7 3 north
+}
+set channel 12.0
+set spine_height 60.0                ;# about 1,300 horizontal wires on M4 and M6
+set edge_margin 6.0
+set core_margin 1.08
+set block_halo 1.08
+set tap_distance 25
+set aspect_limits {1.0 1.3}
+
+# PINS
+set pin_pitch 0.144
+
+# SCAN
+set scan_chains {core_clk {32 33 34 35 36 37 38} cfg_clk {39}}
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set power_layers {M8 M9}

@@ -1,0 +1,28 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level.tcl
+source flow/platform.tcl
+
+read_db $out/gplace.odb
+source $platform/setRC.tcl
+read_sdc constraints/$level.func.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup only: hold waits for the clock tree
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 200
+
+# LEGALISATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns
+write_db $out/place.odb

@@ -1,0 +1,23 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level.tcl
+source flow/platform.tcl
+
+read_db $out/floorplan.odb
+source $platform/setRC.tcl
+read_sdc constraints/$level.func.sdc
+
+# GLOBAL PLACEMENT
+# Synthesis buffers go so the timing-driven placer can rebuffer, and every port gets its own buffer.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# SCAN
+source flow/scan_stitch.tcl
+
+report_worst_slack -max
+report_tns
+write_db $out/gplace.odb
