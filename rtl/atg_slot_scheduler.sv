@@ -51,7 +51,7 @@ module atg_slot_scheduler (
   logic        all_ready_q;
   logic [5:0]  credit [4];
   logic [7:0]  post_q;
-  logic [4:0]  post_count [8];
+  logic [5:0]  post_count [8];                   // a bank posts at most 36 ahead
   logic [2:0]  token_pointer;
   logic [3:0]  token_q;                           // bubble lane of t
   logic [2:0]  token_bank_q;
@@ -303,7 +303,7 @@ module atg_slot_scheduler (
   always_comb begin
     // The token placed for t is still in its bank's count.
     for (int b = 0; b < 8; b++) begin
-      post_waiting[b] = (post_count[b] > 5'd1) | ((post_count[b] == 5'd1) & ~((|token_q) & (token_bank_q == 3'(b))));
+      post_waiting[b] = (post_count[b] > 6'd1) | ((post_count[b] == 6'd1) & ~((|token_q) & (token_bank_q == 3'(b))));
     end
     post_order = 8'(16'({post_waiting, post_waiting}) >> token_pointer);
     token_pick = token_pointer;
@@ -378,7 +378,7 @@ module atg_slot_scheduler (
         credit[l] <= credit[l] + 6'(credit_return[l]) - 6'(accept[l]);
       end
       for (int b = 0; b < 8; b++) begin
-        post_count[b] <= post_count[b] + 5'(post_q[b]) - 5'((|token_q) && (token_bank_q == 3'(b)));
+        post_count[b] <= post_count[b] + 6'(post_q[b]) - 6'((|token_q) && (token_bank_q == 3'(b)));
       end
       ready_q <= rule & ~token_lane;
       rank_base <= rank_base + 2'd1;
@@ -419,6 +419,10 @@ module atg_slot_scheduler (
       end
       assert (!reserve_valid || !cal[6][reserve_bank])
         else $error("scheduler: maintenance slot already booked");
+      for (int b = 0; b < 8; b++) begin
+        assert (!(post_q[b] && (post_count[b] == 6'd63)))
+          else $error("scheduler: token count of bank %0d overflows", b);
+      end
       for (int l = 0; l < 4; l++) begin
         assert (!accept[l] || has_one[l])
           else $error("scheduler: lane %0d accepted without a credit", l);
