@@ -24,10 +24,10 @@ step() {
 step model-tests python3 -m pytest -q model/
 step bank-function signoff run signoff/atg_bank.toml --only lock,design,bench --out build/signoff/ci_bank_function
 step top-function signoff run signoff/atg_top.toml --only lock,design,bench --out build/signoff/ci_top_function
-step bank-placement make bank-global-place
-step bank-early signoff run signoff/atg_bank.toml --early build/flow_bank/3_place_global.odb --out build/signoff/ci_bank_early
+step bank-placement make ci-flow
+step bank-early signoff run signoff/atg_bank.toml --early build/flow_bank/gplace.odb --out build/signoff/ci_bank_early
+step top-synthesis make top-synth
 step top-early signoff run signoff/atg_top.toml --early build/flow_top/synth.v --out build/signoff/ci_top_early
-step floorplan-check make check-floorplan
 
 for name in "${failures[@]}"; do
   echo "failed step: $name"

@@ -21,7 +21,7 @@ sdc = ["constraints/atg_top.shift.sdc"]
 name = "atg_bank"
 lef = "build/flow_bank/atg_bank.lef"
 gds = "build/flow_bank/final.gds"
-lib = { slow = "build/flow_bank/atg_bank_slow.lib", fast = "build/flow_bank/atg_bank_fast.lib", typical = "build/flow_bank/atg_bank_typical.lib" }
+lib = { slow = "build/flow_bank/atg_bank.slow.lib", fast = "build/flow_bank/atg_bank.fast.lib", typical = "build/flow_bank/atg_bank.typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
