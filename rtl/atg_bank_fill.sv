@@ -107,9 +107,10 @@ module atg_bank_fill (
   );
 
   // injected bits are flipped after encoding so the next read sees one or two errors
+  // the same position twice cancels out, as two flips of one bit do
   assign inject_flip = ((op_inject_mode == INJECT_SINGLE || op_inject_mode == INJECT_DOUBLE)
                         ? (64'd1 << op_bit_a) : 64'd0)
-                     | ((op_inject_mode == INJECT_DOUBLE) ? (64'd1 << op_bit_b) : 64'd0);
+                     ^ ((op_inject_mode == INJECT_DOUBLE) ? (64'd1 << op_bit_b) : 64'd0);
 
   always_ff @(posedge clk) begin
     if (phase == 3'd1) begin

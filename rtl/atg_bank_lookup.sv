@@ -616,9 +616,11 @@ module atg_bank_lookup #(
       ecc_way <= '0;
     end else begin
       ecc_valid <= s5_valid & (|error_ways);
-      ecc_double <= |s5_double;
-      ecc_set <= s5_set;
-      ecc_way <= {error_first[2] | error_first[3], error_first[1] | error_first[3]};
+      if (s5_valid && (|error_ways)) begin
+        ecc_double <= |s5_double;
+        ecc_set <= s5_set;
+        ecc_way <= {error_first[2] | error_first[3], error_first[1] | error_first[3]};
+      end
     end
   end
 
@@ -663,8 +665,8 @@ module atg_bank_lookup #(
       req_out_data <= '0;
     end else begin
       req_out_valid <= s6_valid;
-      req_out_lane <= s6_lane;
-      req_out_wait <= s6_wait;
+      req_out_lane <= s6_lane & {2{s6_valid}};
+      req_out_wait <= s6_wait & {2{s6_valid}};
       req_out_data <= header & {80{s6_valid}};
     end
   end

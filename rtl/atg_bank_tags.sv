@@ -226,8 +226,8 @@ module atg_bank_tags (
       rsp_out_data <= '0;
     end else begin
       rsp_out_valid <= s4_valid;
-      rsp_out_lane <= s4_lane;
-      rsp_out_wait <= s4_wait;
+      rsp_out_lane <= s4_lane & {2{s4_valid}};
+      rsp_out_wait <= s4_wait & {2{s4_valid}};
       rsp_out_data <= s4_valid ? (rewrite ? rewritten : completed) : 40'd0;
     end
   end
