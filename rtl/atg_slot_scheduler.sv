@@ -7,7 +7,7 @@ module atg_slot_scheduler (
   // INPUT PINS
   input  logic [3:0]  in_valid,
   input  logic [11:0] in_bank,                    // bank of each lane, from the input path
-  output logic [3:0]  in_ready,                   // registered
+  output logic [3:0]  in_ready,                   // select between registers
   output logic [3:0]  in_take,                    // accepted this cycle
 
   // FLOW CONTROL
@@ -29,44 +29,40 @@ module atg_slot_scheduler (
   // Cycle t is the current cycle and a slot is the cycle in which an item loads its
   // dispatch register. cal[j][b] marks slot t+j of bank b as taken (j = 1..8).
   //
-  // An item accepted in t lands in slot t+1 when its lane may dispatch in t+1, the bank is
-  // surely free in t+1, and no lane ranked above it in t has an item for that bank. This
-  // is decided from the pins and registered. Every other item is pending: the chain places
-  // it in t+1, in the rank order of t, on the earliest slot in t+2..t+4 left free.
+  // An item accepted in t lands in slot t+1 when its lane may dispatch in t+1, the bank's
+  // slot t+1 is free, and no lane ranked above it in t has an item for that bank. This is
+  // decided from the pins and registered. Every other item is pending: in t+1 the chain
+  // places it, in the rank order of t, on the earliest free slot in t+2..t+4 that its lane
+  // allows. Landing and chain together make the greedy rank-order assignment.
   //
-  // The ready rule for t+1 is computed in t from registered state and a short test on the
-  // pins. In a clean cycle every acceptance lands. In any other cycle each accepted lane is
-  // assumed to end its window at t+4, every acceptance is assumed to take a slot of every
-  // bank in t+2..t+4, and slot t+2 is assumed lost (the landing test will not trust it while
-  // items are pending). Pending items of t-1 are placed in this cycle, so they count as one
-  // slot of their bank in t+1..t+3 and end their lane's window at t+3. The rule therefore
-  // never grants more than the exact calendar rule; the wait bound of 3 still holds.
+  // The ready rule for t+1 is computed in t from the calendar after this cycle's chain and
+  // a short test on the pins. In a clean cycle every acceptance lands in t+1 and the rule
+  // is exact. In any other cycle each accepted lane is assumed to end its window at t+4, and
+  // every acceptance is assumed to take a slot of every bank in t+2..t+4. The rule then
+  // never grants more than the exact one, so the wait bound of 3 holds. The clean test is
+  // registered beside both outcomes, and the ready output selects between them.
 
   // STATE
   logic [7:0]  cal [1:8];
   logic [3:0]  allow [4];                         // [j]: the lane may dispatch in slot t+j
+  logic [3:0]  ready_clean_q;                     // ready if t-1 was clean
+  logic [3:0]  ready_dirty_q;
+  logic [3:0]  token_clean_q;
+  logic [3:0]  token_dirty_q;
+  logic        clean_q;
   logic [3:0]  ready_q;
   logic [1:0]  rank_base;                         // lane ranked first in t
   logic [1:0]  stage_base;                        // lane ranked first in t-1
   logic        all_ready_q;
   logic [5:0]  credit [4];
   logic [7:0]  post_q;
-  logic [5:0]  post_count [8];                   // a bank posts at most 36 ahead
+  logic [5:0]  post_count [8];                    // a bank posts at most 36 ahead
   logic [2:0]  token_pointer;
   logic [3:0]  token_q;                           // bubble lane of t
   logic [2:0]  token_bank_q;
 
-  // PENDING ITEMS OF T-1
-  logic [7:0]  pending_any;                       // per bank
-  logic [3:0]  pending_at_least;                  // [i]: more than i pending items
-
-  always_comb begin
-    pending_any = '0;
-    for (int l = 0; l < 4; l++) begin
-      pending_any[stage_bank[3*l +: 3]] = pending_any[stage_bank[3*l +: 3]] | stage_pending[l];
-    end
-    pending_at_least = at_least(stage_pending);
-  end
+  assign ready_q = clean_q ? ready_clean_q : ready_dirty_q;
+  assign token_q = clean_q ? token_clean_q : token_dirty_q;
 
   // CHAIN: SLOTS OF THE PENDING ITEMS
   logic [1:0]  chain_lane [4];
@@ -120,33 +116,31 @@ module atg_slot_scheduler (
   endfunction
 
   // REGISTERED PART OF THE READY RULE
-  // room[x][n-1]: every bank has at least n free slots in t+x..t+5. fit[x] is the same less
-  // the pending items of t-1 where those may fall (x <= 3), counted against every bank.
+  // fit[x][n-1]: every bank has at least n free slots in t+x..t+5 after the chain.
   logic [3:0]  bank_free [8];                     // slots t+2..t+5
-  logic [7:0]  room [2:4];
   logic [3:0]  fit [2:4];
   logic        fit_5;
 
   always_comb begin
     for (int x = 2; x <= 4; x++) begin
-      room[x] = {4'b0000, 4'b1111};
+      fit[x] = '1;
     end
     fit_5 = 1'b1;
     for (int b = 0; b < 8; b++) begin
       for (int j = 0; j < 4; j++) begin
         bank_free[b][j] = ~cal[j+2][b];
       end
-      room[2][3:0] = room[2][3:0] & at_least(bank_free[b]);
-      room[3][3:0] = room[3][3:0] & at_least({1'b0, bank_free[b][3:1]});
-      room[4][3:0] = room[4][3:0] & at_least({2'b00, bank_free[b][3:2]});
+      for (int r = 0; r < 4; r++) begin
+        if (chain_bank[r] == 3'(b)) begin
+          bank_free[b][0] = bank_free[b][0] & ~chain_slot[r][2];
+          bank_free[b][1] = bank_free[b][1] & ~chain_slot[r][3];
+        end
+      end
+      fit[2] = fit[2] & at_least(bank_free[b]);
+      fit[3] = fit[3] & at_least({1'b0, bank_free[b][3:1]});
+      fit[4] = fit[4] & at_least({2'b00, bank_free[b][3:2]});
       fit_5 = fit_5 & bank_free[b][3];
     end
-    for (int x = 2; x <= 3; x++) begin
-      for (int n = 0; n < 4; n++) begin
-        fit[x][n] = room[x][n] & (~pending_at_least[0] | room[x][n+1]) & (~pending_at_least[1] | room[x][n+2]) & (~pending_at_least[2] | room[x][n+3]) & (~pending_at_least[3] | room[x][n+4]);
-      end
-    end
-    fit[4] = room[4][3:0];
   end
 
   // Per lane: rank in t+1 (0 = first) and window start when it accepts nothing in t.
@@ -154,7 +148,6 @@ module atg_slot_scheduler (
   logic [3:0]  land_eligible;                     // the lane may dispatch in t+1
   logic [15:0] fit_idle [4];                      // fit of the lane's own window, padded
   logic [15:0] fit_land;
-  logic        wide [4];                          // window starts at t+2
   logic        ok_clean_accept [4];
   logic        ok_clean_idle [4];
   logic        ok_dirty_accept [4];
@@ -166,12 +159,14 @@ module atg_slot_scheduler (
     for (int l = 0; l < 4; l++) begin
       rank_next[l] = 2'(l) - rank_base - 2'd1;
       land_eligible[l] = allow[l][1] & ~stage_pending[l];
-      wide[l] = 1'b0;
-      if (stage_pending[l]) begin
+      if (stage_pending[l] && lane_slot[l][1]) begin
+        fit_idle[l] = {12'd0, fit[2]};
+      end else if (stage_pending[l] && lane_slot[l][2]) begin
+        fit_idle[l] = {12'd0, fit[3]};
+      end else if (stage_pending[l]) begin
         fit_idle[l] = {12'd0, fit[4]};
       end else if (allow[l][2]) begin
         fit_idle[l] = {12'd0, fit[2]};
-        wide[l] = 1'b1;
       end else if (allow[l][3]) begin
         fit_idle[l] = {12'd0, fit[3]};
       end else begin
@@ -181,7 +176,7 @@ module atg_slot_scheduler (
       ok_clean_idle[l] = fit_idle[l][4'(rank_next[l])];
       ok_dirty_accept[l] = (rank_next[l] == 2'd0) & fit_5;
       for (int n = 0; n < 5; n++) begin
-        ok_dirty_idle[l][n] = fit_idle[l][4'(rank_next[l]) + 4'(n) + 4'(wide[l])];
+        ok_dirty_idle[l][n] = fit_idle[l][4'(rank_next[l]) + 4'(n)];
         ok_limit[l][n] = limit_ok[3'(rank_next[l]) + 3'(n)];
       end
     end
@@ -193,16 +188,18 @@ module atg_slot_scheduler (
   // the input path.
   logic [3:0]  accept;                            // request or token takes a slot
   logic [2:0]  accept_bank [4];
-  logic [7:0]  busy_next;                         // slot t+1 not surely free
+  logic [7:0]  busy_next;                         // slot t+1 taken after the chain
   logic [3:0]  same_pin [4];                      // [l][m]: pin banks of lanes l and m match
   logic [3:0]  same_token;                        // pin bank of lane m matches the token bank
   logic        token_clean;
-  logic        clean;
+  logic        collide;                           // two acceptances share a bank
+  logic        blocked;                           // an acceptance cannot take t+1
   logic [3:0]  accept_at_least;                   // [i]: more than i acceptances
   logic [3:0]  take_at_least;                     // [i]: more than i requests
   logic [3:0]  has_one;
   logic [3:0]  has_two;
-  logic [3:0]  rule;
+  logic [3:0]  rule_clean;
+  logic [3:0]  rule_dirty;
 
   always_comb begin
     in_take = in_valid & ready_q;
@@ -211,7 +208,10 @@ module atg_slot_scheduler (
       accept_bank[l] = token_q[l] ? token_bank_q : in_bank[3*l +: 3];
     end
     for (int b = 0; b < 8; b++) begin
-      busy_next[b] = cal[1][b] | pending_any[b];
+      busy_next[b] = cal[1][b];
+      for (int r = 0; r < 4; r++) begin
+        busy_next[b] = busy_next[b] | (chain_slot[r][1] & (chain_bank[r] == 3'(b)));
+      end
     end
     for (int l = 0; l < 4; l++) begin
       for (int m = 0; m < 4; m++) begin
@@ -221,14 +221,18 @@ module atg_slot_scheduler (
     end
 
     token_clean = ~(|(token_q & ~land_eligible)) & ~busy_next[token_bank_q];
-    clean = token_clean | ~(|token_q);
+    blocked = (|token_q) & ~token_clean;
+    collide = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      if (in_take[l] && (!land_eligible[l] || busy_next[in_bank[3*l +: 3]] || ((|token_q) && same_token[l]))) begin
-        clean = 1'b0;
+      if (in_take[l] && (!land_eligible[l] || busy_next[in_bank[3*l +: 3]])) begin
+        blocked = 1'b1;
+      end
+      if (in_take[l] && (|token_q) && same_token[l]) begin
+        collide = 1'b1;
       end
       for (int m = l + 1; m < 4; m++) begin
         if (in_take[l] && in_take[m] && same_pin[l][m]) begin
-          clean = 1'b0;
+          collide = 1'b1;
         end
       end
     end
@@ -236,15 +240,20 @@ module atg_slot_scheduler (
     accept_at_least = at_least(accept);
     take_at_least = at_least(in_take);
 
+    // Both outcomes are registered with the clean test, the last input to settle, and the
+    // select between them follows the registers.
     for (int l = 0; l < 4; l++) begin
       has_one[l] = (credit[l] != 6'd0) | credit_return[l];
       has_two[l] = (credit[l] > 6'd1) | ((credit[l] != 6'd0) & credit_return[l]);
-      if (clean) begin
-        rule[l] = accept[l] ? ok_clean_accept[l] : ok_clean_idle[l];
+      if (accept[l]) begin
+        rule_clean[l] = ok_clean_accept[l] & has_two[l];
+        rule_dirty[l] = ok_dirty_accept[l] & has_two[l];
       end else begin
-        rule[l] = accept[l] ? ok_dirty_accept[l] : select_count(ok_dirty_idle[l], accept_at_least);
+        rule_clean[l] = ok_clean_idle[l] & has_one[l];
+        rule_dirty[l] = select_count(ok_dirty_idle[l], accept_at_least) & has_one[l];
       end
-      rule[l] = rule[l] & (accept[l] ? has_two[l] : has_one[l]) & select_count(ok_limit[l], take_at_least) & all_ready_q;
+      rule_clean[l] = rule_clean[l] & select_count(ok_limit[l], take_at_least) & all_ready_q;
+      rule_dirty[l] = rule_dirty[l] & select_count(ok_limit[l], take_at_least) & all_ready_q;
     end
   end
 
@@ -298,7 +307,6 @@ module atg_slot_scheduler (
   logic [2:0]  token_pick;
   logic        token_want;
   logic [3:0]  token_lane;
-  logic [3:0]  token_next;
 
   always_comb begin
     // The token placed for t is still in its bank's count.
@@ -316,7 +324,6 @@ module atg_slot_scheduler (
     for (int l = 0; l < 4; l++) begin
       token_lane[l] = token_want & (rank_next[l] == 2'd0);
     end
-    token_next = rule & token_lane;
   end
 
   // NEXT LANE WINDOWS
@@ -347,13 +354,16 @@ module atg_slot_scheduler (
       for (int b = 0; b < 8; b++) begin
         post_count[b] <= '0;
       end
-      ready_q <= '0;
+      ready_clean_q <= '0;
+      ready_dirty_q <= '0;
+      token_clean_q <= '0;
+      token_dirty_q <= '0;
+      clean_q <= 1'b1;
       rank_base <= '0;
       stage_base <= '0;
       all_ready_q <= 1'b0;
       post_q <= '0;
       token_pointer <= '0;
-      token_q <= '0;
       token_bank_q <= '0;
       stage_valid <= '0;
       stage_token <= '0;
@@ -380,7 +390,11 @@ module atg_slot_scheduler (
       for (int b = 0; b < 8; b++) begin
         post_count[b] <= post_count[b] + 6'(post_q[b]) - 6'((|token_q) && (token_bank_q == 3'(b)));
       end
-      ready_q <= rule & ~token_lane;
+      ready_clean_q <= rule_clean & ~token_lane;
+      ready_dirty_q <= rule_dirty & ~token_lane;
+      token_clean_q <= rule_clean & token_lane;
+      token_dirty_q <= rule_dirty & token_lane;
+      clean_q <= ~collide & ~blocked;
       rank_base <= rank_base + 2'd1;
       stage_base <= rank_base;
       all_ready_q <= all_ready;
@@ -389,7 +403,6 @@ module atg_slot_scheduler (
         token_pointer <= token_bank_q + 3'd1;
       end
       token_bank_q <= token_pick;
-      token_q <= token_next;
       stage_valid <= accept;
       stage_token <= token_q;
       stage_landed <= land;
