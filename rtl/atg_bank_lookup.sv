@@ -470,6 +470,8 @@ module atg_bank_lookup #(
   assign plru_state = plru_touch(plru_current, hit_way);
 
   // PARK DECISION
+  // A same-window lookup ahead in the pipeline parks this one only if it missed or parked itself; its
+  // result is picked up each cycle as it passes stage 6.
   logic             pipe_park_5;
   logic             park;
   logic [DEPTH-1:0] behind_5;

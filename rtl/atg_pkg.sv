@@ -66,8 +66,8 @@ package atg_pkg;
   endfunction
 
   // SEC-DED (64,57)
-  // Data bit i sits at Hamming position i-th of 3..63 that is not a power of two; check bit j covers
-  // the positions with bit j set; codeword bit 6 is the even parity of the other 63 bits.
+  // Data bit i takes the i-th Hamming position of 3 to 63 that is not a power of two, and check bit j
+  // covers the positions with bit j set. Codeword bit 6 is the even parity of the other 63 bits.
   function automatic int secded_position(input int codeword_bit);
     int data_bit;
     int position;
