@@ -56,15 +56,29 @@ module atg_remap_table (
   end
 
   // TABLE READS
-  for (genvar port = 0; port < 4; port++) begin : g_port
-    logic [5:0] agent;
+  // Each port decodes its agent once and reads by AND-OR, which maps to far fewer cells than a mux tree.
+  logic [10:0] row_word [64];
 
-    assign agent = read_agent[6*port +: 6];
-    assign read_requester[10*port +: 10] = row_requester[agent];
-    assign read_valid[port] = row_valid[agent];
+  for (genvar row = 0; row < 64; row++) begin : g_word
+    assign row_word[row] = {row_valid[row], row_requester[row]};
   end
 
-  assign probe_requester = row_requester[probe_agent];
-  assign probe_valid = row_valid[probe_agent];
+  function automatic logic [10:0] read_row(input logic [5:0] agent);
+    logic [63:0] select;
+    logic [10:0] word;
+
+    select = 64'd1 << agent;
+    word = '0;
+    for (int row = 0; row < 64; row++) begin
+      word = word | (row_word[row] & {11{select[row]}});
+    end
+    return word;
+  endfunction
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    assign {read_valid[port], read_requester[10*port +: 10]} = read_row(read_agent[6*port +: 6]);
+  end
+
+  assign {probe_valid, probe_requester} = read_row(probe_agent);
 
 endmodule
