@@ -3,7 +3,10 @@
   "files": [
     "rtl/atg_pkg.sv",
     "rtl/atg_bank.sv",
+    "rtl/atg_bank_fill.sv",
     "rtl/atg_bank_lookup.sv",
+    "rtl/atg_bank_pending.sv",
+    "rtl/atg_bank_tags.sv",
     "rtl/atg_clock_gate.sv",
     "rtl/atg_plru.sv",
     "rtl/atg_regfile_128x64.sv",
@@ -32,6 +35,7 @@
       "rtl/atg_fill_fifo.sv",
       "rtl/atg_fill_unit.sv",
       "rtl/atg_ingress.sv",
+      "rtl/atg_lane_queue.sv",
       "rtl/atg_remap_table.sv",
       "rtl/atg_request_crossbar.sv",
       "rtl/atg_reset_sync.sv",
@@ -39,6 +43,10 @@
       "rtl/atg_slot_buffer.sv",
       "rtl/atg_slot_scheduler.sv",
       "rtl/atg_top.sv",
+      "tb/tb_axi_master.sv",
+      "tb/tb_fabric_station.sv",
+      "tb/tb_fill_walker.sv",
+      "tb/tb_link_layer.sv",
       "tb/atg_tb.sv"
     ],
     "inc": [],

@@ -3,13 +3,17 @@
   "files": [
     "rtl/atg_pkg.sv",
     "rtl/atg_bank.sv",
+    "rtl/atg_bank_fill.sv",
     "rtl/atg_bank_lookup.sv",
+    "rtl/atg_bank_pending.sv",
+    "rtl/atg_bank_tags.sv",
     "rtl/atg_clock_gate.sv",
     "rtl/atg_control.sv",
     "rtl/atg_egress.sv",
     "rtl/atg_fill_fifo.sv",
     "rtl/atg_fill_unit.sv",
     "rtl/atg_ingress.sv",
+    "rtl/atg_lane_queue.sv",
     "rtl/atg_plru.sv",
     "rtl/atg_regfile_128x64.sv",
     "rtl/atg_remap_table.sv",
@@ -51,6 +55,10 @@
   "bench": {
     "top": "atg_tb",
     "files": [
+      "tb/tb_axi_master.sv",
+      "tb/tb_fabric_station.sv",
+      "tb/tb_fill_walker.sv",
+      "tb/tb_link_layer.sv",
       "tb/atg_tb.sv"
     ],
     "inc": [],
