@@ -84,6 +84,7 @@
   "spec": "doc/plan.rst",
   "model": "model/atg_model.py",
   "macros": [
+    "atg_bank",
     "fakeram_256x128",
     "fakeregfile_128x64"
   ],
