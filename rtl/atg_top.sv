@@ -80,9 +80,12 @@ module atg_top (
     .rst_out_n (cfg_reset_n)
   );
 
-  // one register a bank, placed at the bank's column, keeps the reset tree out of the partitions' budgets
-  always_ff @(posedge core_clk) begin
-    bank_reset_n <= {8{core_reset_n}};
+  // One register a bank, placed at its column. keep stops synthesis from merging the eight.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      bank_reset_n[bank] <= core_reset_n;
+    end
   end
 
   // BANK SIGNALS
