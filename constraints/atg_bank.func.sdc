@@ -32,9 +32,15 @@ set outside [at_mean_arrival core_clk]
 set outside_max 600
 set outside_min 0
 
-# RESET AND SCAN
-set_input_delay {*}$outside -max $outside_max [get_ports {core_rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -min $outside_min [get_ports {core_rst_n scan_en scan_in[*]}]
+# RESET
+# The reset fans out to every flop without a register at the pin. Its top register stands at the bank's
+# column, so the top keeps only 200 ps and the bank's reset tree gets the rest of the cycle.
+set_input_delay {*}$outside -max 200 [get_ports core_rst_n]
+set_input_delay {*}$outside -min $outside_min [get_ports core_rst_n]
+
+# SCAN
+set_input_delay {*}$outside -max $outside_max [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min $outside_min [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $outside_min [get_ports {scan_out[*]}]
 

@@ -4,7 +4,7 @@ set block_views {}
 # FLOORPLAN
 set utilisation 0.54               ;# cells, taps and macros over the core, at placement
 set utilisation_tolerance 0.03
-set placement_growth 0.06          ;# cell area that placement repair adds to the scan netlist
+set placement_growth 0.0           ;# placement repair adds about what it takes out of the synthesis buffers
 set aspect 1.8                     ;# core height over width
 set core_margin 1.08
 set macro_halo 2.16

@@ -23,6 +23,9 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Cells added by the placer and the repairs join the supplies
+global_connect
+
 report_worst_slack -max
 report_tns
 write_db $out/place.odb

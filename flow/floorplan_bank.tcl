@@ -9,8 +9,9 @@ source $platform/setRC.tcl
 source flow/scan_swap.tcl
 
 # OUTLINE
-# The core is sized so that cells, taps and macros fill the planned share of it once placement has added its
-# buffers. The taps depend on the width, so the estimate is repeated until it settles.
+# The core is sized so that cells, taps and macros fill the planned share of it at placement. Each row gets
+# an endcap at both ends and taps in a checkerboard. The taps depend on the width, so the estimate is
+# repeated until it settles.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -31,7 +32,7 @@ set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $uti
 for {set pass 0} {$pass < 4} {incr pass} {
   set core_width [expr {sqrt($core_area / $aspect)}]
   set rows [expr {ceil($core_width * $aspect / $row_height)}]
-  set tap_estimate [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+  set tap_estimate [expr {$rows * (2 + $core_width / (2 * $tap_distance)) * $tap_area}]
   set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area + $tap_estimate) / $utilisation}]
 }
 set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width / 4) * 4 * $site_width}]

@@ -3,6 +3,8 @@
 # Stages write their database to build/flow_bank or build/flow_top and their log under logs/.
 STAGE := python3 flow/stage.py
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+BANK_RTL := rtl/atg_pkg.sv $(sort $(wildcard rtl/atg_bank*.sv rtl/atg_secded_*.sv)) rtl/atg_plru.sv \
+  rtl/atg_sram_256x128.sv rtl/atg_regfile_128x64.sv rtl/atg_clock_gate.sv
 PLATFORM_FILES := flow/platform.tcl flow/platform_lef.tcl
 BANK := $(BUILD)/flow_bank
 TOP := $(BUILD)/flow_top
@@ -20,8 +22,8 @@ place: bank-report bank-abstract top-report top-image
 # BANK
 bank-synth:
 	@mkdir -p $(BANK)
-	@$(STAGE) synth $(BANK) --inputs flow/synth.tcl $(RTL_FILES) --outputs $(BANK)/synth.v -- \
-	  env $(BANK_ENV) RTL="$(RTL_FILES)" yosys -c flow/synth.tcl
+	@$(STAGE) synth $(BANK) --inputs flow/synth.tcl $(BANK_RTL) --outputs $(BANK)/synth.v -- \
+	  env $(BANK_ENV) RTL="$(BANK_RTL)" yosys -c flow/synth.tcl
 
 bank-floorplan: bank-synth
 	@$(STAGE) floorplan $(BANK) --outputs $(BANK)/floorplan.odb --inputs $(BANK)/synth.v $(PLATFORM_FILES) \

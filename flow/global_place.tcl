@@ -18,6 +18,9 @@ estimate_parasitics -placement
 # SCAN
 source flow/scan_stitch.tcl
 
+# Cells added by the placer and the repairs join the supplies
+global_connect
+
 report_worst_slack -max
 report_tns
 write_db $out/gplace.odb

@@ -13,9 +13,9 @@ parser.add_argument("folder")
 parser.add_argument("--inputs", nargs="*", default=[])
 parser.add_argument("--outputs", nargs="*", default=[])
 parser.add_argument("--env", nargs="*", default=[], help="environment variables that the stage reads")
-parser.add_argument("command", nargs=argparse.REMAINDER)
-args = parser.parse_args()
-command = args.command[1:] if args.command[:1] == ["--"] else args.command
+split = sys.argv.index("--")
+args = parser.parse_args(sys.argv[1:split])
+command = sys.argv[split + 1:]
 
 digest = hashlib.sha256()
 digest.update(repr(command).encode())

@@ -122,7 +122,7 @@ if legal:
                 failures.append(f"keep-out: {inst.getName()} lies in the halo of {name}")
 
 # MACROS
-# Every macro's pin edge faces the middle of the core; SRAMs stand on the south core edge
+# Every macro's pin edge faces the middle of the core. SRAMs stand on the south core edge, within a row.
 centre_x, centre_y = (core.xMin() + core.xMax()) / 2, (core.yMin() + core.yMax()) / 2
 for macro in macros:
     box = macro.getBBox()
@@ -131,7 +131,7 @@ for macro in macros:
               "south": box.yMin() > centre_y, "north": box.yMax() < centre_y}[facing]
     if not inward:
         failures.append(f"macro: {macro.getName()} ({macro.getOrient()}) has its pins on its {facing} edge, away from the logic")
-    if macro.getMaster().getName().startswith("fakeram") and box.yMin() != core.yMin():
+    if macro.getMaster().getName().startswith("fakeram") and box.yMin() - core.yMin() > 0.27 * dbu:
         failures.append(f"macro: {macro.getName()} is not on the south core edge")
 
 # PIN SIDES AND LAYERS
