@@ -8,4 +8,6 @@ all: place
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/route.mk
+include scripts/checks.mk
 include signoff/signoff.mk
