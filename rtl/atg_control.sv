@@ -67,10 +67,6 @@ module atg_control (
   logic [31:0] write_data;                         // bits no register uses are dropped by synthesis
   // verilator lint_on UNUSEDSIGNAL
 
-  // ==========================================================================================
-  // CORE DOMAIN
-  // ==========================================================================================
-
   // CFG PHASE
   // cfg_phase toggles on every cfg edge. The core copy differs from it in the first core cycle of a
   // cfg cycle, which is where cfg strobes act. It is left without reset so that it tracks the cfg
@@ -246,10 +242,7 @@ module atg_control (
     end
   end
 
-  // ==========================================================================================
-  // CFG DOMAIN
-  // ==========================================================================================
-
+  // CFG PHASE TOGGLE
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_phase <= 1'b0;
