@@ -16,6 +16,9 @@ set pin_edge north
 set pin_layer M5
 set pin_pitch 0.144
 
+# PLACEMENT OF PORT BUFFERS
+set port_buffer_edges {}
+
 # SCAN
 set scan_chains {core_clk {0 1 2 3}}   ;# clock domain and its chains, by scan_in index
 

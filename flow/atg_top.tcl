@@ -13,11 +13,15 @@ set spine_height 60.0                ;# about 1,300 horizontal wires on M4 and M
 set edge_margin 6.0
 set core_margin 1.08
 set block_halo 1.08
+set pin_pocket_width 40.0            ;# rows beside the north and south pins for their buffers
 set tap_distance 25
 set aspect_limits {1.0 1.3}
 
 # PINS
 set pin_pitch 0.144
+
+# PLACEMENT OF PORT BUFFERS
+set port_buffer_edges {north south}
 
 # SCAN
 set scan_chains {core_clk {32 33 34 35 36 37 38} cfg_clk {39}}

@@ -68,9 +68,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Before legalisation cells sit off the rails, so only the grid itself is traced then
+set grid_scope [expr {$stage eq "place" ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
   utl::redirectStringBegin
-  set result [catch {check_power_grid -net $net} message]
+  set result [catch {check_power_grid -net $net {*}$grid_scope} message]
   set grid_log [utl::redirectStringEnd]
   if {$result} {
     lappend failures "supply: $net grid: $message"
@@ -78,6 +80,7 @@ foreach net {VDD VSS} {
 }
 
 # VERDICT
+file mkdir $out/reports
 set handle [open $out/reports/ci_check.rpt w]
 foreach failure $failures {
   puts $handle $failure

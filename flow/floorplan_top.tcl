@@ -46,15 +46,24 @@ foreach {name column row} $bank_sites {
 }
 
 # ROWS
-# Rows remain in the spine only, so channels and margins stay plain. The spine's edges keep a halo from the
-# banks' pin edges.
+# Rows remain in the spine and in a pocket at each end of the central channel, so channels and margins stay
+# plain. The pockets hold the buffers of the north and south pins, which then drive the channel's wire
+# themselves. The spine's edges keep a halo from the banks' pin edges.
 set row_bottom [expr {($spine_bottom + $block_halo) * $dbu}]
 set row_top [expr {($spine_top - $block_halo) * $dbu}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pocket_left [expr {round(($die_width - $pin_pocket_width) / 2 * $dbu / $site_width) * $site_width}]
+set pocket_sites [expr {round($pin_pocket_width * $dbu / $site_width)}]
+set south_pocket_top [expr {($edge_margin - $block_halo) * $dbu}]
+set north_pocket_bottom [expr {($die_height - $edge_margin + $block_halo) * $dbu}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $row_bottom || [$box yMax] > $row_top} {
-    odb::dbRow_destroy $row
+  if {[$box yMin] >= $row_bottom && [$box yMax] <= $row_top} continue
+  if {[$box yMax] <= $south_pocket_top || [$box yMin] >= $north_pocket_bottom} {
+    odb::dbRow_create $block "[$row getName]_pocket" [$row getSite] $pocket_left [$box yMin] [$row getOrient] \
+      HORIZONTAL $pocket_sites $site_width
   }
+  odb::dbRow_destroy $row
 }
 
 # PINS

@@ -32,7 +32,7 @@ bank-floorplan: bank-synth
 
 bank-gplace: bank-floorplan
 	@$(STAGE) gplace $(BANK) --outputs $(BANK)/gplace.odb --inputs $(BANK)/floorplan.odb $(PLATFORM_FILES) \
-	  flow/atg_bank.tcl flow/global_place.tcl flow/scan_stitch.tcl constraints/atg_bank.func.sdc -- \
+	  flow/atg_bank.tcl flow/global_place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl constraints/atg_bank.func.sdc -- \
 	  env $(BANK_ENV) openroad -exit -no_init flow/global_place.tcl
 
 bank-place: bank-gplace
@@ -70,7 +70,7 @@ top-floorplan: top-synth bank-abstract
 
 top-gplace: top-floorplan
 	@$(STAGE) gplace $(TOP) --outputs $(TOP)/gplace.odb --inputs $(TOP)/floorplan.odb $(BANK_VIEWS) \
-	  $(PLATFORM_FILES) flow/atg_top.tcl flow/global_place.tcl flow/scan_stitch.tcl constraints/atg_top.func.sdc -- \
+	  $(PLATFORM_FILES) flow/atg_top.tcl flow/global_place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl constraints/atg_top.func.sdc -- \
 	  env $(TOP_ENV) openroad -exit -no_init flow/global_place.tcl
 
 top-place: top-gplace
@@ -86,7 +86,7 @@ top-report: top-place
 
 top-image: top-place
 	@$(STAGE) image $(TOP) --outputs $(BUILD)/atg_top_placed.png --inputs $(TOP)/place.odb flow/image.tcl -- \
-	  env $(TOP_ENV) IMAGE=$(BUILD)/atg_top_placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl
+	  env $(TOP_ENV) IMAGE=$(BUILD)/atg_top_placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 
 # CI
 # The bank through global placement, then its constraints, macros and supplies, and the floorplan targets

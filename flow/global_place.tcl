@@ -13,6 +13,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+source flow/port_buffers.tcl
 estimate_parasitics -placement
 
 # SCAN

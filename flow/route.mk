@@ -1,1 +1,54 @@
 # ROUTING, FINISHING AND HAND-OFF
+# Clock tree, global and detailed routing, fill, final views and GDS, after placement, for each level.
+BACK_END_FILES := flow/back_end.tcl flow/corners.tcl
+BANK_BACK_END := $(BACK_END_FILES) flow/atg_bank.tcl constraints/atg_bank.func.sdc
+TOP_BACK_END := $(BACK_END_FILES) flow/atg_top.tcl constraints/atg_top.func.sdc $(BANK)/atg_bank.slow.lib \
+  $(BANK)/atg_bank.fast.lib
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+STREAM_GDS := $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+VIEW_INPUTS = --inputs $(BANK)/final.odb $(BANK)/final.spef $(BANK_BACK_END) flow/platform.tcl flow/views.tcl
+
+.PHONY: bank-cts bank-groute bank-route bank-final bank-gds bank-views bank-back-end \
+	top-cts top-groute top-route top-final top-gds top-back-end
+
+bank-back-end: bank-gds bank-views
+
+# BANK
+bank-cts: bank-place
+	@$(STAGE) cts $(BANK) --outputs $(BANK)/cts.odb --inputs $(BANK)/place.odb $(BANK_BACK_END) flow/cts.tcl -- \
+	  env $(BANK_ENV) openroad -exit -no_init flow/cts.tcl
+
+bank-groute: bank-cts
+	@$(STAGE) groute $(BANK) --outputs $(BANK)/groute.odb --inputs $(BANK)/cts.odb $(BANK_BACK_END) \
+	  flow/global_route.tcl -- \
+	  env $(BANK_ENV) openroad -exit -no_init flow/global_route.tcl
+
+bank-route: bank-groute
+	@$(STAGE) route $(BANK) --outputs $(BANK)/route.odb --inputs $(BANK)/groute.odb $(BANK_BACK_END) \
+	  flow/detail_route.tcl -- \
+	  env $(BANK_ENV) openroad -exit -no_init flow/detail_route.tcl
+
+bank-final: bank-route
+	@$(STAGE) final $(BANK) --outputs $(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v $(BANK)/final.spef \
+	  --inputs $(BANK)/route.odb $(BANK_BACK_END) flow/finish.tcl -- \
+	  env $(BANK_ENV) openroad -exit -no_init flow/finish.tcl
+	@head -n 12 $(BANK)/reports/final.rpt
+
+# The fake macros have no layout, so their cells stay empty in the GDS
+bank-gds: bank-final
+	@$(STAGE) gds $(BANK) --outputs $(BANK)/final.gds --inputs $(BANK)/final.def flow/stream.py -- \
+	  $(KLAYOUT_PYTHON) flow/stream.py atg_bank $(BANK)/final.def $(BANK)/final.gds \
+	  --technology $(ASAP7)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --allow_empty 'fake.*'
+
+# The bank's views from its routed layout, each corner in a session of its own
+bank-views: bank-final
+	@$(STAGE) views_slow $(BANK) --outputs $(BANK)/views/atg_bank.slow.lib $(BANK)/views/atg_bank.lef \
+	  $(VIEW_INPUTS) -- env $(BANK_ENV) CORNER=SS openroad -exit -no_init flow/views.tcl
+	@$(STAGE) views_typical $(BANK) --outputs $(BANK)/views/atg_bank.typical.lib $(VIEW_INPUTS) -- \
+	  env $(BANK_ENV) CORNER=TT openroad -exit -no_init flow/views.tcl
+	@$(STAGE) views_fast $(BANK) --outputs $(BANK)/views/atg_bank.fast.lib $(VIEW_INPUTS) -- \
+	  env $(BANK_ENV) CORNER=FF openroad -exit -no_init flow/views.tcl

@@ -79,11 +79,8 @@ check -assert -mapped
 # Every block is instantiated with its defaults, so they are dropped.
 if {[info exists ::env(BLACKBOXES)]} {
   foreach module $::env(BLACKBOXES) {
-    set source [lsearch -inline $::env(RTL) */$module.sv]
-    set handle [open $source]
-    set text [read $handle]
-    close $handle
-    foreach {match name} [regexp -all -inline {parameter\s+(?:int\s+|integer\s+)?(\w+)\s*=} $text] {
+    set cells [tee -q -s result.string dump t:$module]
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
       setparam -unset $name t:$module
     }
   }

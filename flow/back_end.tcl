@@ -1,0 +1,62 @@
+# CELLS
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# CLOCK TREE
+# LVT buffers like the flops. Hardened blocks named here stay on the tree as sinks.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_blocks {}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+
+# REPAIR AFTER THE TREE AND AT GLOBAL ROUTE
+# Setup came out better after extraction than at global route, and hold a few ps worse
+set route_setup_margin 10
+set route_hold_margin 10
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set layer_adjustment 0.25
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+if {$level eq "atg_top"} {
+  set signal_layers M2-M7
+  set clock_layers M4-M7
+  set tree_blocks {atg_bank}
+}
+
+# REPORTS
+# Setup at the slow corner, hold at the fast one, the tree's latency and skew, and the area
+proc report_stage_timing {file title} {
+  file mkdir [file dirname $file]
+  set handle [open $file w]
+  puts $handle "$title"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $handle [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner {*}$figures]
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach corner {slow fast} {
+      if {[catch {mean_clock_arrival $name $corner} mean]} { set mean "n/a" }
+      puts $handle "$name mean register clock arrival at $corner: $mean ps"
+    }
+  }
+  close $handle
+  report_clock_latency >> $file
+  report_clock_skew -setup >> $file
+  report_clock_skew -hold >> $file
+  report_design_area >> $file
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  puts [exec head -n 12 $file]
+}

@@ -1,0 +1,20 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level.tcl
+source flow/back_end.tcl
+source flow/corners.tcl
+
+read_db $out/groute.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+
+# DETAILED ROUTING
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log \
+  -bottom_routing_layer M1 -top_routing_layer $top_layer -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $out/reports/route_antennas.rpt
+if {![design_is_routed]} {
+  error "route: some nets are not routed"
+}
+write_db $out/route.odb

@@ -1,0 +1,38 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level.tcl
+source flow/back_end.tcl
+source flow/corners.tcl
+
+read_db $out/route.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# DATABASE, DEF AND NETLIST
+# Written before extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $out/final.v
+
+# EXTRACTION
+# One set of rules serves both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef -corner slow $out/final.spef
+read_spef -corner fast $out/final.spef
+report_stage_timing $out/reports/final.rpt "final, extracted parasitics"

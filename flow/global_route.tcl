@@ -1,0 +1,42 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level.tcl
+source flow/back_end.tcl
+source flow/corners.tcl
+
+read_db $out/cts.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_dont_use $dont_use
+
+# GLOBAL ROUTING
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+pin_access
+global_route -congestion_report_file $out/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing $out/reports/groute_first.rpt "global route before repair"
+
+# REPAIR ON ROUTED PARASITICS
+# Each repair moves cells, so the nets that legalisation touches are routed again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
+  -max_passes 200
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_timing.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+check_antennas -report_file $out/reports/groute_antennas.rpt
+report_stage_timing $out/reports/groute.rpt "global route after repair"
+write_db $out/groute.odb

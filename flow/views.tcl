@@ -1,0 +1,30 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level.tcl
+source flow/back_end.tcl
+source flow/platform.tcl
+set_thread_count 4
+
+read_db $out/final.odb
+read_spef $out/final.spef
+
+# CONSTRAINTS
+# The routed tree is propagated, so the views carry the block's own clock latency. write_timing_model counts a
+# port's driving cell into every arc, so the views are written from the constraints without set_driving_cell.
+set handle [open constraints/$level.func.sdc]
+set lines [split [read $handle] \n]
+close $handle
+file mkdir $out/views
+set handle [open $out/views/$level.sdc w]
+puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+close $handle
+set ::clock_tree_built 1
+read_sdc $out/views/$level.sdc
+
+# VIEWS
+# One corner a session, since a session with several corners gives every view the slow clock-to-output
+write_timing_model -library_name ${level}_$corner_name -cell_name $level $out/views/$level.$corner_name.lib
+if {$corner_name eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+}
+puts "views: $corner_name, mean register clock arrival [mean_clock_arrival core_clk] ps"
