@@ -1,1 +1,87 @@
 # OWN CHECKS
+# Scan flush, four-state outputs after reset and the specification's targets that sign-off does not
+# measure. Each has a target that plants a fault into a copy under build/checks, which must fail.
+CHECKS := $(BUILD)/checks
+CHECK_STAGES := final route cts place
+latest_database = $(firstword $(wildcard $(addprefix $(1)/,$(addsuffix .odb,$(CHECK_STAGES)))))
+BANK_DATABASE = $(call latest_database,$(BUILD)/flow_bank)
+TOP_DATABASE = $(call latest_database,$(BUILD)/flow_top)
+
+.PHONY: checks check-scan-bank check-scan-top check-xprop check-targets \
+	check-scan-fault check-xprop-fault check-targets-fault
+
+checks: check-scan-bank check-scan-top check-xprop bench-workload check-targets
+
+# SCAN FLUSH
+# The netlist is written from the latest database of each level; the top's holds the bank's.
+check-scan-bank:
+	@test -n "$(BANK_DATABASE)" || { echo "scan atg_bank: not run, no database in $(BUILD)/flow_bank"; exit 1; }
+	@mkdir -p $(CHECKS)/scan_bank
+	@echo "scan atg_bank: $(BANK_DATABASE)"
+	@DATABASE=$(BANK_DATABASE) NETLIST=$(CHECKS)/scan_bank/atg_bank.v openroad -exit -no_init \
+	  scripts/write_netlist.tcl > $(CHECKS)/scan_bank/netlist.log 2>&1
+	@python3 scripts/scan_flush.py atg_bank $(CHECKS)/scan_bank $(CHECKS)/scan_bank/atg_bank.v
+
+check-scan-top:
+	@test -n "$(TOP_DATABASE)" || { echo "scan atg_top: not run, no database in $(BUILD)/flow_top"; exit 1; }
+	@test -n "$(BANK_DATABASE)" || { echo "scan atg_top: not run, no database in $(BUILD)/flow_bank"; exit 1; }
+	@mkdir -p $(CHECKS)/scan_top
+	@echo "scan atg_top: $(TOP_DATABASE) with $(BANK_DATABASE)"
+	@DATABASE=$(TOP_DATABASE) NETLIST=$(CHECKS)/scan_top/atg_top.v openroad -exit -no_init \
+	  scripts/write_netlist.tcl > $(CHECKS)/scan_top/netlist.log 2>&1
+	@DATABASE=$(BANK_DATABASE) NETLIST=$(CHECKS)/scan_top/atg_bank.v openroad -exit -no_init \
+	  scripts/write_netlist.tcl >> $(CHECKS)/scan_top/netlist.log 2>&1
+	@python3 scripts/scan_flush.py atg_top $(CHECKS)/scan_top $(CHECKS)/scan_top/atg_top.v $(CHECKS)/scan_top/atg_bank.v
+
+# A copy of the bank netlist in which the 600th scan flop has its scan enable tied low, so it captures D
+# during shift. The chains still trace, and only the flush can find it.
+check-scan-fault:
+	@test -n "$(BANK_DATABASE)" || { echo "scan fault: not run, no database in $(BUILD)/flow_bank"; exit 1; }
+	@mkdir -p $(CHECKS)/scan_fault
+	@DATABASE=$(BANK_DATABASE) NETLIST=$(CHECKS)/scan_fault/clean.v openroad -exit -no_init \
+	  scripts/write_netlist.tcl > $(CHECKS)/scan_fault/netlist.log 2>&1
+	@awk '/^ [A-Za-z]/ { flop = $$1 ~ /^SDFH/ } \
+	  flop && /\.SE\(/ && ++count == 600 { sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); print "scan fault: SE tied low at line " NR > "/dev/stderr" } 1' \
+	  $(CHECKS)/scan_fault/clean.v > $(CHECKS)/scan_fault/atg_bank.v
+	@grep -q "SE(1'b0)" $(CHECKS)/scan_fault/atg_bank.v || { echo "scan fault: not planted"; exit 1; }
+	@! python3 scripts/scan_flush.py atg_bank $(CHECKS)/scan_fault $(CHECKS)/scan_fault/atg_bank.v \
+	  || { echo "scan fault: the planted fault was not found"; exit 1; }
+	@echo "scan fault: found, as it must be"
+
+# FOUR-STATE OUTPUTS
+check-xprop:
+	@scripts/xprop.sh rtl $(CHECKS)/xprop
+
+# A copy of the RTL in which the AXI write response valid has lost its reset
+check-xprop-fault:
+	@rm -rf $(CHECKS)/xprop_fault && mkdir -p $(CHECKS)/xprop_fault/rtl
+	@cp rtl/*.sv $(CHECKS)/xprop_fault/rtl/
+	@sed -i '0,/^      axi_bvalid <= 1.b0;/{/^      axi_bvalid <= 1.b0;/d}' $(CHECKS)/xprop_fault/rtl/atg_control.sv
+	@! diff -q rtl/atg_control.sv $(CHECKS)/xprop_fault/rtl/atg_control.sv > /dev/null \
+	  || { echo "xprop fault: the reset line was not found"; exit 1; }
+	@scripts/xprop.sh $(CHECKS)/xprop_fault/rtl $(CHECKS)/xprop_fault | tee $(CHECKS)/xprop_fault/summary.txt; \
+	  grep -q "^XPROP axi_bvalid .*unknown" $(CHECKS)/xprop_fault/summary.txt \
+	  || { echo "xprop fault: the planted fault was not found"; exit 1; }
+	@echo "xprop fault: found, as it must be"
+
+# TARGETS
+# The bench figures come from the log of 'make bench-workload'.
+check-targets:
+	@openroad -python -exit scripts/check_targets.py $(BUILD)
+
+# A copy of the top's database with bank 5 turned and bank 1 moved, and a bench log whose rate and hit
+# latency miss the targets
+check-targets-fault:
+	@test -n "$(TOP_DATABASE)" || { echo "targets fault: not run, no database in $(BUILD)/flow_top"; exit 1; }
+	@rm -rf $(CHECKS)/targets_fault && mkdir -p $(CHECKS)/targets_fault/flow_top $(CHECKS)/targets_fault/tb
+	@ln -s $(abspath $(BUILD)/flow_bank) $(CHECKS)/targets_fault/flow_bank
+	@openroad -python -exit scripts/plant_target_faults.py $(TOP_DATABASE) \
+	  $(CHECKS)/targets_fault/flow_top/$(notdir $(TOP_DATABASE)) 2>&1 | grep '^planted'
+	@cp tests/cases/workload_figures_short.log $(CHECKS)/targets_fault/tb/workload.log
+	@openroad -python -exit scripts/check_targets.py $(CHECKS)/targets_fault 2>&1 \
+	  | grep -v -e '^swig' -e '^\[WARNING' | tee $(CHECKS)/targets_fault/report.txt; \
+	  for row in "^orientation u_bank_5 .* FAIL" "^channel width .* FAIL" "^translations_per_cycle .* FAIL" \
+	    "^hit_latency .* FAIL"; do \
+	    grep -q "$$row" $(CHECKS)/targets_fault/report.txt || { echo "targets fault: no row '$$row'"; exit 1; }; \
+	  done
+	@echo "targets fault: found, as it must be"

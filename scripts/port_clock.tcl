@@ -1,0 +1,93 @@
+# CLOCK ARRIVAL AT PORT REGISTERS
+# Prints the clock arrival at every register on a port path of the bank (LEVEL = atg_bank) or on a path
+# to or from a bank pin at the top (LEVEL = atg_top), and the arrival at each bank's clock pin.
+set level $::env(LEVEL)
+set block_views [expr {$level eq "atg_top" ? [list atg_bank $::env(BANK_VIEWS)] : {}}]
+source flow/platform.tcl
+read_db $::env(DATABASE)
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Registers are found by odb through buffers and inverters, which repair may have put on the way.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc registers_after {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth > 16} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      lappend found {*}[registers_after [$output getNet] [expr {$depth + 1}]]
+    } elseif {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc register_before {net depth} {
+  if {$net eq "NULL" || $depth > 16} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      return [register_before [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      return [list $inst]
+    }
+  }
+  return {}
+}
+
+# The first report builds the timing graph that the pin queries read
+report_worst_slack -max
+proc arrival {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "no pin $name"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+set block [ord::get_db_block]
+set registers {}
+set skip {^(core_clk|cfg_clk|core_rst_n|scan_en|scan_in|scan_out)}
+if {$level eq "atg_bank"} {
+  foreach bterm [$block getBTerms] {
+    if {[regexp $skip [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend registers {*}[registers_after [$bterm getNet] 0]
+    } else {
+      lappend registers {*}[register_before [$bterm getNet] 0]
+    }
+  }
+} else {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "atg_bank"} continue
+    foreach iterm [$inst getITerms] {
+      if {[regexp $skip [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      if {[$iterm isInputSignal]} {
+        lappend registers {*}[register_before [$iterm getNet] 0]
+      } elseif {[$iterm isOutputSignal]} {
+        lappend registers {*}[registers_after [$iterm getNet] 0]
+      }
+    }
+    puts "BANKPIN [$inst getName] [arrival [$inst getName]/core_clk]"
+  }
+}
+foreach name [lsort -unique [lmap inst $registers {$inst getName}]] {
+  puts "PORTREG $name [arrival $name/CLK]"
+}
