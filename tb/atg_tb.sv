@@ -1,0 +1,2275 @@
+module atg_tb;
+
+  // CONSTANTS
+  localparam int TXN_MAX = 65536;
+  localparam int CYCLE_MAX = 65536;
+  localparam int CORE_GRACE = 4;          // raw reset to ports, through the 2-flop synchroniser
+  localparam int AXI_GRACE = 8;
+  localparam int INIT_CYCLES = 256;       // post-reset walk of every row
+  localparam int EAST_LATENCY = 11;
+  localparam int WEST_LATENCY = 9;
+  localparam int ORDER_SLACK = 3;         // unknown lane-queue wait on either side
+
+  localparam int S_DONE = 0;
+  localparam int S_EAST = 1;              // accepted, header due at +11
+  localparam int S_HELD = 2;              // deferred, the link holds the payload
+  localparam int S_ANSWER = 3;            // translated, the link owes a response
+  localparam int S_WEST = 4;              // response accepted, due west at +9
+  localparam int S_COMPLETE = 5;          // rejected, a local completion is owed
+  localparam int S_EARLY = 6;             // parked entry completed before its rejected header
+
+  localparam int META_MUST_TRANSLATE = 32'h0010_0000;
+  localparam int META_MUST_DEFER = 32'h0020_0000;
+  localparam int META_MEASURE = 32'h0040_0000;
+  localparam int META_OWN_PAIR = 32'h0080_0000;
+  localparam int META_EXPECTED = 32'h0100_0000;
+  localparam int META_INDEX = 32'h000f_ffff;
+
+  localparam logic [11:0] REG_STATUS = 12'h000;
+  localparam logic [11:0] REG_INVALIDATE = 12'h004;
+  localparam logic [11:0] REG_ECC_INJECT = 12'h008;
+  localparam logic [11:0] REG_ECC_LOG = 12'h010;
+  localparam logic [11:0] REG_ECC_SINGLE = 12'h014;
+  localparam logic [11:0] REG_ECC_DOUBLE = 12'h018;
+  localparam logic [11:0] REG_REMAP = 12'h100;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // RUN
+  string test;
+  real   period_ns;
+  int    cycle;
+  int    errors;
+  int    max_cycles;
+  bit    stopping;
+  int    stop_cycle;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic core_model_reset;
+  logic cfg_model_reset;
+  bit   core_in_reset;
+  bit   cfg_in_reset;
+  int   core_reset_cycle;
+  int   core_release_cycle;
+  int   cfg_reset_cycle;
+
+  // DUT PORTS
+  logic [3:0]   west_req_valid;
+  logic [3:0]   west_req_ready;
+  logic [319:0] west_req_data;
+  logic [3:0]   west_rsp_valid;
+  logic [159:0] west_rsp_data;
+  logic [3:0]   west_rsp_credit;
+  logic [3:0]   east_req_valid;
+  logic [319:0] east_req_data;
+  logic [3:0]   east_req_credit;
+  logic [3:0]   east_rsp_valid;
+  logic [3:0]   east_rsp_ready;
+  logic [159:0] east_rsp_data;
+  logic         fill_req_valid;
+  logic         fill_req_ready;
+  logic [26:0]  fill_req_window;
+  logic         fill_rsp_valid;
+  logic         fill_rsp_ready;
+  logic [26:0]  fill_rsp_window;
+  logic         fill_rsp_found;
+  logic [9:0]   fill_rsp_node;
+  logic [20:0]  fill_rsp_frame;
+  logic [3:0]   fill_rsp_perm;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_en;
+  logic         test_mode;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  atg_top dut (
+    .core_clk        (core_clk),
+    .cfg_clk         (cfg_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .west_req_valid  (west_req_valid),
+    .west_req_ready  (west_req_ready),
+    .west_req_data   (west_req_data),
+    .west_rsp_valid  (west_rsp_valid),
+    .west_rsp_data   (west_rsp_data),
+    .west_rsp_credit (west_rsp_credit),
+    .east_req_valid  (east_req_valid),
+    .east_req_data   (east_req_data),
+    .east_req_credit (east_req_credit),
+    .east_rsp_valid  (east_rsp_valid),
+    .east_rsp_ready  (east_rsp_ready),
+    .east_rsp_data   (east_rsp_data),
+    .fill_req_valid  (fill_req_valid),
+    .fill_req_ready  (fill_req_ready),
+    .fill_req_window (fill_req_window),
+    .fill_rsp_valid  (fill_rsp_valid),
+    .fill_rsp_ready  (fill_rsp_ready),
+    .fill_rsp_window (fill_rsp_window),
+    .fill_rsp_found  (fill_rsp_found),
+    .fill_rsp_node   (fill_rsp_node),
+    .fill_rsp_frame  (fill_rsp_frame),
+    .fill_rsp_perm   (fill_rsp_perm),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // PORT MODELS
+  tb_fabric_station u_fabric (
+    .clk             (core_clk),
+    .model_reset     (core_model_reset),
+    .cycle           (cycle),
+    .west_req_valid  (west_req_valid),
+    .west_req_ready  (west_req_ready),
+    .west_req_data   (west_req_data),
+    .west_rsp_valid  (west_rsp_valid),
+    .west_rsp_data   (west_rsp_data),
+    .west_rsp_credit (west_rsp_credit)
+  );
+
+  tb_link_layer u_link (
+    .clk             (core_clk),
+    .model_reset     (core_model_reset),
+    .cycle           (cycle),
+    .east_req_valid  (east_req_valid),
+    .east_req_data   (east_req_data),
+    .east_req_credit (east_req_credit),
+    .east_rsp_valid  (east_rsp_valid),
+    .east_rsp_ready  (east_rsp_ready),
+    .east_rsp_data   (east_rsp_data)
+  );
+
+  tb_fill_walker u_walker (
+    .clk             (core_clk),
+    .model_reset     (core_model_reset),
+    .cycle           (cycle),
+    .fill_req_valid  (fill_req_valid),
+    .fill_req_ready  (fill_req_ready),
+    .fill_req_window (fill_req_window),
+    .fill_rsp_valid  (fill_rsp_valid),
+    .fill_rsp_ready  (fill_rsp_ready),
+    .fill_rsp_window (fill_rsp_window),
+    .fill_rsp_found  (fill_rsp_found),
+    .fill_rsp_node   (fill_rsp_node),
+    .fill_rsp_frame  (fill_rsp_frame),
+    .fill_rsp_perm   (fill_rsp_perm)
+  );
+
+  tb_axi_master u_axi (
+    .cfg_clk         (cfg_clk),
+    .abort           (cfg_model_reset),
+    .cycle           (cycle),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp)
+  );
+
+  // CLOCK GENERATION
+  // cfg_clk toggles on every core rising edge, so its rising edges fall on every other core rising edge.
+  initial begin
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns * 0.5 * 1ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial cycle = 0;
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // ERRORS AND WATCHDOG
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int error_total();
+    return errors + u_fabric.errors + u_link.errors + u_walker.errors + u_axi.errors;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (cycle >= max_cycles && !stopping)
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test, max_cycles));
+    if (error_total() > 0 && !stopping) begin
+      stopping = 1;
+      stop_cycle = cycle + 20;
+    end
+    if (stopping && cycle >= stop_cycle) begin
+      $display("BENCH FAIL run %s: %0d errors", test, error_total());
+      $finish;
+    end
+  end
+
+  // CASE FILES
+  logic [63:0]  page_lines [0:4095];
+  logic [31:0]  remap_lines [0:63];
+  logic [26:0]  thrash_lines [0:15];
+  logic [26:0]  readonly_lines [0:15];
+  logic [26:0]  negative_lines [0:15];
+  logic [323:0] request_lines [0:4095];
+  logic [83:0]  expect_lines [0:16383];
+  int           page_count;
+  int           request_count;
+  int           expect_count;
+  int           expect_by_lane [4][$];
+
+  function automatic int count_lines(string name);
+    int     file;
+    int     lines;
+    string  text;
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s is missing", name));
+      return 0;
+    end
+    lines = 0;
+    while ($fgets(text, file) > 0) begin
+      if (text.len() > 1 && text.substr(0, 1) != "//")
+        lines++;
+    end
+    $fclose(file);
+    return lines;
+  endfunction
+
+  // WINDOWS
+  logic [26:0] page_windows [$];
+  logic [26:0] work_windows [8][$];
+  logic [26:0] thrash_windows [$];
+  logic [26:0] readonly_window [8];
+  logic [26:0] negative_window [8];
+  bit          set_used [8][256];
+  bit          node_used [1024];
+  logic [35:0] page_old [logic [26:0]];  // mapping before a page-table change
+  int          page_old_until [logic [26:0]];
+  logic [26:0] moved_windows [$];
+  int          fresh_tag;
+
+  function automatic logic [10:0] fold(logic [15:0] tag);
+    return tag[10:0] ^ {6'b0, tag[15:11]};
+  endfunction
+
+  function automatic logic [10:0] index_of(logic [26:0] window);
+    return window[10:0] ^ fold(window[26:11]);
+  endfunction
+
+  function automatic int bank_of(logic [26:0] window);
+    logic [10:0] index;
+    index = index_of(window);
+    return int'(index[2:0]);
+  endfunction
+
+  function automatic int set_of(logic [26:0] window);
+    logic [10:0] index;
+    index = index_of(window);
+    return int'(index[10:3]);
+  endfunction
+
+  function automatic logic [26:0] window_from(int bank, int set, logic [15:0] tag);
+    logic [10:0] index;
+    index = {8'(set), 3'(bank)};
+    return {tag, index ^ fold(tag)};
+  endfunction
+
+  function automatic bit permitted(logic [5:0] opcode, logic [3:0] perm);
+    case (opcode[5:3])
+      3'd1: return perm[1];
+      3'd2: return perm[2];
+      default: return perm[0];
+    endcase
+  endfunction
+
+  function automatic void add_page(logic [26:0] window, logic found, logic [9:0] node, logic [20:0] frame,
+                                   logic [3:0] perm);
+    u_walker.map(window, found, node, frame, perm);
+    page_windows.push_back(window);
+    set_used[bank_of(window)][set_of(window)] = 1;
+    if (found)
+      node_used[node] = 1;
+  endfunction
+
+  // A window of its own in an unused set of the bank, so that its first fill goes to way 0.
+  function automatic logic [26:0] fresh_window(int bank, logic [9:0] node, logic [20:0] frame,
+                                               logic [3:0] perm);
+    logic [26:0] window;
+    int          set;
+    set = pair_span - 1;
+    while (set >= 0) begin
+      if (!set_used[bank][set]) begin
+        fresh_tag++;
+        window = window_from(bank, set, 16'(16'hc000 + fresh_tag));
+        add_page(window, 1'b1, node, frame, perm);
+        return window;
+      end
+      set--;
+    end
+    fail($sformatf("no unused set left in bank %0d", bank));
+    return '0;
+  endfunction
+
+  function automatic logic [9:0] fresh_node();
+    int node;
+    node = 4 * pair_span - 1;
+    while (node > 0) begin
+      if (!node_used[node]) begin
+        node_used[node] = 1;
+        return 10'(node);
+      end
+      node--;
+    end
+    fail("no unused node left");
+    return '0;
+  endfunction
+
+  function automatic void move_node(logic [9:0] node, logic [9:0] new_node);
+    logic [35:0] entry;
+    foreach (page_windows[i]) begin
+      entry = u_walker.lookup(page_windows[i]);
+      if (entry[35] && entry[34:25] == node) begin
+        page_old[page_windows[i]] = entry;
+        page_old_until[page_windows[i]] = 32'h7fff_ffff;
+        moved_windows.push_back(page_windows[i]);
+        u_walker.map(page_windows[i], 1'b1, new_node, entry[24:4] ^ 21'h15a5a, entry[3:0]);
+      end
+    end
+    node_used[new_node] = 1;
+  endfunction
+
+  // Requests whose reference cycle is after the invalidate was seen done must use the new mapping.
+  function automatic void fence_moved(int done_cycle);
+    foreach (moved_windows[i])
+      page_old_until[moved_windows[i]] = done_cycle;
+    moved_windows.delete();
+  endfunction
+
+  // Returns 1 when the page table allows this translation for a lookup at reference cycle when.
+  function automatic bit translation_allowed(logic [26:0] window, logic [9:0] node, logic [20:0] frame,
+                                             int when, output logic [3:0] perm);
+    logic [35:0] entry;
+    perm = '0;
+    entry = u_walker.lookup(window);
+    if (entry[35] && entry[34:25] == node && entry[24:4] == frame) begin
+      perm = entry[3:0];
+      return 1;
+    end
+    if (page_old.exists(window) && when <= page_old_until[window]) begin
+      entry = page_old[window];
+      if (entry[35] && entry[34:25] == node && entry[24:4] == frame) begin
+        perm = entry[3:0];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Statuses a failed replay may end with: bit 3 unmapped window, bit 2 permission fault.
+  function automatic logic [3:0] replay_faults(logic [26:0] window, logic [5:0] opcode, int when);
+    logic [3:0]  result;
+    logic [35:0] entry;
+    result = '0;
+    entry = u_walker.lookup(window);
+    if (!entry[35])
+      result[3] = 1'b1;
+    else if (!permitted(opcode, entry[3:0]))
+      result[2] = 1'b1;
+    if (page_old.exists(window) && when <= page_old_until[window]) begin
+      entry = page_old[window];
+      if (!entry[35])
+        result[3] = 1'b1;
+      else if (!permitted(opcode, entry[3:0]))
+        result[2] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  // REMAP SHADOW {valid, requester}
+  logic [10:0] remap_now [64];
+  logic [10:0] remap_before [64];
+  logic [10:0] remap_staged [64];
+  bit          remap_pending [64];
+  int          remap_written [64];
+
+  function automatic void clear_remap_shadow();
+    for (int agent = 0; agent < 64; agent++) begin
+      remap_now[agent] = '0;
+      remap_before[agent] = '0;
+      remap_staged[agent] = '0;
+      remap_pending[agent] = 0;
+      remap_written[agent] = 0;
+    end
+  endfunction
+
+  // TRANSACTIONS
+  logic [79:0] t_request [TXN_MAX];
+  int          t_lane [TXN_MAX];
+  int          t_accept [TXN_MAX];
+  int          t_first [TXN_MAX];
+  int          t_state [TXN_MAX];
+  int          t_meta [TXN_MAX];
+  logic [3:0]  t_statuses [TXN_MAX];
+  logic [1:0]  t_early_status [TXN_MAX];
+  logic [9:0]  t_tag [TXN_MAX];
+  logic [9:0]  t_requester [TXN_MAX];
+  logic [10:0] t_remap_a [TXN_MAX];
+  logic [10:0] t_remap_b [TXN_MAX];
+  int          txn_count;
+  int          open_count;
+  bit          open_ids [int];
+
+  typedef struct packed {
+    int          due;
+    int          id;
+    logic [39:0] data;
+  } west_due_t;
+
+  typedef struct packed {
+    int first;
+    int resolved;
+    int id;
+  } order_t;
+
+  int          east_due [4][$];
+  west_due_t   west_due [4][$];
+  int          tag_owner [1024];
+  int          bank_tags [8];
+  int          bank_parked [8];
+  int          bank_crowded [8];          // last cycle with the tags or pending queue near full
+  int          retry_seen [8];
+  order_t      window_order [logic [26:0]][$];
+  bit          window_seen [logic [26:0]];
+  logic [3:0]  west_ready_history [32];
+  logic [3:0]  east_ready_history [32];
+  int          last_progress;
+  bit          monitor_on;
+  int          last_fill_cycle;
+  logic [26:0] last_fill_window;
+
+  // agent and transaction pairs of the bench's own requests, unique while open
+  bit          pair_busy [64][256];
+  int          pair_next [64];
+  int          search_limit;              // loop bounds kept as variables so that the searches stay loops
+  int          pair_span;
+
+  // MEASUREMENT
+  bit          measuring;
+  int          measure_accept [4][$];
+  int          measure_answer [4][$];
+  int          measure_bank_east [4][$];
+  int          measure_bank_west [4][$];
+  int          translated_at [CYCLE_MAX];
+  int          west_at [CYCLE_MAX];
+  int          hit_min [8];
+  int          hit_max [8];
+  int          answer_min [8];
+  int          answer_max [8];
+  int          measured_first_east;
+  int          measured_last_east;
+  int          measured_first_west;
+  int          measured_last_west;
+  int          ready_check_from;
+  int          ready_check_to;
+  int          answer_ready_from;
+  int          answer_ready_to;
+
+  function automatic void clear_scoreboard();
+    foreach (open_ids[id]) begin
+      if (t_meta[id] & META_OWN_PAIR)
+        pair_busy[t_request[id][73:68]][t_request[id][67:60]] = 0;
+      t_state[id] = S_DONE;
+    end
+    open_ids.delete();
+    open_count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      east_due[lane].delete();
+      west_due[lane].delete();
+      measure_accept[lane].delete();
+      measure_answer[lane].delete();
+      measure_bank_east[lane].delete();
+      measure_bank_west[lane].delete();
+    end
+    for (int tag = 0; tag < 1024; tag++)
+      tag_owner[tag] = -1;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_tags[bank] = 0;
+      bank_parked[bank] = 0;
+    end
+    window_order.delete();
+    window_seen.delete();
+  endfunction
+
+  function automatic void finish_txn(int id);
+    if (t_meta[id] & META_OWN_PAIR)
+      pair_busy[t_request[id][73:68]][t_request[id][67:60]] = 0;
+    t_state[id] = S_DONE;
+    open_ids.delete(id);
+    open_count--;
+  endfunction
+
+  function automatic string describe(int id);
+    logic [79:0] request;
+    request = t_request[id];
+    return $sformatf("request %0d (lane %0d, accepted %0d, agent %0d, txn %02x, opcode %02x, window %07x bank %0d set %0d)",
+                     id, t_lane[id], t_accept[id], request[73:68], request[67:60], request[79:74],
+                     request[59:33], bank_of(request[59:33]), set_of(request[59:33]));
+  endfunction
+
+  function automatic string header_text(logic [79:0] header);
+    return $sformatf("opcode %02x kind %0d requester %03x tag %03x node %03x frame %06x offset %06x",
+                     header[79:74], header[73:72], header[71:62], header[61:52], header[51:42],
+                     header[41:21], header[20:0]);
+  endfunction
+
+  function automatic bit requester_matches(int id, logic [9:0] requester);
+    return (t_remap_a[id][10] && t_remap_a[id][9:0] == requester)
+        || (t_remap_b[id][10] && t_remap_b[id][9:0] == requester);
+  endfunction
+
+  function automatic bit agent_may_be_unmapped(int id);
+    return !t_remap_a[id][10] || !t_remap_b[id][10];
+  endfunction
+
+  // ORDER PER WINDOW
+  // A request whose first lookup surely issued before another's must not resolve surely after it.
+  function automatic void resolve(int id, int now);
+    logic [26:0] window;
+    order_t      entry;
+    window = t_request[id][59:33];
+    if (window_order.exists(window)) begin
+      for (int i = 0; i < window_order[window].size(); i++) begin
+        entry = window_order[window][i];
+        if (t_first[id] + ORDER_SLACK < entry.first && now > entry.resolved + ORDER_SLACK)
+          fail($sformatf("window %07x: %s resolved in %0d, after the younger request %0d resolved in %0d",
+                         window, describe(id), now, entry.id, entry.resolved));
+      end
+    end
+    entry.first = t_first[id];
+    entry.resolved = now;
+    entry.id = id;
+    window_order[window].push_back(entry);
+    if (window_order[window].size() > 48)
+      void'(window_order[window].pop_front());
+  endfunction
+
+  function automatic void take_tag(int id, logic [9:0] tag);
+    tag_owner[tag] = id;
+    t_tag[id] = tag;
+    bank_tags[tag[9:7]]++;
+  endfunction
+
+  function automatic void drop_tag(int id);
+    tag_owner[t_tag[id]] = -1;
+    bank_tags[t_tag[id][9:7]]--;
+  endfunction
+
+  // ACCEPTANCE
+  function automatic void accept_request(int lane, logic [79:0] request, int meta, int now);
+    int          id;
+    logic [5:0]  agent;
+    id = txn_count;
+    if (id >= TXN_MAX) begin
+      fail("transaction table full");
+      return;
+    end
+    txn_count++;
+    agent = request[73:68];
+    t_request[id] = request;
+    t_lane[id] = lane;
+    t_accept[id] = now;
+    t_first[id] = 0;
+    t_state[id] = S_EAST;
+    t_meta[id] = meta;
+    t_statuses[id] = '0;
+    t_early_status[id] = '0;
+    t_tag[id] = '0;
+    t_requester[id] = '0;
+    t_remap_a[id] = remap_now[agent];
+    if (remap_pending[agent])
+      t_remap_b[id] = remap_staged[agent];
+    else if (now <= remap_written[agent])
+      t_remap_b[id] = remap_before[agent];
+    else
+      t_remap_b[id] = remap_now[agent];
+    window_seen[request[59:33]] = 1;
+    east_due[lane].push_back(id);
+    open_ids[id] = 1;
+    open_count++;
+    if (measuring && (meta & META_MEASURE)) begin
+      measure_accept[lane].push_back(now);
+      measure_bank_east[lane].push_back(bank_of(request[59:33]));
+    end
+  endfunction
+
+  // FIRST HEADER, 11 CYCLES AFTER ACCEPTANCE
+  function automatic void first_header(int id, logic [79:0] header, int now);
+    logic [79:0] request;
+    logic [26:0] window;
+    logic [1:0]  kind;
+    logic [9:0]  tag;
+    logic [3:0]  perm;
+    logic [3:0]  faults;
+    logic [83:0] expected;
+    int          bank;
+    request = t_request[id];
+    window = request[59:33];
+    bank = bank_of(window);
+    kind = header[73:72];
+    tag = header[61:52];
+    t_first[id] = now;
+
+    if (header[79:74] != request[79:74])
+      fail($sformatf("%s: east opcode %02x", describe(id), header[79:74]));
+
+    if (t_meta[id] & META_EXPECTED) begin
+      expected = expect_lines[t_meta[id] & META_INDEX];
+      if ({header[79:62], 10'd0, header[51:0]} != expected[79:0])
+        fail($sformatf("%s: east header %s, expected %s", describe(id), header_text(header),
+                       header_text(expected[79:0])));
+    end
+
+    case (kind)
+      2'd0: begin
+        if (t_meta[id] & META_MUST_DEFER)
+          fail($sformatf("%s: translated at its first lookup, expected a miss", describe(id)));
+        if (!requester_matches(id, header[71:62]))
+          fail($sformatf("%s: translated with requester %03x, remap table gives %03x/%03x", describe(id),
+                         header[71:62], t_remap_a[id], t_remap_b[id]));
+        if (int'(tag[9:7]) != bank)
+          fail($sformatf("%s: tag %03x names bank %0d", describe(id), tag, tag[9:7]));
+        if (tag_owner[tag] >= 0)
+          fail($sformatf("%s: tag %03x is still in use by request %0d", describe(id), tag, tag_owner[tag]));
+        if (!translation_allowed(window, header[51:42], header[41:21], now - EAST_LATENCY, perm))
+          fail($sformatf("%s: translated to node %03x frame %06x, not in the page table", describe(id),
+                         header[51:42], header[41:21]));
+        else if (!permitted(request[79:74], perm))
+          fail($sformatf("%s: translated although permission %x forbids it", describe(id), perm));
+        if (header[20:0] != request[32:12])
+          fail($sformatf("%s: offset %06x", describe(id), header[20:0]));
+        t_requester[id] = header[71:62];
+        take_tag(id, tag);
+        t_state[id] = S_ANSWER;
+        resolve(id, now);
+        if (measuring && (t_meta[id] & META_MEASURE) && now < CYCLE_MAX)
+          translated_at[now]++;
+      end
+      2'd1: begin
+        if (t_meta[id] & META_MUST_TRANSLATE)
+          fail($sformatf("%s: deferred, expected a hit that leaves translated", describe(id)));
+        if (!requester_matches(id, header[71:62]))
+          fail($sformatf("%s: deferred with requester %03x, remap table gives %03x/%03x", describe(id),
+                         header[71:62], t_remap_a[id], t_remap_b[id]));
+        if (int'(tag[9:7]) != bank)
+          fail($sformatf("%s: tag %03x names bank %0d", describe(id), tag, tag[9:7]));
+        if (tag_owner[tag] >= 0)
+          fail($sformatf("%s: tag %03x is still in use by request %0d", describe(id), tag, tag_owner[tag]));
+        if (header[51:21] != '0 || header[20:0] != request[32:12])
+          fail($sformatf("%s: deferred header %s", describe(id), header_text(header)));
+        t_requester[id] = header[71:62];
+        take_tag(id, tag);
+        bank_parked[bank]++;
+        t_state[id] = S_HELD;
+      end
+      2'd2: begin
+        fail($sformatf("%s: replayed kind at its first lookup: %s", describe(id), header_text(header)));
+        t_state[id] = S_DONE;
+      end
+      default: begin
+        if (t_meta[id] & (META_MUST_TRANSLATE | META_MUST_DEFER))
+          fail($sformatf("%s: rejected at its first lookup: %s", describe(id), header_text(header)));
+        if (header[61:0] != '0)
+          fail($sformatf("%s: rejected header with fields set: %s", describe(id), header_text(header)));
+        faults = replay_faults(window, request[79:74], now - EAST_LATENCY);
+        if (header[71:62] == '0 && agent_may_be_unmapped(id))
+          t_statuses[id][2] = 1'b1;
+        if (requester_matches(id, header[71:62])) begin
+          t_statuses[id][1] = 1'b1;
+          t_statuses[id][2] = t_statuses[id][2] | faults[2];
+          if (!faults[2])
+            retry_seen[bank]++;
+        end
+        if (t_statuses[id] == '0)
+          fail($sformatf("%s: rejected with requester %03x, remap table gives %03x/%03x", describe(id),
+                         header[71:62], t_remap_a[id], t_remap_b[id]));
+        t_state[id] = S_COMPLETE;
+      end
+    endcase
+  endfunction
+
+  // TOKEN HEADERS: REPLAYS AND REJECTIONS OF PARKED REQUESTS
+  function automatic void token_header(int lane, logic [79:0] header, int now);
+    logic [1:0]  kind;
+    logic [9:0]  tag;
+    logic [3:0]  perm;
+    logic [3:0]  faults;
+    logic [79:0] request;
+    logic [26:0] window;
+    int          id;
+    kind = header[73:72];
+    tag = header[61:52];
+    if (west_ready_history[(now - EAST_LATENCY) & 31][lane])
+      fail($sformatf("east transfer on lane %0d with no acceptance and no bubble 11 cycles before: %s", lane,
+                     header_text(header)));
+    id = tag_owner[tag];
+    if (id < 0 || !(t_state[id] == S_HELD || t_state[id] == S_EARLY)) begin
+      fail($sformatf("east transfer on lane %0d is no request's and its tag holds no parked request: %s",
+                     lane, header_text(header)));
+      return;
+    end
+    request = t_request[id];
+    window = request[59:33];
+    if (header[79:74] != request[79:74] || header[71:62] != t_requester[id])
+      fail($sformatf("%s: replay header %s does not carry its opcode and requester %03x", describe(id),
+                     header_text(header), t_requester[id]));
+    case (kind)
+      2'd0: fail($sformatf("%s: translated kind in a replay slot", describe(id)));
+      2'd1: begin
+        if (header[51:21] != '0 || header[20:0] != request[32:12])
+          fail($sformatf("%s: deferred again with %s", describe(id), header_text(header)));
+      end
+      2'd2: begin
+        if (t_state[id] == S_EARLY)
+          fail($sformatf("%s: replayed after its local completion was sent", describe(id)));
+        if (!translation_allowed(window, header[51:42], header[41:21], now - EAST_LATENCY, perm))
+          fail($sformatf("%s: replayed to node %03x frame %06x, not in the page table", describe(id),
+                         header[51:42], header[41:21]));
+        else if (!permitted(request[79:74], perm))
+          fail($sformatf("%s: replayed although permission %x forbids it", describe(id), perm));
+        if (header[20:0] != request[32:12])
+          fail($sformatf("%s: replay offset %06x", describe(id), header[20:0]));
+        bank_parked[bank_of(window)]--;
+        t_state[id] = S_ANSWER;
+        resolve(id, now);
+      end
+      default: begin
+        if (!header[0] || header[51:1] != '0)
+          fail($sformatf("%s: rejected replay without the HELD flag or with fields set: %s", describe(id),
+                         header_text(header)));
+        faults = replay_faults(window, request[79:74], now - EAST_LATENCY) & 4'b1100;
+        if (faults == '0)
+          fail($sformatf("%s: rejected on replay, but the window is mapped with permission", describe(id)));
+        bank_parked[bank_of(window)]--;
+        drop_tag(id);
+        resolve(id, now);
+        if (t_state[id] == S_EARLY) begin
+          if (!faults[t_early_status[id]])
+            fail($sformatf("%s: completed with status %0d before its rejection", describe(id),
+                           t_early_status[id]));
+          finish_txn(id);
+        end else begin
+          t_statuses[id] = faults;
+          t_state[id] = S_COMPLETE;
+        end
+      end
+    endcase
+  endfunction
+
+  // LOCAL COMPLETIONS
+  function automatic void local_completion(int lane, logic [39:0] data, int now);
+    logic [1:0]  status;
+    logic [79:0] request;
+    logic [3:0]  faults;
+    int          found;
+    status = data[25:24];
+    if (east_ready_history[(now - WEST_LATENCY) & 31][lane])
+      fail($sformatf("west transfer on lane %0d with no response accepted and no bubble 9 cycles before", lane));
+    if (data[5:0] != '0)
+      fail($sformatf("local completion on lane %0d with user %02x", lane, data[5:0]));
+    found = -1;
+    foreach (open_ids[id]) begin
+      request = t_request[id];
+      if (found < 0 && (t_state[id] == S_COMPLETE || t_state[id] == S_HELD)
+          && data[39:34] == request[73:68] && data[33:26] == request[67:60]
+          && data[23:18] == request[79:74] && data[17:6] == request[11:0]) begin
+        if (t_state[id] == S_COMPLETE && t_statuses[id][status])
+          found = id;
+        if (t_state[id] == S_HELD && (status == 2'd2 || status == 2'd3)) begin
+          faults = replay_faults(request[59:33], request[79:74], now - WEST_LATENCY);
+          if (faults[status])
+            found = id;
+        end
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("local completion on lane %0d (agent %0d txn %02x status %0d opcode %02x attributes %03x) matches no request owed one",
+                     lane, data[39:34], data[33:26], status, data[23:18], data[17:6]));
+      return;
+    end
+    request = t_request[found];
+    if (t_state[found] == S_HELD) begin
+      t_state[found] = S_EARLY;
+      t_early_status[found] = status;
+      return;
+    end
+    if (status == 2'd1 && bank_crowded[bank_of(request[59:33])] < t_first[found] - 24)
+      fail($sformatf("%s: retry completion although its bank had free tags and pending entries", describe(found)));
+    finish_txn(found);
+  endfunction
+
+  // MONITOR
+  always @(posedge core_clk) begin
+    if (monitor_on)
+      monitor(cycle);
+  end
+
+  task automatic monitor(int now);
+    logic [79:0] header;
+    logic [39:0] data;
+    logic [79:0] request;
+    west_due_t   item;
+    int          id;
+    bit          slot;
+    int          latency;
+    int          bank;
+
+    // ports held not ready in reset and during the initialisation walk
+    if ((core_in_reset && now >= core_reset_cycle + CORE_GRACE)
+        || (!core_in_reset && now < core_release_cycle + INIT_CYCLES)) begin
+      if (west_req_ready != '0 || east_rsp_ready != '0 || fill_rsp_ready)
+        fail($sformatf("ready during core reset or initialisation (west %b east %b fill %b)", west_req_ready,
+                       east_rsp_ready, fill_rsp_ready));
+    end
+    if (((core_in_reset && now >= core_reset_cycle + AXI_GRACE)
+         || (!core_in_reset && now < core_release_cycle + INIT_CYCLES))
+        && (axi_awready || axi_wready || axi_arready))
+      fail("AXI ready during core reset or initialisation");
+    if (core_in_reset && now >= core_reset_cycle + CORE_GRACE
+        && (east_req_valid != '0 || west_rsp_valid != '0 || fill_req_valid))
+      fail("transfer offered during core reset");
+    if (cfg_in_reset && now >= cfg_reset_cycle + AXI_GRACE && (axi_awready || axi_wready || axi_arready))
+      fail("AXI ready during cfg reset");
+
+    west_ready_history[now & 31] = west_req_ready;
+    east_ready_history[now & 31] = east_rsp_ready;
+    if (core_in_reset)
+      return;
+
+    // acceptances
+    for (int lane = 0; lane < 4; lane++) begin
+      if (west_req_valid[lane] && west_req_ready[lane]) begin
+        accept_request(lane, west_req_data[80*lane +: 80], u_fabric.shown_meta[lane], now);
+        last_progress = now;
+      end
+      if (now >= ready_check_from && now <= ready_check_to && !west_req_ready[lane])
+        fail($sformatf("lane %0d not ready in the sustained window with four banks a cycle", lane));
+      if (now >= answer_ready_from && now <= answer_ready_to && east_rsp_valid[lane] && !east_rsp_ready[lane])
+        fail($sformatf("east response lane %0d not ready in the sustained window", lane));
+    end
+
+    // east transfers
+    for (int lane = 0; lane < 4; lane++) begin
+      slot = east_due[lane].size() > 0 && t_accept[east_due[lane][0]] + EAST_LATENCY == now;
+      if (east_req_valid[lane]) begin
+        last_progress = now;
+        header = east_req_data[80*lane +: 80];
+        if (slot) begin
+          id = east_due[lane].pop_front();
+          first_header(id, header, now);
+        end else begin
+          token_header(lane, header, now);
+        end
+        if (measuring && measure_accept[lane].size() > 0) begin
+          latency = now - measure_accept[lane].pop_front();
+          bank = measure_bank_east[lane].pop_front();
+          if (latency < hit_min[bank])
+            hit_min[bank] = latency;
+          if (latency > hit_max[bank])
+            hit_max[bank] = latency;
+          if (measured_first_east < 0)
+            measured_first_east = now;
+          measured_last_east = now;
+        end
+      end else if (slot) begin
+        id = east_due[lane].pop_front();
+        fail($sformatf("%s: no east transfer 11 cycles after acceptance", describe(id)));
+      end
+    end
+
+    // responses accepted from the link
+    for (int lane = 0; lane < 4; lane++) begin
+      if (east_rsp_valid[lane] && east_rsp_ready[lane]) begin
+        last_progress = now;
+        data = east_rsp_data[40*lane +: 40];
+        id = tag_owner[data[39:30]];
+        if (id < 0 || t_state[id] != S_ANSWER) begin
+          fail($sformatf("response for tag %03x accepted, but no translated request holds it", data[39:30]));
+        end else begin
+          request = t_request[id];
+          item.due = now + WEST_LATENCY;
+          item.id = id;
+          item.data = {request[73:68], request[67:60], data[29:28], request[79:74], request[11:0], data[21:16]};
+          west_due[lane].push_back(item);
+          drop_tag(id);
+          t_state[id] = S_WEST;
+          if (measuring && (t_meta[id] & META_MEASURE)) begin
+            measure_answer[lane].push_back(now);
+            measure_bank_west[lane].push_back(int'(data[39:37]));
+          end
+        end
+      end
+    end
+
+    // west transfers
+    for (int lane = 0; lane < 4; lane++) begin
+      slot = west_due[lane].size() > 0 && west_due[lane][0].due == now;
+      if (west_rsp_valid[lane]) begin
+        last_progress = now;
+        data = west_rsp_data[40*lane +: 40];
+        if (slot) begin
+          item = west_due[lane].pop_front();
+          if (data != item.data)
+            fail($sformatf("%s: west response agent %0d txn %02x status %0d opcode %02x attributes %03x user %02x, expected agent %0d txn %02x status %0d opcode %02x attributes %03x user %02x",
+                           describe(item.id), data[39:34], data[33:26], data[25:24], data[23:18], data[17:6],
+                           data[5:0], item.data[39:34], item.data[33:26], item.data[25:24], item.data[23:18],
+                           item.data[17:6], item.data[5:0]));
+          finish_txn(item.id);
+        end else begin
+          local_completion(lane, data, now);
+        end
+        if (measuring && measure_answer[lane].size() > 0) begin
+          latency = now - measure_answer[lane].pop_front();
+          bank = measure_bank_west[lane].pop_front();
+          if (latency < answer_min[bank])
+            answer_min[bank] = latency;
+          if (latency > answer_max[bank])
+            answer_max[bank] = latency;
+          if (measured_first_west < 0)
+            measured_first_west = now;
+          measured_last_west = now;
+          if (now < CYCLE_MAX)
+            west_at[now]++;
+        end
+      end else if (slot) begin
+        item = west_due[lane].pop_front();
+        fail($sformatf("%s: no west transfer 9 cycles after its response was accepted", describe(item.id)));
+      end
+    end
+
+    // fill port
+    if (fill_req_valid && fill_req_ready) begin
+      last_progress = now;
+      if (!window_seen.exists(fill_req_window))
+        fail($sformatf("fill request for window %07x that no request named", fill_req_window));
+    end
+    if (fill_rsp_valid && fill_rsp_ready) begin
+      last_progress = now;
+      last_fill_cycle = now;
+      last_fill_window = fill_rsp_window;
+    end
+
+    for (int b = 0; b < 8; b++) begin
+      if (bank_tags[b] >= 118 || bank_parked[b] >= 7)
+        bank_crowded[b] = now;
+    end
+
+    if (open_count > 0 && now - last_progress > 3000)
+      fail($sformatf("no transfer for 3000 cycles with %0d requests open", open_count));
+  endtask
+
+  // SEQUENCING HELPERS
+  task automatic tick(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic reset_core(int hold);
+    core_rst_n = 1'b0;
+    core_model_reset = 1'b1;
+    core_in_reset = 1;
+    core_reset_cycle = cycle;
+    clear_scoreboard();
+    clear_remap_shadow();
+    tick(hold);
+    core_rst_n = 1'b1;
+    core_model_reset = 1'b0;
+    core_in_reset = 0;
+    core_release_cycle = cycle;
+    last_progress = cycle;
+  endtask
+
+  task automatic reset_cfg(int hold);
+    cfg_rst_n = 1'b0;
+    cfg_model_reset = 1'b1;
+    cfg_in_reset = 1;
+    cfg_reset_cycle = cycle;
+    tick(hold);
+    cfg_rst_n = 1'b1;
+    cfg_model_reset = 1'b0;
+    cfg_in_reset = 0;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [1:0] expected);
+    logic [1:0] response;
+    bit         ok;
+    u_axi.write(address, data, 4'hf, response, ok);
+    @(negedge core_clk);
+    if (!ok)
+      fail($sformatf("AXI write to %03x did not complete", address));
+    else if (response != expected)
+      fail($sformatf("AXI write to %03x answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] response;
+    bit         ok;
+    u_axi.read(address, data, response, ok);
+    @(negedge core_clk);
+    if (!ok)
+      fail($sformatf("AXI read of %03x did not complete", address));
+    else if (response != expected)
+      fail($sformatf("AXI read of %03x answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data, OKAY);
+    if ((data & mask) != value)
+      fail($sformatf("%s: register %03x reads %08x, expected %08x under mask %08x", what, address, data, value,
+                     mask));
+  endtask
+
+  task automatic remap_write(int agent, logic [31:0] value);
+    logic [1:0] response;
+    bit         ok;
+    remap_staged[agent] = {value[31], value[9:0]};
+    remap_pending[agent] = 1;
+    u_axi.write(REG_REMAP + 12'(4 * agent), value, 4'hf, response, ok);
+    if (ok) begin
+      remap_before[agent] = remap_now[agent];
+      remap_now[agent] = remap_staged[agent];
+      remap_written[agent] = u_axi.last_cycle;
+      remap_pending[agent] = 0;
+      if (response != OKAY)
+        fail($sformatf("remap write for agent %0d answered %0d", agent, response));
+    end
+    @(negedge core_clk);
+  endtask
+
+  task automatic program_remap();
+    for (int agent = 0; agent < 64; agent++) begin
+      if (remap_lines[agent][31])
+        remap_write(agent, remap_lines[agent]);
+    end
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] data;
+    int          tries;
+    tries = 0;
+    data = '0;
+    while (!data[0] && tries < 40) begin
+      reg_read(REG_STATUS, data, OKAY);
+      tries++;
+    end
+    if (!data[0])
+      fail("STATUS never showed the initialisation done");
+    if (cycle < core_release_cycle + INIT_CYCLES)
+      fail($sformatf("STATUS showed the initialisation done %0d cycles after reset", cycle - core_release_cycle));
+  endtask
+
+  // Polls STATUS until the invalidate is over and returns the cycle at which it was seen done.
+  task automatic wait_invalidate(output int done_cycle);
+    logic [31:0] data;
+    int          tries;
+    tries = 0;
+    data = 32'h2;
+    while (data[1] && tries < 2000) begin
+      tick(16);
+      reg_read(REG_STATUS, data, OKAY);
+      tries++;
+    end
+    done_cycle = u_axi.last_cycle;
+    if (data[1])
+      fail("invalidate still busy after 2000 polls");
+    else if (data[3:2] != 2'b01)
+      fail($sformatf("invalidate ended with STATUS %08x, expected done without error", data));
+  endtask
+
+  task automatic default_models();
+    for (int lane = 0; lane < 4; lane++) begin
+      u_fabric.initial_credits[lane] = 16;
+      u_link.initial_credits[lane] = 24;
+    end
+    u_fabric.credit_delay_min = 1;
+    u_fabric.credit_delay_max = 4;
+    u_fabric.withhold = '0;
+    traffic_depth = 2;
+    u_link.credit_delay_min = 1;
+    u_link.credit_delay_max = 4;
+    u_link.withhold = '0;
+    u_link.answer_delay_min = 8;
+    u_link.answer_delay_max = 40;
+    u_link.lane_mode = 1;
+    u_link.retry_percent = 5;
+    u_link.fault_percent = 5;
+    u_link.hold_banks = '0;
+    u_walker.ready_percent = 80;
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 30;
+    u_walker.duplicate_percent = 0;
+    u_walker.hold_all = 0;
+  endtask
+
+  // Power-on reset of both domains, initialisation, remap table.
+  task automatic start_run();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_model_reset = 1'b1;
+    cfg_model_reset = 1'b1;
+    core_in_reset = 1;
+    cfg_in_reset = 1;
+    core_reset_cycle = 0;
+    cfg_reset_cycle = 0;
+    monitor_on = 1;
+    tick(20);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    core_model_reset = 1'b0;
+    cfg_model_reset = 1'b0;
+    core_in_reset = 0;
+    cfg_in_reset = 0;
+    core_release_cycle = cycle;
+    last_progress = cycle;
+    wait_init();
+    program_remap();
+  endtask
+
+  // REQUESTS
+  logic [31:0] random_state;
+
+  function automatic int random_below(int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return (limit <= 1) ? 0 : int'(random_state % limit);
+  endfunction
+
+  function automatic logic [5:0] pick_opcode(logic [3:0] perm, bit fault);
+    logic [2:0] choices [$];
+    logic [2:0] operation;
+    if (fault) begin
+      if (!perm[1])
+        choices.push_back(3'd1);
+      if (!perm[2])
+        choices.push_back(3'd2);
+      if (!perm[0]) begin
+        choices.push_back(3'd0);
+        choices.push_back(3'(3 + random_below(5)));
+      end
+    end
+    if (choices.size() == 0) begin
+      if (perm[0]) begin
+        choices.push_back(3'd0);
+        choices.push_back(3'(3 + random_below(5)));
+      end
+      if (perm[1])
+        choices.push_back(3'd1);
+      if (perm[2])
+        choices.push_back(3'd2);
+    end
+    if (choices.size() == 0)
+      choices.push_back(3'd0);
+    operation = choices[random_below(choices.size())];
+    return {operation, 3'(random_below(7))};
+  endfunction
+
+  // Picks a free agent and transaction pair, mapped or not; -1 when none is found.
+  function automatic int claim_pair(bit mapped);
+    int agent;
+    int transaction;
+    int tries;
+    int step;
+    tries = 0;
+    while (tries < search_limit) begin
+      agent = random_below(64);
+      if (remap_now[agent][10] == mapped && !remap_pending[agent]) begin
+        step = 0;
+        while (step < pair_span) begin
+          transaction = (pair_next[agent] + step) % 256;
+          if (!pair_busy[agent][transaction]) begin
+            pair_busy[agent][transaction] = 1;
+            pair_next[agent] = (transaction + 1) % 256;
+            return agent * 256 + transaction;
+          end
+          step++;
+        end
+      end
+      tries++;
+    end
+    return -1;
+  endfunction
+
+  // Queues one request of the bench's own; returns 0 when no agent and transaction pair is free.
+  function automatic bit send(int lane, logic [26:0] window, bit fault, bit unmapped, int meta, int not_before,
+                              int forced_agent = -1);
+    logic [35:0] entry;
+    logic [79:0] request;
+    int          pair;
+    int          transaction;
+    entry = u_walker.lookup(window);
+    if (forced_agent >= 0) begin
+      pair = -1;
+      transaction = 0;
+      while (transaction < pair_span && pair < 0) begin
+        if (!pair_busy[forced_agent][transaction]) begin
+          pair_busy[forced_agent][transaction] = 1;
+          pair = forced_agent * 256 + transaction;
+        end
+        transaction++;
+      end
+    end else begin
+      pair = claim_pair(!unmapped);
+    end
+    if (pair < 0)
+      return 0;
+    request[79:74] = pick_opcode(entry[35] ? entry[3:0] : 4'b0111, fault);
+    request[73:68] = 6'(pair / 256);
+    request[67:60] = 8'(pair % 256);
+    request[59:33] = window;
+    request[32:12] = 21'(random_below(32'h0020_0000));
+    request[11:0] = 12'(random_below(4096));
+    u_fabric.push(lane, request, not_before, meta | META_OWN_PAIR);
+    return 1;
+  endfunction
+
+  task automatic wait_drain(int limit, string what);
+    int waited;
+    int first;
+    waited = 0;
+    while ((open_count > 0 || u_fabric.waiting() > 0) && waited < limit && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    if (open_count > 0 || u_fabric.waiting() > 0) begin
+      first = -1;
+      foreach (open_ids[id]) begin
+        if (first < 0)
+          first = id;
+      end
+      if (first >= 0)
+        fail($sformatf("%s: %0d requests still open after %0d cycles, the oldest %s in state %0d tag %03x", what,
+                       open_count, limit, describe(first), t_state[first], t_tag[first]));
+      else
+        fail($sformatf("%s: %0d requests never accepted after %0d cycles", what, u_fabric.waiting(), limit));
+    end
+  endtask
+
+  // BACKGROUND TRAFFIC
+  bit          traffic_on;
+  logic [3:0]  traffic_lanes;
+  int          traffic_percent;
+  int          traffic_depth;
+  int          traffic_fault_percent;
+  int          traffic_unmapped_percent;
+  int          traffic_sent;
+  logic [26:0] pool [$];
+
+  function automatic void pool_work(int bank, int first, int count);
+    for (int i = first; i < first + count && i < work_windows[bank].size(); i++)
+      pool.push_back(work_windows[bank][i]);
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (traffic_on && !core_in_reset && pool.size() > 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (traffic_lanes[lane] && u_fabric.depth(lane) < traffic_depth && random_below(100) < traffic_percent) begin
+          if (send(lane, pool[random_below(pool.size())], random_below(100) < traffic_fault_percent,
+                   random_below(100) < traffic_unmapped_percent, 0, cycle))
+            traffic_sent++;
+        end
+      end
+    end
+  end
+
+  task automatic run_traffic(int cycles, int percent, int fault_percent, int unmapped_percent);
+    traffic_lanes = 4'hf;
+    traffic_percent = percent;
+    traffic_fault_percent = fault_percent;
+    traffic_unmapped_percent = unmapped_percent;
+    traffic_on = 1;
+    tick(cycles);
+    traffic_on = 0;
+  endtask
+
+  // CASE-FILE PLAYBACK
+  // Each line is one cycle; a lane's requests keep their order if the gateway holds it not ready.
+  task automatic play_requests(string name, int meta, bit expected);
+    int base;
+    int taken [4];
+    logic [323:0] line;
+    request_count = count_lines(name);
+    if (request_count > 4096) begin
+      fail($sformatf("%s has more lines than the bench holds", name));
+      return;
+    end
+    $readmemh(name, request_lines, 0, request_count - 1);
+    for (int lane = 0; lane < 4; lane++)
+      taken[lane] = 0;
+    base = cycle + 2;
+    for (int i = 0; i < request_count; i++) begin
+      line = request_lines[i];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (line[320 + lane]) begin
+          if (expected) begin
+            if (taken[lane] >= expect_by_lane[lane].size()) begin
+              fail($sformatf("%s has more requests on lane %0d than its expected headers", name, lane));
+              return;
+            end
+            u_fabric.push(lane, line[80*lane +: 80], base + i,
+                          meta | META_EXPECTED | expect_by_lane[lane][taken[lane]]);
+          end else begin
+            u_fabric.push(lane, line[80*lane +: 80], base + i, meta);
+          end
+          taken[lane]++;
+        end
+      end
+    end
+    if (expected) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (taken[lane] != expect_by_lane[lane].size())
+          fail($sformatf("%s has %0d requests on lane %0d but %0d expected headers", name, taken[lane], lane,
+                         expect_by_lane[lane].size()));
+      end
+    end
+  endtask
+
+  task automatic load_expected(string name);
+    logic [83:0] line;
+    expect_count = count_lines(name);
+    if (expect_count > 16384) begin
+      fail($sformatf("%s has more lines than the bench holds", name));
+      return;
+    end
+    $readmemh(name, expect_lines, 0, expect_count - 1);
+    for (int lane = 0; lane < 4; lane++)
+      expect_by_lane[lane].delete();
+    for (int i = 0; i < expect_count; i++) begin
+      line = expect_lines[i];
+      expect_by_lane[line[81:80]].push_back(i);
+    end
+  endtask
+
+  // Every working-set window once, each a miss on a cold table.
+  task automatic warm_table();
+    play_requests("tests/cases/warm_req.hex", META_MUST_DEFER, 0);
+    wait_drain(request_count + 2000, "warm-up");
+  endtask
+
+  function automatic void load_cases();
+    int  count;
+    logic [63:0] line;
+    bit  special [logic [26:0]];
+    for (int i = 0; i < 4096; i++)
+      page_lines[i] = 64'h1;
+    for (int i = 0; i < 16; i++) begin
+      thrash_lines[i] = '1;
+      readonly_lines[i] = '1;
+      negative_lines[i] = '1;
+    end
+    page_count = count_lines("tests/cases/page_table.hex");
+    if (page_count == 0 || page_count > 4096)
+      return;
+    $readmemh("tests/cases/page_table.hex", page_lines, 0, page_count - 1);
+    if (count_lines("tests/cases/remap.hex") != 64)
+      fail("tests/cases/remap.hex must hold 64 lines");
+    else
+      $readmemh("tests/cases/remap.hex", remap_lines);
+    count = count_lines("tests/cases/thrash_windows.hex");
+    if (count > 0 && count <= 16)
+      $readmemh("tests/cases/thrash_windows.hex", thrash_lines, 0, count - 1);
+    count = count_lines("tests/cases/readonly_windows.hex");
+    if (count > 0 && count <= 16)
+      $readmemh("tests/cases/readonly_windows.hex", readonly_lines, 0, count - 1);
+    count = count_lines("tests/cases/negative_windows.hex");
+    if (count > 0 && count <= 16)
+      $readmemh("tests/cases/negative_windows.hex", negative_lines, 0, count - 1);
+
+    for (int i = 0; i < 16; i++) begin
+      if (thrash_lines[i] != '1) begin
+        thrash_windows.push_back(thrash_lines[i]);
+        special[thrash_lines[i]] = 1;
+      end
+      if (readonly_lines[i] != '1) begin
+        readonly_window[bank_of(readonly_lines[i])] = readonly_lines[i];
+        special[readonly_lines[i]] = 1;
+      end
+      if (negative_lines[i] != '1) begin
+        negative_window[bank_of(negative_lines[i])] = negative_lines[i];
+        special[negative_lines[i]] = 1;
+      end
+    end
+    if (thrash_windows.size() != 5)
+      fail("tests/cases/thrash_windows.hex must list five windows");
+
+    for (int i = 0; i < page_count; i++) begin
+      line = page_lines[i];
+      add_page(line[63:37], line[36], line[35:26], line[25:5], line[4:1]);
+      if (!special.exists(line[63:37]) && line[36])
+        work_windows[bank_of(line[63:37])].push_back(line[63:37]);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      if (work_windows[bank].size() < 32)
+        fail($sformatf("page table has only %0d working-set windows in bank %0d", work_windows[bank].size(),
+                       bank));
+    end
+  endfunction
+
+  // CREDIT AUDIT AND END OF RUN
+  function automatic bit east_credits_spent();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (u_link.received[lane] != u_link.granted[lane])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit west_credits_spent();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (u_fabric.received[lane] != u_fabric.granted[lane])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic feed_audit(int round);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (u_fabric.depth(lane) < 2)
+        void'(send(lane, work_windows[(round + 2 * lane) % 8][(round / 8) % 8], 0, 0, 0, cycle));
+    end
+  endtask
+
+  // With the receiver holding its returns back, the gateway must spend every credit it was given.
+  task automatic audit_credits();
+    int waited;
+    wait_drain(4000, "drain before the credit audit");
+    u_link.withhold = 4'hf;
+    waited = 0;
+    while (!east_credits_spent() && waited < 800 && !stopping) begin
+      feed_audit(waited);
+      tick(1);
+      waited++;
+    end
+    if (!east_credits_spent())
+      fail($sformatf("credit audit: east credits left unspent (granted %0d/%0d/%0d/%0d, used %0d/%0d/%0d/%0d)",
+                     u_link.granted[0], u_link.granted[1], u_link.granted[2], u_link.granted[3],
+                     u_link.received[0], u_link.received[1], u_link.received[2], u_link.received[3]));
+
+    u_fabric.withhold = 4'hf;
+    u_link.withhold = '0;
+    u_link.lane_mode = 2;
+    u_link.hold_banks = '0;
+    waited = 0;
+    while (!west_credits_spent() && waited < 1200 && !stopping) begin
+      feed_audit(waited);
+      tick(1);
+      waited++;
+    end
+    if (!west_credits_spent())
+      fail($sformatf("credit audit: west credits left unspent (granted %0d/%0d/%0d/%0d, used %0d/%0d/%0d/%0d)",
+                     u_fabric.granted[0], u_fabric.granted[1], u_fabric.granted[2], u_fabric.granted[3],
+                     u_fabric.received[0], u_fabric.received[1], u_fabric.received[2], u_fabric.received[3]));
+    u_fabric.withhold = '0;
+    wait_drain(4000, "drain after the credit audit");
+  endtask
+
+  task automatic finish_run();
+    traffic_on = 0;
+    audit_credits();
+    tick(50);
+    if (u_link.held_count != 0 || u_link.answer_count != 0)
+      fail($sformatf("link still holds %0d payloads and owes %0d responses at the end", u_link.held_count,
+                     u_link.answer_count));
+    if (open_count != 0)
+      fail($sformatf("%0d requests unaccounted for at the end", open_count));
+    $display("FIGURE cycles %0d", cycle);
+    if (error_total() == 0) begin
+      $display("run %s: %0d requests", test, txn_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL run %s: %0d errors", test, error_total());
+    end
+    $finish;
+  endtask
+
+  // FIGURES
+  function automatic void clear_measurement();
+    for (int bank = 0; bank < 8; bank++) begin
+      hit_min[bank] = 32'h7fff_ffff;
+      hit_max[bank] = 0;
+      answer_min[bank] = 32'h7fff_ffff;
+      answer_max[bank] = 0;
+    end
+    for (int i = 0; i < CYCLE_MAX; i++) begin
+      translated_at[i] = 0;
+      west_at[i] = 0;
+    end
+    measured_first_east = -1;
+    measured_last_east = -1;
+    measured_first_west = -1;
+    measured_last_west = -1;
+  endfunction
+
+  function automatic real rate_over(bit east, int from, int to);
+    int total;
+    total = 0;
+    for (int i = from; i < to && i < CYCLE_MAX; i++)
+      total += east ? translated_at[i] : west_at[i];
+    return (to > from) ? real'(total) / real'(to - from) : 0.0;
+  endfunction
+
+  // RUNS
+  task automatic run_workload();
+    int  hit_low;
+    int  hit_high;
+    int  answer_low;
+    int  answer_high;
+    int  base;
+    real translations;
+    real responses;
+    default_models();
+    for (int lane = 0; lane < 4; lane++) begin
+      u_fabric.initial_credits[lane] = 40;
+      u_link.initial_credits[lane] = 40;
+    end
+    u_fabric.credit_delay_max = 2;
+    u_link.credit_delay_max = 2;
+    u_link.answer_delay_min = 16;
+    u_link.answer_delay_max = 16;
+    u_link.lane_mode = 0;
+    u_link.retry_percent = 0;
+    u_link.fault_percent = 0;
+    start_run();
+    warm_table();
+
+    load_expected("tests/cases/workload_exp.hex");
+    clear_measurement();
+    measuring = 1;
+    base = cycle + 2;
+    play_requests("tests/cases/workload_req.hex", META_MEASURE | META_MUST_TRANSLATE, 1);
+    ready_check_from = base + 20;
+    ready_check_to = base + request_count - 20;
+    answer_ready_from = base + EAST_LATENCY + 16 + 40;
+    answer_ready_to = base + request_count + EAST_LATENCY - 40;
+    wait_drain(request_count + 3000, "workload");
+    measuring = 0;
+    ready_check_to = -1;
+    answer_ready_to = -1;
+
+    hit_low = 32'h7fff_ffff;
+    hit_high = 0;
+    answer_low = 32'h7fff_ffff;
+    answer_high = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      $display("bank %0d: hit latency %0d to %0d, response latency %0d to %0d", bank, hit_min[bank], hit_max[bank],
+               answer_min[bank], answer_max[bank]);
+      hit_low = (hit_min[bank] < hit_low) ? hit_min[bank] : hit_low;
+      hit_high = (hit_max[bank] > hit_high) ? hit_max[bank] : hit_high;
+      answer_low = (answer_min[bank] < answer_low) ? answer_min[bank] : answer_low;
+      answer_high = (answer_max[bank] > answer_high) ? answer_max[bank] : answer_high;
+    end
+    translations = rate_over(1, measured_first_east + 100, measured_last_east - 100);
+    responses = rate_over(0, measured_first_west + 100, measured_last_west - 100);
+    $display("steady window: east %0d to %0d, west %0d to %0d", measured_first_east + 100,
+             measured_last_east - 100, measured_first_west + 100, measured_last_west - 100);
+    $display("FIGURE translations_per_cycle %0.3f", translations);
+    $display("FIGURE responses_per_cycle %0.3f", responses);
+    $display("FIGURE hit_latency_min %0d", hit_low);
+    $display("FIGURE hit_latency_max %0d", hit_high);
+    $display("FIGURE response_latency_min %0d", answer_low);
+    $display("FIGURE response_latency_max %0d", answer_high);
+    finish_run();
+  endtask
+
+  task automatic run_random_banks();
+    real translations;
+    default_models();
+    for (int lane = 0; lane < 4; lane++) begin
+      u_fabric.initial_credits[lane] = 40;
+      u_link.initial_credits[lane] = 40;
+    end
+    u_link.answer_delay_min = 12;
+    u_link.answer_delay_max = 24;
+    u_link.lane_mode = 0;
+    start_run();
+    warm_table();
+
+    load_expected("tests/cases/random_exp.hex");
+    clear_measurement();
+    measuring = 1;
+    play_requests("tests/cases/random_req.hex", META_MEASURE | META_MUST_TRANSLATE, 1);
+    wait_drain(4 * request_count + 3000, "random banks");
+    measuring = 0;
+    translations = rate_over(1, measured_first_east + 50, measured_last_east - 50);
+    $display("FIGURE random_translations_per_cycle %0.3f", translations);
+    finish_run();
+  endtask
+
+  // Four lanes on one bank: waits of 0 to 3 cycles, replays and completions all meet at bank 2.
+  task automatic run_one_bank();
+    default_models();
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 16;
+    start_run();
+    pool.delete();
+    pool_work(2, 0, 16);
+    pool.push_back(readonly_window[2]);
+    traffic_depth = 3;
+    run_traffic(700, 100, 5, 3);
+    wait_drain(3000, "one bank");
+    finish_run();
+  endtask
+
+  // Cold table with a link that grants two credits a lane.
+  task automatic run_cold();
+    int base;
+    default_models();
+    for (int lane = 0; lane < 4; lane++)
+      u_link.initial_credits[lane] = 2;
+    u_link.credit_delay_min = 8;
+    u_link.credit_delay_max = 30;
+    u_walker.delay_min = 10;
+    u_walker.delay_max = 60;
+    start_run();
+
+    // eight misses, permission faults on replay and unmapped agents on each lane right after reset
+    base = cycle;
+    for (int i = 0; i < 8; i++) begin
+      void'(send(0, work_windows[i][40], 0, 0, META_MUST_DEFER, base));
+      void'(send(1, work_windows[i][41], 0, 0, META_MUST_DEFER, base));
+      void'(send(2, readonly_window[i], 1, 0, META_MUST_DEFER, base));
+      void'(send(3, work_windows[i][42], 0, 1, 0, base));
+    end
+    wait_drain(4000, "cold start");
+
+    pool.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      pool_work(bank, 0, 24);
+      pool.push_back(readonly_window[bank]);
+      pool.push_back(negative_window[bank]);
+    end
+    run_traffic(900, 60, 10, 5);
+    wait_drain(4000, "cold traffic");
+    finish_run();
+  endtask
+
+  task automatic run_thrash();
+    logic [26:0] window;
+    int          base;
+    default_models();
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 40;
+    u_walker.duplicate_percent = 10;
+    start_run();
+
+    // five windows on one set of four ways
+    pool.delete();
+    foreach (thrash_windows[i])
+      pool.push_back(thrash_windows[i]);
+    run_traffic(500, 70, 0, 0);
+    wait_drain(6000, "thrash");
+
+    // a stream on two lanes to a window while its fill arrives
+    u_walker.duplicate_percent = 0;
+    u_walker.delay_min = 20;
+    u_walker.delay_max = 20;
+    window = work_windows[0][0];
+    base = cycle + 1;
+    for (int i = 0; i < 48; i++) begin
+      void'(send(0, window, 0, 0, 0, base + i));
+      void'(send(1, window, 0, 0, 0, base + i));
+    end
+    wait_drain(2000, "stream to a page being filled");
+
+    // back-to-back hits to the resident window, then four lanes in one cycle
+    while (u_walker.outstanding() > 0)
+      tick(1);
+    tick(40);
+    base = cycle + 1;
+    void'(send(0, window, 0, 0, META_MUST_TRANSLATE, base));
+    void'(send(0, window, 0, 0, META_MUST_TRANSLATE, base + 1));
+    void'(send(0, window, 0, 0, META_MUST_TRANSLATE, base + 2));
+    void'(send(1, window, 0, 0, META_MUST_TRANSLATE, base + 1));
+    for (int lane = 0; lane < 4; lane++)
+      void'(send(lane, window, 0, 0, META_MUST_TRANSLATE, base + 8));
+    wait_drain(1000, "back-to-back hits");
+    finish_run();
+  endtask
+
+  task automatic run_faults();
+    int base;
+    int prior;
+    default_models();
+    for (int lane = 0; lane < 4; lane++)
+      u_fabric.initial_credits[lane] = 8;
+    start_run();
+
+    // warm windows of banks 1 and 6 and every read-only window
+    base = cycle;
+    for (int i = 0; i < 16; i++) begin
+      void'(send(i % 4, work_windows[6][i], 0, 0, META_MUST_DEFER, base + i));
+      if (i < 8) begin
+        void'(send(i % 4, work_windows[1][i], 0, 0, META_MUST_DEFER, base + i));
+        void'(send(i % 4, readonly_window[i], 0, 0, META_MUST_DEFER, base + i));
+      end
+    end
+    wait_drain(3000, "fault warm-up");
+
+    // permission faults on hits, on replays, and unmapped agents
+    base = cycle;
+    for (int bank = 0; bank < 8; bank++) begin
+      void'(send(bank % 4, readonly_window[bank], 1, 0, 0, base + bank));
+      void'(send((bank + 1) % 4, fresh_window(bank, 10'h3f0, 21'(bank), 4'b0001), 1, 0, META_MUST_DEFER,
+                 base + bank));
+      void'(send((bank + 2) % 4, work_windows[bank][0], 0, 1, 0, base + bank));
+    end
+    wait_drain(3000, "permission faults and unmapped agents");
+
+    // negative fill of three parked requests, then enough traffic on the bank to reuse their tags
+    base = cycle;
+    for (int lane = 0; lane < 3; lane++)
+      void'(send(lane, negative_window[4], 0, 0, META_MUST_DEFER, base));
+    for (int i = 0; i < 150; i++)
+      void'(send(i % 4, work_windows[4][i % 12], 0, 0, 0, base + 20 + i / 4));
+    void'(send(3, negative_window[4], 1, 0, 0, base + 30));
+    wait_drain(3000, "negative fills");
+
+    // pending queue full while the fabric withholds response credits
+    u_walker.hold_all = 1;
+    u_fabric.withhold = 4'hf;
+    prior = retry_seen[2];
+    base = cycle;
+    for (int i = 0; i < 28; i++)
+      void'(send(i % 4, work_windows[2][20 + i], 0, 0, 0, base + i));
+    for (int i = 0; i < 48; i++)
+      void'(send(i % 4, work_windows[6][i % 16], 0, 0, 0, base + i));
+    tick(400);
+    if (retry_seen[2] == prior)
+      fail("28 misses parked on bank 2 with no fill, yet none was rejected for retry");
+    u_fabric.withhold = '0;
+    u_walker.hold_all = 0;
+    wait_drain(4000, "retries under withheld response credits");
+
+    // no free tag while the link keeps every response of bank 6
+    u_link.hold_banks = 8'h40;
+    prior = retry_seen[6];
+    base = cycle;
+    for (int i = 0; i < 170; i++)
+      void'(send(i % 4, work_windows[6][i % 16], 0, 0, 0, base + i / 4));
+    tick(300);
+    if (retry_seen[6] == prior)
+      fail("170 requests to bank 6 with every response held, yet none was rejected for retry");
+    u_link.hold_banks = '0;
+    wait_drain(4000, "retries with no free tag");
+
+    // faults answered locally while responses stream to the same bank
+    u_link.answer_delay_min = 8;
+    u_link.answer_delay_max = 16;
+    traffic_lanes = 4'h7;
+    traffic_percent = 100;
+    traffic_depth = 2;
+    traffic_fault_percent = 0;
+    traffic_unmapped_percent = 0;
+    pool.delete();
+    pool_work(1, 0, 8);
+    traffic_on = 1;
+    for (int i = 0; i < 300; i++) begin
+      if (u_fabric.depth(3) < 2)
+        void'(send(3, (i % 3 == 0) ? work_windows[1][i % 8] : readonly_window[1], i % 3 != 0, i % 3 == 0, 0,
+                   cycle));
+      tick(1);
+    end
+    traffic_on = 0;
+    wait_drain(3000, "faults while responses stream");
+    finish_run();
+  endtask
+
+  task automatic run_races();
+    logic [9:0]  node;
+    logic [9:0]  new_node;
+    logic [26:0] node_windows [$];
+    logic [26:0] window;
+    int          base;
+    int          done_cycle;
+    int          waited;
+    default_models();
+    u_walker.duplicate_percent = 30;
+    start_run();
+
+    // several lanes miss on one window in one cycle, with duplicate fills
+    base = cycle;
+    for (int i = 0; i < 6; i++) begin
+      for (int lane = 0; lane < 4; lane++)
+        void'(send(lane, work_windows[i][10], 0, 0, (lane == 0) ? META_MUST_DEFER : 0, base + 4 * i));
+    end
+    wait_drain(2000, "fill races");
+    u_walker.duplicate_percent = 0;
+    tick(60);
+
+    // a long miss in a set while hits to the other windows of that set go on
+    base = cycle;
+    for (int i = 0; i < 3; i++)
+      void'(send(i, thrash_windows[i], 0, 0, META_MUST_DEFER, base));
+    wait_drain(2000, "set warm-up");
+    tick(40);
+    u_walker.hold_window(thrash_windows[3]);
+    void'(send(0, thrash_windows[3], 0, 0, META_MUST_DEFER, cycle));
+    tick(30);
+    base = cycle;
+    for (int i = 0; i < 60; i++)
+      void'(send(1 + i % 3, thrash_windows[i % 3], 0, 0, META_MUST_TRANSLATE, base + i / 3));
+    tick(100);
+    u_walker.release_window(thrash_windows[3]);
+    wait_drain(2000, "miss among hits of its set");
+
+    // invalidate by node during traffic, raced against a fill just accepted, and remap writes
+    node = fresh_node();
+    for (int bank = 0; bank < 8; bank++)
+      node_windows.push_back(fresh_window(bank, node, 21'(100 + bank), 4'b0111));
+    window = fresh_window(0, node, 21'h1234, 4'b0111);
+    pool.delete();
+    for (int bank = 0; bank < 8; bank++)
+      pool_work(bank, 0, 8);
+    foreach (node_windows[i])
+      pool.push_back(node_windows[i]);
+    traffic_lanes = 4'hf;
+    traffic_percent = 50;
+    traffic_depth = 2;
+    traffic_fault_percent = 0;
+    traffic_unmapped_percent = 0;
+    traffic_on = 1;
+    tick(200);
+    u_walker.delay_min = 2;
+    u_walker.delay_max = 4;
+    last_fill_window = '0;
+    void'(send(0, window, 0, 0, META_MUST_DEFER, cycle));
+    waited = 0;
+    while (last_fill_window != window && waited < 500) begin
+      tick(1);
+      waited++;
+    end
+    if (last_fill_window != window)
+      fail($sformatf("the fill of window %07x was never taken", window));
+    new_node = fresh_node();
+    move_node(node, new_node);
+    reg_write(REG_INVALIDATE, {22'd0, node}, OKAY);
+    remap_write(1, {1'b1, 21'd0, 10'h3a1});
+    remap_write(2, 32'd0);
+    remap_write(3, {1'b1, 21'd0, 10'h3a3});
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 30;
+    wait_invalidate(done_cycle);
+    fence_moved(done_cycle);
+    for (int i = 0; i < 24; i++)
+      void'(send(i % 4, (i % 2 == 0) ? window : node_windows[i % 8], 0, 0, 0, cycle, 1 + i % 3));
+    tick(300);
+    traffic_on = 0;
+    wait_drain(3000, "invalidate during traffic");
+    for (int agent = 1; agent <= 3; agent++)
+      remap_write(agent, remap_lines[agent]);
+    finish_run();
+  endtask
+
+  task automatic run_ecc();
+    logic [9:0]  node_single;
+    logic [9:0]  node_double;
+    logic [26:0] window_single;
+    logic [26:0] window_double;
+    logic [31:0] data;
+    int          base;
+    int          done_cycle;
+    default_models();
+    start_run();
+    node_single = fresh_node();
+    node_double = fresh_node();
+    window_single = fresh_window(3, node_single, 21'h0abcd, 4'b0111);
+    window_double = fresh_window(5, node_double, 21'h1beef, 4'b0111);
+
+    // single error: flip a node bit of the filled way, then six hits on alternating core phases
+    reg_write(REG_ECC_INJECT, 32'h0000_2801, OKAY);
+    reg_expect(REG_ECC_INJECT, 32'h003f_3f03, 32'h0000_2801, "ECC_INJECT after a write");
+    void'(send(0, window_single, 0, 0, META_MUST_DEFER, cycle));
+    wait_drain(1000, "single-error fill");
+    reg_expect(REG_ECC_INJECT, 32'h0000_0003, 32'h0, "ECC_INJECT mode after the fill took it");
+    base = cycle + 1;
+    for (int i = 0; i < 6; i++)
+      void'(send(i % 4, window_single, 0, 0, META_MUST_TRANSLATE, base + 3 * i));
+    wait_drain(1000, "hits on a corrected way");
+    tick(20);
+    reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'd7, "ECC_SINGLE_COUNT after a replay and six hits");
+    reg_expect(REG_ECC_DOUBLE, 32'h0000_ffff, 32'd0, "ECC_DOUBLE_COUNT with single errors only");
+    reg_expect(REG_ECC_LOG, 32'h0000_ffff, {16'd0, 2'd0, 8'(set_of(window_single)), 3'd3, 3'b101},
+               "ECC_LOG of a single error in bank 3 way 0 with overflow");
+    reg_write(REG_ECC_LOG, 32'h1, OKAY);
+    reg_write(REG_ECC_SINGLE, 32'h1, OKAY);
+    reg_expect(REG_ECC_LOG, 32'h0000_ffff, 32'd0, "ECC_LOG after a clearing write");
+    reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'd0, "ECC_SINGLE_COUNT after a clearing write");
+
+    // double error: the way reads invalid, the replay misses and a clean fill follows
+    reg_write(REG_ECC_INJECT, 32'h0029_2602, OKAY);
+    void'(send(1, window_double, 0, 0, META_MUST_DEFER, cycle));
+    wait_drain(2000, "double-error fill");
+    tick(20);
+    reg_read(REG_ECC_DOUBLE, data, OKAY);
+    if (data[15:0] < 16'd1 || data[15:0] > 16'd3)
+      fail($sformatf("ECC_DOUBLE_COUNT reads %0d after one double error, expected 1 to 3", data[15:0]));
+    reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'd0, "ECC_SINGLE_COUNT with a double error only");
+    reg_expect(REG_ECC_LOG, 32'h0000_fffb, {16'd0, 2'd0, 8'(set_of(window_double)), 3'd5, 3'b011},
+               "ECC_LOG of a double error in bank 5 way 0");
+    void'(send(2, window_double, 0, 0, META_MUST_TRANSLATE, cycle));
+    wait_drain(1000, "hit after the clean fill");
+
+    // invalidates back to back: the second write while busy is refused
+    reg_write(REG_INVALIDATE, {22'd0, node_single}, OKAY);
+    reg_write(REG_INVALIDATE, {22'd0, node_double}, SLVERR);
+    wait_invalidate(done_cycle);
+    reg_write(REG_INVALIDATE, {22'd0, node_double}, OKAY);
+    wait_invalidate(done_cycle);
+    base = cycle;
+    void'(send(0, window_single, 0, 0, META_MUST_DEFER, base));
+    void'(send(1, window_double, 0, 0, META_MUST_DEFER, base));
+    wait_drain(1000, "lookups after the invalidates");
+
+    // unlisted addresses and a write with no strobe
+    reg_read(12'h00c, data, SLVERR);
+    if (data != '0)
+      fail($sformatf("read of an unlisted address returned %08x", data));
+    reg_write(12'h200, 32'h1, SLVERR);
+    begin
+      logic [1:0] response;
+      bit         ok;
+      u_axi.write(REG_REMAP + 12'd8, 32'h8000_0155, 4'h0, response, ok);
+      reg_expect(REG_REMAP + 12'd8, 32'h8000_03ff, remap_lines[2] & 32'h8000_03ff, "REMAP after a write with no strobe");
+    end
+    finish_run();
+  endtask
+
+  task automatic run_credits();
+    int base;
+    default_models();
+    u_link.initial_credits[0] = 1;
+    u_fabric.initial_credits[2] = 1;
+    u_link.withhold[0] = 1'b0;
+    start_run();
+    u_link.withhold[0] = 1'b1;
+    u_fabric.withhold[2] = 1'b1;
+    u_link.lane_mode = 3;
+    u_link.fixed_lane = 0;
+
+    // one east credit on lane 0 and no return: exactly one acceptance
+    base = cycle;
+    for (int i = 0; i < 10; i++)
+      void'(send(0, work_windows[i % 8][1], 0, 0, 0, base));
+    tick(150);
+    if (u_fabric.accepted[0] != 1)
+      fail($sformatf("lane 0 with one east credit accepted %0d requests", u_fabric.accepted[0]));
+    u_link.withhold[0] = 1'b0;
+    u_link.grant(0, 15);
+    wait_drain(2000, "lane 0 after its credits came back");
+
+    // one west credit on lane 2 and no return: exactly one response taken on that lane
+    u_link.fixed_lane = 2;
+    base = cycle;
+    for (int i = 0; i < 12; i++)
+      void'(send(i % 4, work_windows[i % 8][1], 0, 0, 0, base + i));
+    tick(250);
+    if (u_link.responses[2] != 1)
+      fail($sformatf("east response lane 2 with one west credit took %0d responses", u_link.responses[2]));
+    u_fabric.withhold[2] = 1'b0;
+    u_fabric.grant(2, 15);
+    u_link.lane_mode = 1;
+    wait_drain(2000, "lane 2 after its credits came back");
+
+    // random starvation of both credit kinds
+    pool.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      pool_work(bank, 0, 12);
+      pool.push_back(readonly_window[bank]);
+    end
+    traffic_lanes = 4'hf;
+    traffic_percent = 70;
+    traffic_depth = 2;
+    traffic_fault_percent = 5;
+    traffic_unmapped_percent = 3;
+    traffic_on = 1;
+    for (int i = 0; i < 24; i++) begin
+      u_link.withhold = 4'(random_below(16));
+      u_fabric.withhold = 4'(random_below(16));
+      tick(50);
+    end
+    traffic_on = 0;
+    u_link.withhold = '0;
+    u_fabric.withhold = '0;
+    wait_drain(3000, "credit starvation");
+    finish_run();
+  endtask
+
+  task automatic run_core_reset();
+    logic [9:0]  node;
+    logic [31:0] data;
+    logic [26:0] window;
+    default_models();
+    start_run();
+    pool.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      pool_work(bank, 0, 8);
+      pool.push_back(readonly_window[bank]);
+      pool.push_back(negative_window[bank]);
+    end
+    traffic_lanes = 4'hf;
+    traffic_percent = 60;
+    traffic_depth = 2;
+    traffic_fault_percent = 10;
+    traffic_unmapped_percent = 5;
+    traffic_on = 1;
+    tick(300);
+
+    // an invalidate under way when the core reset comes
+    node = fresh_node();
+    void'(fresh_window(6, node, 21'h00777, 4'b0011));
+    move_node(node, fresh_node());
+    reg_write(REG_INVALIDATE, {22'd0, node}, OKAY);
+    tick(100);
+    traffic_on = 0;
+    reset_core(20);
+    fence_moved(cycle);
+
+    // a request and an AXI read offered in the first cycle after the reset
+    window = work_windows[3][0];
+    void'(send(1, window, 0, 0, 0, cycle, 5));
+    reg_read(REG_STATUS, data, OKAY);
+    if (data[3:0] != 4'b1101)
+      fail($sformatf("STATUS after a core reset cut an invalidate short reads %08x, expected init done, done, error",
+                     data));
+    reg_expect(REG_REMAP + 12'd20, 32'hffff_ffff, 32'h0, "REMAP after a core reset");
+    reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'h0, "ECC_SINGLE_COUNT after a core reset");
+    wait_drain(2000, "request offered at the end of the core reset");
+    program_remap();
+    traffic_on = 1;
+    tick(300);
+    traffic_on = 0;
+    wait_drain(3000, "traffic after the core reset");
+    finish_run();
+  endtask
+
+  task automatic run_cfg_reset();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [1:0]  response;
+    bit          ok;
+    default_models();
+    start_run();
+    pool.delete();
+    for (int bank = 0; bank < 8; bank++)
+      pool_work(bank, 0, 8);
+    traffic_lanes = 4'hf;
+    traffic_percent = 60;
+    traffic_depth = 2;
+    traffic_fault_percent = 5;
+    traffic_unmapped_percent = 5;
+    traffic_on = 1;
+    reg_write(REG_ECC_INJECT, 32'h0015_0a00, OKAY);
+    tick(100);
+
+    // a remap write cut by a cfg reset while core traffic goes on
+    old_value = remap_lines[5];
+    new_value = {1'b1, 21'd0, 10'h2c5};
+    fork
+      begin
+        remap_staged[5] = {new_value[31], new_value[9:0]};
+        remap_pending[5] = 1;
+        u_axi.write(REG_REMAP + 12'd20, new_value, 4'hf, response, ok);
+        if (ok)
+          fail("the AXI write cut by a cfg reset completed");
+      end
+      begin
+        tick(1);
+        reset_cfg(12);
+      end
+    join
+
+    // an access in the first cycle after the cfg reset
+    reg_read(REG_REMAP + 12'd20, data, OKAY);
+    if (data != old_value && data != new_value)
+      fail($sformatf("REMAP[5] reads %08x after the cut write, expected %08x or %08x", data, old_value, new_value));
+    remap_before[5] = (data == old_value) ? {new_value[31], new_value[9:0]} : {old_value[31], old_value[9:0]};
+    remap_now[5] = {data[31], data[9:0]};
+    remap_written[5] = u_axi.last_cycle;
+    remap_pending[5] = 0;
+    reg_expect(REG_REMAP + 12'd28, 32'hffff_ffff, remap_lines[7], "REMAP[7] across a cfg reset");
+    reg_expect(REG_ECC_INJECT, 32'h003f_3f03, 32'h0015_0a00, "ECC_INJECT across a cfg reset");
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS init done across a cfg reset");
+    reg_write(REG_ECC_INJECT, 32'h0, OKAY);
+    remap_write(5, old_value);
+    tick(200);
+    traffic_on = 0;
+    wait_drain(3000, "traffic across the cfg reset");
+    finish_run();
+  endtask
+
+  // Replay bubbles against delayed requests, local completions against delayed responses, one bank.
+  task automatic run_collisions();
+    int base;
+    default_models();
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 12;
+    u_link.answer_delay_min = 8;
+    u_link.answer_delay_max = 24;
+    start_run();
+    base = cycle;
+    for (int i = 0; i < 12; i++)
+      void'(send(i % 4, work_windows[5][i], 0, 0, META_MUST_DEFER, base + i));
+    wait_drain(2000, "collision warm-up");
+    pool.delete();
+    pool_work(5, 0, 24);
+    pool.push_back(readonly_window[5]);
+    traffic_depth = 3;
+    run_traffic(700, 100, 10, 5);
+    wait_drain(3000, "collisions");
+    finish_run();
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    stopping = 0;
+    stop_cycle = 0;
+    max_cycles = 40000;
+    monitor_on = 0;
+    measuring = 0;
+    traffic_on = 0;
+    traffic_lanes = 4'hf;
+    traffic_percent = 0;
+    traffic_depth = 2;
+    traffic_fault_percent = 0;
+    traffic_unmapped_percent = 0;
+    traffic_sent = 0;
+    txn_count = 0;
+    open_count = 0;
+    fresh_tag = 0;
+    random_state = 32'h1f83_d9ab;
+    search_limit = 64;
+    pair_span = 256;
+    last_progress = 0;
+    last_fill_cycle = 0;
+    last_fill_window = '0;
+    ready_check_from = 0;
+    ready_check_to = -1;
+    answer_ready_from = 0;
+    answer_ready_to = -1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_model_reset = 1'b1;
+    cfg_model_reset = 1'b1;
+    core_in_reset = 1;
+    cfg_in_reset = 1;
+    core_reset_cycle = 0;
+    core_release_cycle = 0;
+    cfg_reset_cycle = 0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int agent = 0; agent < 64; agent++) begin
+      pair_next[agent] = 0;
+      for (int transaction = 0; transaction < 256; transaction++)
+        pair_busy[agent][transaction] = 0;
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      retry_seen[bank] = 0;
+      bank_crowded[bank] = -1000;
+      for (int set = 0; set < 256; set++)
+        set_used[bank][set] = 0;
+    end
+    for (int node = 0; node < 1024; node++)
+      node_used[node] = 0;
+    for (int i = 0; i < 32; i++) begin
+      west_ready_history[i] = '0;
+      east_ready_history[i] = '0;
+    end
+    clear_scoreboard();
+    clear_remap_shadow();
+    clear_measurement();
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    load_cases();
+    if (error_total() > 0) begin
+      $display("BENCH FAIL run %s: case files unusable", test);
+      $finish;
+    end
+
+    case (test)
+      "workload":     run_workload();
+      "random_banks": run_random_banks();
+      "one_bank":     run_one_bank();
+      "cold":         run_cold();
+      "thrash":       run_thrash();
+      "faults":       run_faults();
+      "races":        run_races();
+      "ecc":          run_ecc();
+      "credits":      run_credits();
+      "core_reset":   run_core_reset();
+      "cfg_reset":    run_cfg_reset();
+      "collisions":   run_collisions();
+      default: begin
+        $display("BENCH FAIL unknown run %s", test);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
