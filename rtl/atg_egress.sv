@@ -107,7 +107,6 @@ module atg_egress (
     .reserve_valid (1'b0),
     .reserve_bank  (3'd0),
     .limit_ok      (8'hff),
-    .stage_valid   (),
     .stage_token   (stage_token),
     .stage_bank    (stage_bank),
     .stage_landed  (stage_landed),

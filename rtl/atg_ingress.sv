@@ -142,7 +142,6 @@ module atg_ingress (
   // COMPLETION QUEUE CREDITS
   // The count of bank b leaves out the requests accepted last cycle, which are subtracted
   // here and handed to the scheduler as limit_ok.
-  logic [3:0]   stage_valid;
   logic [3:0]   stage_token;
   logic [11:0]  stage_bank;
   logic [3:0]   stage_landed;
@@ -158,7 +157,7 @@ module atg_ingress (
     for (int b = 0; b < 8; b++) begin
       cq_taken[b] = '0;
       for (int l = 0; l < 4; l++) begin
-        cq_taken[b] = cq_taken[b] + 3'(stage_valid[l] && !stage_token[l] && (stage_bank[3*l +: 3] == 3'(b)));
+        cq_taken[b] = cq_taken[b] + 3'((stage_landed[l] || stage_pending[l]) && !stage_token[l] && (stage_bank[3*l +: 3] == 3'(b)));
       end
       cq_room[b] = cq_count[b] - 5'(cq_taken[b]);
       for (int j = 0; j < 8; j++) begin
@@ -180,7 +179,9 @@ module atg_ingress (
   // MAINTENANCE BOOKING
   // An op booked in t reads in slot t+6 and writes in slot t+9, beyond every lane window.
   // It waits in a small queue and loads the maintenance bus register in t+6. A bank takes
-  // no new op until the previous one has shown maint_busy and dropped it again.
+  // no new op until the previous one has shown maint_busy and dropped it again. The
+  // countdown covers the op until then, so the bank must raise maint_busy within four
+  // cycles of seeing the op on its inputs.
   localparam int MAINT = 78;
   localparam logic [3:0] OUTSTANDING = 4'd11;
 
@@ -269,7 +270,6 @@ module atg_ingress (
     .reserve_valid (book),
     .reserve_bank  (maint_req_bank),
     .limit_ok      (limit_ok),
-    .stage_valid   (stage_valid),
     .stage_token   (stage_token),
     .stage_bank    (stage_bank),
     .stage_landed  (stage_landed),

@@ -18,7 +18,6 @@ module atg_slot_scheduler (
   input  logic [7:0]  limit_ok,                   // [j]: j+1 more acceptances fit
 
   // STAGE 1 (items accepted last cycle)
-  output logic [3:0]  stage_valid,
   output logic [3:0]  stage_token,
   output logic [11:0] stage_bank,
   output logic [3:0]  stage_landed,               // dispatches in this cycle
@@ -365,7 +364,6 @@ module atg_slot_scheduler (
       post_q <= '0;
       token_pointer <= '0;
       token_bank_q <= '0;
-      stage_valid <= '0;
       stage_token <= '0;
       stage_bank <= '0;
       stage_landed <= '0;
@@ -403,7 +401,6 @@ module atg_slot_scheduler (
         token_pointer <= token_bank_q + 3'd1;
       end
       token_bank_q <= token_pick;
-      stage_valid <= accept;
       stage_token <= token_q;
       stage_landed <= land;
       stage_pending <= accept & ~land;
