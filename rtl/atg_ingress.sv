@@ -211,7 +211,7 @@ module atg_ingress (
       maint_bus_valid <= 1'b0;
     end else begin
       booked <= {booked[4:0], book};
-      maint_space <= ($countones({booked[3:0], book}) < 4);
+      maint_space <= (3'(booked[0]) + 3'(booked[1]) + 3'(booked[2]) + 3'(booked[3]) + 3'(book)) < 3'd4;
       if (book) begin
         maint_write <= maint_write + 2'd1;
       end
