@@ -196,7 +196,14 @@ if chained != flops:
     failures.append(f"scan: {len(flops - chained)} of {len(flops)} scan flops are on no chain")
 print(f"scan: {chains} chains through {len(chained)} of {len(flops)} scan flops")
 
-for failure in failures[:50]:
-    print("FAIL", failure)
+shown = {}
+for failure in failures:
+    kind = failure.split(":")[0]
+    shown[kind] = shown.get(kind, 0) + 1
+    if shown[kind] <= 5:
+        print("FAIL", failure)
+for kind, count in shown.items():
+    if count > 5:
+        print(f"FAIL {kind}: {count - 5} more")
 print(f"check_floorplan {level}: {'FAIL' if failures else 'PASS'} ({len(failures)} findings)")
 sys.exit(1 if failures else 0)
