@@ -43,6 +43,7 @@ module atg_slot_scheduler (
 
   // STATE
   logic [7:0]  cal [1:8];
+  logic [7:0]  reserve_mask;                      // maintenance slots booked this cycle
   logic [3:0]  allow [4];                         // [j]: the lane may dispatch in slot t+j
   logic [3:0]  ready_clean_q;                     // ready if t-1 was clean
   logic [3:0]  ready_dirty_q;
@@ -340,6 +341,10 @@ module atg_slot_scheduler (
     end
   end
 
+  // MAINTENANCE BOOKING
+  // The booked bank number comes from unreset data, so it is decoded only when the booking is valid.
+  assign reserve_mask = reserve_valid ? (8'd1 << reserve_bank) : 8'd0;
+
   // STATE UPDATE
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -379,8 +384,8 @@ module atg_slot_scheduler (
           end
         end
       end
-      cal[5] <= cal[6] | (8'(reserve_valid) << reserve_bank);
-      cal[8] <= 8'(reserve_valid) << reserve_bank;
+      cal[5] <= cal[6] | reserve_mask;
+      cal[8] <= reserve_mask;
       for (int l = 0; l < 4; l++) begin
         allow[l] <= allow_next[l];
         credit[l] <= credit[l] + 6'(credit_return[l]) - 6'(accept[l]);
