@@ -235,6 +235,45 @@ module atg_tb;
   initial cycle = 0;
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // TRACE
+  // +trace prints every handshake at the ports, for debugging a failing run.
+  bit trace;
+
+  always @(posedge cfg_clk) begin
+    if (trace) begin
+      if (axi_awvalid && axi_awready)
+        $display("trace %0d: AXI AW %03x", cycle, axi_awaddr);
+      if (axi_wvalid && axi_wready)
+        $display("trace %0d: AXI W %08x strobe %x", cycle, axi_wdata, axi_wstrb);
+      if (axi_bvalid)
+        $display("trace %0d: AXI B %0d ready %0d", cycle, axi_bresp, axi_bready);
+      if (axi_arvalid && axi_arready)
+        $display("trace %0d: AXI AR %03x", cycle, axi_araddr);
+      if (axi_rvalid)
+        $display("trace %0d: AXI R %08x %0d ready %0d", cycle, axi_rdata, axi_rresp, axi_rready);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (trace) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (west_req_valid[lane] && west_req_ready[lane])
+          $display("trace %0d: west request lane %0d %020x", cycle, lane, west_req_data[80*lane +: 80]);
+        if (east_req_valid[lane])
+          $display("trace %0d: east header lane %0d %s", cycle, lane, header_text(east_req_data[80*lane +: 80]));
+        if (east_rsp_valid[lane] && east_rsp_ready[lane])
+          $display("trace %0d: east response lane %0d %010x", cycle, lane, east_rsp_data[40*lane +: 40]);
+        if (west_rsp_valid[lane])
+          $display("trace %0d: west response lane %0d %010x", cycle, lane, west_rsp_data[40*lane +: 40]);
+      end
+      if (fill_req_valid && fill_req_ready)
+        $display("trace %0d: fill request %07x", cycle, fill_req_window);
+      if (fill_rsp_valid && fill_rsp_ready)
+        $display("trace %0d: fill %07x found %0d node %03x frame %06x perm %x", cycle, fill_rsp_window,
+                 fill_rsp_found, fill_rsp_node, fill_rsp_frame, fill_rsp_perm);
+    end
+  end
+
   // ERRORS AND WATCHDOG
   function automatic void fail(string text);
     errors++;
@@ -1253,36 +1292,73 @@ module atg_tb;
     return -1;
   endfunction
 
-  // Queues one request of the bench's own; returns 0 when no agent and transaction pair is free.
-  function automatic bit send(int lane, logic [26:0] window, bit fault, bit unmapped, int meta, int not_before,
-                              int forced_agent = -1);
+  // Requests of the bench's own are ordered here and built in one place, which keeps the simulator
+  // from copying the builder into every caller.
+  typedef struct packed {
+    int          lane;
+    logic [26:0] window;
+    bit          fault;
+    bit          unmapped;
+    int          meta;
+    int          not_before;
+    int          agent;                   // -1 for any free agent
+  } send_order_t;
+
+  send_order_t orders [$];
+  int     orders_dropped;
+
+  function automatic void send(int lane, logic [26:0] window, bit fault, bit unmapped, int meta, int not_before,
+                               int forced_agent = -1);
+    send_order_t order;
+    order.lane = lane;
+    order.window = window;
+    order.fault = fault;
+    order.unmapped = unmapped;
+    order.meta = meta;
+    order.not_before = not_before;
+    order.agent = forced_agent;
+    orders.push_back(order);
+  endfunction
+
+  function automatic int queued(int lane);
+    int count;
+    count = u_fabric.depth(lane);
+    foreach (orders[i]) begin
+      if (orders[i].lane == lane)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Returns 0 when no agent and transaction pair is free.
+  function automatic bit build(send_order_t order);
     logic [35:0] entry;
     logic [79:0] request;
     int          pair;
     int          transaction;
-    entry = u_walker.lookup(window);
-    if (forced_agent >= 0) begin
+    entry = u_walker.lookup(order.window);
+    if (order.agent >= 0) begin
       pair = -1;
       transaction = 0;
       while (transaction < pair_span && pair < 0) begin
-        if (!pair_busy[forced_agent][transaction]) begin
-          pair_busy[forced_agent][transaction] = 1;
-          pair = forced_agent * 256 + transaction;
+        if (!pair_busy[order.agent][transaction]) begin
+          pair_busy[order.agent][transaction] = 1;
+          pair = order.agent * 256 + transaction;
         end
         transaction++;
       end
     end else begin
-      pair = claim_pair(!unmapped);
+      pair = claim_pair(!order.unmapped);
     end
     if (pair < 0)
       return 0;
-    request[79:74] = pick_opcode(entry[35] ? entry[3:0] : 4'b0111, fault);
+    request[79:74] = pick_opcode(entry[35] ? entry[3:0] : 4'b0111, order.fault);
     request[73:68] = 6'(pair / 256);
     request[67:60] = 8'(pair % 256);
-    request[59:33] = window;
+    request[59:33] = order.window;
     request[32:12] = 21'(random_below(32'h0020_0000));
     request[11:0] = 12'(random_below(4096));
-    u_fabric.push(lane, request, not_before, meta | META_OWN_PAIR);
+    u_fabric.push(order.lane, request, order.not_before, order.meta | META_OWN_PAIR);
     return 1;
   endfunction
 
@@ -1290,11 +1366,11 @@ module atg_tb;
     int waited;
     int first;
     waited = 0;
-    while ((open_count > 0 || u_fabric.waiting() > 0) && waited < limit && !stopping) begin
+    while ((open_count > 0 || u_fabric.waiting() > 0 || orders.size() > 0) && waited < limit && !stopping) begin
       tick(1);
       waited++;
     end
-    if (open_count > 0 || u_fabric.waiting() > 0) begin
+    if (open_count > 0 || u_fabric.waiting() > 0 || orders.size() > 0) begin
       first = -1;
       foreach (open_ids[id]) begin
         if (first < 0)
@@ -1324,11 +1400,22 @@ module atg_tb;
   endfunction
 
   always @(negedge core_clk) begin
+    send_order_t order;
+    while (orders.size() > 0) begin
+      if (!build(orders.pop_front()))
+        orders_dropped++;
+    end
     if (traffic_on && !core_in_reset && pool.size() > 0) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (traffic_lanes[lane] && u_fabric.depth(lane) < traffic_depth && random_below(100) < traffic_percent) begin
-          if (send(lane, pool[random_below(pool.size())], random_below(100) < traffic_fault_percent,
-                   random_below(100) < traffic_unmapped_percent, 0, cycle))
+          order.lane = lane;
+          order.window = pool[random_below(pool.size())];
+          order.fault = random_below(100) < traffic_fault_percent;
+          order.unmapped = random_below(100) < traffic_unmapped_percent;
+          order.meta = 0;
+          order.not_before = cycle;
+          order.agent = -1;
+          if (build(order))
             traffic_sent++;
         end
       end
@@ -1487,8 +1574,8 @@ module atg_tb;
 
   task automatic feed_audit(int round);
     for (int lane = 0; lane < 4; lane++) begin
-      if (u_fabric.depth(lane) < 2)
-        void'(send(lane, work_windows[(round + 2 * lane) % 8][(round / 8) % 8], 0, 0, 0, cycle));
+      if (queued(lane) < 2)
+        send(lane, work_windows[(round + 2 * lane) % 8][(round / 8) % 8], 0, 0, 0, cycle);
     end
   endtask
 
@@ -1688,10 +1775,10 @@ module atg_tb;
     // eight misses, permission faults on replay and unmapped agents on each lane right after reset
     base = cycle;
     for (int i = 0; i < 8; i++) begin
-      void'(send(0, work_windows[i][40], 0, 0, META_MUST_DEFER, base));
-      void'(send(1, work_windows[i][41], 0, 0, META_MUST_DEFER, base));
-      void'(send(2, readonly_window[i], 1, 0, META_MUST_DEFER, base));
-      void'(send(3, work_windows[i][42], 0, 1, 0, base));
+      send(0, work_windows[i][40], 0, 0, META_MUST_DEFER, base);
+      send(1, work_windows[i][41], 0, 0, META_MUST_DEFER, base);
+      send(2, readonly_window[i], 1, 0, META_MUST_DEFER, base);
+      send(3, work_windows[i][42], 0, 1, 0, base);
     end
     wait_drain(4000, "cold start");
 
@@ -1729,8 +1816,8 @@ module atg_tb;
     window = work_windows[0][0];
     base = cycle + 1;
     for (int i = 0; i < 48; i++) begin
-      void'(send(0, window, 0, 0, 0, base + i));
-      void'(send(1, window, 0, 0, 0, base + i));
+      send(0, window, 0, 0, 0, base + i);
+      send(1, window, 0, 0, 0, base + i);
     end
     wait_drain(2000, "stream to a page being filled");
 
@@ -1739,12 +1826,12 @@ module atg_tb;
       tick(1);
     tick(40);
     base = cycle + 1;
-    void'(send(0, window, 0, 0, META_MUST_TRANSLATE, base));
-    void'(send(0, window, 0, 0, META_MUST_TRANSLATE, base + 1));
-    void'(send(0, window, 0, 0, META_MUST_TRANSLATE, base + 2));
-    void'(send(1, window, 0, 0, META_MUST_TRANSLATE, base + 1));
+    send(0, window, 0, 0, META_MUST_TRANSLATE, base);
+    send(0, window, 0, 0, META_MUST_TRANSLATE, base + 1);
+    send(0, window, 0, 0, META_MUST_TRANSLATE, base + 2);
+    send(1, window, 0, 0, META_MUST_TRANSLATE, base + 1);
     for (int lane = 0; lane < 4; lane++)
-      void'(send(lane, window, 0, 0, META_MUST_TRANSLATE, base + 8));
+      send(lane, window, 0, 0, META_MUST_TRANSLATE, base + 8);
     wait_drain(1000, "back-to-back hits");
     finish_run();
   endtask
@@ -1760,10 +1847,10 @@ module atg_tb;
     // warm windows of banks 1 and 6 and every read-only window
     base = cycle;
     for (int i = 0; i < 16; i++) begin
-      void'(send(i % 4, work_windows[6][i], 0, 0, META_MUST_DEFER, base + i));
+      send(i % 4, work_windows[6][i], 0, 0, META_MUST_DEFER, base + i);
       if (i < 8) begin
-        void'(send(i % 4, work_windows[1][i], 0, 0, META_MUST_DEFER, base + i));
-        void'(send(i % 4, readonly_window[i], 0, 0, META_MUST_DEFER, base + i));
+        send(i % 4, work_windows[1][i], 0, 0, META_MUST_DEFER, base + i);
+        send(i % 4, readonly_window[i], 0, 0, META_MUST_DEFER, base + i);
       end
     end
     wait_drain(3000, "fault warm-up");
@@ -1771,20 +1858,20 @@ module atg_tb;
     // permission faults on hits, on replays, and unmapped agents
     base = cycle;
     for (int bank = 0; bank < 8; bank++) begin
-      void'(send(bank % 4, readonly_window[bank], 1, 0, 0, base + bank));
-      void'(send((bank + 1) % 4, fresh_window(bank, 10'h3f0, 21'(bank), 4'b0001), 1, 0, META_MUST_DEFER,
-                 base + bank));
-      void'(send((bank + 2) % 4, work_windows[bank][0], 0, 1, 0, base + bank));
+      send(bank % 4, readonly_window[bank], 1, 0, 0, base + bank);
+      send((bank + 1) % 4, fresh_window(bank, 10'h3f0, 21'(bank), 4'b0001), 1, 0, META_MUST_DEFER,
+                 base + bank);
+      send((bank + 2) % 4, work_windows[bank][0], 0, 1, 0, base + bank);
     end
     wait_drain(3000, "permission faults and unmapped agents");
 
     // negative fill of three parked requests, then enough traffic on the bank to reuse their tags
     base = cycle;
     for (int lane = 0; lane < 3; lane++)
-      void'(send(lane, negative_window[4], 0, 0, META_MUST_DEFER, base));
+      send(lane, negative_window[4], 0, 0, META_MUST_DEFER, base);
     for (int i = 0; i < 150; i++)
-      void'(send(i % 4, work_windows[4][i % 12], 0, 0, 0, base + 20 + i / 4));
-    void'(send(3, negative_window[4], 1, 0, 0, base + 30));
+      send(i % 4, work_windows[4][i % 12], 0, 0, 0, base + 20 + i / 4);
+    send(3, negative_window[4], 1, 0, 0, base + 30);
     wait_drain(3000, "negative fills");
 
     // pending queue full while the fabric withholds response credits
@@ -1793,9 +1880,9 @@ module atg_tb;
     prior = retry_seen[2];
     base = cycle;
     for (int i = 0; i < 28; i++)
-      void'(send(i % 4, work_windows[2][20 + i], 0, 0, 0, base + i));
+      send(i % 4, work_windows[2][20 + i], 0, 0, 0, base + i);
     for (int i = 0; i < 48; i++)
-      void'(send(i % 4, work_windows[6][i % 16], 0, 0, 0, base + i));
+      send(i % 4, work_windows[6][i % 16], 0, 0, 0, base + i);
     tick(400);
     if (retry_seen[2] == prior)
       fail("28 misses parked on bank 2 with no fill, yet none was rejected for retry");
@@ -1808,7 +1895,7 @@ module atg_tb;
     prior = retry_seen[6];
     base = cycle;
     for (int i = 0; i < 170; i++)
-      void'(send(i % 4, work_windows[6][i % 16], 0, 0, 0, base + i / 4));
+      send(i % 4, work_windows[6][i % 16], 0, 0, 0, base + i / 4);
     tick(300);
     if (retry_seen[6] == prior)
       fail("170 requests to bank 6 with every response held, yet none was rejected for retry");
@@ -1827,9 +1914,9 @@ module atg_tb;
     pool_work(1, 0, 8);
     traffic_on = 1;
     for (int i = 0; i < 300; i++) begin
-      if (u_fabric.depth(3) < 2)
-        void'(send(3, (i % 3 == 0) ? work_windows[1][i % 8] : readonly_window[1], i % 3 != 0, i % 3 == 0, 0,
-                   cycle));
+      if (queued(3) < 2)
+        send(3, (i % 3 == 0) ? work_windows[1][i % 8] : readonly_window[1], i % 3 != 0, i % 3 == 0, 0,
+                   cycle);
       tick(1);
     end
     traffic_on = 0;
@@ -1853,7 +1940,7 @@ module atg_tb;
     base = cycle;
     for (int i = 0; i < 6; i++) begin
       for (int lane = 0; lane < 4; lane++)
-        void'(send(lane, work_windows[i][10], 0, 0, (lane == 0) ? META_MUST_DEFER : 0, base + 4 * i));
+        send(lane, work_windows[i][10], 0, 0, (lane == 0) ? META_MUST_DEFER : 0, base + 4 * i);
     end
     wait_drain(2000, "fill races");
     u_walker.duplicate_percent = 0;
@@ -1862,15 +1949,15 @@ module atg_tb;
     // a long miss in a set while hits to the other windows of that set go on
     base = cycle;
     for (int i = 0; i < 3; i++)
-      void'(send(i, thrash_windows[i], 0, 0, META_MUST_DEFER, base));
+      send(i, thrash_windows[i], 0, 0, META_MUST_DEFER, base);
     wait_drain(2000, "set warm-up");
     tick(40);
     u_walker.hold_window(thrash_windows[3]);
-    void'(send(0, thrash_windows[3], 0, 0, META_MUST_DEFER, cycle));
+    send(0, thrash_windows[3], 0, 0, META_MUST_DEFER, cycle);
     tick(30);
     base = cycle;
     for (int i = 0; i < 60; i++)
-      void'(send(1 + i % 3, thrash_windows[i % 3], 0, 0, META_MUST_TRANSLATE, base + i / 3));
+      send(1 + i % 3, thrash_windows[i % 3], 0, 0, META_MUST_TRANSLATE, base + i / 3);
     tick(100);
     u_walker.release_window(thrash_windows[3]);
     wait_drain(2000, "miss among hits of its set");
@@ -1895,7 +1982,7 @@ module atg_tb;
     u_walker.delay_min = 2;
     u_walker.delay_max = 4;
     last_fill_window = '0;
-    void'(send(0, window, 0, 0, META_MUST_DEFER, cycle));
+    send(0, window, 0, 0, META_MUST_DEFER, cycle);
     waited = 0;
     while (last_fill_window != window && waited < 500) begin
       tick(1);
@@ -1914,7 +2001,7 @@ module atg_tb;
     wait_invalidate(done_cycle);
     fence_moved(done_cycle);
     for (int i = 0; i < 24; i++)
-      void'(send(i % 4, (i % 2 == 0) ? window : node_windows[i % 8], 0, 0, 0, cycle, 1 + i % 3));
+      send(i % 4, (i % 2 == 0) ? window : node_windows[i % 8], 0, 0, 0, cycle, 1 + i % 3);
     tick(300);
     traffic_on = 0;
     wait_drain(3000, "invalidate during traffic");
@@ -1941,12 +2028,12 @@ module atg_tb;
     // single error: flip a node bit of the filled way, then six hits on alternating core phases
     reg_write(REG_ECC_INJECT, 32'h0000_2801, OKAY);
     reg_expect(REG_ECC_INJECT, 32'h003f_3f03, 32'h0000_2801, "ECC_INJECT after a write");
-    void'(send(0, window_single, 0, 0, META_MUST_DEFER, cycle));
+    send(0, window_single, 0, 0, META_MUST_DEFER, cycle);
     wait_drain(1000, "single-error fill");
     reg_expect(REG_ECC_INJECT, 32'h0000_0003, 32'h0, "ECC_INJECT mode after the fill took it");
     base = cycle + 1;
     for (int i = 0; i < 6; i++)
-      void'(send(i % 4, window_single, 0, 0, META_MUST_TRANSLATE, base + 3 * i));
+      send(i % 4, window_single, 0, 0, META_MUST_TRANSLATE, base + 3 * i);
     wait_drain(1000, "hits on a corrected way");
     tick(20);
     reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'd7, "ECC_SINGLE_COUNT after a replay and six hits");
@@ -1960,7 +2047,7 @@ module atg_tb;
 
     // double error: the way reads invalid, the replay misses and a clean fill follows
     reg_write(REG_ECC_INJECT, 32'h0029_2602, OKAY);
-    void'(send(1, window_double, 0, 0, META_MUST_DEFER, cycle));
+    send(1, window_double, 0, 0, META_MUST_DEFER, cycle);
     wait_drain(2000, "double-error fill");
     tick(20);
     reg_read(REG_ECC_DOUBLE, data, OKAY);
@@ -1969,7 +2056,7 @@ module atg_tb;
     reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'd0, "ECC_SINGLE_COUNT with a double error only");
     reg_expect(REG_ECC_LOG, 32'h0000_fffb, {16'd0, 2'd0, 8'(set_of(window_double)), 3'd5, 3'b011},
                "ECC_LOG of a double error in bank 5 way 0");
-    void'(send(2, window_double, 0, 0, META_MUST_TRANSLATE, cycle));
+    send(2, window_double, 0, 0, META_MUST_TRANSLATE, cycle);
     wait_drain(1000, "hit after the clean fill");
 
     // invalidates back to back: the second write while busy is refused
@@ -1979,8 +2066,8 @@ module atg_tb;
     reg_write(REG_INVALIDATE, {22'd0, node_double}, OKAY);
     wait_invalidate(done_cycle);
     base = cycle;
-    void'(send(0, window_single, 0, 0, META_MUST_DEFER, base));
-    void'(send(1, window_double, 0, 0, META_MUST_DEFER, base));
+    send(0, window_single, 0, 0, META_MUST_DEFER, base);
+    send(1, window_double, 0, 0, META_MUST_DEFER, base);
     wait_drain(1000, "lookups after the invalidates");
 
     // unlisted addresses and a write with no strobe
@@ -2012,7 +2099,7 @@ module atg_tb;
     // one east credit on lane 0 and no return: exactly one acceptance
     base = cycle;
     for (int i = 0; i < 10; i++)
-      void'(send(0, work_windows[i % 8][1], 0, 0, 0, base));
+      send(0, work_windows[i % 8][1], 0, 0, 0, base);
     tick(150);
     if (u_fabric.accepted[0] != 1)
       fail($sformatf("lane 0 with one east credit accepted %0d requests", u_fabric.accepted[0]));
@@ -2024,7 +2111,7 @@ module atg_tb;
     u_link.fixed_lane = 2;
     base = cycle;
     for (int i = 0; i < 12; i++)
-      void'(send(i % 4, work_windows[i % 8][1], 0, 0, 0, base + i));
+      send(i % 4, work_windows[i % 8][1], 0, 0, 0, base + i);
     tick(250);
     if (u_link.responses[2] != 1)
       fail($sformatf("east response lane 2 with one west credit took %0d responses", u_link.responses[2]));
@@ -2089,7 +2176,7 @@ module atg_tb;
 
     // a request and an AXI read offered in the first cycle after the reset
     window = work_windows[3][0];
-    void'(send(1, window, 0, 0, 0, cycle, 5));
+    send(1, window, 0, 0, 0, cycle, 5);
     reg_read(REG_STATUS, data, OKAY);
     if (data[3:0] != 4'b1101)
       fail($sformatf("STATUS after a core reset cut an invalidate short reads %08x, expected init done, done, error",
@@ -2172,7 +2259,7 @@ module atg_tb;
     start_run();
     base = cycle;
     for (int i = 0; i < 12; i++)
-      void'(send(i % 4, work_windows[5][i], 0, 0, META_MUST_DEFER, base + i));
+      send(i % 4, work_windows[5][i], 0, 0, META_MUST_DEFER, base + i);
     wait_drain(2000, "collision warm-up");
     pool.delete();
     pool_work(5, 0, 24);
@@ -2198,6 +2285,7 @@ module atg_tb;
     traffic_fault_percent = 0;
     traffic_unmapped_percent = 0;
     traffic_sent = 0;
+    orders_dropped = 0;
     txn_count = 0;
     open_count = 0;
     fresh_tag = 0;
@@ -2246,6 +2334,7 @@ module atg_tb;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    trace = $test$plusargs("trace");
     load_cases();
     if (error_total() > 0) begin
       $display("BENCH FAIL run %s: case files unusable", test);

@@ -22,21 +22,43 @@ module tb_axi_master (
 );
 
   localparam int TIMEOUT = 4000;         // cfg cycles
+  localparam int IDLE = 0;
+  localparam int REQUEST = 1;
+  localparam int RESPONSE = 2;
 
-  bit writing;
-  bit reading;
+  // The tasks hand one transfer at a time to the clocked engine below, so that every pin changes on
+  // a clock edge with nonblocking assignments.
+  bit          busy;
+  bit          command_write;
+  logic [11:0] command_address;
+  logic [31:0] command_data;
+  logic [3:0]  command_strobe;
+  bit          result_ok;
+  logic [1:0]  result_response;
+  logic [31:0] result_data;
+
+  int state;
+  bit address_done;
+  bit data_done;
+  int waited;
   int errors;
   int last_cycle;                         // core cycle of the last B or R handshake
-  int started_cycle;                      // core cycle at which the last transfer was offered
-  bit address_taken;                      // AW of the last write was accepted
 
   initial begin
-    writing = 0;
-    reading = 0;
+    busy = 0;
+    command_write = 0;
+    command_address = '0;
+    command_data = '0;
+    command_strobe = '0;
+    result_ok = 0;
+    result_response = '0;
+    result_data = '0;
+    state = IDLE;
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
     errors = 0;
     last_cycle = 0;
-    started_cycle = 0;
-    address_taken = 0;
     axi_awvalid = 1'b0;
     axi_awaddr = '0;
     axi_wvalid = 1'b0;
@@ -56,136 +78,120 @@ module tb_axi_master (
   // A transfer abandoned by a cfg reset returns with ok = 0.
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        output logic [1:0] response, output bit ok);
-    bit address_done;
-    bit data_done;
-    int waited;
-    ok = 0;
-    response = 2'd0;
-    address_done = 0;
-    data_done = 0;
-    waited = 0;
-    address_taken = 0;
-    writing = 1;
-    started_cycle = cycle;
-    axi_awvalid <= 1'b1;
-    axi_awaddr <= address;
-    axi_wvalid <= 1'b1;
-    axi_wdata <= data;
-    axi_wstrb <= strobe;
-    while (!(address_done && data_done)) begin
-      @(posedge cfg_clk);
-      if (abort) begin
-        axi_awvalid <= 1'b0;
-        axi_wvalid <= 1'b0;
-        writing = 0;
-        return;
-      end
-      if (axi_awvalid && axi_awready) begin
-        address_done = 1;
-        address_taken = 1;
-        axi_awvalid <= 1'b0;
-      end
-      if (axi_wvalid && axi_wready) begin
-        data_done = 1;
-        axi_wvalid <= 1'b0;
-      end
-      waited++;
-      if (waited > TIMEOUT) begin
-        fail($sformatf("write to %03x not accepted in %0d cfg cycles", address, TIMEOUT));
-        axi_awvalid <= 1'b0;
-        axi_wvalid <= 1'b0;
-        writing = 0;
-        return;
-      end
-    end
-    waited = 0;
-    forever begin
-      @(posedge cfg_clk);
-      if (abort) begin
-        writing = 0;
-        return;
-      end
-      if (axi_bvalid && axi_bready) begin
-        response = axi_bresp;
-        last_cycle = cycle;
-        break;
-      end
-      waited++;
-      if (waited > TIMEOUT) begin
-        fail($sformatf("no write response for %03x in %0d cfg cycles", address, TIMEOUT));
-        writing = 0;
-        return;
-      end
-    end
-    writing = 0;
-    ok = 1;
+    command_write = 1;
+    command_address = address;
+    command_data = data;
+    command_strobe = strobe;
+    busy = 1;
+    wait (!busy);
+    response = result_response;
+    ok = result_ok;
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                       output bit ok);
-    bit address_done;
-    int waited;
-    ok = 0;
-    data = '0;
-    response = 2'd0;
-    address_done = 0;
-    waited = 0;
-    reading = 1;
-    started_cycle = cycle;
-    axi_arvalid <= 1'b1;
-    axi_araddr <= address;
-    while (!address_done) begin
-      @(posedge cfg_clk);
-      if (abort) begin
-        axi_arvalid <= 1'b0;
-        reading = 0;
-        return;
-      end
-      if (axi_arvalid && axi_arready) begin
-        address_done = 1;
-        axi_arvalid <= 1'b0;
-      end
-      waited++;
-      if (waited > TIMEOUT) begin
-        fail($sformatf("read of %03x not accepted in %0d cfg cycles", address, TIMEOUT));
-        axi_arvalid <= 1'b0;
-        reading = 0;
-        return;
-      end
-    end
-    waited = 0;
-    forever begin
-      @(posedge cfg_clk);
-      if (abort) begin
-        reading = 0;
-        return;
-      end
-      if (axi_rvalid && axi_rready) begin
-        data = axi_rdata;
-        response = axi_rresp;
-        last_cycle = cycle;
-        break;
-      end
-      waited++;
-      if (waited > TIMEOUT) begin
-        fail($sformatf("no read data for %03x in %0d cfg cycles", address, TIMEOUT));
-        reading = 0;
-        return;
-      end
-    end
-    reading = 0;
-    ok = 1;
+    command_write = 0;
+    command_address = address;
+    busy = 1;
+    wait (!busy);
+    data = result_data;
+    response = result_response;
+    ok = result_ok;
   endtask
 
+  function automatic void finish(bit ok);
+    result_ok = ok;
+    state = IDLE;
+    busy = 0;
+  endfunction
+
+  // ENGINE
+  always @(posedge cfg_clk) begin
+    if (abort) begin
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_arvalid <= 1'b0;
+      if (busy)
+        finish(0);
+    end else begin
+      case (state)
+        IDLE: begin
+          if (busy) begin
+            address_done = 0;
+            data_done = 0;
+            waited = 0;
+            state = REQUEST;
+            if (command_write) begin
+              axi_awvalid <= 1'b1;
+              axi_awaddr <= command_address;
+              axi_wvalid <= 1'b1;
+              axi_wdata <= command_data;
+              axi_wstrb <= command_strobe;
+            end else begin
+              axi_arvalid <= 1'b1;
+              axi_araddr <= command_address;
+            end
+          end
+        end
+        REQUEST: begin
+          if (axi_awvalid && axi_awready) begin
+            address_done = 1;
+            axi_awvalid <= 1'b0;
+          end
+          if (axi_wvalid && axi_wready) begin
+            data_done = 1;
+            axi_wvalid <= 1'b0;
+          end
+          if (axi_arvalid && axi_arready) begin
+            address_done = 1;
+            data_done = 1;
+            axi_arvalid <= 1'b0;
+          end
+          waited++;
+          if (address_done && data_done) begin
+            state = RESPONSE;
+            waited = 0;
+          end else if (waited > TIMEOUT) begin
+            fail($sformatf("%s of %03x not accepted in %0d cfg cycles", command_write ? "write" : "read",
+                           command_address, TIMEOUT));
+            axi_awvalid <= 1'b0;
+            axi_wvalid <= 1'b0;
+            axi_arvalid <= 1'b0;
+            finish(0);
+          end
+        end
+        default: begin
+          if (command_write && axi_bvalid && axi_bready) begin
+            result_response = axi_bresp;
+            last_cycle = cycle;
+            finish(1);
+          end else if (!command_write && axi_rvalid && axi_rready) begin
+            result_data = axi_rdata;
+            result_response = axi_rresp;
+            last_cycle = cycle;
+            finish(1);
+          end else begin
+            waited++;
+            if (waited > TIMEOUT) begin
+              fail($sformatf("no response to the %s of %03x in %0d cfg cycles", command_write ? "write" : "read",
+                             command_address, TIMEOUT));
+              finish(0);
+            end
+          end
+        end
+      endcase
+    end
+  end
+
   // STRAY RESPONSES
-  // A response with no transfer open, including one for a transfer that a cfg reset abandoned. Sampled
-  // on the falling edge so that the handshake edge itself never races with the tasks above.
+  // A response with no transfer waiting for it, including one for a transfer that a cfg reset abandoned.
+  // Sampled on the falling edge so that the handshake edge never races with the engine.
   always @(negedge cfg_clk) begin
     if (!abort) begin
-      if (axi_bvalid && !writing)
-        fail("write response with no write open");
-      if (axi_rvalid && !reading)
-        fail("read data with no read open");
+      if (axi_bvalid && !(state == RESPONSE && command_write))
+        fail("write response with no write waiting");
+      if (axi_rvalid && !(state == RESPONSE && !command_write))
+        fail("read data with no read waiting");
     end
   end
 
