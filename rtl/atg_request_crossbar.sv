@@ -131,14 +131,17 @@ module atg_request_crossbar (
 
   // RETURN LANE MERGE
   // Each bank drives the lane named in its output; the bank number goes into global tag
-  // bits [61:59], which the bank leaves at zero.
+  // bits [61:59], which the bank leaves at zero. A rejected header without the held flag
+  // carries no tag, so its tag field stays zero.
   logic [7:0]   lane_driver [4];
   logic [79:0]  bank_header [8];
+  logic [7:0]   bank_tagless;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_header[b] = bank_req_out_data[80*b +: 80];
-      bank_header[b][61:59] = 3'(b);
+      bank_tagless[b] = (bank_header[b][73:72] == 2'd3) & ~bank_header[b][0];
+      bank_header[b][61:59] = bank_tagless[b] ? 3'd0 : 3'(b);
       for (int l = 0; l < 4; l++) begin
         lane_driver[l][b] = bank_req_out_valid[b] & (bank_req_out_lane[2*b +: 2] == 2'(l));
       end
