@@ -9,11 +9,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM and register file views exist at the typical corner only, so they carry twice the cell derate
+# The SRAM and register file views exist at the typical corner only, so they carry twice the cell derate.
+# Their checks are only made longer, since a shorter hold check would help.
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
-set_timing_derate -early 0.90 -cell_check $typical_only
 set_timing_derate -late 1.10 -cell_check $typical_only
 
 # MODE
@@ -26,10 +26,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # PORT BUDGETS
 # Every bank input goes straight into a flop and every output comes straight from one. The top keeps
-# 600 ps of each cycle for its spine crossing and the bank keeps the rest (313 ps after uncertainty).
+# 700 ps of each cycle for its spine crossing and the bank keeps the rest (213 ps after uncertainty).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set outside_max 600
+set outside_max 700
 set outside_min 0
 
 # RESET

@@ -9,11 +9,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM and register file views exist at the typical corner only, so they carry twice the cell derate
+# The SRAM and register file views exist at the typical corner only, so they carry twice the cell derate.
+# Their checks are only made longer, since a shorter hold check would help.
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
-set_timing_derate -early 0.90 -cell_check $typical_only
 set_timing_derate -late 1.10 -cell_check $typical_only
 
 # MODE

@@ -17,7 +17,6 @@ set typical_only [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}]
 if {[llength $typical_only]} {
   set_timing_derate -early 0.90 -cell_delay $typical_only
   set_timing_derate -late 1.10 -cell_delay $typical_only
-  set_timing_derate -early 0.90 -cell_check $typical_only
   set_timing_derate -late 1.10 -cell_check $typical_only
 }
 

@@ -161,9 +161,25 @@ if top_supply not in target["supply_layers"]:
     failures.append(f"supply: grid reaches {top_supply}, target {target['supply_layers']}")
 
 # SCAN CHAINS
-# Follow each chain from its scan input through buffers to its scan output
+# Follow each chain from its scan input to its scan output, through any buffers that repair put in
 def loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def next_stage(net, scan_out, depth=0):
+    if any(port.getName() == scan_out for port in net.getBTerms()):
+        return "end"
+    for iterm in loads(net):
+        if iterm.getMTerm().getName() == "SI":
+            return iterm.getInst()
+    if depth < 6:
+        for iterm in loads(net):
+            if re.match(r"(BUF|INV|HB)", iterm.getInst().getMaster().getName()):
+                output = next(out for out in iterm.getInst().getITerms() if out.isOutputSignal())
+                found = next_stage(output.getNet(), scan_out, depth + 1) if output.getNet() else None
+                if found:
+                    return found
+    return None
 
 
 flops = {inst.getName() for inst in insts if inst.getMaster().getName().startswith("SDFH")}
@@ -173,23 +189,18 @@ for bterm in block.getBTerms():
     match = re.fullmatch(r"scan_in\[(\d+)\]", bterm.getName())
     if not match or bterm.getNet() is None:
         continue
-    net, length, steps = bterm.getNet(), 0, 0
-    while net is not None and steps < 100000:
-        steps += 1
-        if any(port.getName() == f"scan_out[{match.group(1)}]" for port in net.getBTerms()):
+    scan_out = f"scan_out[{match.group(1)}]"
+    net, length = bterm.getNet(), 0
+    while net is not None and length <= len(flops):
+        stage = next_stage(net, scan_out)
+        if stage == "end":
             chains += length > 0
             break
-        following = None
-        for iterm in loads(net):
-            master = iterm.getInst().getMaster().getName()
-            if iterm.getMTerm().getName() == "SI":
-                chained.add(iterm.getInst().getName())
-                length += 1
-                following = iterm.getInst().findITerm("QN").getNet()
-                break
-            if re.match(r"(BUF|INV|HB)", master) and not any(load.getMTerm().getName() == "SI" for load in loads(net)):
-                following = next(out for out in iterm.getInst().getITerms() if out.isOutputSignal()).getNet()
-        net = following
+        if stage is None:
+            break
+        chained.add(stage.getName())
+        length += 1
+        net = stage.findITerm("QN").getNet()
 if chains != target["chains"]:
     failures.append(f"scan: {chains} complete chains, target {target['chains']}")
 if chained != flops:
