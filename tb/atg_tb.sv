@@ -23,6 +23,7 @@ module atg_tb;
   localparam int META_MEASURE = 32'h0040_0000;
   localparam int META_OWN_PAIR = 32'h0080_0000;
   localparam int META_EXPECTED = 32'h0100_0000;
+  localparam int META_REISSUE = 32'h0200_0000;  // sent again after a retry, as a fabric agent would
   localparam int META_INDEX = 32'h000f_ffff;
 
   localparam logic [11:0] REG_STATUS = 12'h000;
@@ -539,6 +540,15 @@ module atg_tb;
   bit          monitor_on;
   int          last_fill_cycle;
   logic [26:0] last_fill_window;
+  int          seen_translated;
+  int          seen_deferred;
+  int          seen_replayed;
+  int          seen_deferred_again;
+  int          seen_rejected;
+  int          seen_rejected_held;
+  int          seen_responses;
+  int          seen_completions [4];
+  int          seen_fills;
 
   // agent and transaction pairs of the bench's own requests, unique while open
   bit          pair_busy [64][256];
@@ -743,6 +753,7 @@ module atg_tb;
         t_requester[id] = header[71:62];
         take_tag(id, tag);
         t_state[id] = S_ANSWER;
+        seen_translated++;
         resolve(id, now);
         if (measuring && (t_meta[id] & META_MEASURE) && now < CYCLE_MAX)
           translated_at[now]++;
@@ -762,6 +773,7 @@ module atg_tb;
         t_requester[id] = header[71:62];
         take_tag(id, tag);
         bank_parked[bank]++;
+        seen_deferred++;
         t_state[id] = S_HELD;
       end
       2'd2: begin
@@ -785,6 +797,7 @@ module atg_tb;
         if (t_statuses[id] == '0)
           fail($sformatf("%s: rejected with requester %03x, remap table gives %03x/%03x", describe(id),
                          header[71:62], t_remap_a[id], t_remap_b[id]));
+        seen_rejected++;
         t_state[id] = S_COMPLETE;
       end
     endcase
@@ -820,6 +833,7 @@ module atg_tb;
       2'd1: begin
         if (header[51:21] != '0 || header[20:0] != request[32:12])
           fail($sformatf("%s: deferred again with %s", describe(id), header_text(header)));
+        seen_deferred_again++;
       end
       2'd2: begin
         if (t_state[id] == S_EARLY)
@@ -833,6 +847,7 @@ module atg_tb;
           fail($sformatf("%s: replay offset %06x", describe(id), header[20:0]));
         bank_parked[bank_of(window)]--;
         t_state[id] = S_ANSWER;
+        seen_replayed++;
         resolve(id, now);
       end
       default: begin
@@ -844,6 +859,7 @@ module atg_tb;
           fail($sformatf("%s: rejected on replay, but the window is mapped with permission", describe(id)));
         bank_parked[bank_of(window)]--;
         drop_tag(id);
+        seen_rejected_held++;
         resolve(id, now);
         if (t_state[id] == S_EARLY) begin
           if (!faults[t_early_status[id]])
@@ -893,11 +909,18 @@ module atg_tb;
     if (t_state[found] == S_HELD) begin
       t_state[found] = S_EARLY;
       t_early_status[found] = status;
+      seen_completions[status]++;
       return;
     end
     if (status == 2'd1 && bank_crowded[bank_of(request[59:33])] < t_first[found] - 24)
       fail($sformatf("%s: retry completion although its bank had free tags and pending entries", describe(found)));
+    seen_completions[status]++;
     finish_txn(found);
+    if (status == 2'd1 && (t_meta[found] & META_REISSUE)) begin
+      if (t_meta[found] & META_OWN_PAIR)
+        pair_busy[request[73:68]][request[67:60]] = 1;
+      u_fabric.push(t_lane[found], request, now + 4, t_meta[found]);
+    end
   endfunction
 
   // MONITOR
@@ -1011,6 +1034,7 @@ module atg_tb;
         data = west_rsp_data[40*lane +: 40];
         if (slot) begin
           item = west_due[lane].pop_front();
+          seen_responses++;
           if (data != item.data)
             fail($sformatf("%s: west response agent %0d txn %02x status %0d opcode %02x attributes %03x user %02x, expected agent %0d txn %02x status %0d opcode %02x attributes %03x user %02x",
                            describe(item.id), data[39:34], data[33:26], data[25:24], data[23:18], data[17:6],
@@ -1049,6 +1073,7 @@ module atg_tb;
       last_progress = now;
       last_fill_cycle = now;
       last_fill_window = fill_rsp_window;
+      seen_fills++;
     end
 
     for (int b = 0; b < 8; b++) begin
@@ -1491,9 +1516,18 @@ module atg_tb;
   endtask
 
   // Every working-set window once, each a miss on a cold table.
+  // A cold lookup cannot be translated; one turned away for retry while fills catch up is sent again.
   task automatic warm_table();
-    play_requests("tests/cases/warm_req.hex", META_MUST_DEFER, 0);
-    wait_drain(request_count + 2000, "warm-up");
+    int ready_percent;
+    int delay_max;
+    ready_percent = u_walker.ready_percent;
+    delay_max = u_walker.delay_max;
+    u_walker.ready_percent = 100;
+    u_walker.delay_max = 8;
+    play_requests("tests/cases/warm_req.hex", META_REISSUE, 0);
+    wait_drain(request_count + 4000, "warm-up");
+    u_walker.ready_percent = ready_percent;
+    u_walker.delay_max = delay_max;
   endtask
 
   function automatic void load_cases();
@@ -1622,9 +1656,12 @@ module atg_tb;
                      u_link.answer_count));
     if (open_count != 0)
       fail($sformatf("%0d requests unaccounted for at the end", open_count));
+    $display("run %s: %0d requests: %0d translated, %0d deferred, %0d replayed, %0d deferred again, %0d rejected, %0d rejected held; %0d fills; %0d responses; completions %0d retry %0d fault %0d unmapped",
+             test, txn_count, seen_translated, seen_deferred, seen_replayed, seen_deferred_again, seen_rejected,
+             seen_rejected_held, seen_fills, seen_responses, seen_completions[1], seen_completions[2],
+             seen_completions[3]);
     $display("FIGURE cycles %0d", cycle);
     if (error_total() == 0) begin
-      $display("run %s: %0d requests", test, txn_count);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL run %s: %0d errors", test, error_total());
@@ -1847,10 +1884,10 @@ module atg_tb;
     // warm windows of banks 1 and 6 and every read-only window
     base = cycle;
     for (int i = 0; i < 16; i++) begin
-      send(i % 4, work_windows[6][i], 0, 0, META_MUST_DEFER, base + i);
+      send(i % 4, work_windows[6][i], 0, 0, META_REISSUE, base + i);
       if (i < 8) begin
-        send(i % 4, work_windows[1][i], 0, 0, META_MUST_DEFER, base + i);
-        send(i % 4, readonly_window[i], 0, 0, META_MUST_DEFER, base + i);
+        send(i % 4, work_windows[1][i], 0, 0, META_REISSUE, base + i);
+        send(i % 4, readonly_window[i], 0, 0, META_REISSUE, base + i);
       end
     end
     wait_drain(3000, "fault warm-up");
@@ -2259,7 +2296,7 @@ module atg_tb;
     start_run();
     base = cycle;
     for (int i = 0; i < 12; i++)
-      send(i % 4, work_windows[5][i], 0, 0, META_MUST_DEFER, base + i);
+      send(i % 4, work_windows[5][i], 0, 0, META_REISSUE, base + i);
     wait_drain(2000, "collision warm-up");
     pool.delete();
     pool_work(5, 0, 24);
@@ -2286,6 +2323,16 @@ module atg_tb;
     traffic_unmapped_percent = 0;
     traffic_sent = 0;
     orders_dropped = 0;
+    seen_translated = 0;
+    seen_deferred = 0;
+    seen_replayed = 0;
+    seen_deferred_again = 0;
+    seen_rejected = 0;
+    seen_rejected_held = 0;
+    seen_responses = 0;
+    seen_fills = 0;
+    for (int status = 0; status < 4; status++)
+      seen_completions[status] = 0;
     txn_count = 0;
     open_count = 0;
     fresh_tag = 0;
