@@ -23,6 +23,7 @@ set port_buffer_edges {}
 set scan_chains {core_clk {0 1 2 3}}   ;# clock domain and its chains, by scan_in index
 
 # PLACEMENT
+set free_in_flow scan_en               ;# ports under case analysis in the constraints but free in the flow
 set place_density 0.62
 set setup_margin 0
 

@@ -27,6 +27,7 @@ set port_buffer_edges {north south}
 set scan_chains {core_clk {32 33 34 35 36 37 38} cfg_clk {39}}
 
 # PLACEMENT
+set free_in_flow {scan_en test_mode}               ;# ports under case analysis in the constraints but free in the flow
 set place_density 0.60
 set setup_margin 0
 

@@ -7,6 +7,10 @@ read_db $out/floorplan.odb
 source $platform/setRC.tcl
 read_sdc constraints/$level.func.sdc
 
+# The scan enable and test mode are left free in the flow, so their nets get buffered and the shift paths
+# get repaired; sign-off holds them by case analysis in each mode.
+unset_case_analysis [get_ports $free_in_flow]
+
 # GLOBAL PLACEMENT
 # Synthesis buffers go so the timing-driven placer can rebuffer, and every port gets its own buffer.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
