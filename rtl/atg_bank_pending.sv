@@ -364,6 +364,8 @@ module atg_bank_pending #(
 
   // TAG RELEASE
   // A finished entry gives its tag back once its rejected header and its completion have both gone.
+  // A release in the header's own stage 6 is held one cycle, so that a new header under the tag
+  // reaches stage 6 no sooner than four cycles later and leaves east after the rejected one.
   logic [DEPTH-1:0] valid_next;
   logic             header_release;
   logic             completion_release;
@@ -372,8 +374,18 @@ module atg_bank_pending #(
                         & (|(wb_entry & ~valid_next));
   assign completion_release = |(serve_entry & header_done);
 
-  assign release_header_valid = header_release;
-  assign release_header_index = wb_tag_index;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_header_valid <= 1'b0;
+    end else begin
+      release_header_valid <= header_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_header_index <= wb_tag_index;
+  end
+
   assign release_completion_valid = completion_release;
   assign release_completion_index = completion_head_tag_index;
 
