@@ -699,4 +699,13 @@ module atg_bank_lookup #(
   assign completion_status = s6_status;
   assign credit_return = s6_lookup & (s6_outcome != OUTCOME_REJECTED);
 
+  // CHECKS
+  // The write slot owns the table port, so the calendar must never book an issue there.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_slot && s3_valid))
+        else $error("bank: item in the issue stage during a maintenance write slot");
+    end
+  end
+
 endmodule
