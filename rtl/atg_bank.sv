@@ -43,7 +43,6 @@ module atg_bank #(
   input  logic [1:0]  rsp_in_wait,
   input  logic [6:0]  rsp_in_index,
   input  logic [1:0]  rsp_in_status,
-  input  logic [5:0]  rsp_in_opcode,
   input  logic [5:0]  rsp_in_user,
 
   // RESPONSE OUTPUT
@@ -387,7 +386,6 @@ module atg_bank #(
   );
 
   // TAGS, REVERSE MAP AND RESPONSES
-  // The response opcode is not used: the rewritten response carries the request opcode from the reverse map.
   atg_bank_tags u_tags (
     .clk                      (core_clk),
     .rst_n                    (core_rst_n),

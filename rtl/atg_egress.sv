@@ -34,19 +34,18 @@ module atg_egress (
   output logic [7:0]   lane_rsp_wait,
   output logic [27:0]  lane_rsp_index,
   output logic [7:0]   lane_rsp_status,
-  output logic [23:0]  lane_rsp_opcode,
   output logic [23:0]  lane_rsp_user
 );
 
-  localparam int ITEM = 27;                       // lane queue item, see ITEM FIELDS
+  localparam int ITEM = 21;                       // lane queue item, see ITEM FIELDS
 
   // EAST INPUT REGISTER
-  // The bank is the top of the global tag, east_rsp_data[39:37] of each lane.
+  // The bank is the top of the global tag, east_rsp_data[39:37] of each lane. The response
+  // opcode is not taken, because the west opcode comes from the reverse map.
   logic [3:0]   take;
   logic [11:0]  pin_bank;
   logic [6:0]   in_index [4];
   logic [1:0]   in_status [4];
-  logic [5:0]   in_opcode [4];
   logic [5:0]   in_user [4];
 
   always_comb begin
@@ -65,13 +64,13 @@ module atg_egress (
       .gated_clk   (input_clk)
     );
 
-    logic [20:0] data;
+    logic [14:0] data;
 
     always_ff @(posedge input_clk) begin
-      data <= east_rsp_data[40*l+16 +: 21];
+      data <= {east_rsp_data[40*l+28 +: 9], east_rsp_data[40*l+16 +: 6]};
     end
 
-    assign {in_index[l], in_status[l], in_opcode[l], in_user[l]} = data;
+    assign {in_index[l], in_status[l], in_user[l]} = data;
   end
 
   // EDGE REGISTERS
@@ -115,14 +114,14 @@ module atg_egress (
   );
 
   // ITEM FIELDS
-  // token 1, bank 3, wait 2, index 7, status 2, opcode 6, user 6. A completion token
+  // token 1, bank 3, wait 2, index 7, status 2, user 6. A completion token
   // carries only its kind, bank and wait.
   logic [ITEM-1:0] item [4];
   logic [3:0]      queue_valid;
   logic [ITEM-1:0] queue_data [4];
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
-    assign item[l] = {stage_token[l], stage_bank[3*l +: 3], stage_wait[2*l +: 2], in_index[l], in_status[l], in_opcode[l], in_user[l]};
+    assign item[l] = {stage_token[l], stage_bank[3*l +: 3], stage_wait[2*l +: 2], in_index[l], in_status[l], in_user[l]};
 
     atg_lane_queue #(
       .WIDTH (ITEM)
@@ -139,12 +138,11 @@ module atg_egress (
     );
 
     assign lane_rsp_valid[l] = queue_valid[l];
-    assign lane_rsp_kind[l] = queue_data[l][26];
-    assign lane_rsp_bank[3*l +: 3] = queue_data[l][25:23];
-    assign lane_rsp_wait[2*l +: 2] = queue_data[l][22:21];
-    assign lane_rsp_index[7*l +: 7] = queue_data[l][20:14];
-    assign lane_rsp_status[2*l +: 2] = queue_data[l][13:12];
-    assign lane_rsp_opcode[6*l +: 6] = queue_data[l][11:6];
+    assign lane_rsp_kind[l] = queue_data[l][20];
+    assign lane_rsp_bank[3*l +: 3] = queue_data[l][19:17];
+    assign lane_rsp_wait[2*l +: 2] = queue_data[l][16:15];
+    assign lane_rsp_index[7*l +: 7] = queue_data[l][14:8];
+    assign lane_rsp_status[2*l +: 2] = queue_data[l][7:6];
     assign lane_rsp_user[6*l +: 6] = queue_data[l][5:0];
 
     // EAST REQUEST RELEASE

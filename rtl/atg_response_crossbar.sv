@@ -10,7 +10,6 @@ module atg_response_crossbar (
   input  logic [7:0]   lane_rsp_wait,
   input  logic [27:0]  lane_rsp_index,
   input  logic [7:0]   lane_rsp_status,
-  input  logic [23:0]  lane_rsp_opcode,
   input  logic [23:0]  lane_rsp_user,
 
   // BANK INPUTS (bank b uses bits [W*b+W-1:W*b])
@@ -20,7 +19,6 @@ module atg_response_crossbar (
   output logic [15:0]  bank_rsp_in_wait,
   output logic [55:0]  bank_rsp_in_index,
   output logic [15:0]  bank_rsp_in_status,
-  output logic [47:0]  bank_rsp_in_opcode,
   output logic [47:0]  bank_rsp_in_user,
 
   // BANK OUTPUTS
@@ -46,7 +44,6 @@ module atg_response_crossbar (
     bank_rsp_in_wait = '0;
     bank_rsp_in_index = '0;
     bank_rsp_in_status = '0;
-    bank_rsp_in_opcode = '0;
     bank_rsp_in_user = '0;
     for (int b = 0; b < 8; b++) begin
       for (int l = 0; l < 4; l++) begin
@@ -58,7 +55,6 @@ module atg_response_crossbar (
           bank_rsp_in_wait[2*b +: 2] = bank_rsp_in_wait[2*b +: 2] | lane_rsp_wait[2*l +: 2];
           bank_rsp_in_index[7*b +: 7] = bank_rsp_in_index[7*b +: 7] | lane_rsp_index[7*l +: 7];
           bank_rsp_in_status[2*b +: 2] = bank_rsp_in_status[2*b +: 2] | lane_rsp_status[2*l +: 2];
-          bank_rsp_in_opcode[6*b +: 6] = bank_rsp_in_opcode[6*b +: 6] | lane_rsp_opcode[6*l +: 6];
           bank_rsp_in_user[6*b +: 6] = bank_rsp_in_user[6*b +: 6] | lane_rsp_user[6*l +: 6];
         end
       end

@@ -119,7 +119,6 @@ module atg_top (
   logic [15:0]  bank_rsp_in_wait;
   logic [55:0]  bank_rsp_in_index;
   logic [15:0]  bank_rsp_in_status;
-  logic [47:0]  bank_rsp_in_opcode;
   logic [47:0]  bank_rsp_in_user;
   logic [7:0]   bank_rsp_out_valid;
   logic [15:0]  bank_rsp_out_lane;
@@ -192,7 +191,6 @@ module atg_top (
   logic [7:0]   lane_rsp_wait;
   logic [27:0]  lane_rsp_index;
   logic [7:0]   lane_rsp_status;
-  logic [23:0]  lane_rsp_opcode;
   logic [23:0]  lane_rsp_user;
   logic [3:0]   lane_rsp_ret_valid;
   logic [7:0]   lane_rsp_ret_wait;
@@ -317,7 +315,6 @@ module atg_top (
     .lane_rsp_wait      (lane_rsp_wait),
     .lane_rsp_index     (lane_rsp_index),
     .lane_rsp_status    (lane_rsp_status),
-    .lane_rsp_opcode    (lane_rsp_opcode),
     .lane_rsp_user      (lane_rsp_user)
   );
 
@@ -387,7 +384,6 @@ module atg_top (
     .lane_rsp_wait      (lane_rsp_wait),
     .lane_rsp_index     (lane_rsp_index),
     .lane_rsp_status    (lane_rsp_status),
-    .lane_rsp_opcode    (lane_rsp_opcode),
     .lane_rsp_user      (lane_rsp_user),
     .bank_rsp_in_valid  (bank_rsp_in_valid),
     .bank_rsp_in_kind   (bank_rsp_in_kind),
@@ -395,7 +391,6 @@ module atg_top (
     .bank_rsp_in_wait   (bank_rsp_in_wait),
     .bank_rsp_in_index  (bank_rsp_in_index),
     .bank_rsp_in_status (bank_rsp_in_status),
-    .bank_rsp_in_opcode (bank_rsp_in_opcode),
     .bank_rsp_in_user   (bank_rsp_in_user),
     .bank_rsp_out_valid (bank_rsp_out_valid),
     .bank_rsp_out_lane  (bank_rsp_out_lane),
@@ -530,7 +525,6 @@ module atg_top (
     .rsp_in_wait            (bank_rsp_in_wait[1:0]),
     .rsp_in_index           (bank_rsp_in_index[6:0]),
     .rsp_in_status          (bank_rsp_in_status[1:0]),
-    .rsp_in_opcode          (bank_rsp_in_opcode[5:0]),
     .rsp_in_user            (bank_rsp_in_user[5:0]),
     .rsp_out_valid          (bank_rsp_out_valid[0]),
     .rsp_out_lane           (bank_rsp_out_lane[1:0]),
@@ -587,7 +581,6 @@ module atg_top (
     .rsp_in_wait            (bank_rsp_in_wait[3:2]),
     .rsp_in_index           (bank_rsp_in_index[13:7]),
     .rsp_in_status          (bank_rsp_in_status[3:2]),
-    .rsp_in_opcode          (bank_rsp_in_opcode[11:6]),
     .rsp_in_user            (bank_rsp_in_user[11:6]),
     .rsp_out_valid          (bank_rsp_out_valid[1]),
     .rsp_out_lane           (bank_rsp_out_lane[3:2]),
@@ -644,7 +637,6 @@ module atg_top (
     .rsp_in_wait            (bank_rsp_in_wait[5:4]),
     .rsp_in_index           (bank_rsp_in_index[20:14]),
     .rsp_in_status          (bank_rsp_in_status[5:4]),
-    .rsp_in_opcode          (bank_rsp_in_opcode[17:12]),
     .rsp_in_user            (bank_rsp_in_user[17:12]),
     .rsp_out_valid          (bank_rsp_out_valid[2]),
     .rsp_out_lane           (bank_rsp_out_lane[5:4]),
@@ -701,7 +693,6 @@ module atg_top (
     .rsp_in_wait            (bank_rsp_in_wait[7:6]),
     .rsp_in_index           (bank_rsp_in_index[27:21]),
     .rsp_in_status          (bank_rsp_in_status[7:6]),
-    .rsp_in_opcode          (bank_rsp_in_opcode[23:18]),
     .rsp_in_user            (bank_rsp_in_user[23:18]),
     .rsp_out_valid          (bank_rsp_out_valid[3]),
     .rsp_out_lane           (bank_rsp_out_lane[7:6]),
@@ -758,7 +749,6 @@ module atg_top (
     .rsp_in_wait            (bank_rsp_in_wait[9:8]),
     .rsp_in_index           (bank_rsp_in_index[34:28]),
     .rsp_in_status          (bank_rsp_in_status[9:8]),
-    .rsp_in_opcode          (bank_rsp_in_opcode[29:24]),
     .rsp_in_user            (bank_rsp_in_user[29:24]),
     .rsp_out_valid          (bank_rsp_out_valid[4]),
     .rsp_out_lane           (bank_rsp_out_lane[9:8]),
@@ -815,7 +805,6 @@ module atg_top (
     .rsp_in_wait            (bank_rsp_in_wait[11:10]),
     .rsp_in_index           (bank_rsp_in_index[41:35]),
     .rsp_in_status          (bank_rsp_in_status[11:10]),
-    .rsp_in_opcode          (bank_rsp_in_opcode[35:30]),
     .rsp_in_user            (bank_rsp_in_user[35:30]),
     .rsp_out_valid          (bank_rsp_out_valid[5]),
     .rsp_out_lane           (bank_rsp_out_lane[11:10]),
@@ -872,7 +861,6 @@ module atg_top (
     .rsp_in_wait            (bank_rsp_in_wait[13:12]),
     .rsp_in_index           (bank_rsp_in_index[48:42]),
     .rsp_in_status          (bank_rsp_in_status[13:12]),
-    .rsp_in_opcode          (bank_rsp_in_opcode[41:36]),
     .rsp_in_user            (bank_rsp_in_user[41:36]),
     .rsp_out_valid          (bank_rsp_out_valid[6]),
     .rsp_out_lane           (bank_rsp_out_lane[13:12]),
@@ -929,7 +917,6 @@ module atg_top (
     .rsp_in_wait            (bank_rsp_in_wait[15:14]),
     .rsp_in_index           (bank_rsp_in_index[55:49]),
     .rsp_in_status          (bank_rsp_in_status[15:14]),
-    .rsp_in_opcode          (bank_rsp_in_opcode[47:42]),
     .rsp_in_user            (bank_rsp_in_user[47:42]),
     .rsp_out_valid          (bank_rsp_out_valid[7]),
     .rsp_out_lane           (bank_rsp_out_lane[15:14]),
