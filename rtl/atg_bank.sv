@@ -1,6 +1,6 @@
 // Translation bank partition: window table lookup, pending misses, fills and response rewrite.
 module atg_bank #(
-  parameter int PENDING_DEPTH = 16
+  parameter int PENDING_DEPTH = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

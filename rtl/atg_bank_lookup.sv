@@ -1,6 +1,6 @@
 // Bank lookup pipeline: issue and hazard check, table read, SEC-DED correction, compare and header build.
 module atg_bank_lookup #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 12
 ) (
   input  logic               clk,
   input  logic               rst_n,

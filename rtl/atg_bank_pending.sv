@@ -1,6 +1,6 @@
 // Pending queue of parked requests: age order, miss requests, replay and completion selection.
 module atg_bank_pending #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 12
 ) (
   input  logic               clk,
   input  logic               rst_n,
