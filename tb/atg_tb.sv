@@ -536,6 +536,10 @@ module atg_tb;
   bit          window_seen [logic [26:0]];
   logic [3:0]  west_ready_history [32];
   logic [3:0]  east_ready_history [32];
+  logic [3:0]  west_accept_history [32];
+  logic [3:0]  east_accept_history [32];
+  int          replays_behind_request;  // bubble right after an acceptance on the same lane
+  int          completions_behind_response;
   int          last_progress;
   bit          monitor_on;
   int          last_fill_cycle;
@@ -817,6 +821,8 @@ module atg_tb;
     if (west_ready_history[(now - EAST_LATENCY) & 31][lane])
       fail($sformatf("east transfer on lane %0d with no acceptance and no bubble 11 cycles before: %s", lane,
                      header_text(header)));
+    if (west_accept_history[(now - EAST_LATENCY - 1) & 31][lane])
+      replays_behind_request++;
     id = tag_owner[tag];
     if (id < 0 || !(t_state[id] == S_HELD || t_state[id] == S_EARLY)) begin
       fail($sformatf("east transfer on lane %0d is no request's and its tag holds no parked request: %s",
@@ -883,6 +889,8 @@ module atg_tb;
     status = data[25:24];
     if (east_ready_history[(now - WEST_LATENCY) & 31][lane])
       fail($sformatf("west transfer on lane %0d with no response accepted and no bubble 9 cycles before", lane));
+    if (east_accept_history[(now - WEST_LATENCY - 1) & 31][lane])
+      completions_behind_response++;
     if (data[5:0] != '0)
       fail($sformatf("local completion on lane %0d with user %02x", lane, data[5:0]));
     found = -1;
@@ -958,6 +966,8 @@ module atg_tb;
 
     west_ready_history[now & 31] = west_req_ready;
     east_ready_history[now & 31] = east_rsp_ready;
+    west_accept_history[now & 31] = west_req_valid & west_req_ready;
+    east_accept_history[now & 31] = east_rsp_valid & east_rsp_ready;
     if (core_in_reset)
       return;
 
@@ -1660,6 +1670,8 @@ module atg_tb;
              test, txn_count, seen_translated, seen_deferred, seen_replayed, seen_deferred_again, seen_rejected,
              seen_rejected_held, seen_fills, seen_responses, seen_completions[1], seen_completions[2],
              seen_completions[3]);
+    $display("run %s: %0d replay bubbles right behind a request of their lane, %0d completion bubbles right behind a response of theirs",
+             test, replays_behind_request, completions_behind_response);
     $display("FIGURE cycles %0d", cycle);
     if (error_total() == 0) begin
       $display("BENCH PASS");
@@ -2055,6 +2067,7 @@ module atg_tb;
     logic [31:0] data;
     int          base;
     int          done_cycle;
+    int          walk;
     default_models();
     start_run();
     node_single = fresh_node();
@@ -2100,12 +2113,20 @@ module atg_tb;
     reg_write(REG_INVALIDATE, {22'd0, node_single}, OKAY);
     reg_write(REG_INVALIDATE, {22'd0, node_double}, SLVERR);
     wait_invalidate(done_cycle);
+    base = cycle;
     reg_write(REG_INVALIDATE, {22'd0, node_double}, OKAY);
     wait_invalidate(done_cycle);
+    walk = done_cycle - base;
     base = cycle;
     send(0, window_single, 0, 0, META_MUST_DEFER, base);
     send(1, window_double, 0, 0, META_MUST_DEFER, base);
     wait_drain(1000, "lookups after the invalidates");
+
+    // A write strobe acting twice would walk again and drop the entries just filled.
+    tick(walk + 100);
+    send(2, window_single, 0, 0, META_MUST_TRANSLATE, cycle);
+    send(3, window_double, 0, 0, META_MUST_TRANSLATE, cycle);
+    wait_drain(1000, "hits one walk after the invalidates");
 
     // unlisted addresses and a write with no strobe
     reg_read(12'h00c, data, SLVERR);
@@ -2208,6 +2229,9 @@ module atg_tb;
     reg_write(REG_INVALIDATE, {22'd0, node}, OKAY);
     tick(100);
     traffic_on = 0;
+
+    // The second reset runs with the synchronisers bypassed, as a tester would apply it.
+    test_mode = 1'b1;
     reset_core(20);
     fence_moved(cycle);
 
@@ -2221,6 +2245,7 @@ module atg_tb;
     reg_expect(REG_REMAP + 12'd20, 32'hffff_ffff, 32'h0, "REMAP after a core reset");
     reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'h0, "ECC_SINGLE_COUNT after a core reset");
     wait_drain(2000, "request offered at the end of the core reset");
+    test_mode = 1'b0;
     program_remap();
     traffic_on = 1;
     tick(300);
@@ -2374,7 +2399,11 @@ module atg_tb;
     for (int i = 0; i < 32; i++) begin
       west_ready_history[i] = '0;
       east_ready_history[i] = '0;
+      west_accept_history[i] = '0;
+      east_accept_history[i] = '0;
     end
+    replays_behind_request = 0;
+    completions_behind_response = 0;
     clear_scoreboard();
     clear_remap_shadow();
     clear_measurement();
