@@ -1095,7 +1095,7 @@ module atg_tb;
       fail($sformatf("no transfer for 3000 cycles with %0d requests open", open_count));
   endtask
 
-  // SEQUENCING HELPERS
+  // SEQUENCING TASKS
   task automatic tick(int count);
     repeat (count) @(negedge core_clk);
   endtask
