@@ -7,6 +7,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_blocks {}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_port_buffer ""
 
 # REPAIR AFTER THE TREE AND AT GLOBAL ROUTE
 # Setup came out better after extraction than at global route, and hold a few ps worse
@@ -25,7 +26,14 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DEC
 if {$level eq "atg_top"} {
   set signal_layers M2-M7
   set clock_layers M4-M7
+
+  # The banks are timed by the views of their routed layout, and their clock pins get a feed of their own
+  set block_views {atg_bank build/flow_bank/views}
   set tree_blocks {atg_bank}
+  set block_feed_buffer BUFx12_ASAP7_75t_L
+  set clock_port_buffer BUFx16f_ASAP7_75t_L
+  set clock_delay_buffer BUFx4_ASAP7_75t_L
+  set clock_match_step 24.0
 }
 
 # REPORTS

@@ -13,28 +13,75 @@ set block [ord::get_db_block]
 # The platform's clock estimate is 51 ohm/um, and the tree runs on M5 at 19
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
+# CLOCK PORTS
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    lappend clock_ports [get_full_name $pin]
+  }
+}
+
+# MACRO AND BLOCK CLOCK PINS
 # The tree builder puts macros on a tree of their own, which clocks them well before the registers around
-# them. Their clock pins come off the net for the build and go onto the register tree afterwards.
+# them. Their clock pins come off the net for the build and go onto the register tree afterwards. A hardened
+# block's clock pin gets a feed of its own, timed against the registers behind it.
 set macro_clock_pins {}
+set block_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [lsearch -exact $tree_blocks [$master getName]] >= 0} continue
+  if {![$master isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set mterm [$iterm getMTerm]
     if {$net eq "NULL" || ([$mterm getSigType] ne "CLOCK" && ![regexp {clk$} [$mterm getName]])} continue
-    lappend macro_clock_pins [list $iterm [$net getName]]
+    if {[lsearch -exact $tree_blocks [$master getName]] >= 0} {
+      lappend block_clock_pins [list $iterm [$net getName]]
+    } else {
+      lappend macro_clock_pins [list $iterm [$net getName]]
+    }
     $iterm disconnect
   }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+puts "cts: [llength $macro_clock_pins] macro and [llength $block_clock_pins] block clock pins taken off the tree"
 
 # CLOCK TREE
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets
 estimate_parasitics -placement
+
+# CLOCK PORT BUFFERS
+# Where the port lies far from the tree's root, a buffer at the port drives the wire to it
+proc clock_buffer {block master name x y input} {
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set source_nets {}
+foreach port $clock_ports {
+  dict set source_nets $port [$block findNet $port]
+}
+if {$clock_port_buffer ne ""} {
+  set core [$block getCoreArea]
+  foreach port $clock_ports {
+    set port_net [$block findNet $port]
+    set loads [$port_net getITerms]
+    set box [[lindex [$port_net getBTerms] 0] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+    set net [clock_buffer $block [[ord::get_db] findMaster $clock_port_buffer] clkport_$port $x $y $port_net]
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    dict set source_nets $port $net
+  }
+}
 
 # Each macro clock pin gets a buffer of its own beside the leaf buffer nearest to it, fed from the same net, so
 # the macro is clocked with the registers around it. A pin takes 25 fF, so no register leaf carries it.
@@ -110,6 +157,53 @@ foreach pin $macro_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# HARDENED BLOCK FEED
+# The blocks' clock pins hang on a tree of their own from the port net: a root buffer at their centre, one
+# buffer for the blocks on either side of it, and one beside each pin, just inside the spine.
+proc centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+set block_feed ""
+if {[llength $block_clock_pins]} {
+  set feed_master [[ord::get_db] findMaster $block_feed_buffer]
+  set port_net [dict get $source_nets [lindex $block_clock_pins 0 1]]
+  set points {}
+  foreach pin $block_clock_pins {
+    lappend points [lrange [[lindex $pin 0] getAvgXY] 1 2]
+  }
+  lassign [centre $points] centre_x centre_y
+  set root_net [clock_buffer $block $feed_master blockclk_root $centre_x $centre_y $port_net]
+  set inset [expr {2.0 * [$block getDbUnitsPerMicron]}]
+  foreach side {west east} {
+    set side_points {}
+    set side_pins {}
+    foreach pin $block_clock_pins point $points {
+      if {($side eq "west") == ([lindex $point 0] < $centre_x)} {
+        lappend side_points $point
+        lappend side_pins [lindex $pin 0]
+      }
+    }
+    if {![llength $side_pins]} continue
+    set side_net [clock_buffer $block $feed_master blockclk_$side {*}[centre $side_points] $root_net]
+    foreach iterm $side_pins point $side_points {
+      lassign $point x y
+      set y [expr {$y < $centre_y ? $y + $inset : $y - $inset}]
+      set inst_name [string map {/ _ . _ "\\" "" "\[" "" "\]" ""} [[$iterm getInst] getName]]
+      set leaf_net [clock_buffer $block $feed_master blockclk_$inst_name $x $y $side_net]
+      $iterm connect $leaf_net
+    }
+  }
+  set block_feed [$block findInst blockclk_root]
+  puts "cts: [llength $block_clock_pins] block clock pins fed from [$port_net getName]"
+}
+
 # LEGALISATION
 detailed_placement
 estimate_parasitics -placement
@@ -120,6 +214,116 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 estimate_parasitics -placement
+
+# CLOCK MATCHING
+# The top's registers, the registers inside the blocks (their pin's arrival plus the block's own mean latency,
+# from its views) and every other clock's registers should see the same mean arrival at the slow corner.
+# Each branch behind the latest gets as many delay buffers at its root as fit in the difference, so none
+# overtakes it, until none lies a whole buffer behind.
+proc corner_arrival {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times {
+    return [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return 0.0
+}
+
+proc branch_arrivals {corner} {
+  global block_clock_pins block_latency other_clocks
+  set arrivals [dict create core_clk [mean_clock_arrival core_clk $corner]]
+  foreach clock $other_clocks {
+    dict set arrivals $clock [mean_clock_arrival $clock $corner]
+  }
+  if {[llength $block_clock_pins]} {
+    set total 0.0
+    foreach pin $block_clock_pins {
+      set iterm [lindex $pin 0]
+      set total [expr {$total + [corner_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]}]
+    }
+    dict set arrivals blocks [expr {$total / [llength $block_clock_pins] + [dict get $block_latency $corner]}]
+  }
+  return $arrivals
+}
+
+# The root inputs of each branch, on the net that feeds it
+set other_clocks {}
+foreach clock [all_clocks] {
+  if {[get_name $clock] ne "core_clk"} {
+    lappend other_clocks [get_name $clock]
+  }
+}
+set branch_roots {}
+foreach clock [concat core_clk $other_clocks] {
+  set net [dict get $source_nets $clock]
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ($block_feed eq "" || [$iterm getInst] ne $block_feed)} {
+      lappend roots $iterm
+    }
+  }
+  dict set branch_roots $clock $roots
+}
+if {$block_feed ne ""} {
+  dict set branch_roots blocks [list [$block_feed findITerm A]]
+  set block_latency {}
+  foreach {name folder} $block_views {
+    foreach corner {slow fast} {
+      dict set block_latency $corner [string trim [exec cat $folder/$name.$corner.latency]]
+    }
+  }
+}
+
+proc add_delay {block master branch count} {
+  global branch_roots
+  set roots [dict get $branch_roots $branch]
+  set feed [[lindex $roots 0] getNet]
+  lassign [[lindex $roots 0] getAvgXY] found x y
+  set inst [odb::dbInst_create $block $master clkdelay_${branch}_$count]
+  set net [odb::dbNet_create $block clknet_[$inst getName]]
+  $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $net
+  foreach iterm $roots {
+    $iterm connect $net
+  }
+  dict set branch_roots $branch [list [$inst findITerm A]]
+}
+
+# The timer takes in new clock buffers only when the clocks are defined again, so each round reads the
+# constraints anew.
+if {[dict size $branch_roots] > 1} {
+  set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    read_sdc constraints/$level.func.sdc
+    estimate_parasitics -placement
+    set arrivals [branch_arrivals slow]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set round_added 0
+    dict for {branch arrival} $arrivals {
+      set count [expr {int(($latest - $arrival) / $clock_match_step)}]
+      puts [format "cts: round %d, %s at %.1f ps, %d delay buffers" $round $branch $arrival $count]
+      for {set index 0} {$index < $count} {incr index} {
+        add_delay $block $delay_master $branch $added
+        incr added
+        incr round_added
+      }
+    }
+    if {!$round_added} break
+  }
+  read_sdc constraints/$level.func.sdc
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    dict for {branch arrival} [branch_arrivals $corner] {
+      puts [format "cts: %s mean arrival %.1f ps at %s" $branch $arrival $corner]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_stage_timing $out/reports/cts_tree.rpt "cts before repair"
 
 # TIMING REPAIR

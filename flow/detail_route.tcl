@@ -10,9 +10,9 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 
 # DETAILED ROUTING
-lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log \
-  -bottom_routing_layer M1 -top_routing_layer $top_layer -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $out/reports/route_antennas.rpt
 if {![design_is_routed]} {
   error "route: some nets are not routed"

@@ -27,4 +27,9 @@ write_timing_model -library_name ${level}_$corner_name -cell_name $level $out/vi
 if {$corner_name eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 }
-puts "views: $corner_name, mean register clock arrival [mean_clock_arrival core_clk] ps"
+
+# The registers' mean clock arrival behind the clock pin, which the top's tree allows for
+set handle [open $out/views/$level.$corner_name.latency w]
+puts $handle [format "%.1f" [mean_clock_arrival core_clk]]
+close $handle
+puts "views: $corner_name, mean register clock arrival [exec cat $out/views/$level.$corner_name.latency] ps"
