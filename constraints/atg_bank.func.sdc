@@ -39,10 +39,12 @@ set_input_delay {*}$outside -max 200 [get_ports core_rst_n]
 set_input_delay {*}$outside -min $outside_min [get_ports core_rst_n]
 
 # SCAN
-# Static in functional operation, as at the top: constrained with no outside delay, and held to the shift
-# budgets in shift mode
-set_input_delay {*}$outside 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+# Static in functional operation, as at the top: a token 100 ps outside, so a chain's far end does not
+# bind the functional clock, and the shift budgets hold the chains in shift mode
+set_input_delay {*}$outside -max 100 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # REQUEST AND MAINTENANCE IN
 set_input_delay {*}$outside -max $outside_max [get_ports {req_in_* maint_op* maint_node* maint_frame* maint_perm* maint_inject_*}]

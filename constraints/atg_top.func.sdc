@@ -76,14 +76,18 @@ set_output_delay {*}$cfg -min 0 $axi_out
 
 # SCAN AND TEST
 # Static in functional operation: the tester neither drives nor samples them at speed, and shift timing
-# holds the chains. They keep a constraint with no outside delay, so a chain's far end does not bind the
-# functional clock. Chain 39 belongs to the cfg domain.
+# holds the chains. They keep a token 100 ps outside, so a chain's far end does not bind the functional
+# clock. Chain 39 belongs to the cfg domain.
 set scan_core_in [delete_from_list [get_ports {scan_en test_mode scan_in[*]}] [get_ports {scan_in[39]}]]
 set scan_core_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[39]}]]
-set_input_delay {*}$core 0 $scan_core_in
-set_output_delay {*}$core 0 $scan_core_out
-set_input_delay {*}$cfg 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$cfg 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$core -max 100 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 100 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$cfg -max 100 [get_ports {scan_in[39]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$cfg -max 100 [get_ports {scan_out[39]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[39]}]
 
 # RESETS
 # Both resets assert asynchronously and reach only the first stage of their own synchroniser here. A bound

@@ -30,3 +30,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched by the flow after synthesis"
+
+# PORT BUDGETS
+# Every bank input goes straight into a flop and every output comes straight from one, so the
+# spine crossing gets 700 ps of each cycle (the placed top needed 698 ps to the farthest bank).
+# The reset is registered once per bank at its column in the top, so 200 ps outside leaves the
+# bank's reset tree 713 ps. Scan pins are static in func, with a token 100 ps outside, and are
+# timed in shift.
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0

@@ -50,3 +50,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
+
+# PORT BUDGETS
+# The specification gives none for the scan pins in func, where they are static: a token 100 ps
+# outside keeps the chain ends from binding the functional clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
