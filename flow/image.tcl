@@ -1,2 +1,2 @@
 read_db $::env(OUT)/place.odb
-save_image -width 1600 $::env(IMAGE)
+save_image -width 720 $::env(IMAGE)

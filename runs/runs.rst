@@ -1,0 +1,114 @@
+Runs
+====
+
+Every run that reached a stage or decided something, newest last. Timing is setup at the slow corner
+(SS, 0.63 V, 100 C) in ``func`` with 5% derates and 28 ps uncertainty. Placement rows use placement
+parasitics and ideal clocks. A dash means the run did not reach the stage that gives the figure. Hold,
+overflow and DRC are first measured after the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 15 9 9 9 8 9 8 15
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2, cells)
+   * - P1
+     - bank
+     - placement
+     - -62.6
+     - n/r
+     - \-
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - P2
+     - bank
+     - placement
+     - +65.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - 24,313
+     - 3,873
+   * - P3
+     - top
+     - placement
+     - -80.1
+     - n/r
+     - \-
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - P4
+     - top
+     - placement
+     - -0.2
+     - -0.2
+     - \-
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - P5
+     - top
+     - placement
+     - -75.9
+     - n/r
+     - \-
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - P6
+     - bank
+     - placement
+     - +31.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 21,284
+     - 3,399
+   * - P7
+     - top
+     - placement
+     - -0.3
+     - -0.3
+     - \-
+     - \-
+     - \-
+     - 31,880
+     - 5,152
+
+n/r: not recorded by that run.
+
+- P1 and P2: ``PENDING_DEPTH`` 16, bank outline 85.5 x 153.9 um at 53.3% utilisation. P2 gave the reset port
+  its own budget (record *Bank reset budget*).
+- P3 to P5: top with eight placed bank abstracts, four R0 and four MX. P4 added port buffer pockets at the
+  ends of the central channel. Its figure was wrong, because the bank views left out 290 ps of clock net on
+  every bank output. P5 is the same placement timed with corrected views (record *Top placement: north
+  pins and bank views*).
+- P6 and P7: ``PENDING_DEPTH`` 12 (record *Pending queue depth*), RTL at commit a9256b9, scan pins static in
+  ``func``. Bank core 82.5 x 148.5 um at 53.3%, top core 384.5 x 371.0 um. P7 leaves 24 slew violations on
+  wires through the central channel (worst 549 ps against 320 ps).
+
+Bench runs are in the record *Bench bring-up*.
+
+Records
+-------
+
+- *Bank reset budget* (P1, P2)
+- *Top placement: north pins and bank views* (P3 to P5, P7)
+- *Pending queue depth* (synthesis)
+- *Bench bring-up* (bench and mutants)
