@@ -516,9 +516,9 @@ Input and output delays are measured from the rising edge of the port's clock. T
      - 6 fF, BUFx2
 
 The minimum input and output delays are 0. In functional mode ``scan_en``, ``test_mode`` and the scan ports
-are static, and they are constrained like the fill port (470 ps on ``core_clk``, 941 ps on ``cfg_clk`` for
-chain 39) only to keep their wires short. Each reset reaches the first flop of its synchroniser within one
-core cycle of the pin.
+are static. They get a token delay of 100 ps outside (on ``cfg_clk`` for chain 39, on ``core_clk`` for the
+rest), which keeps their wires short without letting a chain's far end bind the functional clock. Each
+reset reaches the first flop of its synchroniser within one core cycle of the pin.
 
 Requests
 --------
@@ -898,8 +898,8 @@ as 0, and the top inserts the bank number. All its ports are synchronous to ``co
    * - ``rsp_in_index``
      - 7
      - Tag index.
-   * - ``rsp_in_status``, ``rsp_in_opcode``, ``rsp_in_user``
-     - 2, 6, 6
+   * - ``rsp_in_status``, ``rsp_in_user``
+     - 2, 6
      - From the east response.
    * - ``miss_ready``
      - 1
@@ -947,10 +947,37 @@ Bank port timing
 ~~~~~~~~~~~~~~~~
 
 Every bank input goes into a flop before any logic, and every output comes straight from a flop, apart
-from clock, reset and scan. One budget therefore serves all eight placements. The top keeps 600 ps of each
-cycle for the spine crossing, so the bank input and output delays are 600 ps (0 for hold), measured from
-the mean clock arrival at the bank's flops. The bank keeps the other 341 ps, 313 ps after uncertainty, for
-each path between a pin and its flop.
+from clock, reset and scan. One budget therefore serves all eight placements. Delays are measured from the
+mean clock arrival at the bank's flops, and the minimum delays are 0. The top keeps its share of each
+cycle for the spine crossing, and the bank keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - Ports
+     - Mode
+     - Delay outside
+     - Left inside the bank
+   * - all data ports
+     - func
+     - 700 ps
+     - 941 - 700 - 28 = 213 ps
+   * - ``core_rst_n``
+     - func
+     - 200 ps
+     - 941 - 200 - 28 = 713 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - 100 ps
+     - static, a token budget as at the top
+   * - all ports
+     - shift
+     - 2,500 ps
+     - 5,000 - 2,500 - 28 = 2,472 ps
+
+The bank's reset has no register at its pin and fans out to every flop. Its top register stands at the
+bank's column, so it needs little time outside.
 
 With acceptance in cycle 0 and a wait of ``w`` cycles:
 
