@@ -91,16 +91,16 @@ opens the clock gates so that gated flops shift. Each chain is in one clock doma
      - cfg
      - Top cfg chain
 
-The scan ports are on the south edge above the middle channel. Chain lengths come from the stitched
-netlists.
+The scan ports are on the south edge at the central channel, beside ``scan_en``, ``test_mode``, the clocks
+and the resets. Chain lengths come from the stitched netlists.
 
 Partition placements
 --------------------
 
-One abstract of ``atg_bank`` (80 x 144 um, all signal pins on one 80 um edge) is placed eight times. The
-south row is placed R0 with the pin edge facing up to the spine, and the north row MX so that the same
-edge faces down to it. The columns are 92 um apart (80 um banks and 12 um channels), and the block
-outline is 356 x 352 um.
+One abstract of ``atg_bank``, with all signal pins on its north edge, is placed eight times in four
+columns with 12 um channels between them. The south row is placed R0 with the pin edge facing up to the
+spine, and the north row MX so that the same edge faces down to it. The block outline is 386.7 x 373.3 um,
+derived in the *Gatineau-ATG design plan* (Top outline).
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +149,9 @@ eight placements. The top is signed off with flat timing across both levels with
 Power
 -----
 
-* The block's grid is on M8 (horizontal) and M9 (vertical), fed from bumps at a 50 um pitch for each rail,
-  about 49 bumps per rail over the outline.
-* The banks route their grid on M1 to M6 and bring their power pins out on M6, where the top grid connects
-  to them. The top routes signals up to M7, which also crosses the banks.
+* The block's grid is on M8 (horizontal) and M9 (vertical), fed from bumps at a 50 um pitch for each rail.
+* The banks route their grid on M1 to M6 and bring their power pins out on M6, where the top's M7 straps
+  connect to them. The top routes signals up to M7, which also crosses the banks.
 * The static IR-drop limit of 3% per rail is split into 0.75% inside a bank and 2.25% in the top grid and
   bumps.
 * The SRAM macros are taken at 3 mW per 256 x 128 macro and 1.5 mW per 128 x 64 macro, 60 mW over the
