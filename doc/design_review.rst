@@ -6,8 +6,9 @@ through it and recomputing its budgets. Rows 1 to 12 are the faults found then. 
 when the revised plan was reviewed again. The faults below are fixed in the design as the plan and the
 interface specification now describe it.
 
-Bench runs are those listed in the plan (Verification). The pipeline model and the protocol model are the
-Murphi models run by ``make model``.
+Bench runs and the two Murphi models (the pipeline model and the protocol model) are described in the
+*Gatineau-ATG design plan* (Verification). Every bench run checks the exact cycle of every transfer and
+ends with a credit audit.
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +26,16 @@ Murphi models run by ``make model``.
      - serious
      - Bank hash on the input path, registered ready from the slot calendar bounding the wait to 3
        cycles, release buffers holding each request until cycle 11 and each response until cycle 9.
-     - Bench runs one_bank and random_banks with exact latency of every transfer, latency spread in
-       workload, release buffer assertion.
+     - Bench runs one_bank (four lanes on one bank) and thrash (four hits to one window in one cycle),
+       latency spread in workload, release buffer assertion.
    * - 2
      - A lane with 8 link credits meets 8 misses or faults after reset. Each takes a credit and sends
        nothing, so no credit returns and the lane stops.
      - serious
      - Each accepted request yields one east header (translated, deferred or rejected), and each replay
        takes a separate slot and credit.
-     - Bench runs cold (few credits, credit conservation) and faults.
+     - Bench run cold (two credits a lane, misses, faults and unmapped agents right after reset) and the
+       credit audit.
    * - 3
      - A request parked behind a replay after the scan began is never replayed. A request parked behind
        another window's miss finds its own window evicted by that fill and no miss request is sent. The
@@ -60,7 +62,7 @@ Murphi models run by ``make model``.
        only parked entries leaves first.
      - serious
      - The issue-cycle compare also covers older lookups still in the pipeline.
-     - Bench run thrash (back-to-back requests to a window being filled), the pipeline model.
+     - Bench run thrash (a stream on two lanes to a window being filled), the pipeline model.
    * - 7
      - With in-order lanes and one lookup per bank per cycle, random banks give about 3.27 translations
        per cycle. 128 tags sustain one lookup per cycle only while the link round trip stays under about
@@ -83,7 +85,7 @@ Murphi models run by ``make model``.
      - serious
      - Core events are held until a cfg edge takes them, using a cfg phase register. A cfg strobe acts
        once in the core domain.
-     - Bench run ecc (errors on both core phases, invalidates back to back).
+     - Bench run ecc (errors on both core phases, one invalidate write walking once).
    * - 10
      - Bank pins on the long edge give a 612 x 220 um top (2.8:1) or 800 wires in a 12 um channel.
      - minor
@@ -106,13 +108,14 @@ Murphi models run by ``make model``.
      - serious
      - Lane queues in order with one dispatch per lane per cycle, and tokens held in the lane queue like
        requests.
-     - Bench run collisions.
+     - Bench runs collisions (one bank) and races (all banks) place replay bubbles right behind requests
+       of the same lane. A bubble behind a request for another bank that waited is not yet targeted.
    * - 14
      - Two hits to one window issue in consecutive cycles. The younger parks because the older is still
        in the pipeline, so a stream of hits to one window turns into deferrals.
      - serious
      - Only an older lookup of the window that missed or parked parks a hit.
-     - Bench run thrash (back-to-back hits to one window), the pipeline model.
+     - Bench run thrash (back-to-back hits to one window).
    * - 15
      - Credit counters at the far end of the spine from the ready logic: ready is raised on a count that
        is a cycle old, a spent credit is used again and the link overflows.
@@ -132,7 +135,8 @@ Murphi models run by ``make model``.
        request takes the tag, and the link releases the old payload under the new header.
      - serious
      - A rejected header with the held flag and the tag goes east, and the tag is freed after it.
-     - Bench run faults (negative fills), the protocol model.
+     - Bench run faults (a negative fill of three parked requests, then traffic that reuses their
+       tags).
    * - 18
      - A fill for node 5 is accepted just before an invalidate of node 5 starts. The walk passes its set,
        then the fill is written, and node 5 is back in the table when STATUS reports done.
