@@ -38,7 +38,7 @@ Units
        buses merged by AND-OR.
    * - ``atg_response_crossbar``
      - spine, each column
-     - The same at 40 bits for responses.
+     - The same for responses.
    * - ``atg_egress``
      - spine, east end
      - East request release buffers, four lane queues on ``east_rsp``, response calendars and ready rule,
@@ -157,7 +157,7 @@ to the banks and on the way back.
   When no lane names the bank, the maintenance bus may drive its input instead.
 * Return: each bank drives its output onto the return bus of the lane named in it. The crossbar merges the
   eight bank outputs by AND-OR and inserts the bank number into global tag bits [61:59].
-* The response crossbar does the same at 40 bits, east to the banks and back west.
+* The response crossbar does the same for responses, east to the banks and back west.
 
 Each bank takes at most one lookup slot and one response slot per cycle.
 
@@ -168,8 +168,8 @@ The ingress keeps for each bank a calendar of the next eight dispatch cycles. A 
 ``t`` on lane ``L`` for bank ``b`` is booked in the earliest cycle ``s`` in which ``b`` is free, with
 ``max(t + 1, last_L + 1) <= s <= t + 4``, where ``last_L`` is the lane's previous dispatch. It dispatches in
 ``s``, so it waits ``s - t - 1`` cycles. A slot is the cycle in which the item loads its dispatch register.
-The hash is on the input path so that the bank is known in the acceptance cycle, and the slot is chosen
-by the start of cycle ``t + 1``.
+The hash is on the input path so that the bank is known in the acceptance cycle and a request can dispatch
+in ``t + 1``.
 
 Ready is a register. In cycle ``t - 1``, after the requests of that cycle are booked, the ingress computes
 for each lane ``L``:
@@ -191,9 +191,20 @@ and those booked earlier were already counted as taken. When each cycle's four r
 different banks, each request finds its bank free in ``t + 1``, nothing waits, and all four lanes stay
 ready.
 
-The implementation may count the acceptances of cycle ``t - 1`` without their slots, as if each took one
-slot of every bank somewhere in ``[t + 1, t + 4]``, and choose the exact slots in cycle ``t``. That makes
-no lane ready that the rule above would not, and it keeps the path from the input pins short.
+The scheduler splits the booking in two to keep the path from the input pins short. A request accepted
+in cycle ``t`` lands in slot ``t + 1`` when its lane may dispatch then, the bank's slot ``t + 1`` is free and
+no lane ranked above it has a request for that bank. This is decided from the pins and registered. Every
+other request is pending, and in cycle ``t + 1`` a chain places the pending requests in the rank order of
+cycle ``t``, each on the earliest free slot in ``[t + 2, t + 4]`` that its lane allows. Landing and chain
+together give the greedy rank-order booking above.
+
+The ready rule for cycle ``t + 1`` is computed in cycle ``t`` from the calendar after that cycle's chain and
+a short test on the pins. In a clean cycle every acceptance lands in ``t + 1`` and the rule is exact. In any
+other cycle each acceptance is counted as taking a slot of every bank in ``[t + 2, t + 4]``, and each
+accepting lane as ending its window at ``t + 4``. The rule then never makes a lane ready that the exact
+rule would not, so the wait bound of 3 holds. Both outcomes are registered beside the clean test, and the
+ready output selects between them. The price is throughput when banks collide. Random banks give fewer
+translations per cycle than an exact rule would, as measured under Verification.
 
 The egress runs the same calendar and rule for reverse-map read slots, with west response credits in place
 of east request credits and without the completion queue term.
@@ -214,9 +225,10 @@ Scheduling priorities
   bubble cycle plus 9.
 * Maintenance ops (fills, negative fills, invalidates) are booked by the ingress from requests of the fill
   unit, one start per cycle over all banks, at most one op per bank at a time. An op booked in cycle ``t``
-  reserves its read slot ``t + 5`` and its write slot ``t + 8``, both beyond every lane window, so it cannot
-  compete with a booked request. The next op for the same bank is booked only after the previous one has
-  ended its in-flight period.
+  reserves its read slot ``t + 6`` and its write slot ``t + 9``, both beyond every lane window, so it cannot
+  compete with a booked request. The next op for the same bank is booked only after the bank has raised
+  ``maint_busy`` for the previous one and dropped it again, so a bank starts at most one op every 16
+  cycles.
 * The fill unit takes miss requests from the eight banks in round-robin order.
 
 Bank
@@ -265,8 +277,8 @@ Retries and the pending queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A first lookup that needs a tag when none is free, or that must park when the pending queue is full, is
-rejected and answered with a retry completion. The pending queue has ``PENDING_DEPTH`` entries (16
-planned, 8 to 20 allowed), kept in age order.
+rejected and answered with a retry completion. The pending queue has ``PENDING_DEPTH`` entries (12 by
+default, 8 to 20 allowed), kept in age order.
 
 Tags and reverse map
 ~~~~~~~~~~~~~~~~~~~~
@@ -276,9 +288,11 @@ local agent, transaction, opcode and attributes into the reverse map (a 128 x 64
 request keeps its tag through its replays. The tag is freed by the response in its stage 4, or after a
 rejection of a deferred request once both its rejected header and its completion have been sent.
 
-A tag released by a rejection must not be handed out until four cycles after the rejected header's stage 6.
-That header leaves east at most 5 cycles after its stage 6, and a new header leaves at least 2 cycles after
-its stage 6, so the link sees the drop before any new use of the tag.
+A tag released in the stage 6 of its rejected header (held flag set) goes back on the free list a cycle
+later, so a new header under that tag reaches stage 6 at least four cycles after the rejected one. The
+rejected header leaves east at most 5 cycles after its stage 6, and a new header leaves at least 2 cycles
+after its stage 6, so the link sees the drop before any new use of the tag. The least gap seen in the bench
+runs is 7 cycles.
 
 Completion queue
 ~~~~~~~~~~~~~~~~
@@ -390,21 +404,27 @@ Clocking, resets and test
 Clocks
 ~~~~~~
 
-``core_clk`` (941 ps) enters at the centre of the spine. Its tree balances the top's port and spine
-registers against the arrival at the banks' internal flops, which is the bank's pin latency plus the bank's
-tree. Flat timing confirms the balance. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway and
-delivered with its rising edges aligned to ``core_clk``. It serves only ``atg_control``, its tree is matched
-to the core tree, and the 2:1 crossing is timed as synchronous. A core event is held in a core register
-until a cfg edge has taken it, using a cfg phase register read in the core domain, and a cfg write strobe
-acts once in the core domain. In shift mode both clocks run at 5,000 ps.
+``core_clk`` (941 ps) enters on the south edge at the central channel and reaches the spine through it. Its
+tree balances the top's port and spine registers against the arrival at the banks' internal flops, which is
+the bank's pin latency plus the bank's tree. The banks' clock pins hang on a feed of their own, with a buffer
+beside each pin. Flat timing confirms the balance. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway
+and delivered with its rising edges aligned to ``core_clk``. It serves only ``atg_control``, its tree is
+matched to the core tree, and the 2:1 crossing is timed as synchronous. A core event is held in a core
+register until a cfg edge has taken it, using a cfg phase register read in the core domain, and a cfg write
+strobe acts once in the core domain. In shift mode both clocks run at 5,000 ps.
 
 Resets
 ~~~~~~
 
 ``core_rst_n`` and ``cfg_rst_n`` may be asserted at any time. Each passes through one ``atg_reset_sync`` (two
-flops) in its own domain, and every functional flop resets synchronously from that output, because the
-ASAP7 scan flops have no asynchronous reset. Each bank gets its ``core_rst_n`` through one more top register.
-``test_mode`` bypasses both synchronisers.
+flops) in its own domain, and the flops reset synchronously from that output, because the ASAP7 scan flops
+have no asynchronous reset. Each bank gets its ``core_rst_n`` through one more top register, placed at the
+bank's column. ``test_mode`` bypasses both synchronisers.
+
+Control state and every output are reset, and an idle output reads zero. Registers that only carry data
+beside a valid bit are not reset: pipeline data, the pending-entry and completion-queue data behind their
+clock gates, and maintenance data in the bank, and the input register, lane queue, release buffer and
+maintenance queue data in the top. They are used only under a valid bit that is reset.
 
 A reset of one domain alone:
 
@@ -417,16 +437,18 @@ A reset of one domain alone:
 Clock gating
 ~~~~~~~~~~~~
 
-Wide register groups with an enable (release buffer entries, pending queue entries, remap rows, completion
-queue entries) are clocked through ``atg_clock_gate``, a wrapper of the kit's integrated clock gate. Its test
-enable is ``scan_en``, so gated flops shift too.
+Wide register groups with an enable (input registers, lane queue and release buffer entries, the
+maintenance queue, remap rows, pending queue and completion queue entries) are clocked through
+``atg_clock_gate``, a wrapper of the kit's integrated clock gate. Its test enable is ``scan_en``, so gated
+flops shift too.
 
 Scan
 ~~~~
 
-Full scan with mux-D flops. Each bank has four chains in the core domain, each on a separate top-level scan
-port. The top has seven core chains and one cfg chain. ``scan_out`` is tied low in the RTL and the chains are
-stitched by the flow. ``test_mode`` makes the resets controllable from the pins.
+Full scan with mux-D flops, every flop of both levels swapped for a scan flop. Each bank has four chains in
+the core domain, each on a separate top-level scan port. The top has seven core chains and one cfg chain.
+``scan_out`` is tied low in the RTL and the chains are stitched by the flow. ``test_mode`` makes the resets
+controllable from the pins.
 
 Floorplan
 ---------
@@ -435,32 +457,35 @@ Bank outline
 ~~~~~~~~~~~~
 
 The target is 54% utilisation, counting standard cells, taps and macros over the core at placement with
-scan in.
+scan in. The flow sizes the core from the synthesised netlist once its flops are swapped for scan flops,
+at a height of 1.8 times the width, rounded up to four sites across and to row pairs (0.54 um) in height,
+with a 1.08 um margin around it. The outline therefore moves a little with each synthesis, and the top is
+rebuilt from it. For the current netlist:
 
 .. code-block:: text
 
    fakeram_256x128      16.72 x 84.0 = 1,404.5 um2, two per bank = 2,809.0 um2
    fakeregfile_128x64    8.36 x 33.6 =   280.9 um2
    macros                             = 3,089.9 um2
-   cells (estimate)                   ~ 3,100 um2
-   total                              ~ 6,190 um2
-   core at 54%                        = 6,190 / 0.54 ~ 11,460 um2
-   outline 80 x 144 um                = 11,520 um2, 53.7%
+   cells with scan flops              = 3,445.8 um2
+   taps (estimate)                    ~    58.5 um2
+   total                              ~ 6,594 um2
+   core at 54%                        ~ 6,594 / 0.54 = 12,211 um2
+   core as built    82.512 x 148.500  = 12,253 um2
+   outline          84.672 x 150.660 um
 
-The cell figure is an estimate until synthesis replaces it. The bank is tall and narrow so that the top
-comes out near square. The 84 um macros do not fit across the 80 um width, so they stand upright in the
-far (south) part of the bank, one against each side, mirrored so that both pin edges face the 46.6 um of
-logic between them. The reverse-map macro stands at the east edge just below the port registers, beside
-the response pins.
+At placement the cells take 3,399.3 um2 after repair and the taps 44.9 um2, which puts the core at 53.3%.
 
-The flow sizes the core from the synthesised cell area in the same way, at a height of 1.8 times the width
-(144 / 80), snapped to whole row pairs (0.54 um) and sites, with a 1.08 um margin around it. The outline
-therefore moves a little with each synthesis, and the top is rebuilt from it.
+The bank is tall and narrow so that the top comes out near square. The 84 um SRAMs do not fit across the
+82.5 um core, so they stand upright in the south corners, flush with the core edge so that no short row is
+left beside them. Ways 0-1 are placed MY on the west side and ways 2-3 R0 on the east side, so both pin
+edges face the 49.1 um of logic between them. The reverse-map register file stands at the east edge beside
+the response pins, its pins facing west, with its top 10.9 um below the north core edge to leave room for
+the port registers.
 
-All signal pins are on the 80 um north edge. The bank has 357 pins (181 inputs, 176 outputs). On M5 at every
-third track (0.144 um) they take 51.4 um of the 80 um edge.
-Every bank input goes into a flop before any logic and every output comes from a flop, so one set of port
-budgets holds in all eight placements.
+All signal pins are on M5 on the north edge. The bank has 351 pins (175 inputs, 176 outputs). At every
+third track (0.144 um) they take 60.0 um of the 84.7 um edge. Every bank input goes into a flop before any
+logic and every output comes from a flop, so one set of port budgets holds in all eight placements.
 
 Spine
 ~~~~~
@@ -488,10 +513,10 @@ length of the spine.
      - 83
      - 4
      - 332
-   * - Response forward lane buses (valid, kind, bank 3, wait 2, index 7, status 2, opcode 6, user 6)
-     - 28
+   * - Response forward lane buses (valid, kind, bank 3, wait 2, index 7, status 2, user 6)
+     - 22
      - 4
-     - 112
+     - 88
    * - Response return lane buses (valid, wait 2, header 40)
      - 43
      - 4
@@ -508,62 +533,70 @@ length of the spine.
      - 88
      - 1
      - 88
-   * - Remap write port, control to remap table
-     - 18
+   * - Remap write port (18) and read port (17), control to remap table
+     - 35
      - 1
-     - 18
+     - 35
    * - Credit returns across the spine
      - 8
      - 1
      - 8
-   * - Bank reset and ``scan_en``
-     - 2
+   * - Core reset, ``all_ready`` and ``scan_en``
+     - 3
      - 1
-     - 2
+     - 3
    * - Total
      -
      -
-     - 1,603
+     - 1,597
 
 Horizontal top-level wiring uses M4 (pitch 0.048 um, 20.8 tracks/um) and M6 (pitch 0.064 um, 15.6
-tracks/um), 36.5 tracks/um together. We keep the full count within 70% of those tracks, which leaves room
-for the spine's cells, their pin access and the power vias.
+tracks/um), 36.5 tracks/um together. The aim was to keep the full count within 70% of those tracks, which
+leaves room for the spine's cells, their pin access and the power straps.
 
 .. code-block:: text
 
-   height >= 1,603 / (0.70 x 36.46) = 62.8 um  ->  64 um
-   tracks at 64 um = 2,333, full count at 69%
+   height at 70%   >= 1,597 / (0.70 x 36.46) = 62.6 um
+   as built           60 um, 2,187 tracks, full count at 73%
 
 A real cut through the spine carries fewer wires, since bank sideband ends at its column and the
-maintenance requests and remap writes run only from the middle to the west end. The worst cut, beside the
-middle, holds about 1,400 (60%).
+maintenance requests and remap ports run only from the middle to the west end. The worst cut, beside the
+middle, holds about 1,300 to 1,400 wires (59% to 64%), depending on which side of it the fill unit and
+control block are placed.
 
 Top outline
 ~~~~~~~~~~~
 
 .. code-block:: text
 
-   width  = 4 x 80 + 3 x 12 = 356 um      (4 columns, 12 um plain channels)
-   height = 2 x 144 + 64    = 352 um      (two bank rows and the spine)
-   aspect = 356 / 352       = 1.01        (limit 1.0 to 1.3)
+   width  = 2 x 6 + 4 x 84.672 + 3 x 12 = 386.688 um   (6 um edge margins, 4 columns, 12 um channels)
+   height = 2 x 6 + 2 x 150.660 + 60   = 373.320 um   (6 um edge margins, two bank rows, the spine)
+   aspect = 386.688 / 373.320          = 1.036         (limit 1.0 to 1.3)
+   core   = 384.480 x 370.980 um                        (1.08 um margin, snapped to sites and rows)
 
-The south row is placed R0 with its pin edge up against the spine. The north row is placed MX, which
-turns the same pin edge down to the spine, so one abstract serves all eight placements. ``u_bank_0`` to
-``u_bank_3`` fill the south row and ``u_bank_4`` to ``u_bank_7`` the north row, west to east. The longest
+Bank ``b`` stands in column ``b`` mod 4 from the west. The south row (``u_bank_0`` to ``u_bank_3``) is placed
+R0 with its pin edge up against the spine. The north row (``u_bank_4`` to ``u_bank_7``) is placed MX, which
+turns the same pin edge down to the spine, so one abstract serves all eight placements. The longest
 crossing, from a bank in the west column to the east end or from the west end to the east column, is
-about 316 um along the spine plus up to 64 um across it.
+about 340 um along the spine plus up to 60 um across it.
 
-West ports are pinned at the west mouth of the spine and east ports at its east mouth (496 pins each on
-M4 and M6 over 64 um, 2,333 tracks). Fill and AXI ports are on the north edge and scan ports on the south
-edge, above the middle channel. Their wires reach the spine through that channel on M3, M5 and M7
-(770 tracks in 12 um) and over the banks on M7.
+Rows remain only in the spine and in a 40 um-wide pocket of the edge margin at each end of the central
+channel. The pockets hold the buffers of the north and south pins, which then drive the channel's wires
+themselves, and the channels and the rest of the margins stay plain.
+
+West ports are pinned at the west mouth of the spine and east ports at its east mouth. The 328 pins of
+each side's 80-bit lanes are on M4 and the 168 pins of its 40-bit lanes on M6, within the spine's height.
+Fill pins (M5) and AXI pins (M7) are on the north edge, and the scan, test, clock and reset pins (M5) on the
+south edge, all centred on the central channel, through which they reach the spine.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The bank routes signals and its grid on M1 to M6 and brings its power pins out on M6. The top routes
-signals on M1 to M7, and M7 may cross the banks. The top grid is on M8 and M9 and is fed from bumps at a
-50 um pitch per rail, about 7 x 7 per rail over the outline.
+The bank routes signals on M2 to M6. Its grid has rails on M1 and M2 and straps on M5 and M6, the M5 straps
+take the macros' M4 supplies down, and its supply pins are the M6 straps. The top routes signals on M2 to
+M7, and M7 may cross the banks. The top grid has rails on M1 and M2 and straps on M5 and M6 in the spine,
+M7 straps that cross the banks and pick up their M6 supply pins, and an M8 and M9 mesh fed from bumps at a
+50 um pitch per rail.
 
 The 3% static IR limit per rail is shared between the levels because the drops add from the bump to a
 bank cell.
@@ -575,7 +608,7 @@ bank cell.
    sum   3.00%
 
 The bank gets the small share because its grid is fed over its whole area from M6 pins and the current
-spreads less than 144 um. The top carries all eight banks from the bumps through M9 and M8 and the via
+spreads less than 150 um. The top carries all eight banks from the bumps through M9 and M8 and the via
 stacks down to M6. The macro power that feeds the analysis is 3 mW per 256 x 128 macro and 1.5 mW per
 128 x 64 macro, 7.5 mW per bank and 60 mW over the gateway.
 
@@ -593,15 +626,16 @@ stage. SRAM figures come from the kit's typical-only macro models and are estima
      - Tight path
      - Budget
    * - 0 request
-     - ``west_req`` pins, hash (two XOR levels to the bank bits), count of acceptances into the next ready
+     - ``west_req`` pins, hash (two XOR levels to the bank bits), landing test and the pins' part of the
+       next ready
      - 941 - 376 - 28 = 537 ps
    * - 1
-     - Exact slot choice of up to four lanes in rank order, remap read (64:1 over flops), dispatch
-       register
+     - Chain placement of up to four pending requests in rank order, remap read (64:1 over flops),
+       dispatch register
      - 913 ps
    * - 2, 7
-     - Spine crossing, register to register, up to about 380 um
-     - 600 ps outside the bank, 313 ps inside it
+     - Spine crossing, register to register, up to about 400 um
+     - The bank port budget, outside and inside the bank
    * - 3
      - Set compare against the pending queue, three in-pipeline lookups and the in-flight op, SRAM
        address
@@ -622,26 +656,30 @@ stage. SRAM figures come from the kit's typical-only macro models and are estima
      - East output register to ``east_req`` pins
      - 941 - 423 - 28 = 490 ps
    * - 0 response
-     - ``east_rsp`` pins, tag bank bits, count of acceptances into the next ready
+     - ``east_rsp`` pins, tag bank bits, landing test and the pins' part of the next ready
      - 941 - 423 - 28 = 490 ps
    * - 9
      - West output register to ``west_rsp`` pins
      - 941 - 376 - 28 = 537 ps
 
 Cycle 0 on the response side is the tightest top path, because the next ready must settle 490 ps after
-the pins. This is why the acceptances of a cycle enter the ready rule only as a count. The bank port
-budget gives the spine crossing 600 ps, which leaves about 540 ps for the wire after the launching flop,
-and placed timing of the top confirms it.
+the pins. This is why the input path decides only whether each acceptance lands in the next slot, and
+the rest of the booking waits for the chain in cycle 1.
+
+The bank port budgets are given in the *Gatineau-ATG interface specification* (Bank port timing). The
+share outside the bank was set from the placed top, which needed 698 ps to reach the inputs of the
+farthest bank. The bank's reset register stands at its column in the top, so the reset needs little time
+outside and leaves the rest of the cycle to the tree that fans it out to every flop.
 
 Verification
 ------------
 
 A reference model in Python follows the gateway in acceptance order without pipeline timing and writes
 the generated test inputs. The self-checking top-level testbench, written from the interface
-specification, has the bench runs below and runs on the RTL and the netlists. The bank's hazard pipeline
-and its miss, fill and replay protocol are model-checked in Murphi (the pipeline model and the protocol
-model, run by ``make model``). A floorplan check in CI holds the placed design to the outline, utilisation,
-pin sides, macro orientation, chains and routing layers.
+specification, has the twelve bench runs below. Every run checks each header and response at its exact
+cycle against a scoreboard, checks that no header takes a tag still in use, and ends with a credit audit
+in which the gateway must spend every credit it was granted. A floorplan check in CI holds the placed
+design to the outline, utilisation, pin sides, macro orientation, chains and routing layers.
 
 .. list-table::
    :header-rows: 1
@@ -656,36 +694,156 @@ pin sides, macro orientation, chains and routing layers.
    * - random_banks
      - Banks drawn at random. Reports the translation rate.
    * - one_bank
-     - Four lanes on one bank, exact latency of every transfer.
+     - Four lanes on one bank, so waits of 0 to 3 cycles, replays and local completions all meet there.
    * - cold
-     - Cold table, misses, fills and replays, a link that grants few credits, credit conservation.
+     - Cold table with a link that grants two credits a lane, misses, permission faults on replay and
+       unmapped agents on every lane right after reset, then traffic with negative fills.
    * - thrash
-     - Five windows thrashing one set, a stream to a window being filled, back-to-back hits to one window.
+     - Five windows thrashing one set, a stream on two lanes to a window being filled, back-to-back hits
+       to one window and four hits to it in one cycle.
    * - faults
      - Permission faults, unmapped agents, negative fills, retries for lack of tags and for a full pending
        queue while the fabric withholds west credits, faults while responses stream to the same bank.
    * - races
-     - Fill races, a miss mixed with hits to other windows of its set, invalidate by node and remap writes
-       during traffic, an invalidate against an accepted fill.
+     - Several lanes missing on one window in one cycle with duplicate fills, a miss mixed with hits to the
+       other windows of its set, invalidate by node and remap writes during traffic, an invalidate against
+       an accepted fill.
    * - ecc
      - Single and double errors injected, lookups on both core phases, log and counters, invalidates back
-       to back.
+       to back, one invalidate write walking once.
    * - credits
      - Credit starvation on east request and west response lanes.
    * - core_reset
-     - Core reset alone in mid-traffic with the port models reset too, and an access in the first cycle
-       the ports open again.
+     - Core reset alone in mid-traffic, cutting an invalidate short, with the port models reset too, and
+       an access in the first cycle the ports open again. The reset is applied with ``test_mode``
+       bypassing the synchronisers.
    * - cfg_reset
      - Cfg reset alone in mid-AXI transfer, and an AXI access in the first cycle after it.
    * - collisions
-     - A replay bubble against a delayed request on one lane, a local completion against a delayed
-       response.
+     - Replay bubbles against delayed requests on one lane and local completions against delayed
+       responses, on one bank.
+
+All twelve runs pass in the sign-off bench, both at the top and with the bank tested in place. The
+measured figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Figure
+     - Measured
+     - Run
+   * - Translations per cycle
+     - 4.000
+     - workload
+   * - Responses per cycle
+     - 4.000
+     - workload
+   * - Hit latency, every bank
+     - 11 cycles
+     - workload
+   * - Response latency, every bank
+     - 9 cycles
+     - workload
+   * - Translations per cycle, random banks
+     - 2.694
+     - random_banks
+
+The random-bank rate is below the rate estimated for in-order lanes in the *Gatineau-ATG design review*
+(fault 7), because the ready rule is conservative in any cycle that is not clean.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The bank's miss, fill and replay protocol and its hazard pipeline are model-checked in Murphi with
+rumur. ``make model`` runs both models with two verifier threads and fails a model that runs past five
+minutes.
+
+* The protocol model follows one set at message level: three windows sharing two ways, two nodes, two
+  pending entries and a 2-entry fill FIFO, with the walker, page-table changes and invalidate by node.
+* The pipeline model follows one set cycle by cycle from the issue stage through stages 4 to 6 into the
+  pending queue, with a maintenance op's read and write slots and its replay scan, on two windows, one
+  way and one node.
+
+Both check that a window holds at most one way, that the table holds only current mappings or ones whose
+invalidate has not finished, that tokens match posts, that a window never has two miss requests out,
+that no request of a window completes ahead of an older one, and that every parked request completes
+once traffic stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Model
+     - States
+     - Result
+   * - protocol
+     - 4,949,004
+     - no error, 124 s
+   * - pipeline
+     - 1,542,812
+     - no error, 57 s
+
+Faults planted in the models were each found: parking a lookup only behind a maintenance op and not
+behind an older entry of its window, a replay that misses without sending its own miss request, a
+parked entry that never becomes ready, no compare with older lookups in the pipeline that missed or
+parked, and an invalidate that starts before the accepted fills are written. Two faults planted in the
+pipeline model went unnoticed: a lookup that does not park while an op of its set is in flight, and a
+replay scan that starts two cycles early. The models do not settle those two rules.
+
+The models leave out tags, completion queue credits, permissions, ECC, the post-reset walk, responses,
+unmapped agents, other sets and banks, the exact pseudo-LRU victim (any way may be replaced) and
+full-size queues. In the pipeline model a rejected header takes no slot. These rest on the bench.
 
 Sizing
 ------
 
-The cell areas, flop counts, scan chain lengths and the final ``PENDING_DEPTH`` come from the first
-synthesis run and are recorded here when it has been made. ``PENDING_DEPTH`` is planned at 16 and may be
-set from 8 to 20 to bring the bank nearest its estimate of 22,000 cells. It sets how many misses a bank
-holds before it answers with retry. The estimates until then are 22,000 cells per bank and 18,000 at the
-top, 194,000 in all.
+The figures come from the flow's synthesis at the slow corner. Cells are standard cells, without the
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 12 12 10
+
+   * - Level
+     - Cells
+     - Cell area
+     - Flops
+     - Clock gates
+     - Macros
+   * - ``atg_bank``, ``PENDING_DEPTH`` 12
+     - 21,970
+     - 3,097 um2
+     - 4,743
+     - 28
+     - 3
+   * - ``atg_top`` without the banks
+     - 29,860
+     - 4,411 um2
+     - 6,510
+     - 124
+     - 0
+   * - Gateway
+     - 205,620
+     - 29,187 um2
+     - 44,454
+     - 348
+     - 24
+
+The default ``PENDING_DEPTH`` is the allowed depth that brings the bank nearest its estimate of 22,000
+cells. The sweep that chose it, made on the RTL of that time, gave these bank cell counts at other depths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``PENDING_DEPTH``
+     - 8
+     - 16
+     - 20
+   * - Bank cells
+     - 19,193
+     - 24,607
+     - 28,286
+
+The top came out two thirds above its estimate of 18,000 cells, and the gateway above the planned 194,000.
