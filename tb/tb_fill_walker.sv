@@ -84,6 +84,14 @@ module tb_fill_walker (
       held_windows.delete(window);
   endfunction
 
+  // A fill nobody asked for, written into the table like any other.
+  function automatic void offer(logic [26:0] window);
+    walk_t walk;
+    walk.due = cycle;
+    walk.window = window;
+    walks.push_back(walk);
+  endfunction
+
   function automatic int outstanding();
     return walks.size() + (fill_rsp_valid ? 1 : 0);
   endfunction

@@ -33,6 +33,7 @@ module tb_link_layer (
   int         retry_percent;
   int         fault_percent;
   logic [7:0] hold_banks;                 // responses of these banks wait while set
+  int         let_through [1024];         // held-bank responses allowed out, by tag
 
   // STATE
   int          tag_state [1024];
@@ -58,8 +59,10 @@ module tb_link_layer (
       received[lane] = 0;
       responses[lane] = 0;
     end
-    for (int tag = 0; tag < 1024; tag++)
+    for (int tag = 0; tag < 1024; tag++) begin
       tag_state[tag] = FREE;
+      let_through[tag] = 0;
+    end
     credit_delay_min = 1;
     credit_delay_max = 4;
     withhold = '0;
@@ -111,6 +114,11 @@ module tb_link_layer (
   function automatic void grant(int lane, int count);
     for (int i = 0; i < count; i++)
       returns[lane].push_back(cycle);
+  endfunction
+
+  // One response of a held bank goes out, the one owed for this tag.
+  function automatic void release_tag(logic [9:0] tag);
+    let_through[tag]++;
   endfunction
 
   // HEADERS
@@ -198,8 +206,10 @@ module tb_link_layer (
         received[lane] = 0;
         responses[lane] = 0;
       end
-      for (int tag = 0; tag < 1024; tag++)
+      for (int tag = 0; tag < 1024; tag++) begin
         tag_state[tag] = FREE;
+        let_through[tag] = 0;
+      end
       answers.delete();
       held_count = 0;
       answer_count = 0;
@@ -247,7 +257,10 @@ module tb_link_layer (
       // due responses go to their lanes
       index = 0;
       while (index < answers.size()) begin
-        if (answers[index].due <= cycle && !hold_banks[answers[index].tag[9:7]]) begin
+        if (answers[index].due <= cycle
+            && (!hold_banks[answers[index].tag[9:7]] || let_through[answers[index].tag] > 0)) begin
+          if (hold_banks[answers[index].tag[9:7]])
+            let_through[answers[index].tag]--;
           offers[lane_for(answers[index])].push_back(response_of(answers[index].tag));
           answers.delete(index);
         end else begin
