@@ -544,6 +544,9 @@ module atg_tb;
   bit          monitor_on;
   int          last_fill_cycle;
   logic [26:0] last_fill_window;
+  int          miss_unanswered [logic [26:0]];  // miss requests still owed a fill
+  int          miss_sent [logic [26:0]];
+  int          park_headers [logic [26:0]];     // deferred headers, first or repeated
   int          seen_translated;
   int          seen_deferred;
   int          seen_replayed;
@@ -605,6 +608,9 @@ module atg_tb;
     end
     window_order.delete();
     window_seen.delete();
+    miss_unanswered.delete();
+    miss_sent.delete();
+    park_headers.delete();
   endfunction
 
   function automatic void finish_txn(int id);
@@ -709,6 +715,26 @@ module atg_tb;
     end
   endfunction
 
+  // MISS REQUESTS
+  // Only a request that parks sends a miss request, and never while an older one for its window is
+  // still owed a fill.
+  function automatic void count_park(logic [26:0] window);
+    if (park_headers.exists(window))
+      park_headers[window]++;
+    else
+      park_headers[window] = 1;
+  endfunction
+
+  function automatic void audit_misses(string what);
+    int parked;
+    foreach (miss_sent[window]) begin
+      parked = park_headers.exists(window) ? park_headers[window] : 0;
+      if (miss_sent[window] > parked)
+        fail($sformatf("%s: %0d miss requests for window %07x but only %0d deferred headers for it", what,
+                       miss_sent[window], window, parked));
+    end
+  endfunction
+
   // FIRST HEADER, 11 CYCLES AFTER ACCEPTANCE
   function automatic void first_header(int id, logic [79:0] header, int now);
     logic [79:0] request;
@@ -778,6 +804,7 @@ module atg_tb;
         take_tag(id, tag);
         bank_parked[bank]++;
         seen_deferred++;
+        count_park(window);
         t_state[id] = S_HELD;
       end
       2'd2: begin
@@ -840,6 +867,7 @@ module atg_tb;
         if (header[51:21] != '0 || header[20:0] != request[32:12])
           fail($sformatf("%s: deferred again with %s", describe(id), header_text(header)));
         seen_deferred_again++;
+        count_park(window);
       end
       2'd2: begin
         if (t_state[id] == S_EARLY)
@@ -1078,8 +1106,21 @@ module atg_tb;
       last_progress = now;
       if (!window_seen.exists(fill_req_window))
         fail($sformatf("fill request for window %07x that no request named", fill_req_window));
+      if (miss_unanswered.exists(fill_req_window) && miss_unanswered[fill_req_window] > 0)
+        fail($sformatf("second miss request for window %07x (bank %0d set %0d) while the first is owed a fill",
+                       fill_req_window, bank_of(fill_req_window), set_of(fill_req_window)));
+      if (miss_unanswered.exists(fill_req_window))
+        miss_unanswered[fill_req_window]++;
+      else
+        miss_unanswered[fill_req_window] = 1;
+      if (miss_sent.exists(fill_req_window))
+        miss_sent[fill_req_window]++;
+      else
+        miss_sent[fill_req_window] = 1;
     end
     if (fill_rsp_valid && fill_rsp_ready) begin
+      if (miss_unanswered.exists(fill_rsp_window) && miss_unanswered[fill_rsp_window] > 0)
+        miss_unanswered[fill_rsp_window]--;
       last_progress = now;
       last_fill_cycle = now;
       last_fill_window = fill_rsp_window;
@@ -1405,6 +1446,8 @@ module atg_tb;
       tick(1);
       waited++;
     end
+    if (open_count == 0)
+      audit_misses(what);
     if (open_count > 0 || u_fabric.waiting() > 0 || orders.size() > 0) begin
       first = -1;
       foreach (open_ids[id]) begin
@@ -1661,6 +1704,11 @@ module atg_tb;
     traffic_on = 0;
     audit_credits();
     tick(50);
+    if (test != "ecc") begin
+      reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'd0, "ECC_SINGLE_COUNT with no error injected");
+      reg_expect(REG_ECC_DOUBLE, 32'h0000_ffff, 32'd0, "ECC_DOUBLE_COUNT with no error injected");
+      reg_expect(REG_ECC_LOG, 32'h0000_ffff, 32'd0, "ECC_LOG with no error injected");
+    end
     if (u_link.held_count != 0 || u_link.answer_count != 0)
       fail($sformatf("link still holds %0d payloads and owes %0d responses at the end", u_link.held_count,
                      u_link.answer_count));
@@ -1842,6 +1890,334 @@ module atg_tb;
     finish_run();
   endtask
 
+  // TAG CYCLE
+  // With every response held, a bank translates exactly 128 hits and retries the rest. Then each tag
+  // in turn is answered, taken by a request parked on an unmapped window, freed by its held rejection,
+  // and must be the one free tag that the next hit takes.
+  task automatic tag_cycle();
+    logic [26:0] hit_window [8];
+    int          prior [8];
+    int          base;
+    int          lane;
+    int          completions;
+    int          rejections;
+    int          waited;
+    int          group;
+    u_link.answer_delay_min = 8;
+    u_link.answer_delay_max = 12;
+    u_walker.ready_percent = 100;
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 8;
+    base = cycle + 1;
+    for (int b = 0; b < 8; b++) begin
+      hit_window[b] = work_windows[b][30];
+      send(b % 4, hit_window[b], 0, 0, META_REISSUE, base + b / 4);
+    end
+    wait_drain(2000, "tag cycle warm-up");
+
+    u_link.hold_banks = 8'hff;
+    for (int b = 0; b < 8; b++)
+      prior[b] = retry_seen[b];
+    base = cycle + 1;
+    for (int k = 0; k < 264; k++) begin
+      for (lane = 0; lane < 4; lane++)
+        send(lane, hit_window[lane + 4 * (k % 2)], 0, 0, (k < 256) ? META_MUST_TRANSLATE : 0, base + k);
+    end
+    tick(400);
+    for (int b = 0; b < 8; b++) begin
+      if (retry_seen[b] - prior[b] != 4)
+        fail($sformatf("bank %0d: %0d of 132 hits rejected for retry with every response held, expected 4",
+                       b, retry_seen[b] - prior[b]));
+    end
+
+    // In the second pass the fabric first holds its credits back and unmapped agents use up the
+    // gateway's west credits, so each completion leaves after its rejected header.
+    for (int step = 0; step < 32; step++) begin
+      group = step % 16;
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < 8; k++)
+          u_link.release_tag({3'(b), 7'(8 * group + k)});
+      end
+      tick(60);
+      if (step >= 16) begin
+        u_fabric.withhold = 4'hf;
+        base = cycle + 1;
+        for (int k = 0; k < 48; k++)
+          send(k % 4, hit_window[k % 8], 0, 1, 0, base + k / 4);
+        tick(60);
+      end
+      completions = seen_completions[3] + 64;
+      rejections = seen_rejected_held + 64;
+      base = cycle + 1;
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < 8; k++)
+          send(b % 4, negative_window[b], 0, 0, META_MUST_DEFER, base + 8 * (b / 4) + k);
+      end
+      waited = 0;
+      while (seen_rejected_held < rejections && waited < 1000 && !stopping) begin
+        tick(1);
+        waited++;
+      end
+      tick(20);
+      u_fabric.withhold = '0;
+      while ((seen_completions[3] < completions || seen_rejected_held < rejections) && waited < 1000 && !stopping) begin
+        tick(1);
+        waited++;
+      end
+      if (seen_completions[3] < completions || seen_rejected_held < rejections)
+        fail($sformatf("tag cycle group %0d: %0d held rejections and %0d completions missing after %0d cycles", group,
+                       rejections - seen_rejected_held, completions - seen_completions[3], waited));
+      tick(20);
+      base = cycle + 1;
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < 8; k++)
+          send(b % 4, hit_window[b], 0, 0, META_MUST_TRANSLATE, base + 8 * (b / 4) + k);
+      end
+      tick(40);
+    end
+    u_link.hold_banks = '0;
+    wait_drain(4000, "tag cycle");
+  endtask
+
+  // ECC SWEEP
+  // One injected fill a bank, at way bank % 4 behind fills of the lower ways, with single and double
+  // errors on the overall parity bit, check bits, the valid bit and data bits. The log must name the
+  // bank, set and way, and the counters the class.
+  task automatic ecc_sweep();
+    logic [26:0] window;
+    logic [31:0] data;
+    logic [5:0]  bit_a [8];
+    logic [5:0]  bit_b [8];
+    logic [1:0]  mode [8];
+    int          way;
+    int          set;
+    bit_a = '{6'd6, 6'd0, 6'd5, 6'd63, 6'd6, 6'd1, 6'd62, 6'd30};
+    bit_b = '{6'd0, 6'd0, 6'd0, 6'd0, 6'd40, 6'd3, 6'd7, 6'd0};
+    mode = '{2'd1, 2'd1, 2'd1, 2'd1, 2'd2, 2'd2, 2'd2, 2'd1};
+    u_walker.ready_percent = 100;
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 8;
+    for (int b = 0; b < 8; b++) begin
+      way = b % 4;
+      window = fresh_window(b, fresh_node(), 21'(21'h1e000 + b), 4'b0111);
+      set = set_of(window);
+      for (int filler = 0; filler < way; filler++) begin
+        u_walker.map(window_from(b, set, 16'(16'hd000 + filler)), 1'b1, 10'h155, 21'(filler), 4'b0111);
+        u_walker.offer(window_from(b, set, 16'(16'hd000 + filler)));
+      end
+      fills_settle();
+      reg_write(REG_ECC_INJECT, {10'd0, bit_b[b], 2'd0, bit_a[b], 6'd0, mode[b]}, OKAY);
+      reg_write(REG_ECC_LOG, 32'h1, OKAY);
+      reg_write(REG_ECC_SINGLE, 32'h1, OKAY);
+      reg_write(REG_ECC_DOUBLE, 32'h1, OKAY);
+      send(b % 4, window, 0, 0, META_MUST_DEFER, cycle);
+      wait_drain(2000, "injected fill");
+      tick(20);
+      if (mode[b] == 2'd1) begin
+        reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'd1, $sformatf("ECC_SINGLE_COUNT after bit %0d flipped in bank %0d",
+                                                                  bit_a[b], b));
+        reg_expect(REG_ECC_DOUBLE, 32'h0000_ffff, 32'd0, $sformatf("ECC_DOUBLE_COUNT after bit %0d flipped in bank %0d",
+                                                                  bit_a[b], b));
+        reg_expect(REG_ECC_LOG, 32'h0000_ffff, {16'd0, 2'(way), 8'(set), 3'(b), 3'b001},
+                   $sformatf("ECC_LOG of a single error at bit %0d in bank %0d way %0d", bit_a[b], b, way));
+      end else begin
+        reg_read(REG_ECC_DOUBLE, data, OKAY);
+        if (data[15:0] < 16'd1 || data[15:0] > 16'd3)
+          fail($sformatf("ECC_DOUBLE_COUNT reads %0d after bits %0d and %0d flipped in bank %0d, expected 1 to 3",
+                         data[15:0], bit_a[b], bit_b[b], b));
+        reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'd0, $sformatf("ECC_SINGLE_COUNT after bits %0d and %0d flipped in bank %0d",
+                                                                  bit_a[b], bit_b[b], b));
+        reg_expect(REG_ECC_LOG, 32'h0000_fffb, {16'd0, 2'(way), 8'(set), 3'(b), 3'b011},
+                   $sformatf("ECC_LOG of a double error at bits %0d and %0d in bank %0d way %0d", bit_a[b], bit_b[b],
+                             b, way));
+      end
+      send(b % 4, window, 0, 0, META_MUST_TRANSLATE, cycle);
+      wait_drain(1000, "hit on the corrected or refilled way");
+    end
+  endtask
+
+  // MISS REQUESTS ONE BANK AT A TIME
+  // Two misses in a row from a bank with no other bank asking, for each bank in turn.
+  task automatic lone_misses();
+    for (int b = 0; b < 8; b++) begin
+      send(b % 4, work_windows[b][50], 0, 0, META_MUST_DEFER, cycle);
+      send(b % 4, work_windows[b][51], 0, 0, META_MUST_DEFER, cycle + 8);
+      wait_drain(1000, "two misses of one bank");
+    end
+  endtask
+
+  // PARKED REQUESTS BEHIND PARKED REQUESTS
+  // Twelve parked entries of four windows, pairs of one window one to three cycles apart and later ones
+  // behind the parked entries. The windows are then filled one at a time under a stream of lookups.
+  task automatic deep_queue();
+    logic [26:0] window [4];
+    int          base;
+    int          lane;
+    int          other;
+    u_walker.ready_percent = 100;
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 8;
+    u_walker.duplicate_percent = 0;
+    for (int b = 0; b < 8; b++) begin
+      lane = b % 4;
+      other = (b + 1) % 4;
+      for (int i = 0; i < 4; i++) begin
+        window[i] = work_windows[b][52 + i];
+        u_walker.hold_window(window[i]);
+      end
+      base = cycle + 1;
+      send(lane, window[0], 0, 0, META_MUST_DEFER, base);
+      send(lane, window[0], 0, 0, META_MUST_DEFER, base + 1);
+      send(lane, window[1], 0, 0, META_MUST_DEFER, base + 2);
+      send(lane, window[1], 0, 0, META_MUST_DEFER, base + 4);
+      send(lane, window[2], 0, 0, META_MUST_DEFER, base + 5);
+      send(lane, window[2], 0, 0, META_MUST_DEFER, base + 8);
+      send(lane, window[3], 0, 0, META_MUST_DEFER, base + 9);
+      send(lane, window[3], 0, 0, META_MUST_DEFER, base + 30);
+      for (int i = 0; i < 4; i++)
+        send(lane, window[i], 0, 0, META_MUST_DEFER, base + 40 + i);
+      tick(80);
+      for (int i = 0; i < 4; i++) begin
+        u_walker.release_window(window[i]);
+        for (int k = 0; k < 24; k++)
+          send(other, window[i], 0, 0, 0, cycle + k);
+        tick(60);
+      end
+      wait_drain(2000, "parked requests behind parked requests");
+    end
+  endtask
+
+  // PSEUDO-LRU SWEEP
+  // Every set of every bank from reset: four fills nobody asked for take ways 0 to 3, two hits use
+  // ways c % 4 and c / 4 % 4 with c = (set + 3) % 16, and a fifth fill must evict the way the tree then
+  // points at. The victim's window then misses after hits on the other four, and its refill must evict
+  // the next victim. In some sets a miss on an unmapped window runs right ahead of the first hit and
+  // must not move the tree.
+  function automatic logic [26:0] sweep_window(int bank, int set, int slot);
+    logic [26:0] window;
+    window = window_from(bank, set, 16'(16'hb000 + 16'h0100 * slot));
+    return window;
+  endfunction
+
+  task automatic fills_settle();
+    while (u_walker.outstanding() > 0 && !stopping)
+      tick(1);
+    tick(40);
+  endtask
+
+  task automatic plru_sweep();
+    int          victim_of [16];
+    int          evicted_of [16];
+    int          class_of;
+    int          first_use;
+    int          second_use;
+    int          base;
+    int          position;
+    int          bank;
+    logic [26:0] window;
+    victim_of = '{2, 2, 3, 2, 2, 2, 3, 2, 1, 0, 0, 0, 1, 0, 0, 0};
+    evicted_of = '{0, 0, 0, 0, 0, 0, 0, 0, 2, 2, 2, 2, 2, 2, 2, 2};
+    u_walker.ready_percent = 100;
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 8;
+    u_walker.duplicate_percent = 0;
+    for (int b = 0; b < 8; b++) begin
+      for (int set = 0; set < 256; set++) begin
+        for (int slot = 0; slot < 6; slot++) begin
+          if (u_walker.lookup(sweep_window(b, set, slot)) != '0)
+            fail($sformatf("sweep window %07x is already in the page table", sweep_window(b, set, slot)));
+        end
+        for (int slot = 0; slot < 5; slot++)
+          u_walker.map(sweep_window(b, set, slot), 1'b1, 10'(10'h200 + slot), 21'({b[2:0], set[7:0], 4'(slot)}),
+                       4'b0111);
+        u_walker.map(sweep_window(b, set, 5), 1'b0, '0, '0, '0);
+      end
+    end
+
+    // ways 0 to 3 by the lowest invalid way
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int set = 0; set < 256; set++) begin
+        for (int b = 0; b < 8; b++)
+          u_walker.offer(sweep_window(b, set, slot));
+      end
+    end
+    fills_settle();
+
+    // two uses a set; lane l serves banks l and l + 4, so a set's lookups reach its bank back to back
+    base = cycle + 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      position = 0;
+      for (int set = 0; set < 256; set++) begin
+        for (int half = 0; half < 2; half++) begin
+          bank = lane + 4 * half;
+          class_of = (set + 3) % 16;
+          first_use = class_of % 4;
+          second_use = (class_of / 4) % 4;
+          if (class_of == 10 || class_of == 14) begin
+            send(lane, sweep_window(bank, set, 5), 0, 0, META_MUST_DEFER, base + position);
+            position++;
+          end
+          send(lane, sweep_window(bank, set, first_use), 0, 0, META_MUST_TRANSLATE, base + position);
+          send(lane, sweep_window(bank, set, second_use), 0, 0, META_MUST_TRANSLATE, base + position + 1);
+          position += 2;
+        end
+      end
+    end
+    wait_drain(20000, "pseudo-LRU uses");
+    fills_settle();
+
+    // the fifth window evicts the victim
+    for (int set = 0; set < 256; set++) begin
+      for (int b = 0; b < 8; b++)
+        u_walker.offer(sweep_window(b, set, 4));
+    end
+    fills_settle();
+
+    // the victim's window misses and every other window of the set hits; the misses are spaced so that
+    // the refills keep up and the pending queues never fill
+    base = cycle + 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      position = 0;
+      for (int set = 0; set < 256; set++) begin
+        for (int half = 0; half < 2; half++) begin
+          bank = lane + 4 * half;
+          class_of = (set + 3) % 16;
+          for (int slot = 0; slot < 5; slot++) begin
+            if (slot != victim_of[class_of]) begin
+              send(lane, sweep_window(bank, set, slot), 0, 0, META_MUST_TRANSLATE, base + position);
+              position++;
+            end
+          end
+          send(lane, sweep_window(bank, set, victim_of[class_of]), 0, 0, META_MUST_DEFER, base + position);
+          position += 8;
+        end
+      end
+    end
+    wait_drain(60000, "pseudo-LRU victims");
+    fills_settle();
+
+    // the refill of the victim's window evicted the next victim
+    base = cycle + 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      position = 0;
+      for (int set = 0; set < 256; set++) begin
+        for (int half = 0; half < 2; half++) begin
+          bank = lane + 4 * half;
+          class_of = (set + 3) % 16;
+          for (int slot = 0; slot < 5; slot++) begin
+            if (slot != evicted_of[class_of]) begin
+              send(lane, sweep_window(bank, set, slot), 0, 0, META_MUST_TRANSLATE, base + position);
+              position++;
+            end
+          end
+          send(lane, sweep_window(bank, set, evicted_of[class_of]), 0, 0, META_MUST_DEFER, base + position);
+          position += 8;
+        end
+      end
+    end
+    wait_drain(60000, "pseudo-LRU second victims");
+  endtask
+
   task automatic run_thrash();
     logic [26:0] window;
     int          base;
@@ -1850,6 +2226,11 @@ module atg_tb;
     u_walker.delay_max = 40;
     u_walker.duplicate_percent = 10;
     start_run();
+    plru_sweep();
+    u_walker.ready_percent = 80;
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 40;
+    u_walker.duplicate_percent = 10;
 
     // five windows on one set of four ways
     pool.delete();
@@ -1970,6 +2351,7 @@ module atg_tb;
     end
     traffic_on = 0;
     wait_drain(3000, "faults while responses stream");
+    tag_cycle();
     finish_run();
   endtask
 
@@ -1982,8 +2364,13 @@ module atg_tb;
     int          done_cycle;
     int          waited;
     default_models();
-    u_walker.duplicate_percent = 30;
     start_run();
+    lone_misses();
+    deep_queue();
+    u_walker.ready_percent = 80;
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 30;
+    u_walker.duplicate_percent = 30;
 
     // several lanes miss on one window in one cycle, with duplicate fills
     base = cycle;
@@ -2127,6 +2514,8 @@ module atg_tb;
     send(2, window_single, 0, 0, META_MUST_TRANSLATE, cycle);
     send(3, window_double, 0, 0, META_MUST_TRANSLATE, cycle);
     wait_drain(1000, "hits one walk after the invalidates");
+
+    ecc_sweep();
 
     // unlisted addresses and a write with no strobe
     reg_read(12'h00c, data, SLVERR);
@@ -2337,7 +2726,7 @@ module atg_tb;
     errors = 0;
     stopping = 0;
     stop_cycle = 0;
-    max_cycles = 40000;
+    max_cycles = (test == "thrash") ? 120000 : 40000;
     monitor_on = 0;
     measuring = 0;
     traffic_on = 0;
