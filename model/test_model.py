@@ -56,7 +56,7 @@ def test_index_is_a_permutation_within_a_tag():
         assert len(indices) == 2048
 
 
-def test_fold_matches_contract_example():
+def test_fold_matches_specified_example():
     tag = 0b10110_01100110011
     assert atg.fold(tag) == 0b01100110011 ^ 0b10110
     window = (tag << 11) | 0x2A5
