@@ -34,6 +34,39 @@ run time. The sustained workload prints::
 and the random-bank run 2.694 translations a cycle.
 
 The first mutant run caught 23 of 30 mutants over all modules (76.7%, the bar is 85%) and 9 of 20 in control
-logic (45%, the bar is 70%). The survivors lie in the pseudo-LRU state, the ECC log fields, the tag prefetch,
-a lane queue pointer and the AXI read response. They are listed in the sign-off pending list until the bench
-catches them.
+logic (45%, the bar is 70%) in the top's draw, and 21 of 30 (70%) over all modules in the bank's. The
+survivors lay in the pseudo-LRU state and its update, the victim and free-way choice, SEC-DED classification,
+the ECC log fields, tag reuse at high tag numbers and the hazard compare with an older lookup in stage 4.
+
+The bench gained a pseudo-LRU sweep of every set from reset with the victims the specification's encoding
+predicts, a cycle through all 128 tags with held rejections in both release orders, an ECC sweep over parity,
+check, valid and data bits with exact log fields, zero ECC counters in runs without injection, and a limit of
+one miss request per window while a fill is owed (commit 27a3d61).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - top, all modules
+     - 23 of 30 (76.7%)
+     - 28 of 30 (93.3%)
+   * - top, control logic
+     - 9 of 20 (45%)
+     - 16 of 20 (80%)
+   * - bank, all modules
+     - 21 of 30 (70%)
+     - 26 of 30 (86.7%)
+   * - bank, control logic
+     - 14 of 20 (70%)
+     - 19 of 20 (95%)
+
+Coverage with the sharper bench: top 99.8% of lines and 99.3% of branches, bank 100% of both.
+
+Top survivors left: a stage-5 record of waiting behind pending entry 5 (testable: a younger entry of a window
+must not be replayed before an older parked entry of the same window is filled; the first attempt at this
+check was wrong and was taken out), the miss arbiter's pick when only one bank asks (the order on
+``fill_req`` is free in the specification), and four that change no output (the invalidate node reloaded
+during a walk, a spare tag slot's index while it is invalid, a lane queue pointer bit whose superset still
+picks the one due item, and ``rresp`` while ``rvalid`` is low).

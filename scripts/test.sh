@@ -22,8 +22,8 @@ step() {
 }
 
 step model-tests python3 -m pytest -q model/
-step bank-function signoff run signoff/atg_bank.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bank_function
-step top-function signoff run signoff/atg_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function
+step bank-function signoff run signoff/atg_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bank_function
+step top-function signoff run signoff/atg_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
 step bank-placement make ci-flow
 step bank-early signoff run signoff/atg_bank.toml --early build/flow_bank/gplace.odb --out build/signoff/ci_bank_early
 step top-synthesis make top-synth

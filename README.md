@@ -14,7 +14,7 @@ The picture shows the placed top of run P7 (see `runs/runs.rst`).
 
 **Status: not signed off.** Both levels are placed at 941 ps on their designed floorplans, and the bench
 passes at both levels. Clock trees, routing, GDS and the whole sign-off runs are not finished; what is open
-stands in `signoff/pending` and below.
+is listed below.
 
 ## Targets and results
 
@@ -40,15 +40,15 @@ derate.
 | Cells | about 22,000 a bank, 18,000 at the top | 21,284 a bank, 31,880 at the top (placed) | P6, P7 |
 | Static IR drop | at most 3% (0.75% bank, 2.25% top) | not run | - |
 | Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | set in the flow, routing not finished | - |
-| Mutants | 85% overall, 70% in control | 76.7% and 45% | bench, first mutant run |
+| Mutants, top draw | 85% overall, 70% in control | 93.3% and 80% | bench at commit 27a3d61 |
+| Mutants, bank draw | 85% overall, 70% in control | 86.7% and 95% | bench at commit 27a3d61 |
+| Coverage | 90% of lines and branches | top 99.8% and 99.3%, bank 100% and 100% | bench at commit 27a3d61 |
 
 The top synthesises to 29,860 cells against the estimate of 18,000; see the record *Pending queue depth*.
 
 ## What is open
 
 - Clock trees, routing and GDS of both levels, and whole `signoff run` at both levels.
-- Mutants: survivors in the pseudo-LRU state, ECC log fields, tag prefetch, a lane queue pointer and the AXI
-  read response (`signoff/pending`).
 - The top has 24 slew violations on wires through the central channel at placement.
 - Hold, IR drop, flat timing across both levels, and port-register skew across both levels are not run yet.
 
@@ -63,8 +63,8 @@ for the protocol models (`make model`, outside CI).
 
     make test
 
-This is what CI runs (`.ci/run`): the reference model's tests, the bench and mutants at both levels through
-`signoff run --only lock,design,bench,mutants`, the bank's flow through global placement with its constraint,
+This is what CI runs (`.ci/run`): the reference model's tests, the bench, coverage and mutants at both levels
+through `signoff run --only lock,design,bench,coverage,mutants`, the bank's flow through global placement with its constraint,
 macro, supply and floorplan checks, the top's synthesis, and `signoff run --early` at both levels. It prints
 `N passed, M failed`.
 
