@@ -90,6 +90,26 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - 31,880
      - 5,152
+   * - R1
+     - bank
+     - detailed route
+     - +16.3
+     - 0
+     - +10.0
+     - 0
+     - 4
+     - n/r
+     - n/r
+   * - R2
+     - bank
+     - global route
+     - +4.5
+     - 0
+     - +5.9
+     - 0
+     - \-
+     - n/r
+     - n/r
 
 n/r: not recorded by that run.
 
@@ -102,6 +122,13 @@ n/r: not recorded by that run.
 - P6 and P7: ``PENDING_DEPTH`` 12 (record *Pending queue depth*), RTL at commit a9256b9, scan pins static in
   ``func``. Bank core 82.5 x 148.5 um at 53.3%, top core 384.5 x 371.0 um. P7 leaves 24 slew violations on
   wires through the central channel (worst 549 ps against 320 ps).
+
+- R1: the bank of P2 (``PENDING_DEPTH`` 16) through the clock tree, global route and detailed route. Timing
+  is from global route after repair (slow setup, fast hold); the detailed route ended with 4 markers, all
+  end-of-line spacing on M2 between two nets. Its timing after detailed routing was not reported.
+- R2: the bank of P6 through global route, with 0 overflow. Setup was -23.9 ps before repair at global route
+  and +4.5 ps after it; hold +19.4 ps at the slow corner and +5.9 ps at the fast one. The register file's
+  clock pin arrives 337 ps after the source against 133 ps for the earliest flop.
 
 Bench runs are in the record *Bench bring-up*.
 
