@@ -2,8 +2,8 @@
 # Clock tree, global and detailed routing, fill, final views and GDS, after placement, for each level.
 BACK_END_FILES := flow/back_end.tcl flow/corners.tcl
 BANK_BACK_END := $(BACK_END_FILES) flow/atg_bank.tcl constraints/atg_bank.func.sdc
-TOP_BACK_END := $(BACK_END_FILES) flow/atg_top.tcl constraints/atg_top.func.sdc $(BANK)/atg_bank.slow.lib \
-  $(BANK)/atg_bank.fast.lib
+BANK_ROUTED_VIEWS := $(foreach corner,slow fast,$(BANK)/views/atg_bank.$(corner).lib $(BANK)/views/atg_bank.$(corner).latency)
+TOP_BACK_END := $(BACK_END_FILES) flow/atg_top.tcl constraints/atg_top.func.sdc $(BANK_ROUTED_VIEWS)
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -46,9 +46,40 @@ bank-gds: bank-final
 
 # The bank's views from its routed layout, each corner in a session of its own
 bank-views: bank-final
-	@$(STAGE) views_slow $(BANK) --outputs $(BANK)/views/atg_bank.slow.lib $(BANK)/views/atg_bank.lef \
-	  $(VIEW_INPUTS) -- env $(BANK_ENV) CORNER=SS openroad -exit -no_init flow/views.tcl
+	@$(STAGE) views_slow $(BANK) --outputs $(BANK)/views/atg_bank.slow.lib $(BANK)/views/atg_bank.slow.latency \
+	  $(BANK)/views/atg_bank.lef $(VIEW_INPUTS) -- env $(BANK_ENV) CORNER=SS openroad -exit -no_init flow/views.tcl
 	@$(STAGE) views_typical $(BANK) --outputs $(BANK)/views/atg_bank.typical.lib $(VIEW_INPUTS) -- \
 	  env $(BANK_ENV) CORNER=TT openroad -exit -no_init flow/views.tcl
-	@$(STAGE) views_fast $(BANK) --outputs $(BANK)/views/atg_bank.fast.lib $(VIEW_INPUTS) -- \
+	@$(STAGE) views_fast $(BANK) --outputs $(BANK)/views/atg_bank.fast.lib $(BANK)/views/atg_bank.fast.latency \
+	  $(VIEW_INPUTS) -- \
 	  env $(BANK_ENV) CORNER=FF openroad -exit -no_init flow/views.tcl
+
+# TOP
+# The top's tree and timing use the views of the routed bank, and its GDS takes in the bank's own.
+top-back-end: top-gds
+
+top-cts: top-place bank-views
+	@$(STAGE) cts $(TOP) --outputs $(TOP)/cts.odb --inputs $(TOP)/place.odb $(TOP_BACK_END) flow/cts.tcl -- \
+	  env $(TOP_ENV) openroad -exit -no_init flow/cts.tcl
+
+top-groute: top-cts
+	@$(STAGE) groute $(TOP) --outputs $(TOP)/groute.odb --inputs $(TOP)/cts.odb $(TOP_BACK_END) \
+	  flow/global_route.tcl -- \
+	  env $(TOP_ENV) openroad -exit -no_init flow/global_route.tcl
+
+top-route: top-groute
+	@$(STAGE) route $(TOP) --outputs $(TOP)/route.odb --inputs $(TOP)/groute.odb $(TOP_BACK_END) \
+	  flow/detail_route.tcl -- \
+	  env $(TOP_ENV) openroad -exit -no_init flow/detail_route.tcl
+
+top-final: top-route
+	@$(STAGE) final $(TOP) --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
+	  --inputs $(TOP)/route.odb $(TOP_BACK_END) flow/finish.tcl -- \
+	  env $(TOP_ENV) openroad -exit -no_init flow/finish.tcl
+	@head -n 12 $(TOP)/reports/final.rpt
+
+top-gds: top-final bank-gds
+	@$(STAGE) gds $(TOP) --outputs $(TOP)/final.gds --inputs $(TOP)/final.def $(BANK)/final.gds flow/stream.py -- \
+	  $(KLAYOUT_PYTHON) flow/stream.py atg_top $(TOP)/final.def $(TOP)/final.gds \
+	  --technology $(ASAP7)/KLayout/asap7.lyt --lef $(STREAM_LEFS) $(BANK)/atg_bank.lef \
+	  --gds $(STREAM_GDS) $(BANK)/final.gds --allow_empty 'fake.*'
