@@ -501,6 +501,7 @@ module atg_tb;
   int          t_lane [TXN_MAX];
   int          t_accept [TXN_MAX];
   int          t_first [TXN_MAX];
+  int          t_park [TXN_MAX];              // last deferred header, first or repeated
   int          t_state [TXN_MAX];
   int          t_meta [TXN_MAX];
   logic [3:0]  t_statuses [TXN_MAX];
@@ -525,6 +526,13 @@ module atg_tb;
     int id;
   } order_t;
 
+  typedef struct packed {
+    int older;
+    int younger;
+    int seen;
+    int parked;
+  } turn_t;
+
   int          east_due [4][$];
   west_due_t   west_due [4][$];
   int          tag_owner [1024];
@@ -533,6 +541,8 @@ module atg_tb;
   int          bank_crowded [8];          // last cycle with the tags or pending queue near full
   int          retry_seen [8];
   order_t      window_order [logic [26:0]][$];
+  int          window_parked [logic [26:0]][$];  // requests deferred at their first lookup
+  turn_t       turn_doubts [$];
   bit          window_seen [logic [26:0]];
   logic [3:0]  west_ready_history [32];
   logic [3:0]  east_ready_history [32];
@@ -607,6 +617,8 @@ module atg_tb;
       bank_parked[bank] = 0;
     end
     window_order.delete();
+    window_parked.delete();
+    turn_doubts.delete();
     window_seen.delete();
     miss_unanswered.delete();
     miss_sent.delete();
@@ -666,6 +678,54 @@ module atg_tb;
       void'(window_order[window].pop_front());
   endfunction
 
+  // PARKED REQUESTS OF ONE WINDOW
+  // A request parked behind older ones of its window becomes ready only when they have gone, or when a
+  // fill of its set replays the whole set in age order. So a replay header of a request whose surely older
+  // neighbour is still parked, and has had no replay since the younger one parked, is early. Replay
+  // headers of one bank may leave up to ORDER_SLACK cycles out of the bank's order, so the older one is
+  // judged that much later.
+  function automatic bit surely_older(int first, int second);
+    return (t_lane[first] == t_lane[second] && t_accept[first] < t_accept[second])
+        || t_accept[first] + ORDER_SLACK < t_accept[second];
+  endfunction
+
+  function automatic void replay_in_turn(int id, int now);
+    logic [26:0] window;
+    int          older;
+    window = t_request[id][59:33];
+    if (!window_parked.exists(window))
+      return;
+    foreach (window_parked[window][i]) begin
+      older = window_parked[window][i];
+      if (older != id && t_state[older] == S_HELD && surely_older(older, id)
+          && t_park[older] + ORDER_SLACK < t_park[id])
+        turn_doubts.push_back('{older: older, younger: id, seen: now, parked: t_park[id]});
+    end
+  endfunction
+
+  function automatic void audit_turns(int now);
+    turn_t doubt;
+    while (turn_doubts.size() > 0 && turn_doubts[0].seen + ORDER_SLACK < now) begin
+      doubt = turn_doubts.pop_front();
+      if (t_state[doubt.older] == S_HELD && t_park[doubt.older] + ORDER_SLACK < doubt.parked)
+        fail($sformatf("%s: replay header in %0d while the older request %0d of its window stayed parked, with no replay since %0d, and this one had parked in %0d",
+                       describe(doubt.younger), doubt.seen, doubt.older, t_park[doubt.older], doubt.parked));
+    end
+  endfunction
+
+  function automatic void leave_window(int id);
+    logic [26:0] window;
+    window = t_request[id][59:33];
+    if (!window_parked.exists(window))
+      return;
+    for (int i = window_parked[window].size() - 1; i >= 0; i--) begin
+      if (window_parked[window][i] == id)
+        window_parked[window].delete(i);
+    end
+    if (window_parked[window].size() == 0)
+      window_parked.delete(window);
+  endfunction
+
   function automatic void take_tag(int id, logic [9:0] tag);
     tag_owner[tag] = id;
     t_tag[id] = tag;
@@ -692,6 +752,7 @@ module atg_tb;
     t_lane[id] = lane;
     t_accept[id] = now;
     t_first[id] = 0;
+    t_park[id] = 0;
     t_state[id] = S_EAST;
     t_meta[id] = meta;
     t_statuses[id] = '0;
@@ -805,6 +866,8 @@ module atg_tb;
         bank_parked[bank]++;
         seen_deferred++;
         count_park(window);
+        t_park[id] = now;
+        window_parked[window].push_back(id);
         t_state[id] = S_HELD;
       end
       2'd2: begin
@@ -861,6 +924,7 @@ module atg_tb;
     if (header[79:74] != request[79:74] || header[71:62] != t_requester[id])
       fail($sformatf("%s: replay header %s does not carry its opcode and requester %03x", describe(id),
                      header_text(header), t_requester[id]));
+    replay_in_turn(id, now);
     case (kind)
       2'd0: fail($sformatf("%s: translated kind in a replay slot", describe(id)));
       2'd1: begin
@@ -868,6 +932,7 @@ module atg_tb;
           fail($sformatf("%s: deferred again with %s", describe(id), header_text(header)));
         seen_deferred_again++;
         count_park(window);
+        t_park[id] = now;
       end
       2'd2: begin
         if (t_state[id] == S_EARLY)
@@ -883,6 +948,7 @@ module atg_tb;
         t_state[id] = S_ANSWER;
         seen_replayed++;
         resolve(id, now);
+        leave_window(id);
       end
       default: begin
         if (!header[0] || header[51:1] != '0)
@@ -895,6 +961,7 @@ module atg_tb;
         drop_tag(id);
         seen_rejected_held++;
         resolve(id, now);
+        leave_window(id);
         if (t_state[id] == S_EARLY) begin
           if (!faults[t_early_status[id]])
             fail($sformatf("%s: completed with status %0d before its rejection", describe(id),
@@ -998,6 +1065,7 @@ module atg_tb;
     east_accept_history[now & 31] = east_rsp_valid & east_rsp_ready;
     if (core_in_reset)
       return;
+    audit_turns(now);
 
     // acceptances
     for (int lane = 0; lane < 4; lane++) begin
@@ -2087,6 +2155,45 @@ module atg_tb;
     end
   endtask
 
+  // ONE PARKED REQUEST BEHIND ANOTHER
+  // Held windows park one request each and, 20 cycles later, a second one behind it alone. Zero, two or
+  // four parked requests of other windows go first, so the older request of a pair moves across the
+  // pending entries from round to round. The twelve requests of a round fill the pending queue. The
+  // younger one must not be replayed while the older one waits, neither before the fill nor after it.
+  task automatic lone_behind();
+    logic [26:0] window [12];
+    logic [9:0]  node;
+    int          base;
+    int          lane;
+    int          pairs;
+    u_walker.ready_percent = 100;
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 8;
+    u_walker.duplicate_percent = 0;
+    node = fresh_node();
+    for (int b = 0; b < 8; b++) begin
+      lane = (b + 2) % 4;
+      for (int fillers = 0; fillers <= 4; fillers += 2) begin
+        pairs = (12 - fillers) / 2;
+        for (int i = 0; i < fillers + pairs; i++) begin
+          window[i] = fresh_window(b, node, 21'(32 * fillers + i), 4'b0111);
+          u_walker.hold_window(window[i]);
+        end
+        base = cycle + 1;
+        for (int i = 0; i < fillers + pairs; i++)
+          send(lane, window[i], 0, 0, META_MUST_DEFER, base + i);
+        for (int i = fillers; i < fillers + pairs; i++)
+          send(lane, window[i], 0, 0, META_MUST_DEFER, base + 20 + i);
+        tick(100);
+        for (int i = fillers + pairs - 1; i >= 0; i--) begin
+          u_walker.release_window(window[i]);
+          tick(20);
+        end
+        wait_drain(2000, "one parked request behind another");
+      end
+    end
+  endtask
+
   // PSEUDO-LRU SWEEP
   // Every set of every bank from reset: four fills nobody asked for take ways 0 to 3, two hits use
   // ways c % 4 and c / 4 % 4 with c = (set + 3) % 16, and a fifth fill must evict the way the tree then
@@ -2367,6 +2474,7 @@ module atg_tb;
     start_run();
     lone_misses();
     deep_queue();
+    lone_behind();
     u_walker.ready_percent = 80;
     u_walker.delay_min = 4;
     u_walker.delay_max = 30;
