@@ -264,6 +264,12 @@ its set become ready and are replayed in age order. A replay that misses keeps i
 sends a new miss request under the same rule, so an eviction cannot strand it. An entry parked behind
 others becomes ready when no older entry of its set and window is left and no fill of its set is in flight.
 
+Replays issue in the bank in age order, but the east slot of a replay is that of its token, and tokens on
+different lanes wait for the bank for different times. Two replays of one bank can therefore leave east up
+to 3 cycles out of age order when their tokens sit on different lanes (seen in the bench runs cfg_reset and
+core_reset, one cycle apart). The order of replayed headers across lanes is free, and the link must not
+rely on it.
+
 A fill reads all four ways, reuses the way that holds the same window, else the lowest invalid way, else the
 pseudo-LRU victim. The macros have no write mask, so the whole row is written back, with the other way of
 the row corrected. A way with a double error is written back invalid.
