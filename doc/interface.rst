@@ -770,7 +770,9 @@ One window across lanes
 Requests on different lanes accepted within 3 cycles of each other may reach their bank in either order.
 Requests accepted 4 or more cycles apart reach it in acceptance order. The outcomes follow the bank's
 order as on one lane, so two requests of a missing window may both be deferred with either one replayed
-first. The headers still leave at their fixed cycles.
+first. The headers still leave at their fixed cycles. A replayed header leaves in the slot of its replay
+token, so replayed headers of one bank on different lanes may leave up to 3 cycles out of the order in which
+the bank replayed them.
 
 One bank from several lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
