@@ -41,7 +41,8 @@ the ECC log fields, tag reuse at high tag numbers and the hazard compare with an
 The bench gained a pseudo-LRU sweep of every set from reset with the victims the specification's encoding
 predicts, a cycle through all 128 tags with held rejections in both release orders, an ECC sweep over parity,
 check, valid and data bits with exact log fields, zero ECC counters in runs without injection, and a limit of
-one miss request per window while a fill is owed (commit 27a3d61).
+one miss request per window while a fill is owed (commit 27a3d61). The figures after are those of commit
+27a3d61, but for the top's draw over all modules, which is from commit 4da35ec.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +52,7 @@ one miss request per window while a fill is owed (commit 27a3d61).
      - After
    * - top, all modules
      - 23 of 30 (76.7%)
-     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
    * - top, control logic
      - 9 of 20 (45%)
      - 16 of 20 (80%)
@@ -64,9 +65,9 @@ one miss request per window while a fill is owed (commit 27a3d61).
 
 Coverage with the sharper bench: top 99.8% of lines and 99.3% of branches, bank 100% of both.
 
-Top survivors left: a stage-5 record of waiting behind pending entry 5 (testable: a younger entry of a window
-must not be replayed before an older parked entry of the same window is filled; the first attempt at this
-check was wrong and was taken out), the miss arbiter's pick when only one bank asks (the order on
+A further check (commit 4da35ec) holds every replay of a parked request against the older parked requests of
+its window, which caught the stage-5 record of waiting behind a pending entry. The top's draw then caught 29
+of 30 over all modules. Top survivors left: the miss arbiter's pick when only one bank asks (the order on
 ``fill_req`` is free in the specification), and four that change no output (the invalidate node reloaded
 during a walk, a spare tag slot's index while it is invalid, a lane queue pointer bit whose superset still
 picks the one due item, and ``rresp`` while ``rvalid`` is low).

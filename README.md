@@ -40,9 +40,9 @@ derate.
 | Cells | about 22,000 a bank, 18,000 at the top | 21,284 a bank, 31,880 at the top (placed) | P6, P7 |
 | Static IR drop | at most 3% (0.75% bank, 2.25% top) | not run | - |
 | Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | set in the flow, routing not finished | - |
-| Mutants, top draw | 85% overall, 70% in control | 93.3% and 80% | bench at commit 27a3d61 |
+| Mutants, top draw | 85% overall, 70% in control | 96.7% and 80% | bench at commit 4da35ec |
 | Mutants, bank draw | 85% overall, 70% in control | 86.7% and 95% | bench at commit 27a3d61 |
-| Coverage | 90% of lines and branches | top 99.8% and 99.3%, bank 100% and 100% | bench at commit 27a3d61 |
+| Coverage | 90% of lines and branches | top 99.8% and 99.3% (4da35ec), bank 100% and 100% (27a3d61) | bench |
 
 The top synthesises to 29,860 cells against the estimate of 18,000; see the record *Pending queue depth*.
 
