@@ -1,5 +1,5 @@
 # VIEWS
-set block_views {atg_bank build/flow_bank}
+set block_views [list atg_bank [file dirname $::env(OUT)]/flow_bank]   ;# beside the top's own folder
 
 # FLOORPLAN
 # Bank b stands in column b mod 4 from the west, in the south row (R0) for b < 4 and the north row (MX)
@@ -22,6 +22,8 @@ set pin_pitch 0.144
 
 # PLACEMENT OF PORT BUFFERS
 set port_buffer_edges {north south}
+set channel_buffer_cell BUFx12f_ASAP7_75t_L   ;# both ends of every wire through the central channel
+set channel_pin_buffer_cell BUFx2_ASAP7_75t_L  ;# output port buffers, which drive only their pin
 
 # SCAN
 set scan_chains {core_clk {32 33 34 35 36 37 38} cfg_clk {39}}

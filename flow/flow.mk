@@ -70,7 +70,8 @@ top-floorplan: top-synth bank-abstract
 
 top-gplace: top-floorplan
 	@$(STAGE) gplace $(TOP) --outputs $(TOP)/gplace.odb --inputs $(TOP)/floorplan.odb $(BANK_VIEWS) \
-	  $(PLATFORM_FILES) flow/atg_top.tcl flow/global_place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl constraints/atg_top.func.sdc -- \
+	  $(PLATFORM_FILES) flow/atg_top.tcl flow/global_place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl \
+	  flow/channel_buffers.tcl constraints/atg_top.func.sdc -- \
 	  env $(TOP_ENV) openroad -exit -no_init flow/global_place.tcl
 
 top-place: top-gplace

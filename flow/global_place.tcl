@@ -23,6 +23,11 @@ estimate_parasitics -placement
 # SCAN
 source flow/scan_stitch.tcl
 
+# CHANNEL CROSSINGS
+if {[info exists channel_buffer_cell]} {
+  source flow/channel_buffers.tcl
+}
+
 # Cells added by the placer and the repairs join the supplies
 global_connect
 
