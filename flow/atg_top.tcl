@@ -32,6 +32,7 @@ set scan_chains {core_clk {32 33 34 35 36 37 38} cfg_clk {39}}
 set free_in_flow {scan_en test_mode}               ;# ports under case analysis in the constraints but free in the flow
 set place_density 0.60
 set setup_margin 0
+set resize_after_legalisation 1
 
 # ROUTING
 set min_routing_layer M2

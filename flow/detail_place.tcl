@@ -24,8 +24,16 @@ repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap
 # LEGALISATION
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 estimate_parasitics -placement
+
+# Legalisation moves cells after the repair. Where the settings ask, sizing alone recovers that, so the
+# cells keep their sites.
+if {[info exists resize_after_legalisation]} {
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,vt_swap" -max_passes 50
+  detailed_placement
+  estimate_parasitics -placement
+}
+check_placement -verbose
 
 # Cells added by the placer and the repairs join the supplies
 global_connect
