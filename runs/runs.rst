@@ -110,6 +110,26 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - n/r
      - n/r
+   * - P8
+     - bank
+     - placement
+     - +31.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 21,284
+     - 3,399
+   * - P9
+     - top
+     - placement
+     - -0.7
+     - -0.7
+     - \-
+     - \-
+     - \-
+     - 32,089
+     - 5,213
 
 n/r: not recorded by that run.
 
@@ -129,6 +149,11 @@ n/r: not recorded by that run.
 - R2: the bank of P6 through global route, with 0 overflow. Setup was -23.9 ps before repair at global route
   and +4.5 ps after it; hold +19.4 ps at the slow corner and +5.9 ps at the fast one. The register file's
   clock pin arrives 337 ps after the source against 133 ps for the earliest flop.
+
+- P8 and P9: the constraints of commit af30bdb (scan pins at a token 100 ps in ``func``), built in a build
+  folder of their own. P9 drives every wire through the central channel with a strong buffer at each end
+  and keeps the pockets and channels free of other cells: no slew or capacitance violation is left (record
+  *Top placement: north pins and bank views*).
 
 Bench runs are in the record *Bench bring-up*.
 

@@ -10,34 +10,36 @@ in the middle. Each bank holds a 4-way, 256-set window table in two 256x128 SRAM
 
 ![Placed top: eight banks, four R0 below the spine and four MX above it](doc/atg_top_placed.png)
 
-The picture shows the placed top of run P7 (see `runs/runs.rst`).
+The picture shows the placed top of run P9 (see `runs/runs.rst`).
 
 **Status: not signed off.** Both levels are placed at 941 ps on their designed floorplans, and the bench
-passes at both levels. Clock trees, routing, GDS and the whole sign-off runs are not finished; what is open
+passes at both levels. The bank has its clock tree and global route; its detailed routing, the top's clock
+tree and routing, GDS and the whole sign-off runs are not finished; what is open
 is listed below.
 
 ## Targets and results
 
-Figures come from commit a9256b9 and later (RTL at 88f3a19 or later), on this repository's own flow.
+Placement figures come from the RTL of commit 88f3a19 with the flow of commit 0a9ef2c, bench figures from
+commit 4da35ec or where stated, all on this repository's own flow.
 Timing is the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps uncertainty, at placement with
 placement parasitics and ideal clocks, so it is an estimate. The SRAM views are typical-only, with a 10%
 derate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 941 ps | WNS +31.0 ps at placement | P6 |
-| Core clock, top | 941 ps | WNS -0.3 ps at placement (bank by its pre-tree abstract) | P7 |
-| Hold, fast corner | no violation | not run | - |
+| Core clock, bank | 941 ps | WNS +31.0 ps at placement; +4.5 ps at global route after repair | P8, R2 |
+| Core clock, top | 941 ps | WNS -0.7 ps at placement (bank by its pre-tree abstract) | P9 |
+| Hold, fast corner | no violation | bank +5.9 ps at global route; top not run | R2 |
 | Translations per cycle, sustained | at least 3.96 | 4.000 | bench `workload` |
 | Responses per cycle, sustained | at least 3.96 | 4.000 | bench `workload` |
 | Request hit latency | at most 11, equal for every bank | 11 for every bank | bench `workload` |
 | Response latency | at most 9, equal for every bank | 9 for every bank | bench `workload` |
 | Translations per cycle, uniform random banks | reported | 2.694 | bench `random_banks` |
-| Partition utilisation | 54% | 53.3% | P6 |
-| Top outline | 1:1 to 1.3:1 | 386.7 x 373.3 um die, 1.036:1 | P7 |
-| Channels between partitions | at most 12 um | 12.0 um | P7 |
-| SLVT share | at most 25% of cells | bank 20.8%, top 9.2% | P6, P7 |
-| Cells | about 22,000 a bank, 18,000 at the top | 21,284 a bank, 31,880 at the top (placed) | P6, P7 |
+| Partition utilisation | 54% | 53.3% | P8 |
+| Top outline | 1:1 to 1.3:1 | 386.7 x 373.3 um die, 1.036:1 | P9 |
+| Channels between partitions | at most 12 um, plain | 12.0 um, no cells | P9 |
+| SLVT share | at most 25% of cells | bank 20.8%, top 9.1% | P8, P9 |
+| Cells | about 22,000 a bank, 18,000 at the top | 21,284 a bank, 32,089 at the top (placed) | P8, P9 |
 | Static IR drop | at most 3% (0.75% bank, 2.25% top) | not run | - |
 | Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | set in the flow, routing not finished | - |
 | Mutants, top draw | 85% overall, 70% in control | 96.7% and 80% | bench at commit 4da35ec |
@@ -48,8 +50,9 @@ The top synthesises to 29,860 cells against the estimate of 18,000; see the reco
 
 ## What is open
 
-- Clock trees, routing and GDS of both levels, and whole `signoff run` at both levels.
-- The top has 24 slew violations on wires through the central channel at placement.
+- Detailed routing of the bank (an earlier run at `PENDING_DEPTH` 16 ended with 4 end-of-line markers on M2),
+  clock tree and routing of the top, GDS of both levels, and whole `signoff run` at both levels.
+- The top's timing rests on a bank abstract taken before the bank's clock tree.
 - Hold, IR drop, flat timing across both levels, and port-register skew across both levels are not run yet.
 
 ## Tools
