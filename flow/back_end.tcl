@@ -1,5 +1,6 @@
 # CELLS
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set output_port_buffer BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
 # LVT buffers like the flops. Hardened blocks named here stay on the tree as sinks.
@@ -18,10 +19,6 @@ set route_hold_margin 10
 set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
-
-# FILL
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 if {$level eq "atg_top"} {
   set signal_layers M2-M7

@@ -13,6 +13,36 @@ set block [ord::get_db_block]
 # The platform's clock estimate is 51 ohm/um, and the tree runs on M5 at 19
 set_wire_rc -clock -layer M5
 
+# OUTPUT PORT BUFFERS
+# Scan stitching joins each chain's last flop to its scan output after the ports were buffered. Every output
+# port that logic drives directly gets a buffer of its own beside the pin. Tied outputs need none.
+set port_buffer_master [[ord::get_db] findMaster $output_port_buffer]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} continue
+  if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} continue
+  set box [$bterm getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer_master output_[$bterm getName]]
+  set port_net [odb::dbNet_create $block output_net_[$bterm getName]]
+  $buffer setLocation [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}] \
+    [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  incr port_buffers
+}
+puts "cts: $port_buffers output ports buffered"
+
 # CLOCK PORTS
 set clock_ports {}
 foreach clock [all_clocks] {

@@ -10,6 +10,12 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 
 # FILL
+# Plain fillers in every threshold flavour, since the placer fills each gap with its neighbours' implant.
+# Decap cells carry M1 shapes that routed wires may already cross.
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched by the flow after synthesis"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["req_out_data[59]", "req_out_data[60]", "req_out_data[61]"]
+reason = "the bank field of the global tag is driven as zero in every bank, and the request crossbar inserts the bank's number when it merges the bank's output onto its lane bus"
+
 # PORT BUDGETS
 # Every bank input goes straight into a flop and every output comes straight from one, so the
 # spine crossing gets 700 ps of each cycle (the placed top needed 698 ps to the farthest bank).
