@@ -236,6 +236,11 @@ module atg_tb;
   initial cycle = 0;
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // ASSERTION ARMING
+  // Before the first reset has acted, registers hold their power-up values (random in the gate-level runs),
+  // so the design's own assertions are switched off until the reset of both domains has been held.
+  initial $assertoff(0, dut);
+
   // TRACE
   // +trace prints every handshake at the ports, for debugging a failing run.
   bit trace;
@@ -1359,6 +1364,7 @@ module atg_tb;
     cfg_reset_cycle = 0;
     monitor_on = 1;
     tick(20);
+    $asserton(0, dut);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     core_model_reset = 1'b0;
