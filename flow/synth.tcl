@@ -41,6 +41,12 @@ if {[info exists ::env(BLACKBOXES)]} {
 read_slang {*}$slang_args {*}$::env(RTL)
 hierarchy -check -top $level
 
+# Register arrays become plain flops word by word before synthesis can widen them, so every flop keeps its
+# array's name and word index (u_pending.behind[3][5]) as the sign-off's comparison with the RTL reads it.
+yosys proc
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # No ABC inside synth and no full-adder map: the stock FAx1/HAxp5 map was slow at this size.
 synth -top $level -flatten -noabc -run :fine
