@@ -30,7 +30,7 @@ set scan_chains {core_clk {32 33 34 35 36 37 38} cfg_clk {39}}
 
 # PLACEMENT
 set free_in_flow {scan_en test_mode}               ;# ports under case analysis in the constraints but free in the flow
-set place_density 0.60
+set place_density 0.40              ;# the spine holds about a quarter cells: at 0.60 the remap table packed into an overflow of 1,362 on M2, M4 and M6
 set setup_margin 0
 set resize_after_legalisation 1
 
