@@ -13,7 +13,7 @@ STREAM_GDS := $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_22
 VIEW_INPUTS = --inputs $(BANK)/final.odb $(BANK)/final.spef $(BANK_BACK_END) flow/platform.tcl flow/views.tcl
 
 .PHONY: bank-cts bank-groute bank-route bank-final bank-gds bank-views bank-back-end \
-	top-cts top-groute top-route top-final top-gds top-back-end
+	top-cts top-groute top-route top-final top-gds top-back-end top-views top-bumps handoff
 
 bank-back-end: bank-gds bank-views
 
@@ -83,3 +83,50 @@ top-gds: top-final bank-gds
 	  $(KLAYOUT_PYTHON) flow/stream.py atg_top $(TOP)/final.def $(TOP)/final.gds \
 	  --technology $(ASAP7)/KLayout/asap7.lyt --lef $(STREAM_LEFS) $(BANK)/atg_bank.lef \
 	  --gds $(STREAM_GDS) $(BANK)/final.gds --allow_empty 'fake.*'
+
+# The top's views from its routed layout, each corner in a session of its own, from the constraints without
+# a driving cell
+TOP_VIEW_INPUTS = --inputs $(TOP)/final.odb $(TOP)/final.spef $(TOP_BACK_END) flow/platform.tcl flow/views.tcl
+
+top-views: top-final
+	@$(STAGE) views_slow $(TOP) --outputs $(TOP)/views/atg_top.slow.lib $(TOP)/views/atg_top.lef \
+	  $(TOP)/views/atg_top.func.resolved.sdc $(TOP_VIEW_INPUTS) -- \
+	  env $(TOP_ENV) CORNER=SS openroad -exit -no_init flow/views.tcl
+	@$(STAGE) views_typical $(TOP) --outputs $(TOP)/views/atg_top.typical.lib $(TOP_VIEW_INPUTS) -- \
+	  env $(TOP_ENV) CORNER=TT openroad -exit -no_init flow/views.tcl
+	@$(STAGE) views_fast $(TOP) --outputs $(TOP)/views/atg_top.fast.lib $(TOP_VIEW_INPUTS) -- \
+	  env $(TOP_ENV) CORNER=FF openroad -exit -no_init flow/views.tcl
+
+# HAND-OFF
+# What chip integration takes: the top's GDS with its eight banks, its abstract LEF, Liberty at each corner,
+# the netlists and parasitics of both levels (the bank's under every u_bank_* instance), the constraints of
+# both modes as the project writes them (their port budgets use the sign-off command's clock-arrival helper)
+# and the functional ones resolved against the layout by the timer. The list of files with their checksums goes beside them.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES = $(TOP)/final.gds $(TOP)/views/atg_top.lef $(foreach corner,slow typical fast,$(TOP)/views/atg_top.$(corner).lib) \
+  $(TOP)/final.v $(TOP)/final.spef $(BANK)/final.v $(BANK)/final.spef constraints/atg_top.func.sdc constraints/atg_top.shift.sdc
+
+handoff: top-gds top-views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@cp $(TOP)/final.gds $(HANDOFF)/atg_top.gds
+	@cp $(TOP)/views/atg_top.lef $(TOP)/views/atg_top.slow.lib $(TOP)/views/atg_top.typical.lib \
+	  $(TOP)/views/atg_top.fast.lib $(HANDOFF)/
+	@cp $(TOP)/final.v $(HANDOFF)/atg_top.v
+	@cp $(TOP)/final.spef $(HANDOFF)/atg_top.spef
+	@cp $(BANK)/final.v $(HANDOFF)/atg_bank.v
+	@cp $(BANK)/final.spef $(HANDOFF)/atg_bank.spef
+	@cp constraints/atg_top.func.sdc constraints/atg_top.shift.sdc $(TOP)/views/atg_top.func.resolved.sdc $(HANDOFF)/
+	@cd $(HANDOFF) && sha256sum * > MANIFEST.sha256
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# BUMP FEED POINTS
+# The [power] sources of the top's sign-off configuration come from the routed top's M9 straps: this writes
+# them into signoff/atg_top.toml in place of the lines that were there.
+top-bumps: top-final
+	@env OUT=$(TOP) STAGE=final openroad -exit -no_init flow/bumps.tcl 2>&1 | grep '^sources\.' > $(TOP)/bumps.toml
+	@test "$$(grep -c '^sources\.' $(TOP)/bumps.toml)" -eq 2 || { echo "bumps: no sources written"; exit 1; }
+	@python3 -c 'import sys; new = dict(l.split(" = ", 1) for l in open(sys.argv[1]).read().splitlines()); \
+	  lines = open(sys.argv[2]).read().splitlines(); \
+	  out = [k + " = " + new[k] if k in new else l for l in lines for k in [l.split(" = ", 1)[0]]]; \
+	  open(sys.argv[2], "w").write("\n".join(out) + "\n")' $(TOP)/bumps.toml signoff/atg_top.toml
+	@echo "bumps: $$(grep -o '"M9"' $(TOP)/bumps.toml | wc -l) feed points written into signoff/atg_top.toml"

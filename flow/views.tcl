@@ -26,6 +26,8 @@ read_sdc $out/views/$level.sdc
 write_timing_model -library_name ${level}_$corner_name -cell_name $level $out/views/$level.$corner_name.lib
 if {$corner_name eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+  # The functional constraints with every port budget resolved against this layout's clock arrival
+  write_sdc -no_timestamp $out/views/$level.func.resolved.sdc
 }
 
 # The registers' mean clock arrival behind the clock pin, which the top's tree allows for

@@ -19,7 +19,7 @@ sdc = ["constraints/atg_top.shift.sdc"]
 # PARTITION AND MEMORIES
 [[macro]]
 name = "atg_bank"
-lef = "build/flow_bank/atg_bank.lef"
+lef = "build/flow_bank/views/atg_bank.lef"
 gds = "build/flow_bank/final.gds"
 lib = { slow = "build/flow_bank/views/atg_bank.slow.lib", fast = "build/flow_bank/views/atg_bank.fast.lib", typical = "build/flow_bank/views/atg_bank.typical.lib" }
 

@@ -6,7 +6,7 @@ test:
 
 # Both levels from the netlist to GDS, then the sign-off command at each level and the project's own checks.
 # Every step runs even after a failure, and the target fails if any of them did.
-signoff: bank-back-end top-back-end
+signoff: bank-back-end top-back-end top-bumps
 	@status=0; \
 	signoff run signoff/atg_bank.toml -j 8 || status=1; \
 	signoff run signoff/atg_top.toml -j 8 || status=1; \
@@ -16,5 +16,5 @@ signoff: bank-back-end top-back-end
 signoff-bank: bank-back-end
 	signoff run signoff/atg_bank.toml -j 8
 
-signoff-top: top-back-end
+signoff-top: top-back-end top-bumps
 	signoff run signoff/atg_top.toml -j 8
