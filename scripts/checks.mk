@@ -7,10 +7,10 @@ latest_database = $(firstword $(wildcard $(addprefix $(1)/,$(addsuffix .odb,$(CH
 BANK_DATABASE = $(call latest_database,$(BUILD)/flow_bank)
 TOP_DATABASE = $(call latest_database,$(BUILD)/flow_top)
 
-.PHONY: checks check-scan-bank check-scan-top check-xprop check-targets \
-	check-scan-fault check-xprop-fault check-targets-fault
+.PHONY: checks check-scan-bank check-scan-top check-xprop check-targets check-flat \
+	check-scan-fault check-xprop-fault check-targets-fault check-flat-fault
 
-checks: check-scan-bank check-scan-top check-xprop bench-workload check-targets
+checks: check-scan-bank check-scan-top check-xprop bench-workload check-targets check-flat
 
 # SCAN FLUSH
 # The netlist is written from the latest database of each level; the top's holds the bank's.
@@ -85,3 +85,48 @@ check-targets-fault:
 	    grep -q "$$row" $(CHECKS)/targets_fault/report.txt || { echo "targets fault: no row '$$row'"; exit 1; }; \
 	  done
 	@echo "targets fault: found, as it must be"
+
+# FLAT TIMING
+# Both levels' final netlists with the parasitics that the sign-off command extracted at each corner (the
+# bank's under each of its eight instances), from the whole sign-off runs of both levels, in both modes at
+# the slow and fast corners: four sta sessions side by side, each printing one FLAT line.
+FLAT := $(CHECKS)/flat
+SIGNOFF_TOP := $(BUILD)/signoff/atg_top
+SIGNOFF_BANK := $(BUILD)/signoff/atg_bank
+flat_inputs = TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(1).spef \
+  BANK_NETLIST=$(SIGNOFF_BANK)/layout/final.v BANK_SPEF=$(SIGNOFF_BANK)/parasitics/$(1).spef
+
+check-flat:
+	@for file in $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_BANK)/layout/final.v \
+	  $(foreach tag,SS FF,$(SIGNOFF_TOP)/parasitics/$(tag).spef $(SIGNOFF_BANK)/parasitics/$(tag).spef); do \
+	  test -f $$file || { echo "flat timing: not run, no $$file (run the sign-off command at both levels)"; exit 1; }; \
+	done
+	@rm -rf $(FLAT) && mkdir -p $(FLAT)
+	@env $(call flat_inputs,SS) MODE=func CORNER=slow REPORT=$(FLAT)/func.slow.rpt \
+	  sta -threads 2 -exit -no_init scripts/flat_timing.tcl > $(FLAT)/func.slow.log 2>&1 & \
+	env $(call flat_inputs,FF) MODE=func CORNER=fast REPORT=$(FLAT)/func.fast.rpt \
+	  sta -threads 2 -exit -no_init scripts/flat_timing.tcl > $(FLAT)/func.fast.log 2>&1 & \
+	env $(call flat_inputs,SS) MODE=shift CORNER=slow REPORT=$(FLAT)/shift.slow.rpt \
+	  sta -threads 2 -exit -no_init scripts/flat_timing.tcl > $(FLAT)/shift.slow.log 2>&1 & \
+	env $(call flat_inputs,FF) MODE=shift CORNER=fast REPORT=$(FLAT)/shift.fast.rpt \
+	  sta -threads 2 -exit -no_init scripts/flat_timing.tcl > $(FLAT)/shift.fast.log 2>&1 & \
+	wait
+	@status=0; for run in func.slow func.fast shift.slow shift.fast; do \
+	  line=$$(grep -h '^FLAT ' $(FLAT)/$$run.log); \
+	  if [ -z "$$line" ]; then echo "FLAT $$run: FAIL (no result, see $(FLAT)/$$run.log)"; status=1; \
+	  else echo "$$line"; case "$$line" in *"; pass") ;; *) status=1 ;; esac; fi; \
+	done; exit $$status
+
+# The functional constraints with core_clk at 700 ps in place of 941, which setup must miss
+check-flat-fault:
+	@mkdir -p $(CHECKS)/flat_fault
+	@sed 's/create_clock -name core_clk -period 941/create_clock -name core_clk -period 700/' \
+	  constraints/atg_top.func.sdc > $(CHECKS)/flat_fault/atg_top.func.sdc
+	@grep -q 'period 700' $(CHECKS)/flat_fault/atg_top.func.sdc || { echo "flat fault: not planted"; exit 1; }
+	@env $(call flat_inputs,SS) MODE=func CORNER=slow SDC=$(CHECKS)/flat_fault/atg_top.func.sdc \
+	  REPORT=$(CHECKS)/flat_fault/func.slow.rpt sta -threads 2 -exit -no_init scripts/flat_timing.tcl \
+	  > $(CHECKS)/flat_fault/func.slow.log 2>&1; \
+	  grep -h '^FLAT ' $(CHECKS)/flat_fault/func.slow.log; \
+	  grep -q '^FLAT func slow: .*FAIL (.*setup slack' $(CHECKS)/flat_fault/func.slow.log \
+	  || { echo "flat fault: the planted fault was not found"; exit 1; }
+	@echo "flat fault: found, as it must be"
