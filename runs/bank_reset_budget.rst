@@ -9,7 +9,7 @@ carried the same 600 ps outside budget as the data ports, which left about 310 p
 every flop of the bank.
 
 The top registers the core reset once per bank, in the bank's own column, so the wire from that register to
-the bank's pin is short. We gave ``core_rst_n`` its own budget of 200 ps outside the bank, which leaves the
+the bank's pin is short. ``core_rst_n`` got its own budget of 200 ps outside the bank, which leaves the
 bank's reset tree 713 ps. The data ports keep the spine's share.
 
 .. list-table::

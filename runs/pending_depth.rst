@@ -18,7 +18,7 @@ pending entries, allows 8 to 20, and estimates 22,000 cells a bank. Each entry c
    * - 20
      - 28,289
 
-We set the default to 12, the allowed depth nearest the estimate. At 12 the bank has 4,743 flops and 28
+The default is 12, the allowed depth nearest the estimate. At 12 the bank has 4,743 flops and 28
 clock gates, and its cells take 3,097 um2. The twelve bench runs pass at 12 (commit 88f3a19). The bench's
 warm-up sends one miss a cycle across the banks, which outruns the fill rate of one bank, so at any depth in
 the allowed range some warm-up requests come back with a retry. The bench sends them again, as a fabric

@@ -130,6 +130,56 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - 32,089
      - 5,213
+   * - R3
+     - bank
+     - GDS, sign-off
+     - +15.6
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 21,970 (synthesis)
+     - n/r
+   * - P10
+     - top
+     - placement
+     - -0.8
+     - -2.3
+     - \-
+     - \-
+     - \-
+     - 31,618
+     - 5,155
+   * - C1
+     - top
+     - clock tree
+     - -25.4
+     - -332.8
+     - +9.7
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - G1
+     - top
+     - global route (stopped)
+     - \-
+     - \-
+     - \-
+     - 1,362
+     - \-
+     - n/r
+     - n/r
+   * - P11
+     - top
+     - placement
+     - -1.0
+     - -1.9
+     - \-
+     - \-
+     - \-
+     - 32,428
+     - 5,223
 
 n/r: not recorded by that run.
 
@@ -154,6 +204,22 @@ n/r: not recorded by that run.
   folder of their own. P9 drives every wire through the central channel with a strong buffer at each end
   and keeps the pockets and channels free of other cells: no slew or capacitance violation is left (record
   *Top placement: north pins and bank views*).
+
+- R3: the bank of P8 (RTL of commit 88f3a19, flow of commit 817b606) through the clock tree, routing, GDS
+  and the first whole sign-off run, which failed gatesim, rtl, structure, electrical and record (record
+  *Bank: first routed layout and first whole sign-off run*). WNS and hold are the sign-off command's
+  (slow setup, fast hold); the router left no marker.
+- P10: the top on the bank of the synthesis that keeps register arrays' names (22,036 bank cells, bank
+  outline 84.456 x 150.66 um), placement density 0.60.
+- C1: the clock tree of P10, at placement parasitics after repair. Hold is the fast corner's. The top's
+  core_clk registers see 261 to 549 ps of insertion (288 ps skew), cfg_clk's 280 to 519 ps; the banks' flops
+  are matched to 482 ps mean at the slow corner (record *Top clock tree and routing*).
+- G1: global route of C1, stopped after 20 of its 50 extra iterations without converging. A global route of
+  the same database (clock nets without their non-default rule, one extra iteration) left 1,362 overflow:
+  M2 700, M4 477, M6 181 and M3 4, so nearly all on the horizontal layers, and 98% of it in 40 x 60 um of
+  the spine, x 120 to 160 um and y 160 to 220 um, where the remap table's row clocks and read multiplexers
+  run. The spine's rows hold 23.6% cells.
+- P11: P10 at placement density 0.40.
 
 Bench runs are in the record *Bench bring-up*.
 

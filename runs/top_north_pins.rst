@@ -5,7 +5,7 @@ Runs P3 to P5, P7 and P9, ``atg_top`` with eight placed bank abstracts.
 
 P3 missed setup by 80.1 ps. The worst paths ran from the north pins (fill and AXI) down the central channel
 to the spine. The channel is plain, so about 150 um of wire had no buffer, and 160 ps went in that wire
-alone. We added a pocket of rows 40 um wide at each end of the central channel, outside the bank rows, and
+alone. P4 added a pocket of rows 40 um wide at each end of the central channel, outside the bank rows, and
 moved each north and south port buffer beside its pin. P4 then read -0.2 ps.
 
 That figure was wrong. The bank's Liberty views were written before the bank had a clock tree, and OpenSTA
