@@ -9,7 +9,7 @@ set bank_sites {
   u_bank_4 0 north  u_bank_5 1 north  u_bank_6 2 north  u_bank_7 3 north
 }
 set channel 12.0
-set spine_height 60.0                ;# about 1,300 horizontal wires on M4 and M6
+set spine_height 76.0                ;# at 60 um the crossing in front of bank columns 1 and 2 overflowed global route by a fifth of its tracks
 set edge_margin 6.0
 set core_margin 1.08
 set block_halo 1.08
@@ -30,7 +30,7 @@ set scan_chains {core_clk {32 33 34 35 36 37 38} cfg_clk {39}}
 
 # PLACEMENT
 set free_in_flow {scan_en test_mode}               ;# ports under case analysis in the constraints but free in the flow
-set place_density 0.40              ;# the spine holds about a quarter cells: at 0.60 the remap table packed into an overflow of 1,362 on M2, M4 and M6
+set place_density 0.60
 set setup_margin 0
 set resize_after_legalisation 1
 
