@@ -563,12 +563,19 @@ leaves room for the spine's cells, their pin access and the power straps.
 .. code-block:: text
 
    height at 70%   >= 1,597 / (0.70 x 36.46) = 62.6 um
-   as built           60 um, 2,187 tracks, full count at 73%
+   first built        60 um, 2,187 tracks, full count at 73%
+   as built           76 um, 2,770 tracks, full count at 58%
 
 A real cut through the spine carries fewer wires, since bank sideband ends at its column and the
 maintenance requests and remap ports run only from the middle to the west end. The worst cut, beside the
-middle, holds about 1,300 to 1,400 wires (59% to 64%), depending on which side of it the fill unit and
-control block are placed.
+middle, holds about 1,300 to 1,400 wires, depending on which side of it the fill unit and control block are
+placed.
+
+At 60 um the top's global route did not converge (runs G1 and G2 in the run table). Its overflow lay on the
+horizontal layers across the spine's whole height in front of bank columns 1 and 2, up to 5 over a
+capacity of 22 to 24 in one global-route cell. The count above leaves out two things: the router keeps a
+quarter of every layer's tracks in reserve, and M2 carries the spine cells' own wiring. The spine was
+raised to 76 um, about a fifth more tracks, which puts the worst cut at 47% to 51% of M4 and M6.
 
 Top outline
 ~~~~~~~~~~~
@@ -853,3 +860,12 @@ cells. The sweep that chose it, made on the RTL of that time, gave these bank ce
      - 28,286
 
 The top came out two thirds above its estimate of 18,000 cells, and the gateway above the planned 194,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 88f3a19, the last commit that changed ``rtl/``. The first full pass through
+clock trees, routing and the sign-off command's gate-level runs called for no change to it: the
+gate-level runs failed on the bench's assertion arming and the comparison with the RTL on the flop names
+that synthesis chose, and both were fixed outside the RTL. From the freeze on, a change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and its commit names that reason.

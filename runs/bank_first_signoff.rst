@@ -13,7 +13,7 @@ The flow's own report after extraction read::
     core_clk mean register clock arrival at slow: 251.07447058929574 ps
     core_clk mean register clock arrival at fast: 140.76610121768326 ps
 
-Detailed routing took 84 minutes at 8 threads and ended with no marker.
+Detailed routing took 84 minutes at 4 threads and ended with no marker.
 
 Verdict
 -------

@@ -180,6 +180,26 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - 32,428
      - 5,223
+   * - C2
+     - top
+     - clock tree
+     - +2.4
+     - 0
+     - +9.8
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - G2
+     - top
+     - global route (stopped)
+     - \-
+     - \-
+     - \-
+     - 2,366
+     - \-
+     - n/r
+     - n/r
 
 n/r: not recorded by that run.
 
@@ -220,6 +240,14 @@ n/r: not recorded by that run.
   the spine, x 120 to 160 um and y 160 to 220 um, where the remap table's row clocks and read multiplexers
   run. The spine's rows hold 23.6% cells.
 - P11: P10 at placement density 0.40.
+- C2: the clock tree of P11, at placement parasitics after repair; hold is the fast corner's. core_clk's
+  registers see 260 to 545 ps of insertion.
+- G2: global route of C2, stopped at its 13th extra iteration. The same one-iteration global route as for
+  G1 left 2,366 overflow (M2 1,051, M4 1,066, M6 223, M3 15, M5 11), nearly all at x 140 to 180 um and spread
+  over the spine's whole height; the nets most often named there are the banks' own buses
+  (``bank_req_out_data``, ``bank_req_in_offset``, ``bank_rsp_out_data``, ``bank_maint_frame``). Spreading the
+  cells had made the crossing in front of bank columns 1 and 2 worse: the spine lacked horizontal tracks
+  there, about a fifth at the worst global-route cells (up to 5 over a capacity of 22 to 24).
 
 Bench runs are in the record *Bench bring-up*.
 
