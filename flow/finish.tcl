@@ -20,6 +20,26 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# NAMES
+# An output port's own buffer and its net take the port's name (output_scan_out[2], output_net_scan_out[2]).
+# A Verilog reader takes such a name for a bit of a bus, so the parasitics of those nets went unmatched
+# when the final netlist and its SPEF were read together. Their brackets become underscores.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^output_.*\[[0-9]+\]$} [$inst getName]]} {
+    $inst rename [string map {[ _ ] _} [$inst getName]]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^output_net_.*\[[0-9]+\]$} [$net getName]]} {
+    $net rename [string map {[ _ ] _} [$net getName]]
+    incr renamed
+  }
+}
+puts "finish: $renamed port buffer and net names without brackets"
+
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches
 write_db $out/final.odb
