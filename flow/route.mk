@@ -13,7 +13,7 @@ STREAM_GDS := $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_22
 VIEW_INPUTS = --inputs $(BANK)/final.odb $(BANK)/final.spef $(BANK_BACK_END) flow/platform.tcl flow/views.tcl
 
 .PHONY: bank-cts bank-groute bank-route bank-final bank-gds bank-views bank-back-end \
-	top-cts top-groute top-route top-final top-gds top-back-end top-views top-bumps handoff
+	top-cts top-groute top-route top-final top-gds top-back-end top-views top-bumps top-image-routed handoff
 
 bank-back-end: bank-gds bank-views
 
@@ -130,3 +130,9 @@ top-bumps: top-final
 	  out = [k + " = " + new[k] if k in new else l for l in lines for k in [l.split(" = ", 1)[0]]]; \
 	  open(sys.argv[2], "w").write("\n".join(out) + "\n")' $(TOP)/bumps.toml signoff/atg_top.toml
 	@echo "bumps: $$(grep -o '"M9"' $(TOP)/bumps.toml | wc -l) feed points written into signoff/atg_top.toml"
+
+# The routed top's picture, for the README
+top-image-routed: top-final
+	@$(STAGE) image_routed $(TOP) --outputs $(BUILD)/atg_top_routed.png --inputs $(TOP)/final.odb flow/image.tcl -- \
+	  env $(TOP_ENV) STAGE=final IMAGE=$(BUILD)/atg_top_routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+	  flow/image.tcl

@@ -200,6 +200,56 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - n/r
      - n/r
+   * - R4
+     - bank
+     - GDS, sign-off
+     - +13.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 22,036 (synthesis)
+     - 3,845
+   * - R5
+     - bank
+     - sign-off PASS
+     - +13.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 22,033 (synthesis)
+     - 3,845
+   * - P12
+     - top
+     - placement
+     - +0.4
+     - 0
+     - \-
+     - \-
+     - \-
+     - 31,710
+     - 5,163
+   * - C3
+     - top
+     - clock tree
+     - +1.7
+     - 0
+     - +9.9
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - G3
+     - top
+     - global route
+     - +4.0
+     - 0
+     - +6.3
+     - 0
+     - \-
+     - n/r
+     - n/r
 
 n/r: not recorded by that run.
 
@@ -227,7 +277,7 @@ n/r: not recorded by that run.
 
 - R3: the bank of P8 (RTL of commit 88f3a19, flow of commit 817b606) through the clock tree, routing, GDS
   and the first whole sign-off run, which failed gatesim, rtl, structure, electrical and record (record
-  *Bank: first routed layout and first whole sign-off run*). WNS and hold are the sign-off command's
+  *Bank: routed layouts and whole sign-off runs*). WNS and hold are the sign-off command's
   (slow setup, fast hold); the router left no marker.
 - P10: the top on the bank of the synthesis that keeps register arrays' names (22,036 bank cells, bank
   outline 84.456 x 150.66 um), placement density 0.60.
@@ -248,6 +298,12 @@ n/r: not recorded by that run.
   (``bank_req_out_data``, ``bank_req_in_offset``, ``bank_rsp_out_data``, ``bank_maint_frame``). Spreading the
   cells had made the crossing in front of bank columns 1 and 2 worse: the spine lacked horizontal tracks
   there, about a fifth at the worst global-route cells (up to 5 over a capacity of 22 to 24).
+- R4: the bank from the synthesis that keeps register arrays' names, routed with no violation in 90
+  minutes at 4 threads; its whole sign-off run failed parasitics, power and IR drop on the bracketed names
+  of the scan outputs' buffers. R5: the same route with those names fixed in the final stage, the first
+  SIGNOFF PASS of ``atg_bank`` (record *Bank: routed layouts and whole sign-off runs*).
+- P12: the top with a 76 um spine at density 0.60, core 383.6 x 386.9 um. C3 and G3: its clock tree and
+  global route, with no overflow (record *Top clock tree and routing*).
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -258,3 +314,5 @@ Records
 - *Top placement: north pins and bank views* (P3 to P5, P7)
 - *Pending queue depth* (synthesis)
 - *Bench bring-up* (bench and mutants)
+- *Bank: routed layouts and whole sign-off runs* (R3 to R5)
+- *Top clock tree and routing* (P10 to P12, C1 to C3, G1 to G3)
