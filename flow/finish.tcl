@@ -40,6 +40,21 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed port buffer and net names without brackets"
 
+# A port's net carries the port's name. The channel stage moved some ports onto a new net of their own and
+# left the port's name on the inner net, so the Verilog netlist joined the port to the inner net: two
+# drivers on each scan input and an undriven port buffer. Where another net holds the port's name, the two
+# nets swap names.
+set swapped 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
+  set holder [$block findNet [$bterm getName]]
+  if {$holder eq "NULL"} continue
+  $net swapNetNames $holder
+  incr swapped
+}
+puts "finish: $swapped port nets given their port's name"
+
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches
 write_db $out/final.odb

@@ -40,9 +40,17 @@ reason = "asynchronous resets from the chip, each through its own two-flop synch
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers in shift mode"
+
+# UNREAD INPUTS
+# The east response's opcode [27:22] and reserved bits [15:0] of each lane are ignored, and AXI write data
+# bits that no register field holds are dropped, as the interface specification states.
+[[allow]]
+what = "unread_input"
+names = ["east_rsp_data[0]", "east_rsp_data[1]", "east_rsp_data[2]", "east_rsp_data[3]", "east_rsp_data[4]", "east_rsp_data[5]", "east_rsp_data[6]", "east_rsp_data[7]", "east_rsp_data[8]", "east_rsp_data[9]", "east_rsp_data[10]", "east_rsp_data[11]", "east_rsp_data[12]", "east_rsp_data[13]", "east_rsp_data[14]", "east_rsp_data[15]", "east_rsp_data[22]", "east_rsp_data[23]", "east_rsp_data[24]", "east_rsp_data[25]", "east_rsp_data[26]", "east_rsp_data[27]", "east_rsp_data[40]", "east_rsp_data[41]", "east_rsp_data[42]", "east_rsp_data[43]", "east_rsp_data[44]", "east_rsp_data[45]", "east_rsp_data[46]", "east_rsp_data[47]", "east_rsp_data[48]", "east_rsp_data[49]", "east_rsp_data[50]", "east_rsp_data[51]", "east_rsp_data[52]", "east_rsp_data[53]", "east_rsp_data[54]", "east_rsp_data[55]", "east_rsp_data[62]", "east_rsp_data[63]", "east_rsp_data[64]", "east_rsp_data[65]", "east_rsp_data[66]", "east_rsp_data[67]", "east_rsp_data[80]", "east_rsp_data[81]", "east_rsp_data[82]", "east_rsp_data[83]", "east_rsp_data[84]", "east_rsp_data[85]", "east_rsp_data[86]", "east_rsp_data[87]", "east_rsp_data[88]", "east_rsp_data[89]", "east_rsp_data[90]", "east_rsp_data[91]", "east_rsp_data[92]", "east_rsp_data[93]", "east_rsp_data[94]", "east_rsp_data[95]", "east_rsp_data[102]", "east_rsp_data[103]", "east_rsp_data[104]", "east_rsp_data[105]", "east_rsp_data[106]", "east_rsp_data[107]", "east_rsp_data[120]", "east_rsp_data[121]", "east_rsp_data[122]", "east_rsp_data[123]", "east_rsp_data[124]", "east_rsp_data[125]", "east_rsp_data[126]", "east_rsp_data[127]", "east_rsp_data[128]", "east_rsp_data[129]", "east_rsp_data[130]", "east_rsp_data[131]", "east_rsp_data[132]", "east_rsp_data[133]", "east_rsp_data[134]", "east_rsp_data[135]", "east_rsp_data[142]", "east_rsp_data[143]", "east_rsp_data[144]", "east_rsp_data[145]", "east_rsp_data[146]", "east_rsp_data[147]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]"]
+reason = "east response opcode and reserved bits are ignored (the west opcode comes from the reverse map), and AXI write data bits outside every register field are ignored on write"
 
 # SCAN
 [[inserted]]
@@ -66,5 +74,5 @@ load_ff = 6.0
 # Bumps of each rail stand 50 um apart, VSS offset from VDD by half a pitch both ways. Each bump feeds the
 # M9 strap of its rail under its 16 um pad at three points. Written by flow/bumps.tcl.
 [power]
-sources.VDD = [["M9", 33.480, 19.000], ["M9", 33.480, 25.000], ["M9", 33.480, 31.000], ["M9", 33.480, 69.000], ["M9", 33.480, 75.000], ["M9", 33.480, 81.000], ["M9", 33.480, 119.000], ["M9", 33.480, 125.000], ["M9", 33.480, 131.000], ["M9", 33.480, 169.000], ["M9", 33.480, 175.000], ["M9", 33.480, 181.000], ["M9", 33.480, 219.000], ["M9", 33.480, 225.000], ["M9", 33.480, 231.000], ["M9", 33.480, 269.000], ["M9", 33.480, 275.000], ["M9", 33.480, 281.000], ["M9", 33.480, 319.000], ["M9", 33.480, 325.000], ["M9", 33.480, 331.000], ["M9", 83.480, 19.000], ["M9", 83.480, 25.000], ["M9", 83.480, 31.000], ["M9", 83.480, 69.000], ["M9", 83.480, 75.000], ["M9", 83.480, 81.000], ["M9", 83.480, 119.000], ["M9", 83.480, 125.000], ["M9", 83.480, 131.000], ["M9", 83.480, 169.000], ["M9", 83.480, 175.000], ["M9", 83.480, 181.000], ["M9", 83.480, 219.000], ["M9", 83.480, 225.000], ["M9", 83.480, 231.000], ["M9", 83.480, 269.000], ["M9", 83.480, 275.000], ["M9", 83.480, 281.000], ["M9", 83.480, 319.000], ["M9", 83.480, 325.000], ["M9", 83.480, 331.000], ["M9", 133.480, 19.000], ["M9", 133.480, 25.000], ["M9", 133.480, 31.000], ["M9", 133.480, 69.000], ["M9", 133.480, 75.000], ["M9", 133.480, 81.000], ["M9", 133.480, 119.000], ["M9", 133.480, 125.000], ["M9", 133.480, 131.000], ["M9", 133.480, 169.000], ["M9", 133.480, 175.000], ["M9", 133.480, 181.000], ["M9", 133.480, 219.000], ["M9", 133.480, 225.000], ["M9", 133.480, 231.000], ["M9", 133.480, 269.000], ["M9", 133.480, 275.000], ["M9", 133.480, 281.000], ["M9", 133.480, 319.000], ["M9", 133.480, 325.000], ["M9", 133.480, 331.000], ["M9", 183.480, 19.000], ["M9", 183.480, 25.000], ["M9", 183.480, 31.000], ["M9", 183.480, 69.000], ["M9", 183.480, 75.000], ["M9", 183.480, 81.000], ["M9", 183.480, 119.000], ["M9", 183.480, 125.000], ["M9", 183.480, 131.000], ["M9", 183.480, 169.000], ["M9", 183.480, 175.000], ["M9", 183.480, 181.000], ["M9", 183.480, 219.000], ["M9", 183.480, 225.000], ["M9", 183.480, 231.000], ["M9", 183.480, 269.000], ["M9", 183.480, 275.000], ["M9", 183.480, 281.000], ["M9", 183.480, 319.000], ["M9", 183.480, 325.000], ["M9", 183.480, 331.000], ["M9", 233.480, 19.000], ["M9", 233.480, 25.000], ["M9", 233.480, 31.000], ["M9", 233.480, 69.000], ["M9", 233.480, 75.000], ["M9", 233.480, 81.000], ["M9", 233.480, 119.000], ["M9", 233.480, 125.000], ["M9", 233.480, 131.000], ["M9", 233.480, 169.000], ["M9", 233.480, 175.000], ["M9", 233.480, 181.000], ["M9", 233.480, 219.000], ["M9", 233.480, 225.000], ["M9", 233.480, 231.000], ["M9", 233.480, 269.000], ["M9", 233.480, 275.000], ["M9", 233.480, 281.000], ["M9", 233.480, 319.000], ["M9", 233.480, 325.000], ["M9", 233.480, 331.000], ["M9", 283.480, 19.000], ["M9", 283.480, 25.000], ["M9", 283.480, 31.000], ["M9", 283.480, 69.000], ["M9", 283.480, 75.000], ["M9", 283.480, 81.000], ["M9", 283.480, 119.000], ["M9", 283.480, 125.000], ["M9", 283.480, 131.000], ["M9", 283.480, 169.000], ["M9", 283.480, 175.000], ["M9", 283.480, 181.000], ["M9", 283.480, 219.000], ["M9", 283.480, 225.000], ["M9", 283.480, 231.000], ["M9", 283.480, 269.000], ["M9", 283.480, 275.000], ["M9", 283.480, 281.000], ["M9", 283.480, 319.000], ["M9", 283.480, 325.000], ["M9", 283.480, 331.000], ["M9", 333.480, 19.000], ["M9", 333.480, 25.000], ["M9", 333.480, 31.000], ["M9", 333.480, 69.000], ["M9", 333.480, 75.000], ["M9", 333.480, 81.000], ["M9", 333.480, 119.000], ["M9", 333.480, 125.000], ["M9", 333.480, 131.000], ["M9", 333.480, 169.000], ["M9", 333.480, 175.000], ["M9", 333.480, 181.000], ["M9", 333.480, 219.000], ["M9", 333.480, 225.000], ["M9", 333.480, 231.000], ["M9", 333.480, 269.000], ["M9", 333.480, 275.000], ["M9", 333.480, 281.000], ["M9", 333.480, 319.000], ["M9", 333.480, 325.000], ["M9", 333.480, 331.000], ["M9", 383.480, 19.000], ["M9", 383.480, 25.000], ["M9", 383.480, 31.000], ["M9", 383.480, 69.000], ["M9", 383.480, 75.000], ["M9", 383.480, 81.000], ["M9", 383.480, 119.000], ["M9", 383.480, 125.000], ["M9", 383.480, 131.000], ["M9", 383.480, 169.000], ["M9", 383.480, 175.000], ["M9", 383.480, 181.000], ["M9", 383.480, 219.000], ["M9", 383.480, 225.000480, 225.000], ["M9", 383.480, 231.000], ["M9", 383.480, 269.000], ["M9", 383.480, 275.000], ["M9", 383.480, 281.000], ["M9", 383.480, 319.000], ["M9", 383.480, 325.000], ["M9", 383.480, 331.000]]
+sources.VDD = [["M9", 33.480, 19.000], ["M9", 33.480, 25.000], ["M9", 33.480, 31.000], ["M9", 33.480, 69.000], ["M9", 33.480, 75.000], ["M9", 33.480, 81.000], ["M9", 33.480, 119.000], ["M9", 33.480, 125.000], ["M9", 33.480, 131.000], ["M9", 33.480, 169.000], ["M9", 33.480, 175.000], ["M9", 33.480, 181.000], ["M9", 33.480, 219.000], ["M9", 33.480, 225.000], ["M9", 33.480, 231.000], ["M9", 33.480, 269.000], ["M9", 33.480, 275.000], ["M9", 33.480, 281.000], ["M9", 33.480, 319.000], ["M9", 33.480, 325.000], ["M9", 33.480, 331.000], ["M9", 33.480, 369.000], ["M9", 33.480, 375.000], ["M9", 33.480, 381.000], ["M9", 83.480, 19.000], ["M9", 83.480, 25.000], ["M9", 83.480, 31.000], ["M9", 83.480, 69.000], ["M9", 83.480, 75.000], ["M9", 83.480, 81.000], ["M9", 83.480, 119.000], ["M9", 83.480, 125.000], ["M9", 83.480, 131.000], ["M9", 83.480, 169.000], ["M9", 83.480, 175.000], ["M9", 83.480, 181.000], ["M9", 83.480, 219.000], ["M9", 83.480, 225.000], ["M9", 83.480, 231.000], ["M9", 83.480, 269.000], ["M9", 83.480, 275.000], ["M9", 83.480, 281.000], ["M9", 83.480, 319.000], ["M9", 83.480, 325.000], ["M9", 83.480, 331.000], ["M9", 83.480, 369.000], ["M9", 83.480, 375.000], ["M9", 83.480, 381.000], ["M9", 133.480, 19.000], ["M9", 133.480, 25.000], ["M9", 133.480, 31.000], ["M9", 133.480, 69.000], ["M9", 133.480, 75.000], ["M9", 133.480, 81.000], ["M9", 133.480, 119.000], ["M9", 133.480, 125.000], ["M9", 133.480, 131.000], ["M9", 133.480, 169.000], ["M9", 133.480, 175.000], ["M9", 133.480, 181.000], ["M9", 133.480, 219.000], ["M9", 133.480, 225.000], ["M9", 133.480, 231.000], ["M9", 133.480, 269.000], ["M9", 133.480, 275.000], ["M9", 133.480, 281.000], ["M9", 133.480, 319.000], ["M9", 133.480, 325.000], ["M9", 133.480, 331.000], ["M9", 133.480, 369.000], ["M9", 133.480, 375.000], ["M9", 133.480, 381.000], ["M9", 183.480, 19.000], ["M9", 183.480, 25.000], ["M9", 183.480, 31.000], ["M9", 183.480, 69.000], ["M9", 183.480, 75.000], ["M9", 183.480, 81.000], ["M9", 183.480, 119.000], ["M9", 183.480, 125.000], ["M9", 183.480, 131.000], ["M9", 183.480, 169.000], ["M9", 183.480, 175.000], ["M9", 183.480, 181.000], ["M9", 183.480, 219.000], ["M9", 183.480, 225.000], ["M9", 183.480, 231.000], ["M9", 183.480, 269.000], ["M9", 183.480, 275.000], ["M9", 183.480, 281.000], ["M9", 183.480, 319.000], ["M9", 183.480, 325.000], ["M9", 183.480, 331.000], ["M9", 183.480, 369.000], ["M9", 183.480, 375.000], ["M9", 183.480, 381.000], ["M9", 233.480, 19.000], ["M9", 233.480, 25.000], ["M9", 233.480, 31.000], ["M9", 233.480, 69.000], ["M9", 233.480, 75.000], ["M9", 233.480, 81.000], ["M9", 233.480, 119.000], ["M9", 233.480, 125.000], ["M9", 233.480, 131.000], ["M9", 233.480, 169.000], ["M9", 233.480, 175.000], ["M9", 233.480, 181.000], ["M9", 233.480, 219.000], ["M9", 233.480, 225.000], ["M9", 233.480, 231.000], ["M9", 233.480, 269.000], ["M9", 233.480, 275.000], ["M9", 233.480, 281.000], ["M9", 233.480, 319.000], ["M9", 233.480, 325.000], ["M9", 233.480, 331.000], ["M9", 233.480, 369.000], ["M9", 233.480, 375.000], ["M9", 233.480, 381.000], ["M9", 283.480, 19.000], ["M9", 283.480, 25.000], ["M9", 283.480, 31.000], ["M9", 283.480, 69.000], ["M9", 283.480, 75.000], ["M9", 283.480, 81.000], ["M9", 283.480, 119.000], ["M9", 283.480, 125.000], ["M9", 283.480, 131.000], ["M9", 283.480, 169.000], ["M9", 283.480, 175.000], ["M9", 283.480, 181.000], ["M9", 283.480, 219.000], ["M9", 283.480, 225.000], ["M9", 283.480, 231.000], ["M9", 283.480, 269.000], ["M9", 283.480, 275.000], ["M9", 283.480, 281.000], ["M9", 283.480, 319.000], ["M9", 283.480, 325.000], ["M9", 283.480, 331.000], ["M9", 283.480, 369.000], ["M9", 283.480, 375.000], ["M9", 283.480, 381.000], ["M9", 333.480, 19.000], ["M9", 333.480, 25.000], ["M9", 333.480, 31.000], ["M9", 333.480, 69.000], ["M9", 333.480, 75.000], ["M9", 333.480, 81.000], ["M9", 333.480, 119.000], ["M9", 333.480, 125.000], ["M9", 333.480, 131.000], ["M9", 333.480, 169.000], ["M9", 333.480, 175.000], ["M9", 333.480, 181.000], ["M9", 333.480, 219.000], ["M9", 333.480, 225.000], ["M9", 333.480, 231.000], ["M9", 333.480, 269.000], ["M9", 333.480, 275.000480, 275.000], ["M9", 333.480, 281.000], ["M9", 333.480, 319.000], ["M9", 333.480, 325.000], ["M9", 333.480, 331.000], ["M9", 333.480, 369.000], ["M9", 333.480, 375.000], ["M9", 333.480, 381.000], ["M9", 383.480, 19.000], ["M9", 383.480, 25.000], ["M9", 383.480, 31.000], ["M9", 383.480, 69.000], ["M9", 383.480, 75.000], ["M9", 383.480, 81.000], ["M9", 383.480, 119.000], ["M9", 383.480, 125.000], ["M9", 383.480, 131.000], ["M9", 383.480, 169.000], ["M9", 383.480, 175.000], ["M9", 383.480, 181.000], ["M9", 383.480, 219.000], ["M9", 383.480, 225.000], ["M9", 383.480, 231.000], ["M9", 383.480, 269.000], ["M9", 383.480, 275.000], ["M9", 383.480, 281.000], ["M9", 383.480, 319.000], ["M9", 383.480, 325.000], ["M9", 383.480, 331.000], ["M9", 383.480, 369.000], ["M9", 383.480, 375.000], ["M9", 383.480, 381.000]]
 sources.VSS = [["M9", 56.080, 44.000], ["M9", 56.080, 50.000], ["M9", 56.080, 56.000], ["M9", 56.080, 94.000], ["M9", 56.080, 100.000], ["M9", 56.080, 106.000], ["M9", 56.080, 144.000], ["M9", 56.080, 150.000], ["M9", 56.080, 156.000], ["M9", 56.080, 194.000], ["M9", 56.080, 200.000], ["M9", 56.080, 206.000], ["M9", 56.080, 244.000], ["M9", 56.080, 250.000], ["M9", 56.080, 256.000], ["M9", 56.080, 294.000], ["M9", 56.080, 300.000], ["M9", 56.080, 306.000], ["M9", 56.080, 344.000], ["M9", 56.080, 350.000], ["M9", 56.080, 356.000], ["M9", 106.080, 44.000], ["M9", 106.080, 50.000], ["M9", 106.080, 56.000], ["M9", 106.080, 94.000], ["M9", 106.080, 100.000], ["M9", 106.080, 106.000], ["M9", 106.080, 144.000], ["M9", 106.080, 150.000], ["M9", 106.080, 156.000], ["M9", 106.080, 194.000], ["M9", 106.080, 200.000], ["M9", 106.080, 206.000], ["M9", 106.080, 244.000], ["M9", 106.080, 250.000], ["M9", 106.080, 256.000], ["M9", 106.080, 294.000], ["M9", 106.080, 300.000], ["M9", 106.080, 306.000], ["M9", 106.080, 344.000], ["M9", 106.080, 350.000], ["M9", 106.080, 356.000], ["M9", 156.080, 44.000], ["M9", 156.080, 50.000], ["M9", 156.080, 56.000], ["M9", 156.080, 94.000], ["M9", 156.080, 100.000], ["M9", 156.080, 106.000], ["M9", 156.080, 144.000], ["M9", 156.080, 150.000], ["M9", 156.080, 156.000], ["M9", 156.080, 194.000], ["M9", 156.080, 200.000], ["M9", 156.080, 206.000], ["M9", 156.080, 244.000], ["M9", 156.080, 250.000], ["M9", 156.080, 256.000], ["M9", 156.080, 294.000], ["M9", 156.080, 300.000], ["M9", 156.080, 306.000], ["M9", 156.080, 344.000], ["M9", 156.080, 350.000], ["M9", 156.080, 356.000], ["M9", 206.080, 44.000], ["M9", 206.080, 50.000], ["M9", 206.080, 56.000], ["M9", 206.080, 94.000], ["M9", 206.080, 100.000], ["M9", 206.080, 106.000], ["M9", 206.080, 144.000], ["M9", 206.080, 150.000], ["M9", 206.080, 156.000], ["M9", 206.080, 194.000], ["M9", 206.080, 200.000], ["M9", 206.080, 206.000], ["M9", 206.080, 244.000], ["M9", 206.080, 250.000], ["M9", 206.080, 256.000], ["M9", 206.080, 294.000], ["M9", 206.080, 300.000], ["M9", 206.080, 306.000], ["M9", 206.080, 344.000], ["M9", 206.080, 350.000], ["M9", 206.080, 356.000], ["M9", 256.080, 44.000], ["M9", 256.080, 50.000], ["M9", 256.080, 56.000], ["M9", 256.080, 94.000], ["M9", 256.080, 100.000], ["M9", 256.080, 106.000], ["M9", 256.080, 144.000], ["M9", 256.080, 150.000], ["M9", 256.080, 156.000], ["M9", 256.080, 194.000], ["M9", 256.080, 200.000], ["M9", 256.080, 206.000], ["M9", 256.080, 244.000], ["M9", 256.080, 250.000], ["M9", 256.080, 256.000], ["M9", 256.080, 294.000], ["M9", 256.080, 300.000], ["M9", 256.080, 306.000], ["M9", 256.080, 344.000], ["M9", 256.080, 350.000], ["M9", 256.080, 356.000], ["M9", 306.080, 44.000], ["M9", 306.080, 50.000], ["M9", 306.080, 56.000], ["M9", 306.080, 94.000], ["M9", 306.080, 100.000], ["M9", 306.080, 106.000], ["M9", 306.080, 144.000], ["M9", 306.080, 150.000], ["M9", 306.080, 156.000], ["M9", 306.080, 194.000], ["M9", 306.080, 200.000], ["M9", 306.080, 206.000], ["M9", 306.080, 244.000], ["M9", 306.080, 250.000], ["M9", 306.080, 256.000], ["M9", 306.080, 294.000], ["M9", 306.080, 300.000], ["M9", 306.080, 306.000], ["M9", 306.080, 344.000], ["M9", 306.080, 350.000], ["M9", 306.080, 356.000], ["M9", 356.080, 44.000], ["M9", 356.080, 50.000], ["M9", 356.080, 56.000], ["M9", 356.080, 94.000], ["M9", 356.080, 100.000], ["M9", 356.080, 106.000], ["M9", 356.080, 144.000], ["M9", 356.080, 150.000], ["M9", 356.080, 156.000], ["M9", 356.080, 194.000], ["M9", 356.080, 200.000], ["M9", 356.080, 206.000], ["M9", 356.080, 244.000], ["M9", 356.080, 250.000], ["M9", 356.080, 256.000], ["M9", 356.080, 294.000], ["M9", 356.080, 300.000], ["M9", 356.080, 306.000], ["M9", 356.080, 344.000], ["M9", 356.080, 350.000], ["M9", 356.080, 356.000]]
