@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -16,11 +17,13 @@ args = parser.parse_args()
 
 # DEF WITH THE PLATFORM'S LAYER MAP
 # The technology file brings the layer map. The LEF files are given here by their full paths, so the vias
-# do not depend on the folder that the DEF stands in.
+# do not depend on the folder that the DEF stands in. The reader takes a relative path from the DEF's
+# folder, where a hardened block's LEF was not found: its cell then had no size, and every mirrored copy
+# landed a block's height away from its place.
 technology = db.Technology()
 technology.load(args.technology)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(args.def_file, options)
