@@ -99,7 +99,7 @@ Partition placements
 
 One abstract of ``atg_bank``, with all signal pins on its north edge, is placed eight times in four
 columns with 12 um channels between them. The south row is placed R0 with the pin edge facing up to the
-spine, and the north row MX so that the same edge faces down to it. The block outline is 386.7 x 373.3 um,
+spine, and the north row MX so that the same edge faces down to it. The block outline is 385.8 x 389.3 um,
 derived in the *Gatineau-ATG design plan* (Top outline).
 
 .. list-table::

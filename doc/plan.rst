@@ -477,10 +477,10 @@ rebuilt from it. For the current netlist:
    taps (estimate)                    ~    58.5 um2
    total                              ~ 6,594 um2
    core at 54%                        ~ 6,594 / 0.54 = 12,211 um2
-   core as built    82.512 x 148.500  = 12,253 um2
-   outline          84.672 x 150.660 um
+   core as built    82.296 x 148.500  = 12,221 um2
+   outline          84.456 x 150.660 um
 
-At placement the cells take 3,399.3 um2 after repair and the taps 44.9 um2, which puts the core at 53.3%.
+At placement the cells take 3,390.9 um2 after repair and the taps 44.9 um2, which puts the core at 53.4%.
 
 The bank is tall and narrow so that the top comes out near square. The 84 um SRAMs do not fit across the
 82.5 um core, so they stand upright in the south corners, flush with the core edge so that no short row is
@@ -490,7 +490,7 @@ the response pins, its pins facing west, with its top 10.9 um below the north co
 the port registers.
 
 All signal pins are on M5 on the north edge. The bank has 351 pins (175 inputs, 176 outputs). At every
-third track (0.144 um) they take 60.0 um of the 84.7 um edge. Every bank input goes into a flop before any
+third track (0.144 um) they take 60.0 um of the 84.5 um edge. Every bank input goes into a flop before any
 logic and every output comes from a flop, so one set of port budgets holds in all eight placements.
 
 Spine
@@ -582,16 +582,16 @@ Top outline
 
 .. code-block:: text
 
-   width  = 2 x 6 + 4 x 84.672 + 3 x 12 = 386.688 um   (6 um edge margins, 4 columns, 12 um channels)
-   height = 2 x 6 + 2 x 150.660 + 60   = 373.320 um   (6 um edge margins, two bank rows, the spine)
-   aspect = 386.688 / 373.320          = 1.036         (limit 1.0 to 1.3)
-   core   = 384.480 x 370.980 um                        (1.08 um margin, snapped to sites and rows)
+   width  = 2 x 6 + 4 x 84.456 + 3 x 12 = 385.824 um   (6 um edge margins, 4 columns, 12 um channels)
+   height = 2 x 6 + 2 x 150.660 + 76   = 389.320 um   (6 um edge margins, two bank rows, the spine)
+   aspect = 389.320 / 385.824          = 1.009         (limit 1.0 to 1.3)
+   core   = 383.616 x 386.910 um                        (1.08 um margin, snapped to sites and rows)
 
 Bank ``b`` stands in column ``b`` mod 4 from the west. The south row (``u_bank_0`` to ``u_bank_3``) is placed
 R0 with its pin edge up against the spine. The north row (``u_bank_4`` to ``u_bank_7``) is placed MX, which
 turns the same pin edge down to the spine, so one abstract serves all eight placements. The longest
 crossing, from a bank in the west column to the east end or from the west end to the east column, is
-about 340 um along the spine plus up to 60 um across it.
+about 340 um along the spine plus up to 76 um across it.
 
 Rows remain only in the spine and in a 40 um-wide pocket of the edge margin at each end of the central
 channel. The pockets hold the buffers of the north and south pins, which then drive the channel's wires

@@ -82,3 +82,75 @@ minutes.
 C3 and G3 were built against the bank views of R3. The bank of R4 differs from it by 1.3 ps in the flow's
 mean register latency at the slow corner (249.8 against 251.1 ps), and the tree was not built again for
 it: the sign-off run times the top against R4's views.
+
+Detailed route (D1)
+-------------------
+
+G3's database was routed at 12 threads. The first iteration took 66 minutes (7 h 14 min of CPU, peak
+15.8 GB) and ended with::
+
+    [INFO DRT-0199]   Number of violations = 22947.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   1438      0    348      0    186      0     24      0     10      0      2
+    Metal Spacing      178    626      0   1563      0    618      0    151      0     74      0     12
+    Short                0   2277    112    674      8    510     27    106     20    196      7      4
+    eolKeepOut           0   6702      0   1167      0    944      0    130      0     39      0      6
+
+The bank's first iteration had ended with 7,791 and converged to none in 90 minutes at 4 threads. The
+second iteration of the top had reached 10% after 6 minutes and then slowed; the run was still going when
+this pass ended, and no routed top exists. Where the violations lie was not mapped.
+
+Whole sign-off run on the globally routed top (T1)
+--------------------------------------------------
+
+So that every check of the command runs once on the top, the final stage was run on G3's database (fill,
+names, netlist; no extraction, since nothing is routed in detail) and streamed to GDS, and
+``signoff run signoff/atg_top.toml`` was run whole on it (not recorded). The run's verdict and what each
+failure means are in the record *Runs* and in ``signoff/pending``.
+
+During that run three faults of the flow came to light and were fixed; the run judged the layout from
+before the fixes:
+
+- The channel stage moves a north or south port onto a new net beside its pin and left the port's name on
+  the inner net. The Verilog netlist then joined the port to the inner net: the scan inputs of chains 32 to
+  39 had two drivers and their port buffers none, and eleven AXI outputs bypassed their buffers (structure,
+  equiv and rtl failed on them). The final stage now swaps the two nets' names; the top's scan flush then
+  passed through all 40 chains on a netlist written that way.
+- The GDS writer read the bank's LEF by a path relative to the DEF's folder, found none, and put each
+  mirrored bank a block's height away from its place (lvs: ``u_bank_4`` to ``u_bank_7`` not at their
+  places). It now reads LEF files by full path; a GDS streamed again put all eight banks at their places.
+- The shift-mode entry for the reset bypass named ``cfg_rst_n``, which the shift constraints time as a
+  synchronous input (crossings). It now names ``core_rst_n`` alone.
+
+Flat timing (F1)
+----------------
+
+``scripts/flat_timing.tcl`` timed the top's netlist of T1 with all eight banks (the bank's final netlist of
+R5) in sta, the banks' parasitics from the command's extraction of R5 under each instance and the top's
+from its global route (``estimate_parasitics -global_routing``, since the top had no extraction)::
+
+    FLAT func slow: setup WNS -123.8 ps, TNS -1643.9 ps; hold WNS 12.0 ps, TNS 0.0 ps; 96684 endpoints; FAIL
+    FLAT func fast: setup WNS 112.2 ps, TNS 0.0 ps; hold WNS 4.7 ps, TNS 0.0 ps; 96684 endpoints; FAIL
+    FLAT shift slow: setup WNS -467.0 ps, TNS -1377.6 ps; hold WNS 12.0 ps, TNS 0.0 ps; 96685 endpoints; FAIL
+    FLAT shift fast: setup WNS -359.4 ps, TNS -1057.1 ps; hold WNS 4.7 ps, TNS 0.0 ps; 96685 endpoints; FAIL
+
+Every line also failed on eight drivers without parasitics, one in each bank: the tie cell that drives
+``req_out_data[59]``, whose net has no wire in the bank's extraction.
+
+The worst functional paths end at bank input registers of banks 4 and 7 (``u_tags.s3_user``,
+``u_lookup.s3_opcode``, ``u_lookup.s3_offset``): the spine crossing to the far banks of the north row does
+not fit in the budget split that the two levels were closed to, on these parasitics. In shift, the worst
+paths are the AXI ready outputs (``axi_wready``, ``axi_arready``, ``axi_awready``) against the 2.5 ns
+output budget; the port budgets count from the mean register arrival, and with the banks' flops counted the
+mean lies elsewhere than in the top's own timing. Hold met at both corners, the least margin 4.7 ps at the
+fast corner.
+
+Targets
+-------
+
+``scripts/check_targets.py`` on the same databases failed 2 of 23 rows: the channel width is 12.02 um
+against at most 12 um, since the columns are snapped to the placement grid, and the port-register skew
+across both levels read 649 ps from a mean of 983 ps. That figure rests on a bank clock-pin arrival of
+842.7 ps, the same for all eight banks, while the clock-tree stage matched the banks' flops at 482 ps mean
+(pin arrival plus the bank's own latency); it is not trusted until that is explained. All other rows
+passed, among them the outline (1.009:1), the SLVT share (16.6% over the gateway) and the bench figures.
