@@ -250,6 +250,36 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - n/r
      - n/r
+   * - D1
+     - top
+     - detailed route (stopped)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 22,947
+     - n/r
+     - n/r
+   * - T1
+     - top
+     - sign-off, global route
+     - \-
+     - \-
+     - \-
+     - 0
+     - n/r
+     - 29,370 (synthesis)
+     - n/r
+   * - F1
+     - both
+     - flat timing
+     - -123.8
+     - -1,643.9
+     - +4.7
+     - \-
+     - \-
+     - n/r
+     - n/r
 
 n/r: not recorded by that run.
 
@@ -304,6 +334,13 @@ n/r: not recorded by that run.
   SIGNOFF PASS of ``atg_bank`` (record *Bank: routed layouts and whole sign-off runs*).
 - P12: the top with a 76 um spine at density 0.60, core 383.6 x 386.9 um. C3 and G3: its clock tree and
   global route, with no overflow (record *Top clock tree and routing*).
+- D1: detailed route of G3 at 12 threads; DRC is the router's count after its first iteration. It was
+  stopped for want of memory halfway through the second (15,038 violations), so no routed top exists.
+- T1: the whole sign-off run of the top on G3's database with fill and names (no extraction possible); its
+  verdict and misses are in *Top clock tree and routing* and ``signoff/pending``.
+- F1: flat timing of both levels in sta, the banks on R5's extraction and the top on G3's global-route
+  parasitics; setup at the slow corner, hold at the fast one, ``func``. In ``shift`` setup missed by
+  467.0 ps on the AXI ready outputs.
 
 Bench runs are in the record *Bench bring-up*.
 

@@ -97,8 +97,10 @@ G3's database was routed at 12 threads. The first iteration took 66 minutes (7 h
     eolKeepOut           0   6702      0   1167      0    944      0    130      0     39      0      6
 
 The bank's first iteration had ended with 7,791 and converged to none in 90 minutes at 4 threads. The
-second iteration of the top had reached 10% after 6 minutes and then slowed; the run was still going when
-this pass ended, and no routed top exists. Where the violations lie was not mapped.
+top's second iteration had reached 50% with 15,038 violations after 49 minutes when the kernel stopped the
+router for want of memory (17.2 GB resident), with two sign-off runs beside it on the 47 GB machine; one of
+them was started by mistake through ``make -n signoff``, whose recipe make runs even with ``-n`` because it
+calls ``$(MAKE)``. No routed top exists. Where the violations lie was not mapped.
 
 Whole sign-off run on the globally routed top (T1)
 --------------------------------------------------
