@@ -8,10 +8,10 @@ and placed eight times) sit in two rows around a horizontal spine that holds the
 and remap at the west end, egress at the east end, crossbars along the spine, fill unit and AXI4-Lite control
 in the middle. Each bank holds a 4-way, 256-set window table in two 256x128 SRAMs and a 128x64 reverse map.
 
-![Placed top: eight banks, four R0 below the spine and four MX above it](doc/atg_top_placed.png)
+![Top: eight banks, four R0 below the 76 um spine and four MX above it, with the power grid](doc/atg_top_g3.png)
 
-The picture shows the placed top of run P9 (see `runs/runs.rst`), on the first, 60 um spine; the spine is
-now 76 um (run P12).
+The picture shows the top of run G3 (see `runs/runs.rst`): placed, with its clock tree, global route and
+fill, not routed in detail. It was drawn by `flow/image.tcl` from that run's final-stage database.
 
 **Status: the bank is signed off; the top is not.** `signoff run signoff/atg_bank.toml` passes all 27
 checks (run R5, recorded in `runs/signoff.csv`). The top has its clock tree and a global route with no
