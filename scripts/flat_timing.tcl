@@ -13,7 +13,9 @@ set corner_tag [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # LIBERTY
-# The SRAM and register file have a typical view only; the top's constraints give them a wider derate.
+# The same libraries as flow/platform.tcl, which sta cannot source (it suppresses messages by an OpenROAD
+# command). The SRAM and register file have a typical view only; the top's constraints give them a wider
+# derate.
 foreach flavour {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner_tag}_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner_tag}_nldm_220122.lib.gz
