@@ -107,8 +107,17 @@ Whole sign-off run on the globally routed top (T1)
 
 So that every check of the command runs once on the top, the final stage was run on G3's database (fill,
 names, netlist; no extraction, since nothing is routed in detail) and streamed to GDS, and
-``signoff run signoff/atg_top.toml`` was run whole on it (not recorded). The run's verdict and what each
-failure means are in the record *Runs* and in ``signoff/pending``.
+``signoff run signoff/atg_top.toml`` was run whole on it (at 3 jobs, 2 hours, not recorded). It ended::
+
+    SIGNOFF FAIL atg_top (not signed off): 12 passed; failed: equiv, rtl, structure, crossings, routing,
+    power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record
+
+It passed lock, size, design, grid, placement, macros, bench (16 of 16), coverage, gatesim (24 of 24),
+mutants (29 of 30 caught over all modules, 16 of 20 in control logic), levels (the bank's run R5) and
+goals. Parasitics, slack, clocks, electrical, sdc, constrained, corners, exceptions, power and IR drop
+could not run, since extraction found no routed net; routing found 42,172 of 42,295 signal nets open. The
+DRC deck ran on 305 of the die's 1,521 windows and failed front-end rules inside the south row, where the
+misplaced mirrored banks (below) overlapped it. Each miss has its row in ``signoff/pending``.
 
 During that run three faults of the flow came to light and were fixed; the run judged the layout from
 before the fixes:

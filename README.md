@@ -50,7 +50,7 @@ views are typical-only, with a 10% derate.
 | Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.58% on each rail; top not judged (no extraction) | R5, T1 |
 | Skew at port registers | at most 47 ps | bank 13.2 ps; top not judged (no extraction) | R5, T1 |
 | Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | bank routed clean on M1-M6; top globally routed on M2-M7 | R5, G3 |
-| Mutants, top draw | 85% overall, 70% in control | 96.7% and 80% | bench at commit 4da35ec |
+| Mutants, top draw | 85% overall, 70% in control | 96.7% and 80% (29 of 30, 16 of 20) | T1 |
 | Mutants, bank draw | 85% overall, 70% in control | passed in R5 (survivors 8, 20, 23, 29 and 99) | R5 |
 | Coverage | 90% of lines and branches | passed at both levels | R5, T1 |
 
@@ -60,9 +60,10 @@ views are typical-only, with a 10% derate.
   threads), mostly end-of-line keep-out and spacing on M2 and M3; it had not converged when the pass ended.
   Without it the top has no extraction, so its timing, clocks, electrical rules, IR drop, power, routing,
   LVS and DRC have not been judged by the sign-off command (`signoff/pending`).
-- The top's whole run T1 judged an earlier netlist and GDS for three faults that are fixed since and not yet
-  judged again: port names that the Verilog took from inner nets (structure, equiv, rtl), mirrored banks
-  misplaced in the GDS (lvs), and a shift-mode reset entry (crossings).
+- The top's whole run T1 (SIGNOFF FAIL, 12 checks passed, among them gatesim, mutants, coverage and levels)
+  judged an earlier netlist and GDS for three faults that are fixed since and not yet judged again: port
+  names that the Verilog took from inner nets (structure, equiv, rtl), mirrored banks misplaced in the GDS
+  (lvs, drc), and a shift-mode reset entry (crossings).
 - Flat timing (run F1) misses setup by 123.8 ps on spine crossings into banks 4 and 7, on the top's
   global-route parasitics, and by 467.0 ps in shift on the AXI ready outputs; eight bank nets driven by tie
   cells carry no parasitics in the bank's extraction.
