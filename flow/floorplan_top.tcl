@@ -32,8 +32,17 @@ source $platform/openRoad/make_tracks.tcl
 # BANKS
 set spine_bottom [expr {$edge_margin + $bank_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
+# place_macro moves a bank onto the 0.048 um pitch of the M5 tracks under its pins, and the bank is not a
+# whole number of tracks wide, so a channel could grow past its width. Each column's edge is put on a track
+# from the west, rounded down.
+set macro_pitch 0.048
+set column_x [list $edge_margin]
+for {set column 1} {$column < 4} {incr column} {
+  set x [expr {[lindex $column_x end] + $bank_width + $channel}]
+  lappend column_x [expr {floor($x / $macro_pitch + 1e-6) * $macro_pitch}]
+}
 foreach {name column row} $bank_sites {
-  set x [expr {$edge_margin + $column * ($bank_width + $channel)}]
+  set x [lindex $column_x $column]
   if {$row eq "south"} {
     place_macro -macro_name $name -location [list $x $edge_margin] -orientation R0
   } else {
