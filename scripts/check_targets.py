@@ -185,7 +185,12 @@ else:
 def arrivals(level, database):
     os.makedirs(CHECKS, exist_ok=True)
     log = os.path.join(CHECKS, f"port_clock_{level}.log")
-    environment = dict(os.environ, LEVEL=level, DATABASE=database, BANK_VIEWS=BANK)
+    # The final stage's database comes with its extraction; the bank is seen through its routed views
+    spef = database[:-len(".odb")] + ".spef" if database.endswith("final.odb") else ""
+    if spef and not os.path.exists(spef):
+        raise RuntimeError(f"no extraction {spef} beside {database}")
+    environment = dict(os.environ, LEVEL=level, DATABASE=database, SPEF=spef,
+                       BANK_VIEWS=os.path.join(BANK, "views"))
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-exit", "-no_init", "scripts/port_clock.tcl"], env=environment,
                                 stdout=handle, stderr=subprocess.STDOUT)

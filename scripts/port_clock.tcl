@@ -7,9 +7,13 @@ source flow/platform.tcl
 read_db $::env(DATABASE)
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+# The routed layout is read with its extraction. A tree without wires gives every bank the same arrival at
+# its clock pin, so a database without one gets the platform's wire estimate.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
