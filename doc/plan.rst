@@ -869,3 +869,11 @@ clock trees, routing and the sign-off command's gate-level runs called for no ch
 gate-level runs failed on the bench's assertion arming and the comparison with the RTL on the flop names
 that synthesis chose, and both were fixed outside the RTL. From the freeze on, a change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and its commit names that reason.
+
+Changes after the freeze:
+
+- ``atg_control``: in test mode the AXI readies no longer take the cfg reset straight from its pin. Flat
+  timing across both levels (run F1) read shift-mode setup at -467.0 ps on ``cfg_rst_n`` to ``axi_wready``:
+  the reset synchroniser's test bypass made a path from pin to pin, and shift mode's port budgets give each
+  side half of the 5,000 ps period. In functional mode the readies are as before; in test mode the port
+  closes one cfg edge into a reset.

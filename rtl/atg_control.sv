@@ -4,6 +4,7 @@ module atg_control (
   input  logic         core_rst_n,
   input  logic         cfg_clk,
   input  logic         cfg_rst_n,
+  input  logic         test_mode,
 
   // AXI4-LITE SLAVE
   input  logic         axi_awvalid,
@@ -265,7 +266,10 @@ module atg_control (
     end
   end
 
-  assign axi_enable = axi_open & cfg_rst_n;
+  // The reset closes the port at once. In test mode the reset comes straight from its pin, and the term
+  // would make a path from pin to pin that shift mode's port budgets (half the period each side) leave no
+  // time for; there the register alone closes the port, one cfg edge into the reset.
+  assign axi_enable = axi_open & (cfg_rst_n | test_mode);
 
   // INVALIDATE STATUS
   logic status_busy;

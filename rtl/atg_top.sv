@@ -448,6 +448,7 @@ module atg_top (
     .core_rst_n            (core_reset_n),
     .cfg_clk               (cfg_clk),
     .cfg_rst_n             (cfg_reset_n),
+    .test_mode             (test_mode),
     .axi_awvalid           (axi_awvalid),
     .axi_awready           (axi_awready),
     .axi_awaddr            (axi_awaddr),

@@ -22,6 +22,8 @@ layout (run T1); what it failed is in `signoff/pending`, and what is open is lis
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
 commit.
+One change has been made since, for a report: the AXI readies in test mode (flat timing, run F1; the
+specification's section *RTL freeze* lists it).
 
 ## Targets and results
 
