@@ -30,7 +30,8 @@ set scan_chains {core_clk {32 33 34 35 36 37 38} cfg_clk {39}}
 
 # PLACEMENT
 set free_in_flow {scan_en test_mode}               ;# ports under case analysis in the constraints but free in the flow
-set place_density 0.60
+set place_density 0.45               ;# at 0.60 the cells sat in clusters of 60 to 97% in the spine, and detailed routing stalled there (run D1)
+set detail_padding 1                 ;# sites kept free beside each cell in legalisation
 set setup_margin 0
 set resize_after_legalisation 1
 

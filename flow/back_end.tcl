@@ -18,11 +18,15 @@ set route_hold_margin 10
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
-set layer_adjustment 0.25
+set layer_adjustments {M2-M6 0.25}   ;# share of each layer's tracks that global routing leaves free
 
 if {$level eq "atg_top"} {
   set signal_layers M2-M7
   set clock_layers M4-M7
+  # The first detailed route of the top (run D1) left 12,600 of its 22,947 violations on M2 and 5,100 on M3,
+  # where the cells' pins are, with M7 at 1% of its tracks. Global routing now leaves more of M2 and M3 to
+  # pin access and sends the long wires up.
+  set layer_adjustments {M2 0.5 M3 0.35 M4-M7 0.15}
 
   # The banks are timed by the views of their routed layout, and their clock pins get a feed of their own
   set block_views {atg_bank build/flow_bank/views}

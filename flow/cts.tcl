@@ -8,6 +8,11 @@ read_db $out/place.odb
 source $platform/setRC.tcl
 read_sdc constraints/$level.func.sdc
 set_dont_use $dont_use
+# Where the level asks, every cell keeps free sites beside it in legalisation, so that pins of abutting cells
+# don't crowd M2
+if {[info exists detail_padding]} {
+  set_placement_padding -global -left $detail_padding -right $detail_padding
+}
 set block [ord::get_db_block]
 
 # The platform's clock estimate is 51 ohm/um, and the tree runs on M5 at 19

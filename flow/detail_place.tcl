@@ -6,6 +6,11 @@ source flow/platform.tcl
 read_db $out/gplace.odb
 source $platform/setRC.tcl
 read_sdc constraints/$level.func.sdc
+# Where the level asks, every cell keeps free sites beside it in legalisation, so that pins of abutting cells
+# don't crowd M2
+if {[info exists detail_padding]} {
+  set_placement_padding -global -left $detail_padding -right $detail_padding
+}
 
 # The scan enable and test mode are left free in the flow, so their nets get buffered and the shift paths
 # get repaired; sign-off holds them by case analysis in each mode.

@@ -4,7 +4,7 @@ source flow/$level.tcl
 source flow/back_end.tcl
 source flow/corners.tcl
 # The top routes alone once the bank is routed, so it takes more threads; each count is fixed, so runs repeat
-set_thread_count [expr {$level eq "atg_top" ? 12 : 4}]
+set_thread_count [expr {$level eq "atg_top" ? 14 : 4}]
 
 read_db $out/groute.odb
 source $platform/setRC.tcl

@@ -10,10 +10,17 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_dont_use $dont_use
+# Where the level asks, every cell keeps free sites beside it in legalisation, so that pins of abutting cells
+# don't crowd M2
+if {[info exists detail_padding]} {
+  set_placement_padding -global -left $detail_padding -right $detail_padding
+}
 
 # GLOBAL ROUTING
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
