@@ -561,6 +561,7 @@ module atg_tb;
   logic [26:0] last_fill_window;
   int          miss_unanswered [logic [26:0]];  // miss requests still owed a fill
   int          miss_sent [logic [26:0]];
+  logic [26:0] miss_order [$];                  // fill_req windows in the order they left
   int          park_headers [logic [26:0]];     // deferred headers, first or repeated
   int          seen_translated;
   int          seen_deferred;
@@ -1190,6 +1191,9 @@ module atg_tb;
         miss_sent[fill_req_window]++;
       else
         miss_sent[fill_req_window] = 1;
+      miss_order.push_back(fill_req_window);
+      if (miss_order.size() > 16)
+        void'(miss_order.pop_front());
     end
     if (fill_rsp_valid && fill_rsp_ready) begin
       if (miss_unanswered.exists(fill_rsp_window) && miss_unanswered[fill_rsp_window] > 0)
@@ -2120,6 +2124,54 @@ module atg_tb;
     end
   endtask
 
+  // MISS REQUEST ROTATION
+  // A lone miss leaves its bank as the last one served. Misses in four other banks then reach the fill
+  // unit in one cycle and must leave on fill_req in round-robin order from the next bank. Two of the four
+  // banks follow the last one and two lie across the ring, and the lanes run in reverse bank order, so
+  // that lane priority cannot pass for the rotation.
+  task automatic miss_rotation();
+    logic [26:0] window [4];
+    logic [9:0]  node;
+    int          bank [4];
+    int          first;
+    int          base;
+    string       seen;
+    u_walker.ready_percent = 100;
+    u_walker.delay_min = 4;
+    u_walker.delay_max = 8;
+    u_walker.duplicate_percent = 0;
+    node = fresh_node();
+    for (int last = 0; last < 8; last++) begin
+      send(last % 4, fresh_window(last, node, 21'(21'h0e000 + 16 * last), 4'b0111), 0, 0, META_MUST_DEFER,
+           cycle);
+      wait_drain(1000, "lone miss ahead of a rotation");
+      tick(10);
+
+      bank = '{(last + 1) % 8, (last + 2) % 8, (last + 5) % 8, (last + 6) % 8};
+      for (int k = 0; k < 4; k++)
+        window[k] = fresh_window(bank[k], node, 21'(21'h0e000 + 16 * last + 1 + k), 4'b0111);
+      miss_order.delete();
+      first = txn_count;
+      base = cycle + 1;
+      for (int k = 0; k < 4; k++)
+        send(3 - k, window[k], 0, 0, META_MUST_DEFER, base);
+      wait_drain(1000, "four misses in one cycle");
+
+      if (txn_count != first + 4 || t_accept[first] != t_accept[first + 1] || t_accept[first] != t_accept[first + 2]
+          || t_accept[first] != t_accept[first + 3]) begin
+        fail($sformatf("miss rotation after bank %0d: the four misses were not accepted in one cycle", last));
+      end else begin
+        seen = "";
+        foreach (miss_order[i])
+          seen = {seen, $sformatf(" %0d", bank_of(miss_order[i]))};
+        if (miss_order.size() != 4 || miss_order[0] != window[0] || miss_order[1] != window[1]
+            || miss_order[2] != window[2] || miss_order[3] != window[3])
+          fail($sformatf("miss requests after a lone one of bank %0d left for banks%s, expected %0d %0d %0d %0d",
+                         last, seen, bank[0], bank[1], bank[2], bank[3]));
+      end
+    end
+  endtask
+
   // PARKED REQUESTS BEHIND PARKED REQUESTS
   // Twelve parked entries of four windows, pairs of one window one to three cycles apart and later ones
   // behind the parked entries. The windows are then filled one at a time under a stream of lookups.
@@ -2479,6 +2531,7 @@ module atg_tb;
     default_models();
     start_run();
     lone_misses();
+    miss_rotation();
     deep_queue();
     lone_behind();
     u_walker.ready_percent = 80;
