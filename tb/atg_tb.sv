@@ -2623,6 +2623,7 @@ module atg_tb;
     int          done_cycle;
     int          walk;
     default_models();
+    u_axi.stall_percent = 40;
     start_run();
     node_single = fresh_node();
     node_double = fresh_node();

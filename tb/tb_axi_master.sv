@@ -44,6 +44,10 @@ module tb_axi_master (
   int errors;
   int last_cycle;                         // core cycle of the last B or R handshake
 
+  // BACK-PRESSURE
+  int          stall_percent;             // cycles with BREADY and RREADY low
+  logic [31:0] random_state;
+
   initial begin
     busy = 0;
     command_write = 0;
@@ -59,6 +63,8 @@ module tb_axi_master (
     waited = 0;
     errors = 0;
     last_cycle = 0;
+    stall_percent = 0;
+    random_state = 32'h3c6e_f372;
     axi_awvalid = 1'b0;
     axi_awaddr = '0;
     axi_wvalid = 1'b0;
@@ -73,6 +79,13 @@ module tb_axi_master (
   function automatic void fail(string text);
     errors++;
     $display("BENCH FAIL cycle %0d: axi: %s", cycle, text);
+  endfunction
+
+  function automatic int random_below(int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return (limit <= 1) ? 0 : int'(random_state % limit);
   endfunction
 
   // A transfer abandoned by a cfg reset returns with ok = 0.
@@ -107,6 +120,13 @@ module tb_axi_master (
 
   // ENGINE
   always @(posedge cfg_clk) begin
+    if (stall_percent > 0) begin
+      axi_bready <= random_below(100) >= stall_percent;
+      axi_rready <= random_below(100) >= stall_percent;
+    end else begin
+      axi_bready <= 1'b1;
+      axi_rready <= 1'b1;
+    end
     if (abort) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
@@ -193,6 +213,36 @@ module tb_axi_master (
       if (axi_rvalid && !(state == RESPONSE && !command_write))
         fail("read data with no read waiting");
     end
+  end
+
+  // RESPONSE STABILITY
+  // Once valid, a response stays on the pins unchanged until the master is ready; only a cfg reset
+  // may withdraw it.
+  bit          b_waiting;
+  logic [1:0]  b_resp;
+  bit          r_waiting;
+  logic [31:0] r_data;
+  logic [1:0]  r_resp;
+
+  initial begin
+    b_waiting = 0;
+    r_waiting = 0;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (!abort) begin
+      if (b_waiting && !(axi_bvalid && axi_bresp == b_resp))
+        fail($sformatf("write response %0d withdrawn or changed to %0d (valid %0d) before BREADY", b_resp,
+                       axi_bresp, axi_bvalid));
+      if (r_waiting && !(axi_rvalid && axi_rresp == r_resp && axi_rdata == r_data))
+        fail($sformatf("read response %08x %0d withdrawn or changed to %08x %0d (valid %0d) before RREADY",
+                       r_data, r_resp, axi_rdata, axi_rresp, axi_rvalid));
+    end
+    b_waiting = !abort && axi_bvalid && !axi_bready;
+    b_resp = axi_bresp;
+    r_waiting = !abort && axi_rvalid && !axi_rready;
+    r_data = axi_rdata;
+    r_resp = axi_rresp;
   end
 
 endmodule
