@@ -4,7 +4,7 @@ source flow/$level.tcl
 source flow/back_end.tcl
 source flow/corners.tcl
 
-read_db $out/route.odb
+read_db $out/$::env(ROUTED).odb   ;# the detailed route, or the ECO after it
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc

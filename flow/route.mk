@@ -13,7 +13,7 @@ STREAM_GDS := $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_22
 VIEW_INPUTS = --inputs $(BANK)/final.odb $(BANK)/final.spef $(BANK_BACK_END) flow/platform.tcl flow/views.tcl
 
 .PHONY: bank-cts bank-groute bank-route bank-final bank-gds bank-views bank-back-end \
-	top-cts top-groute top-route top-final top-gds top-back-end top-views top-bumps top-image-routed handoff
+	top-cts top-groute top-route top-eco top-final top-gds top-back-end top-views top-bumps top-image-routed handoff
 
 bank-back-end: bank-gds bank-views
 
@@ -35,7 +35,7 @@ bank-route: bank-groute
 bank-final: bank-route
 	@$(STAGE) final $(BANK) --outputs $(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v $(BANK)/final.spef \
 	  --inputs $(BANK)/route.odb $(BANK_BACK_END) flow/finish.tcl -- \
-	  env $(BANK_ENV) openroad -exit -no_init flow/finish.tcl
+	  env $(BANK_ENV) ROUTED=route openroad -exit -no_init flow/finish.tcl
 	@head -n 12 $(BANK)/reports/final.rpt
 
 # The fake macros have no layout, so their cells stay empty in the GDS
@@ -72,10 +72,16 @@ top-route: top-groute
 	  flow/detail_route.tcl -- \
 	  env $(TOP_ENV) openroad -exit -no_init flow/detail_route.tcl
 
-top-final: top-route
+# Setup on the extracted route is repaired by threshold swaps, which keep every wire
+top-eco: top-route
+	@$(STAGE) eco $(TOP) --outputs $(TOP)/eco.odb --inputs $(TOP)/route.odb $(TOP_BACK_END) flow/eco.tcl -- \
+	  env $(TOP_ENV) openroad -exit -no_init flow/eco.tcl
+	@head -n 3 $(TOP)/reports/eco_before.rpt; head -n 3 $(TOP)/reports/eco.rpt
+
+top-final: top-eco
 	@$(STAGE) final $(TOP) --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
-	  --inputs $(TOP)/route.odb $(TOP_BACK_END) flow/finish.tcl -- \
-	  env $(TOP_ENV) openroad -exit -no_init flow/finish.tcl
+	  --inputs $(TOP)/eco.odb $(TOP_BACK_END) flow/finish.tcl -- \
+	  env $(TOP_ENV) ROUTED=eco openroad -exit -no_init flow/finish.tcl
 	@head -n 12 $(TOP)/reports/final.rpt
 
 top-gds: top-final bank-gds
