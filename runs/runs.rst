@@ -280,6 +280,46 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - n/r
      - n/r
+   * - R6
+     - bank
+     - sign-off PASS
+     - +13.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 22,033 (synthesis)
+     - 3,845
+   * - P13
+     - top
+     - placement
+     - -1.4
+     - -2.6
+     - \-
+     - \-
+     - \-
+     - 32,454
+     - 5,225
+   * - C4
+     - top
+     - clock tree
+     - +0.1
+     - 0
+     - +9.8
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - G4
+     - top
+     - global route
+     - -18.4
+     - -270.5
+     - +9.9
+     - 0
+     - \-
+     - n/r
+     - n/r
 
 n/r: not recorded by that run.
 
@@ -341,6 +381,12 @@ n/r: not recorded by that run.
 - F1: flat timing of both levels in sta, the banks on R5's extraction and the top on G3's global-route
   parasitics; setup at the slow corner, hold at the fast one, ``func``. In ``shift`` setup missed by
   467.0 ps on the AXI ready outputs.
+- R6: the bank's whole sign-off run again on the flow of this pass, whose scripts changed only in lines for
+  the top; the bank's stages gave databases identical to R5's byte for byte and the run gave R5's figures.
+- P13: the top placed at density 0.45 with a free site beside each cell in legalisation, after D1 stalled in
+  cell clusters of 60 to 97% in the spine; the bank columns on the M5 track pitch (channels 11.976 um); the
+  RTL with the AXI readies' test-mode change. C4 and G4: its clock tree and global route, with M2 at 0.5,
+  M3 at 0.35 and the layers above at 0.15 of their tracks left free (record *Top clock tree and routing*).
 
 Bench runs are in the record *Bench bring-up*.
 
