@@ -52,6 +52,13 @@ what = "unread_input"
 names = ["east_rsp_data[0]", "east_rsp_data[1]", "east_rsp_data[2]", "east_rsp_data[3]", "east_rsp_data[4]", "east_rsp_data[5]", "east_rsp_data[6]", "east_rsp_data[7]", "east_rsp_data[8]", "east_rsp_data[9]", "east_rsp_data[10]", "east_rsp_data[11]", "east_rsp_data[12]", "east_rsp_data[13]", "east_rsp_data[14]", "east_rsp_data[15]", "east_rsp_data[22]", "east_rsp_data[23]", "east_rsp_data[24]", "east_rsp_data[25]", "east_rsp_data[26]", "east_rsp_data[27]", "east_rsp_data[40]", "east_rsp_data[41]", "east_rsp_data[42]", "east_rsp_data[43]", "east_rsp_data[44]", "east_rsp_data[45]", "east_rsp_data[46]", "east_rsp_data[47]", "east_rsp_data[48]", "east_rsp_data[49]", "east_rsp_data[50]", "east_rsp_data[51]", "east_rsp_data[52]", "east_rsp_data[53]", "east_rsp_data[54]", "east_rsp_data[55]", "east_rsp_data[62]", "east_rsp_data[63]", "east_rsp_data[64]", "east_rsp_data[65]", "east_rsp_data[66]", "east_rsp_data[67]", "east_rsp_data[80]", "east_rsp_data[81]", "east_rsp_data[82]", "east_rsp_data[83]", "east_rsp_data[84]", "east_rsp_data[85]", "east_rsp_data[86]", "east_rsp_data[87]", "east_rsp_data[88]", "east_rsp_data[89]", "east_rsp_data[90]", "east_rsp_data[91]", "east_rsp_data[92]", "east_rsp_data[93]", "east_rsp_data[94]", "east_rsp_data[95]", "east_rsp_data[102]", "east_rsp_data[103]", "east_rsp_data[104]", "east_rsp_data[105]", "east_rsp_data[106]", "east_rsp_data[107]", "east_rsp_data[120]", "east_rsp_data[121]", "east_rsp_data[122]", "east_rsp_data[123]", "east_rsp_data[124]", "east_rsp_data[125]", "east_rsp_data[126]", "east_rsp_data[127]", "east_rsp_data[128]", "east_rsp_data[129]", "east_rsp_data[130]", "east_rsp_data[131]", "east_rsp_data[132]", "east_rsp_data[133]", "east_rsp_data[134]", "east_rsp_data[135]", "east_rsp_data[142]", "east_rsp_data[143]", "east_rsp_data[144]", "east_rsp_data[145]", "east_rsp_data[146]", "east_rsp_data[147]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]"]
 reason = "east response opcode and reserved bits are ignored (the west opcode comes from the reverse map), and AXI write data bits outside every register field are ignored on write"
 
+# CONSTANT OUTPUTS
+# The responses are OKAY or SLVERR, and no register field reaches read data bits 22 to 30.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rdata[22]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rresp[0]"]
+reason = "an AXI response is OKAY (00) or SLVERR (10), so bit 0 of BRESP and RRESP is always 0, and read data bits 22 to 30 lie outside every register field and read as 0"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
