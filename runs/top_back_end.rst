@@ -1,8 +1,8 @@
 Top clock tree and routing
 ==========================
 
-Runs P10 to P12, C1 to C3, G1 to G3 and D1: ``atg_top`` with the bank of run R4, from placement to the
-routed layout. Timing is the flow's own: setup at the slow corner and hold at the fast one, in ``func``.
+Runs P10 to P13, C1 to C4, G1 to G4 and D1 to D2: ``atg_top`` with the bank of run R4 (R5 and R6 give
+the same views), from placement to the routed layout. Timing is the flow's own: setup at the slow corner and hold at the fast one, in ``func``.
 
 Clock tree on the first spine (C1, C2)
 --------------------------------------
@@ -165,3 +165,72 @@ across both levels read 649 ps from a mean of 983 ps. That figure rests on a ban
 842.7 ps, the same for all eight banks, while the clock-tree stage matched the banks' flops at 482 ps mean
 (pin arrival plus the bank's own latency); it is not trusted until that is explained. All other rows
 passed, among them the outline (1.009:1), the SLVT share (16.6% over the gateway) and the bench figures.
+
+Second pass: spread cells and layer reserves (P13, C4, G4)
+----------------------------------------------------------
+
+D1's violations sat mostly on M2 and M3 (12,600 and 5,100 of 22,947), where the cells' pins are, while M7
+carried 1% of its tracks. A count of cell area in 5 um bins of G3's database showed the cause in the
+placement: the spine's cells averaged about a fifth of its area but sat in clusters, 400 bins at 40 to 97%
+and 455 almost empty, with up to 139 cells in 25 um2.
+
+P13 placed the top at a density of 0.45 in place of 0.60, and every legalisation (placement, tree, global
+route) keeps one free site on each side of a cell. Global routing now leaves half of M2's tracks and 35% of
+M3's free, and 15% above, in place of 25% on every layer. The bank columns moved onto the M5 track pitch
+from the west (channels 11.976 um), and the RTL carried the AXI readies' change below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - G3 (density 0.60)
+     - G4 (density 0.45, padding)
+   * - Placement setup WNS
+     - +0.4 ps (P12)
+     - -1.4 ps (P13)
+   * - Clock tree setup / fast hold
+     - +1.7 / +9.9 ps (C3)
+     - +0.1 / +9.8 ps (C4)
+   * - Global route overflow
+     - 0 after 10 extra iterations
+     - 0 at the first pass
+   * - M2 demand at global route
+     - 351,716
+     - 262,384
+   * - Global route setup / fast hold after repair
+     - +4.0 / +6.3 ps
+     - -18.4 / +9.9 ps
+   * - Global route stage
+     - 32 minutes
+     - 15 minutes
+
+G4's worst setup paths end in the fill unit's request queue (``u_fill_unit.u_request_fifo.data[1][*]``,
+-18.4 ps, TNS -270.5 ps). The route went ahead: the bank's setup had come out 7.1 ps better after extraction than at
+global route (-1.2 to +5.9 ps), and a new ECO stage after the route repairs setup by threshold swaps.
+
+What F1 showed, read again
+--------------------------
+
+The shift miss of F1 is a path from pin to pin. In test mode the cfg reset synchroniser passes
+``cfg_rst_n`` straight through, and the AXI readies were gated by that reset::
+
+    Startpoint: cfg_rst_n (input port clocked by cfg_clk)
+    Endpoint: axi_wready (output port clocked by cfg_clk)
+              2500.0 3033.9 v input external delay
+    ...
+              -2500.0 3005.9   output external delay
+                     -467.0   slack (VIOLATED)
+
+Shift mode gives every port half of the 5,000 ps period on each side, so no such path can meet it. The
+readies now take the reset only outside test mode (the specification's section *RTL freeze*); in
+functional mode nothing changed, and the top bench passed 16 of 16.
+
+The functional miss of F1 (-123.8 ps into ``u_bank_4/u_tags.s3_user[1]``) starts at a BUFx3 that drives
+52.5 fF across the spine. Its far end reaches the bank pin with a slew of 859 ps, where the bank's first
+hold buffer then takes 149 ps. The bank's timing views carry no slew limit on their pins, so neither the
+top's repair nor the sign-off command at the top sees a limit there, and the views' setup and hold checks
+are single values that do not depend on the input slew (``maint_perm[2]``: hold 113.9 ps rising). On G4's database with placement parasitics and a limit of 320 ps (the cells' own) on
+every pin, the worst bank pins read 651 ps (``u_bank_0/maint_perm[2]``) and most of the slowest are the
+maintenance bus (``maint_frame``, ``maint_perm``, ``maint_op``). The fix is a slew limit on the bank pins in
+the top's constraints, which rebuilds the top from placement, so it was left to the next pass. The ECO stage
+cannot add buffers: it changes nothing that needs a wire.
