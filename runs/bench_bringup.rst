@@ -71,3 +71,28 @@ of 30 over all modules. Top survivors left: the miss arbiter's pick when only on
 ``fill_req`` is free in the specification), and four that change no output (the invalidate node reloaded
 during a walk, a spare tag slot's index while it is invalid, a lane queue pointer bit whose superset still
 picks the one due item, and ``rresp`` while ``rvalid`` is low).
+
+After the AXI readies' change, a top draw (``--only mutants``, not recorded) caught 29 of 30 over all
+modules and 16 of 20 in control logic again, with the same survivors. The specification's section
+*Fill path* puts miss requests on ``fill_req`` in round-robin order over the banks, so the races run now
+checks that order (commit 6399fad): after a lone miss in bank B, misses in banks B+1, B+2, B+5 and B+6,
+taken in one cycle on lanes in reverse bank order, must leave in that rotation. With the pick's bit 2 held
+at 0 it failed::
+
+    miss requests after a lone one of bank 4 left for banks 1 2 5 6, expected 5 6 1 2
+
+and the top draw then caught 30 of 30 over all modules and 16 of 20 in control logic. The four control
+survivors (92, 95, 107, 108) change no output that the specification or AXI4-Lite defines:
+
+- 92, the invalidate node reloaded every cycle: it is read for the new entry in phase 1, where it still holds
+  the operation's node, and for the node match in phase 2, where only walk operations with one node occur.
+- 95, a spare tag slot's index written while the slot is invalid: every later use follows a write of the
+  same index or is gated by ``tag_available``.
+- 107, a lane queue read pointer bit held at 1: held entries are due in distinct slots within three
+  cycles, so at most one is due in a cycle and the wider pointer picks the same entry. The one-hot pointer
+  then seems to serve only the assertion that the head met its slot; that is listed as a possible
+  redundancy in the README.
+- 108, ``rresp`` reloaded while ``rvalid`` is low: the read address changes only on a handshake, which is
+  blocked while a read is held. The AXI master now also holds BREADY and RREADY low in 40% of the ecc
+  run's cycles and checks that a response stays valid and unchanged until taken (commit 31c27de); it was
+  seen failing on copies of the slave that drop BVALID or RVALID early.
