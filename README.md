@@ -14,10 +14,10 @@ The picture shows the top of run G3 (see `runs/runs.rst`): placed, with its cloc
 fill, not routed in detail. It was drawn by `flow/image.tcl` from that run's final-stage database.
 
 **Status: the bank is signed off; the top is not.** `signoff run signoff/atg_bank.toml` passes all 27
-checks (run R5, recorded in `runs/signoff.csv`). The top has its clock tree and a global route with no
-overflow (run G3), but its detailed route had not converged when this pass ended (22,947 violations after
-the first of its iterations, run D1). The top's whole sign-off run therefore judged the globally routed
-layout (run T1); what it failed is in `signoff/pending`, and what is open is listed below.
+checks (runs R5 and R6, recorded in `runs/signoff.csv`). The top's whole sign-off run so far judged a
+globally routed layout (run T1); what fails is in `signoff/pending`, and what is open is listed below.
+The second detailed route of the top (run D2, after the cells were spread) cut the router's count from
+16,841 after its first iteration to 3,918 after its second, but had not converged when this pass ended.
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -27,7 +27,7 @@ specification's section *RTL freeze* lists it).
 
 ## Targets and results
 
-Figures come from the RTL of commit 88f3a19 with the flow as committed here, on this repository's own flow
+Figures come from the RTL of commit 88f3a19 (bank) and d85bba6 (top) with the flow as committed here, on this repository's own flow
 and the sign-off command; each row names its run (`runs/runs.rst`). Timing is setup at the slow corner (SS,
 0.63 V, 100 C) and hold at the fast corner (FF), with 5% derates and 28 ps setup uncertainty. The SRAM
 views are typical-only, with a 10% derate.
@@ -36,45 +36,54 @@ views are typical-only, with a 10% derate.
 |---|---|---|---|
 | Core clock, bank | 941 ps | setup slack +13.9 ps, signed off | R5 |
 | Hold, bank | no violation | +4.4 ps, signed off | R5 |
-| Core clock, top | 941 ps | +4.0 ps at global route after repair; not judged by sign-off (no detailed route) | G3 |
-| Hold, top | no violation | +6.3 ps at global route after repair | G3 |
-| Flat timing, both levels | no violation | func slow -123.8 ps (bank 4 and 7 inputs), fast hold +4.7 ps; shift slow -467.0 ps (AXI ready outputs); the top on global-route parasitics | F1 |
+| Core clock, top | 941 ps | -18.4 ps at global route after repair (fill unit request queue); not judged by sign-off (no detailed route) | G4 |
+| Hold, top | no violation | +9.9 ps at global route after repair | G4 |
+| Flat timing, both levels | no violation | func slow -123.8 ps (bank 4 and 7 inputs, behind an 859 ps slew at the bank pin), fast hold +4.7 ps; shift slow -467.0 ps (a pin-to-pin path, since removed in the RTL); the top on global-route parasitics | F1 |
 | Translations per cycle, sustained | at least 3.96 | 4.000 | bench `workload` |
 | Responses per cycle, sustained | at least 3.96 | 4.000 | bench `workload` |
 | Request hit latency | at most 11, equal for every bank | 11 for every bank | bench `workload` |
 | Response latency | at most 9, equal for every bank | 9 for every bank | bench `workload` |
 | Translations per cycle, uniform random banks | reported | 2.694 | bench `random_banks` |
 | Partition utilisation | 54% | 53.4% at placement | R4 |
-| Top outline | 1:1 to 1.3:1 | 385.8 x 389.3 um die, 1.009:1 | P12 |
-| Channels between partitions | at most 12 um, plain | 12.02 um, no cells (a miss of 0.02 um) | P12 |
-| SLVT share | at most 25% of cells | bank 18.2%, top 8.5%, gateway 16.6% | R5, G3 |
-| Cells | about 22,000 a bank, 18,000 at the top | 22,033 a bank and 29,370 at the top at synthesis | R5, P12 |
+| Top outline | 1:1 to 1.3:1 | 385.8 x 389.3 um die, 1.009:1 | P13 |
+| Channels between partitions | at most 12 um, plain | 11.976 um, no cells | P13 |
+| SLVT share | at most 25% of cells | bank 18.2%, top 8.6% at placement | R5, P13 |
+| Cells | about 22,000 a bank, 18,000 at the top | 22,033 a bank at synthesis; 32,454 at the top after placement | R5, P13 |
 | Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.58% on each rail; top not judged (no extraction) | R5, T1 |
 | Skew at port registers | at most 47 ps | bank 13.2 ps; top not judged (no extraction) | R5, T1 |
-| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | bank routed clean on M1-M6; top globally routed on M2-M7 | R5, G3 |
-| Mutants, top draw | 85% overall, 70% in control | 96.7% and 80% (29 of 30, 16 of 20) | T1 |
+| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | bank routed clean on M1-M6; top globally routed on M2-M7, detailed route unfinished | R5, G4, D2 |
+| Mutants, top draw | 85% overall, 70% in control | 100% and 80% (30 of 30, 16 of 20; the four survivors change no defined output) | *Bench bring-up* |
 | Mutants, bank draw | 85% overall, 70% in control | passed in R5 (survivors 8, 20, 23, 29 and 99) | R5 |
 | Coverage | 90% of lines and branches | passed at both levels | R5, T1 |
 
 ## What is open
 
-- The top's detailed route (run D1): 22,947 violations after its first iteration (66 minutes at 12
-  threads), mostly end-of-line keep-out and spacing on M2 and M3; it had not converged when the pass ended.
-  Without it the top has no extraction, so its timing, clocks, electrical rules, IR drop, power, routing,
-  LVS and DRC have not been judged by the sign-off command (`signoff/pending`).
-- The top's whole run T1 (SIGNOFF FAIL, 12 checks passed, among them gatesim, mutants, coverage and levels)
-  judged an earlier netlist and GDS for three faults that are fixed since and not yet judged again: port
-  names that the Verilog took from inner nets (structure, equiv, rtl), mirrored banks misplaced in the GDS
-  (lvs, drc), and a shift-mode reset entry (crossings).
-- Flat timing (run F1) misses setup by 123.8 ps on spine crossings into banks 4 and 7, on the top's
-  global-route parasitics, and by 467.0 ps in shift on the AXI ready outputs; eight bank nets driven by tie
-  cells carry no parasitics in the bank's extraction.
-- The top's clock tree spreads its own registers over 272 to 632 ps (360 ps of skew) at global route.
-- The targets script's port-register skew across both levels (649 ps) rests on a bank clock-pin arrival of
-  842.7 ps that is the same for all eight banks and far from the clock-tree stage's own matching; the figure
-  is not trusted until that is explained.
-- The channels between bank columns are 12.02 um wide against at most 12 um.
-- The top synthesises to 29,370 cells against the estimate of 18,000; see the record *Pending queue depth*.
+- The top's detailed route (run D2) had not converged when this pass ended: 16,841 violations after its
+  first iteration (47 minutes at 14 threads) and 3,918 after its second (74 minutes), most of them
+  end-of-line keep-out on M2. Without it the top has no extraction, so its timing, clocks, electrical
+  rules, IR drop, power, routing, LVS and DRC have not been judged by the sign-off command
+  (`signoff/pending`). Where the remaining violations lie has not been mapped.
+- The bank's timing views carry no slew limit on their pins, and their setup and hold checks do not depend
+  on the input slew. The top's repair therefore leaves long spine wires ending in slow edges at the bank
+  pins (651 ps at `u_bank_0/maint_perm[2]` on placement parasitics of G4, 859 ps behind F1's worst path),
+  which only flat timing sees. The fix is a 320 ps limit on every pin in the top's constraints, which
+  rebuilds the top from placement; it waits for the next pass.
+- Flat timing (run F1) is from the globally routed G3: func slow -123.8 ps into banks 4 and 7 (the slew
+  above), and eight bank nets driven by tie cells carry no parasitics in the bank's extraction. The shift
+  miss of F1 was a pin-to-pin path through the reset bypass and is gone from the RTL.
+- Setup at the top's global route reads -18.4 ps (G4). The ECO stage after the route repairs setup by
+  threshold swaps only, since the router here cannot route a few changed nets alone (it laid new wires
+  over the old ones on a test copy of the bank); hold buffers or slew repair need a full route.
+- The top's clock tree puts its own `core_clk` registers at 264 to 541 ps of insertion at the slow corner
+  (277 ps of skew, C4); the sign-off limit of 47 ps applies to registers on port paths, which have not been
+  measured on a routed top.
+- The targets script's port-register skew now reads the extraction and the routed bank views (on an
+  earlier database every bank pin read the same arrival); it has not run on a routed top.
+- The top has 32,454 cells after placement against the estimate of 18,000; see the record *Pending queue
+  depth*.
+- In each lane queue the one-hot read pointer seems to serve only the assertion that the head met its
+  slot, since the due-slot match alone picks the head (found while a surviving mutant was examined, not
+  confirmed). If so it is logic that serves no function.
 
 ## Tools
 
