@@ -36,6 +36,11 @@ set_load 6 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arread
 set_load 6 [get_ports {scan_out[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# SLEW
+# The banks' timing views carry no slew limit on their pins, and their checks ignore the input slew, so a
+# long spine wire could end at a bank pin in any slew. Every pin is held to the cells' own limit.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]

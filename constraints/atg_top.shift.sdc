@@ -29,6 +29,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_load 6 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# SLEW
+# The banks' timing views carry no slew limit on their pins, and their checks ignore the input slew, so a
+# long spine wire could end at a bank pin in any slew. Every pin is held to the cells' own limit.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 # Half of the shift cycle outside on every port. The AXI port, the cfg reset and chain 39 belong to cfg_clk.
 source /opt/signoff/sdc.tcl

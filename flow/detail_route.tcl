@@ -13,8 +13,9 @@ read_sdc constraints/$level.func.sdc
 
 # DETAILED ROUTING
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# A marker report after every iteration shows where a slow route is stuck
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $out/reports/route_antennas.rpt
 if {![design_is_routed]} {
   error "route: some nets are not routed"
