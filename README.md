@@ -66,8 +66,8 @@ views are typical-only, with a 10% derate.
 - The bank's timing views carry no slew limit on their pins, and their setup and hold checks do not depend
   on the input slew. The top's repair therefore leaves long spine wires ending in slow edges at the bank
   pins (651 ps at `u_bank_0/maint_perm[2]` on placement parasitics of G4, 859 ps behind F1's worst path),
-  which only flat timing sees. The fix is a 320 ps limit on every pin in the top's constraints, which
-  rebuilds the top from placement; it waits for the next pass.
+  which only flat timing sees. The top's constraints now hold every pin to 320 ps (commit 2154f94), but the
+  top has not been rebuilt with that limit; every top figure here comes from the constraints before it.
 - Flat timing (run F1) is from the globally routed G3: func slow -123.8 ps into banks 4 and 7 (the slew
   above), and eight bank nets driven by tie cells carry no parasitics in the bank's extraction. The shift
   miss of F1 was a pin-to-pin path through the reset bypass and is gone from the RTL.
