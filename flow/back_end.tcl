@@ -23,7 +23,7 @@ set layer_adjustments {M2-M6 0.25}   ;# share of each layer's tracks that global
 if {$level eq "atg_top"} {
   set signal_layers M2-M7
   set clock_layers M4-M7
-  # The first detailed route of the top (run D1) left 12,600 of its 22,947 violations on M2 and 5,100 on M3,
+  # The first detailed route of the top (run D1) left 13,249 of its 22,947 violations on M2 and 5,108 on M3,
   # where the cells' pins are, with M7 at 1% of its tracks. Global routing now leaves more of M2 and M3 to
   # pin access and sends the long wires up.
   set layer_adjustments {M2 0.5 M3 0.35 M4-M7 0.15}

@@ -169,7 +169,7 @@ passed, among them the outline (1.009:1), the SLVT share (16.6% over the gateway
 Second pass: spread cells and layer reserves (P13, C4, G4)
 ----------------------------------------------------------
 
-D1's violations sat mostly on M2 and M3 (12,600 and 5,100 of 22,947), where the cells' pins are, while M7
+D1's violations sat mostly on M2 and M3 (13,249 and 5,108 of 22,947), where the cells' pins are, while M7
 carried 1% of its tracks. A count of cell area in 5 um bins of G3's database showed the cause in the
 placement: the spine's cells averaged about a fifth of its area but sat in clusters, 400 bins at 40 to 97%
 and 455 almost empty, with up to 139 cells in 25 um2.
@@ -234,3 +234,41 @@ every pin, the worst bank pins read 651 ps (``u_bank_0/maint_perm[2]``) and most
 maintenance bus (``maint_frame``, ``maint_perm``, ``maint_op``). The fix is a slew limit on the bank pins in
 the top's constraints, which rebuilds the top from placement, so it was left to the next pass. The ECO stage
 cannot add buffers: it changes nothing that needs a wire.
+
+Second detailed route (D2)
+--------------------------
+
+G4's database was routed at 14 threads with the machine to itself (peak 18.3 GB). The router's count after
+each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - D1 (G3)
+     - D2 (G4)
+     - D2 time
+   * - 0
+     - 22,947
+     - 16,841
+     - 47 minutes
+   * - 1
+     - 15,038 at half, then stopped
+     - 3,918
+     - 74 minutes
+   * - 2
+     - \-
+     - 2,897
+     - 55 minutes
+   * - 3
+     - \-
+     - 1,203 at 80%
+     - over 48 minutes
+
+After the first iteration M2 held 9,035 of D2's 16,841 violations (4,905 end-of-line keep-out), against
+13,249 of 22,947 in D1; after iteration 2, 1,195 of 2,897 remained there. The bank had gone from 7,791 to 977 in its second
+iteration and converged in its eighth; the top falls by far less in each, and the later iterations spend
+most of their time on a few slow workers (iteration 3 reached 80% after 48 minutes). The route had not
+converged when this pass ended, and it was stopped with the pass, so no routed top exists. Where the slow
+regions lie is not known: the router wrote no marker report before its fifth iteration. It now writes one
+after every iteration.
