@@ -320,6 +320,36 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - n/r
      - n/r
+   * - D2
+     - top
+     - detailed route (stopped)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2,897 after iteration 2
+     - n/r
+     - n/r
+   * - P14
+     - top
+     - placement
+     - -2.1
+     - -7.5
+     - \-
+     - \-
+     - \-
+     - 32,895
+     - 5,278
+   * - C5
+     - top
+     - clock tree
+     - +2.1
+     - 0
+     - +9.9
+     - \-
+     - \-
+     - n/r
+     - n/r
 
 n/r: not recorded by that run.
 
@@ -387,6 +417,10 @@ n/r: not recorded by that run.
   cell clusters of 60 to 97% in the spine; the bank columns on the M5 track pitch (channels 11.976 um); the
   RTL with the AXI readies' test-mode change. C4 and G4: its clock tree and global route, with M2 at 0.5,
   M3 at 0.35 and the layers above at 0.15 of their tracks left free (record *Top clock tree and routing*).
+- D2: detailed route of G4 at 14 threads; DRC is the router's count after its third iteration (it had
+  16,841 after the first). It had not converged when the pass ended and was stopped with it.
+- P14 and C5: the top placed again with a slew limit of 320 ps on every pin in its constraints (441 more
+  buffers, no slew violation at placement), and its clock tree.
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -397,5 +431,5 @@ Records
 - *Top placement: north pins and bank views* (P3 to P5, P7)
 - *Pending queue depth* (synthesis)
 - *Bench bring-up* (bench and mutants)
-- *Bank: routed layouts and whole sign-off runs* (R3 to R5)
-- *Top clock tree and routing* (P10 to P12, C1 to C3, G1 to G3)
+- *Bank: routed layouts and whole sign-off runs* (R3 to R5; R6 in the list above)
+- *Top clock tree and routing* (P10 to P14, C1 to C5, G1 to G4, D1, D2, T1, F1)

@@ -272,3 +272,11 @@ most of their time on a few slow workers (iteration 3 reached 80% after 48 minut
 converged when this pass ended, and it was stopped with the pass, so no routed top exists. Where the slow
 regions lie is not known: the router wrote no marker report before its fifth iteration. It now writes one
 after every iteration.
+
+Slew limit at the bank pins (P14, C5)
+-------------------------------------
+
+With a slew limit of 320 ps on every pin in the top's constraints, placement added 441 buffers (32,895
+cells, 5,278 um2) and left no slew, capacitance or fanout violation at the slow corner. Setup at placement
+read -2.1 ps (P14), and after the clock tree +2.1 ps with fast hold at +9.9 ps (C5). Its global route was
+still removing overflow when this pass ended, and D2 is the route of the database from before the limit.
