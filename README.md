@@ -17,7 +17,8 @@ fill, not routed in detail. It was drawn by `flow/image.tcl` from that run's fin
 checks (runs R5 and R6, recorded in `runs/signoff.csv`). The top's whole sign-off run so far judged a
 globally routed layout (run T1); what fails is in `signoff/pending`, and what is open is listed below.
 The second detailed route of the top (run D2, after the cells were spread) cut the router's count from
-16,841 after its first iteration to 3,918 after its second, but had not converged when this pass ended.
+16,841 after its first iteration to 3,918 and 2,897 after the next two, but had not converged when this
+pass ended. The top has since been placed again with a slew limit on the bank pins (runs P14 and C5).
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
