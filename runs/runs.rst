@@ -417,8 +417,8 @@ n/r: not recorded by that run.
   cell clusters of 60 to 97% in the spine; the bank columns on the M5 track pitch (channels 11.976 um); the
   RTL with the AXI readies' test-mode change. C4 and G4: its clock tree and global route, with M2 at 0.5,
   M3 at 0.35 and the layers above at 0.15 of their tracks left free (record *Top clock tree and routing*).
-- D2: detailed route of G4 at 14 threads; DRC is the router's count after its third iteration (it had
-  16,841 after the first). It had not converged when the pass ended and was stopped with it.
+- D2: detailed route of G4 at 14 threads; DRC is the router's count after iteration 2 (it had 16,841
+  after iteration 0). It was stopped at 80% of iteration 3 (1,203), after 3 hours 50 minutes.
 - P14 and C5: the top placed again with a slew limit of 320 ps on every pin in its constraints (441 more
   buffers, no slew violation at placement), and its clock tree.
 

@@ -268,8 +268,9 @@ each iteration:
 After the first iteration M2 held 9,035 of D2's 16,841 violations (4,905 end-of-line keep-out), against
 13,249 of 22,947 in D1; after iteration 2, 1,195 of 2,897 remained there. The bank had gone from 7,791 to 977 in its second
 iteration and converged in its eighth; the top falls by far less in each, and the later iterations spend
-most of their time on a few slow workers (iteration 3 reached 80% after 48 minutes). The route had not
-converged when this pass ended, and it was stopped with the pass, so no routed top exists. Where the slow
+most of their time on a few slow workers (iteration 3 reached 80% after 48 minutes). It had not
+converged after 3 hours 50 minutes and could not have finished in this pass, so it was stopped at 80% of
+iteration 3 to give the machine to the top's placement with the slew limit below; no routed top exists. Where the slow
 regions lie is not known: the router wrote no marker report before its fifth iteration. It now writes one
 after every iteration.
 
