@@ -59,16 +59,18 @@ views are typical-only, with a 10% derate.
 
 ## What is open
 
-- The top's detailed route (run D2) had not converged when this pass ended: 16,841 violations after its
-  first iteration (47 minutes at 14 threads) and 3,918 after its second (74 minutes), most of them
-  end-of-line keep-out on M2. Without it the top has no extraction, so its timing, clocks, electrical
+- The top's detailed route (run D2) had not converged after 3 hours 50 minutes at 14 threads and was
+  stopped: 16,841 violations after its first iteration, 3,918 and 2,897 after the next two, and 1,203 at
+  80% of the fourth, most of them end-of-line keep-out on M2. Without it the top has no extraction, so its timing, clocks, electrical
   rules, IR drop, power, routing, LVS and DRC have not been judged by the sign-off command
-  (`signoff/pending`). Where the remaining violations lie has not been mapped.
+  (`signoff/pending`). Where the remaining violations lie has not been mapped; the route now writes its
+  markers after every iteration.
 - The bank's timing views carry no slew limit on their pins, and their setup and hold checks do not depend
   on the input slew. The top's repair therefore leaves long spine wires ending in slow edges at the bank
   pins (651 ps at `u_bank_0/maint_perm[2]` on placement parasitics of G4, 859 ps behind F1's worst path),
   which only flat timing sees. The top's constraints now hold every pin to 320 ps (commit 2154f94), but the
-  top has not been rebuilt with that limit; every top figure here comes from the constraints before it.
+  top has only been placed and given its tree with it (P14, C5); the other top figures here come from
+  the constraints before it.
 - Flat timing (run F1) is from the globally routed G3: func slow -123.8 ps into banks 4 and 7 (the slew
   above), and eight bank nets driven by tie cells carry no parasitics in the bank's extraction. The shift
   miss of F1 was a pin-to-pin path through the reset bypass and is gone from the RTL.
@@ -80,7 +82,9 @@ views are typical-only, with a 10% derate.
   measured on a routed top.
 - The targets script's port-register skew now reads the extraction and the routed bank views (on an
   earlier database every bank pin read the same arrival); it has not run on a routed top.
-- The top has 32,454 cells after placement against the estimate of 18,000; see the record *Pending queue
+- The bank's mutant draw leaves survivors 8, 20, 23, 29 and 99 (R5, and again on this bench); they have
+  neither a better test nor a written reason yet.
+- The top has 32,895 cells after placement (P14) against the estimate of 18,000; see the record *Pending queue
   depth*.
 - In each lane queue the one-hot read pointer seems to serve only the assertion that the head met its
   slot, since the due-slot match alone picks the head (found while a surviving mutant was examined, not
