@@ -421,6 +421,7 @@ n/r: not recorded by that run.
   after iteration 0). It was stopped at 80% of iteration 3 (1,203), after 3 hours 50 minutes.
 - P14 and C5: the top placed again with a slew limit of 320 ps on every pin in its constraints (441 more
   buffers, no slew violation at placement), and its clock tree.
+- G5: the global route of C5, stopped with the pass at the 41st of 50 extra iterations to remove overflow.
 
 Bench runs are in the record *Bench bring-up*.
 

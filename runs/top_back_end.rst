@@ -279,5 +279,7 @@ Slew limit at the bank pins (P14, C5)
 
 With a slew limit of 320 ps on every pin in the top's constraints, placement added 441 buffers (32,895
 cells, 5,278 um2) and left no slew, capacitance or fanout violation at the slow corner. Setup at placement
-read -2.1 ps (P14), and after the clock tree +2.1 ps with fast hold at +9.9 ps (C5). Its global route was
-still removing overflow when this pass ended, and D2 is the route of the database from before the limit.
+read -2.1 ps (P14), and after the clock tree +2.1 ps with fast hold at +9.9 ps (C5). Its global route (G5)
+needed extra iterations to remove overflow, which G4 had not, and was still at the 41st of 50 after 35
+minutes, at low priority beside other jobs, when this pass ended; its overflow was not reported before
+then. D2 is the route of the database from before the limit.
