@@ -381,6 +381,26 @@ overflow and DRC are first measured after the clock tree and routing.
      - n/r
      - n/r
      - n/r
+   * - C8
+     - top
+     - clock tree
+     - +2.1
+     - 0
+     - +9.9
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - G7
+     - top
+     - global route
+     - +6.6
+     - 0
+     - +8.7
+     - 0
+     - \-
+     - n/r
+     - 108,065
 
 n/r: not recorded by that run.
 
@@ -464,6 +484,12 @@ n/r: not recorded by that run.
   28 checks passed, setup +13.9 ps and hold +4.4 ps as in R5 and R6, mutant survivors 8, 20, 23, 29 and 99
   as before. C7, the top's clock tree rebuilt there, gave C6's figures (setup +2.1 ps, fast hold +9.9 ps);
   its global route was still running when this pass ended.
+- On a third machine the bank was rebuilt from committed files with the figures above (final stage setup
+  +5.9 ps slow, hold +4.4 ps fast), so R7's verdict stands for it. C8 is the top's clock tree on it, with
+  C6's figures. A probe of the global route stage in a scratch folder found the setup lost after the
+  repair in the last incremental route. G7, the global route with the stage's two new steps (scan inputs
+  under the hold margin buffered, a last threshold-swap repair), ends with no overflow, setup +6.6 ps and
+  fast hold +8.7 ps (record *Top clock tree and routing*).
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -475,4 +501,4 @@ Records
 - *Pending queue depth* (synthesis)
 - *Bench bring-up* (bench and mutants)
 - *Bank: routed layouts and whole sign-off runs* (R3 to R5; R6 in the list above)
-- *Top clock tree and routing* (P10 to P14, C1 to C6, G1 to G6, D1 to D3, T1, F1)
+- *Top clock tree and routing* (P10 to P14, C1 to C8, G1 to G7, D1 to D3, T1, F1)

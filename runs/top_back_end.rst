@@ -1,7 +1,7 @@
 Top clock tree and routing
 ==========================
 
-Runs P10 to P14, C1 to C6, G1 to G6 and D1 to D3: ``atg_top`` with the bank of run R4 (R5 and R6 give
+Runs P10 to P14, C1 to C8, G1 to G7 and D1 to D3: ``atg_top`` with the bank of run R4 (R5 and R6 give
 the same views), from placement to the routed layout. Timing is the flow's own: setup at the slow corner and hold at the fast one, in ``func``.
 
 Clock tree on the first spine (C1, C2)
@@ -328,3 +328,84 @@ D3, the detailed route of G6 at 14 threads with two iterations, was under way wh
 was shut down. Its database, the logs and reports of C6 and G6, and the build folder were lost with it; the
 figures above were read from G6's reports before then, and the stages were rebuilt from committed files on
 the machine that replaced it.
+
+Setup lost in the last incremental route (probe, G7)
+----------------------------------------------------
+
+To find where G6 lost its setup after the repair, the top's tree and global route were run once more in a
+scratch folder while the bank was being routed. The bank's views there came from its global-route database on placement
+parasitics, so its mean register latency read 207.1 ps in place of the routed bank's 250 ps; the figures
+below are that probe's and stand for no layout. The global route stage printed its slack after each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe, after
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Fast hold (ps)
+   * - global route
+     - -55.9
+     - -2,496.8
+     - -9.0
+   * - setup repair
+     - +4.7
+     - 0
+     - -9.0
+   * - hold repair
+     - +4.9
+     - 0
+     - -0.5
+   * - legalisation and incremental route
+     - -35.2
+     - -92.3
+     - -0.5
+
+Legalisation moved few cells (365 um in all, at most 6.4 um), but the incremental route sent the nets of
+the moved cells round the crowded remap table. On the worst path (``remap_read_agent[18]`` to
+``lane_req_requester[35]``) the NAND2 ``_33575_`` moved one row, and its output net grew from 9.5 to 21.6 fF,
+its slew from 151 to 341 ps::
+
+     6    9.5  151.3   87.3  893.4 ^ _33575_/Y (NAND2x1_ASAP7_75t_R)     after the setup repair
+     6   21.6  341.1  160.5  957.1 ^ _33575_/Y (NAND2x1_ASAP7_75t_R)     after the incremental route
+
+A threshold-swap repair on the routed database brought setup back to +4.2 ps in 17 seconds without
+changing an outline, while a second full repair round with its own incremental route ended at +5.6 ps. The
+hold repair stopped at -0.5 ps (RSZ-0064) on scan inputs whose drivers also feed the remap table's
+setup-critical logic (``u_remap_table.g_row[35].requester_q[3]`` to ``u_control.event_set[41]``, SI).
+
+The top's global route now ends in ``flow/global_route_top.tcl`` (commit 3c5ff19), which runs the common
+stage and then gives every scan input still under the hold margin a buffer of its own (BUFx2 in RVT),
+legalises and routes incrementally once more, and repairs setup by threshold swaps alone. ``insert_buffer``
+crashed in the placer's legality check until ``detailed_placement`` had run in the session. On the probe
+the whole stage ended with::
+
+    groute: 4 scan inputs buffered for hold
+    slow: setup WNS 4.2 ps, TNS 0.0 ps; hold WNS 22.3 ps, TNS 0.0 ps
+    fast: setup WNS 146.2 ps, TNS 0.0 ps; hold WNS 10.0 ps, TNS 0.0 ps
+
+G7 is that stage on the replacement machine's C8 (C6 built again, with C6's figures: setup +2.1 ps, fast
+hold +9.9 ps). Up to the end of the common stage it repeated G6 exactly (-75.2 ps, TNS -264.3 ps, over the same
+four endpoints); the new steps then buffered 14 scan inputs and the threshold swaps mended the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - G7, after
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Fast hold (ps)
+   * - global route
+     - -77.8
+     - -6,883.8
+     - -33.7
+   * - the common stage (as G6)
+     - -75.2
+     - -264.3
+     - -18.3
+   * - scan-input buffers and threshold swaps
+     - +6.6
+     - 0
+     - +8.7
+
+Hold stays 1.3 ps inside the 10 ps margin at the fast corner, with no violation. The stage took 33.6 minutes.
