@@ -38,7 +38,46 @@ proc cell_states {block} {
   return $states
 }
 set before [cell_states $block]
-repair_timing -setup -setup_margin 0 -sequence "vt_swap" -max_passes 100
+
+# Each pass moves every RVT or LVT cell on a failing setup path one flavour faster (R to L, L to SL).
+# repair_timing's own threshold swap crashed on the routed top, in the global router's callback
+# (grt::GlobalRouter::addDirtyNet) that it leaves on the database.
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set db [ord::get_db]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set candidates [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [get_property $end startpoint]]
+    foreach pin [[$end path] pins] {
+      if {[get_full_name $pin] eq $start} {
+        break
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL"} {
+        dict set candidates [$inst getName] $inst
+      }
+    }
+  }
+  set changed 0
+  dict for {name inst} $candidates {
+    set master [[$inst getMaster] getName]
+    foreach {from to} $faster {
+      if {[string match *$from $master]} {
+        set target [$db findMaster [string range $master 0 end-[string length $from]]$to]
+        if {$target ne "NULL"} {
+          $inst swapMaster $target
+          incr changed
+        }
+        break
+      }
+    }
+  }
+  puts "eco: pass $pass, [dict size $candidates] cells on failing paths, $changed swapped,\
+    setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+  if {$changed == 0} {
+    break
+  }
+}
 if {[cell_states $block] ne $before} {
   error "eco: a cell changed its outline or place, or cells were added or removed"
 }
