@@ -9,6 +9,9 @@ set die [$block getDieArea]
 set pitch 50.0
 set pad 16.0
 
+# The lines go to a file: through the tool's stdout one long line came out with a piece repeated inside it
+set output [open $::env(OUT)/bumps.toml w]
+
 foreach {rail offset} {VDD 25.0 VSS 50.0} {
   set straps {}
   foreach swire [[$block findNet $rail] getSWires] {
@@ -51,5 +54,6 @@ foreach {rail offset} {VDD 25.0 VSS 50.0} {
       }
     }
   }
-  puts "sources.$rail = \[[join $points {, }]\]"
+  puts $output "sources.$rail = \[[join $points {, }]\]"
 }
+close $output

@@ -132,7 +132,7 @@ handoff: top-gds top-views
 # The [power] sources of the top's sign-off configuration come from the routed top's M9 straps: this writes
 # them into signoff/atg_top.toml in place of the lines that were there.
 top-bumps: top-final
-	@env OUT=$(TOP) STAGE=final openroad -exit -no_init flow/bumps.tcl 2>&1 | grep '^sources\.' > $(TOP)/bumps.toml
+	@env OUT=$(TOP) STAGE=final openroad -exit -no_init flow/bumps.tcl > $(TOP)/logs/bumps.log 2>&1
 	@test "$$(grep -c '^sources\.' $(TOP)/bumps.toml)" -eq 2 || { echo "bumps: no sources written"; exit 1; }
 	@python3 -c 'import sys; new = dict(l.split(" = ", 1) for l in open(sys.argv[1]).read().splitlines()); \
 	  lines = open(sys.argv[2]).read().splitlines(); \
