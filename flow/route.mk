@@ -68,12 +68,10 @@ top-groute: top-cts
 	  flow/global_route.tcl flow/global_route_top.tcl -- \
 	  env $(TOP_ENV) openroad -exit -no_init flow/global_route_top.tcl
 
-# The top's router stops after two iterations, so that the route ends inside a working session and the
-# rest of the flow runs on it; the violations left are in reports/route_drc.rpt (run D3 in the run records)
 top-route: top-groute
 	@$(STAGE) route $(TOP) --outputs $(TOP)/route.odb --inputs $(TOP)/groute.odb $(TOP_BACK_END) \
 	  flow/detail_route.tcl -- \
-	  env $(TOP_ENV) ROUTE_ITERATIONS=2 openroad -exit -no_init flow/detail_route.tcl
+	  env $(TOP_ENV) openroad -exit -no_init flow/detail_route.tcl
 
 # Setup on the extracted route is repaired by threshold swaps, which keep every wire
 top-eco: top-route
