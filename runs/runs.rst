@@ -401,6 +401,26 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - n/r
      - 108,065
+   * - D4
+     - top
+     - detailed route, 3 iterations
+     - -62.2
+     - -1,246.7
+     - -6.1
+     - \-
+     - 2,045
+     - n/r
+     - n/r
+   * - D5
+     - top
+     - detailed route, final
+     - -62.2
+     - -1,248.2
+     - -5.9
+     - \-
+     - 0
+     - n/r
+     - n/r
 
 n/r: not recorded by that run.
 
@@ -490,6 +510,11 @@ n/r: not recorded by that run.
   repair in the last incremental route. G7, the global route with the stage's two new steps (scan inputs
   under the hold margin buffered, a last threshold-swap repair), ends with no overflow, setup +6.6 ps and
   fast hold +8.7 ps (record *Top clock tree and routing*).
+- D4: G7 routed in detail with the bound of three iterations (2,045 violations left, 38 minutes), then the
+  ECO and the final stage; timing is the final stage's on the flow's extraction, hold at the fast corner.
+  D5: the same route without the bound, no violation after seven iterations in 41 minutes, and the top's
+  first routed layout. Both miss setup on port paths into the fill unit's request queue, whose registers
+  are clocked 75 ps before the mean that the port budgets count from (record *Top clock tree and routing*).
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -501,4 +526,4 @@ Records
 - *Pending queue depth* (synthesis)
 - *Bench bring-up* (bench and mutants)
 - *Bank: routed layouts and whole sign-off runs* (R3 to R5; R6 in the list above)
-- *Top clock tree and routing* (P10 to P14, C1 to C8, G1 to G7, D1 to D3, T1, F1)
+- *Top clock tree and routing* (P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1, F1)

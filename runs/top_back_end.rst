@@ -1,7 +1,7 @@
 Top clock tree and routing
 ==========================
 
-Runs P10 to P14, C1 to C8, G1 to G7 and D1 to D3: ``atg_top`` with the bank of run R4 (R5 and R6 give
+Runs P10 to P14, C1 to C8, G1 to G7 and D1 to D5: ``atg_top`` with the bank of run R4 (R5 and R6 give
 the same views), from placement to the routed layout. Timing is the flow's own: setup at the slow corner and hold at the fast one, in ``func``.
 
 Clock tree on the first spine (C1, C2)
@@ -409,3 +409,135 @@ four endpoints); the new steps then buffered 14 scan inputs and the threshold sw
      - +8.7
 
 Hold stays 1.3 ps inside the 10 ps margin at the fast corner, with no violation. The stage took 33.6 minutes.
+
+Detailed route bounded at three iterations (D4)
+-----------------------------------------------
+
+G7's database was routed at 14 threads with the bound that the make rule sets (``-droute_end_iter 2``,
+which ends after iteration 2). On this machine the iterations took a quarter of D2's time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - D2 (G4)
+     - D4 (G7)
+     - D4 time
+   * - 0
+     - 16,841
+     - 14,681
+     - 12 minutes
+   * - 1
+     - 3,918
+     - 2,594
+     - 15 minutes
+   * - 2
+     - 2,897
+     - 2,045
+     - 9 minutes
+
+The 2,045 markers left are 1,071 end-of-line keep-out, 278 metal spacing, 243 end-of-line spacing, 185
+shorts, 157 rechecks and 111 cut spacing or cut shorts; 1,155 lie on M2, 359 on M3 and 339 on M4. Counted in
+40 um squares, 1,484 of them lie in x 80 to 160 um and y 160 to 240 um, the remap table and the spine west
+of it. The stage took 38 minutes and peaked at 17.3 GB.
+
+Extraction and the ECO (D4)
+---------------------------
+
+``repair_timing -sequence vt_swap`` crashed on the routed top at its first swap, in the global router's
+database callback::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::swapMaster(odb::dbMaster*)
+     6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
+
+A plain ``swapMaster`` in a session of its own did not crash, and clearing the nets' guides first did not
+help. The ECO stage now swaps by its own loop (commit f1ffffc): each pass moves every RVT or LVT cell on a failing
+setup path one flavour faster and times again. On D4 it swapped 234 cells in four passes::
+
+    eco: pass 1, 279 cells on failing paths, 187 swapped, setup WNS -62.1 ps
+    eco: pass 2, 124 cells on failing paths, 45 swapped, setup WNS -62.2 ps
+    eco: pass 3, 105 cells on failing paths, 2 swapped, setup WNS -62.2 ps
+    eco: pass 4, 103 cells on failing paths, 0 swapped, setup WNS -62.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - D4, flow's extraction
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Slow hold (ps)
+     - Fast hold (ps)
+   * - before the ECO
+     - -62.2
+     - -2,604.6
+     - -16.9
+     - -1.2
+   * - after the ECO (final stage)
+     - -62.2
+     - -1,246.7
+     - -16.9
+     - -6.1
+
+The worst paths are port paths, and their cause is the clock, not the wire. The input
+``fill_req_ready`` reaches ``u_fill_unit.u_request_fifo.data[1][22]`` through cells that are all SLVT
+already, and the register's clock arrives at 412.6 ps, while the port's budget counts from the registers'
+mean arrival (487.7 ps with the extraction loaded before the constraints, 490.2 ps without)::
+
+                      487.7  487.7   clock network delay (propagated)
+                      470.0  957.7 v input external delay
+     1   36.6    9.7   19.0  ...  v wire10258/Y (BUFx12f_ASAP7_75t_SL)
+     2    6.8   32.1  189.2  ...  v channel_mouth9715332/Y (BUFx12f_ASAP7_75t_SL)
+                      412.6 1353.6   clock network delay (propagated)
+                             -59.7   slack (VIOLATED)
+
+The hold misses are the same in reverse: ``scan_in[35]`` into ``u_control.event_set[47]/SI`` counts from
+a mean of 435.7 ps, and the register is clocked at 547.1 ps (-16.9 ps at the slow corner, -23.8 ps with
+the extraction read first). With extracted wires the top's ``core_clk`` registers moved from a mean of
+490.2 ps at the tree to 455.0 ps, and registers on port paths spread round it by more than the 47 ps that
+sign-off allows. The tree stage balances the means of the register groups, not the port registers among
+themselves; that is the next change at the tree, and it reruns the top from the tree on.
+
+Detailed route to the end (D5)
+------------------------------
+
+The same database routed again without the bound, in a scratch checkout of the same commit at the same 14
+threads, gave D4's counts for the first three iterations and then collapsed in the fourth::
+
+    [INFO DRT-0199]   Number of violations = 14681.
+    [INFO DRT-0199]   Number of violations = 2594.
+    [INFO DRT-0199]   Number of violations = 2045.
+    [INFO DRT-0199]   Number of violations = 50.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 06:53:22, elapsed time = 00:40:35, memory = 12041.22 (MB), peak = 16918.32 (MB)
+
+The bound had stopped the router one iteration short, so the make rule no longer sets it (commit
+d7b2da2), and D5's database and stamp were taken into the build folder as the rule's own result. The ECO
+swapped 234 cells as on D4, and the final stage read, on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D5
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Slow hold (ps)
+     - Fast hold (ps)
+   * - before the ECO
+     - -62.1
+     - -2,604.9
+     - -16.7
+     - -1.1
+   * - final stage
+     - -62.2
+     - -1,248.2
+     - -16.7
+     - -5.9
+
+The worst paths are D4's port paths. The ECO's swaps also sped up short paths: fast hold fell from -1.1 to
+-5.9 ps (``fill_req_valid`` into ``u_fill_unit.u_request_fifo.data[1][21]``), since the loop does not
+check the hold slack of the cells that it swaps.
