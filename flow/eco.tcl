@@ -6,8 +6,6 @@ source flow/corners.tcl
 
 read_db $out/route.odb
 source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -22,6 +20,10 @@ proc extract_for_corners {file} {
   read_spef -corner fast $file
 }
 extract_for_corners $out/eco_before.spef
+
+# The port budgets count from the registers' mean clock arrival, so the constraints follow the extraction
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
 report_stage_timing $out/reports/eco_before.rpt "routed, extracted, before the ECO"
 
 # THRESHOLD SWAPS
@@ -39,7 +41,8 @@ proc cell_states {block} {
 }
 set before [cell_states $block]
 
-# Each pass moves every RVT or LVT cell on a failing setup path one flavour faster (R to L, L to SL).
+# Each pass moves every RVT or LVT cell on a failing setup path one flavour faster (R to L, L to SL), except
+# cells on a path within the hold margin.
 # repair_timing's own threshold swap crashed on the routed top, in the global router's callback
 # (grt::GlobalRouter::addDirtyNet) that it leaves on the database.
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
@@ -60,6 +63,16 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
   set changed 0
   dict for {name inst} $candidates {
+    set near_hold 0
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $route_hold_margin} {
+        set near_hold 1
+      }
+    }
+    if {$near_hold} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     foreach {from to} $faster {
       if {[string match *$from $master]} {
@@ -83,4 +96,12 @@ if {[cell_states $block] ne $before} {
 }
 
 report_stage_timing $out/reports/eco.rpt "routed, extracted, after the ECO"
-write_db $out/eco.odb
+
+# SWAP LIST
+# Extraction drops the router's patch wires from the database in memory, so the swaps are listed here and
+# made on the routed database in a session of its own (flow/eco_apply.tcl).
+set handle [open $out/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  puts $handle "[$inst getName] [[$inst getMaster] getName]"
+}
+close $handle

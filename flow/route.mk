@@ -75,8 +75,9 @@ top-route: top-groute
 
 # Setup on the extracted route is repaired by threshold swaps, which keep every wire
 top-eco: top-route
-	@$(STAGE) eco $(TOP) --outputs $(TOP)/eco.odb --inputs $(TOP)/route.odb $(TOP_BACK_END) flow/eco.tcl -- \
-	  env $(TOP_ENV) openroad -exit -no_init flow/eco.tcl
+	@$(STAGE) eco $(TOP) --outputs $(TOP)/eco.odb --inputs $(TOP)/route.odb $(TOP_BACK_END) flow/eco.tcl \
+	  flow/eco_apply.tcl -- \
+	  env $(TOP_ENV) sh -c 'openroad -exit -no_init flow/eco.tcl && openroad -exit -no_init flow/eco_apply.tcl'
 	@head -n 3 $(TOP)/reports/eco_before.rpt; head -n 3 $(TOP)/reports/eco.rpt
 
 top-final: top-eco
