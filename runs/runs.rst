@@ -421,6 +421,16 @@ overflow and DRC are first measured after the clock tree and routing.
      - 0
      - n/r
      - n/r
+   * - T2
+     - top
+     - sign-off FAIL
+     - -59.3
+     - n/r
+     - -24.8
+     - \-
+     - 39,009
+     - 42,914 (placed)
+     - 6,194
 
 n/r: not recorded by that run.
 
@@ -515,6 +525,10 @@ n/r: not recorded by that run.
   D5: the same route without the bound, no violation after seven iterations in 41 minutes, and the top's
   first routed layout. Both miss setup on port paths into the fill unit's request queue, whose registers
   are clocked 75 ps before the mean that the port budgets count from (record *Top clock tree and routing*).
+- T2: the top's whole sign-off run on D5, recorded in ``runs/signoff.csv``. Hold is the worst over the
+  corners (slow, -24.8 ps); DRC is the deck's count on 305 of 1,521 windows, most of it from the router's
+  patch wires, which the ECO stage had lost. F2: flat timing of both levels on T2's extraction (func slow
+  setup -56.2 ps, fast hold -5.9 ps). Both in the record *Top clock tree and routing*.
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -526,4 +540,4 @@ Records
 - *Pending queue depth* (synthesis)
 - *Bench bring-up* (bench and mutants)
 - *Bank: routed layouts and whole sign-off runs* (R3 to R5; R6 in the list above)
-- *Top clock tree and routing* (P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1, F1)
+- *Top clock tree and routing* (P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1, T2, F1, F2)

@@ -19,3 +19,26 @@ atg_bank,setup_slack_ns,0.013866
 atg_bank,synth_cells,22033
 atg_bank,timed_endpoints,20022
 atg_bank,wire_length_um,160585
+atg_top,bench_cycles,4417
+atg_top,bench_hit_latency_max,11
+atg_top,bench_hit_latency_min,11
+atg_top,bench_random_translations_per_cycle,2.694
+atg_top,bench_response_latency_max,9
+atg_top,bench_response_latency_min,9
+atg_top,bench_responses_per_cycle,4
+atg_top,bench_translations_per_cycle,4
+atg_top,cell_area_um2,6194.01
+atg_top,core_area_um2,148425
+atg_top,die_area_um2,150209
+atg_top,excepted_endpoints,8
+atg_top,exceptions,6
+atg_top,hit_latency_spread,0
+atg_top,hold_slack_ns,-0.024767
+atg_top,max_delays_ns,0.941
+atg_top,period_ns,0.941
+atg_top,power_mw,18.7881
+atg_top,response_latency_spread,0
+atg_top,setup_slack_ns,-0.05928
+atg_top,synth_cells,29320
+atg_top,timed_endpoints,30248
+atg_top,wire_length_um,785940

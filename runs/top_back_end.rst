@@ -1,7 +1,7 @@
 Top clock tree and routing
 ==========================
 
-Runs P10 to P14, C1 to C8, G1 to G7 and D1 to D5: ``atg_top`` with the bank of run R4 (R5 and R6 give
+Runs P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1, T2, F1 and F2: ``atg_top`` with the bank of run R4 (R5 and R6 give
 the same views), from placement to the routed layout. Timing is the flow's own: setup at the slow corner and hold at the fast one, in ``func``.
 
 Clock tree on the first spine (C1, C2)
@@ -541,3 +541,76 @@ swapped 234 cells as on D4, and the final stage read, on the flow's extraction:
 The worst paths are D4's port paths. The ECO's swaps also sped up short paths: fast hold fell from -1.1 to
 -5.9 ps (``fill_req_valid`` into ``u_fill_unit.u_request_fifo.data[1][21]``), since the loop does not
 check the hold slack of the cells that it swaps.
+
+Whole sign-off run on the routed top (T2)
+-----------------------------------------
+
+``signoff run signoff/atg_top.toml -j 13 --record`` judged D5's layout (44 minutes). It ended::
+
+    SIGNOFF FAIL atg_top (not signed off): 15 passed; failed: power, ir, corners, parasitics, sdc,
+    constrained, exceptions, levels, record; open: routing, drc, lvs, slack, clocks, electrical
+
+Seven of the failures are pending rows that T1 had needed and that nothing fails under any more: power
+(18.8 mW), IR drop (0.88% of the supply, against the top's 2.25%), corners, parasitics, constraints,
+exceptions and the record, which this run wrote first. ``levels`` failed because no run of the bank's own
+on this machine had judged its GDS. The misses, each now a pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T2
+     - Cause
+   * - slack
+     - setup -59.3 ps (43 endpoints), hold -24.8 ps slow, -6.0 ps fast
+     - port-register clock arrival (below)
+   * - clocks
+     - port skew 64.0 ps against 47.05 ps, 50 of 1,330 port registers
+     - the tree balances group means only
+   * - electrical
+     - 62 pins over 320 ps, worst 428 ps
+     - wires across the spine into the channel buffers
+   * - lvs
+     - 8 shorts, 6 shapes missing from the GDS
+     - one tie net for three bank outputs; GDS shapes not read yet
+   * - routing, drc
+     - Min_Area on M2 24,266; V1.M2.EN.2 35,811
+     - patch wires lost in the ECO (below)
+
+The routing check's note named the cause of most of its and the deck's markers::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The final stage writes its database before extraction, but the ECO stage wrote ``eco.odb`` after its own.
+The ECO now lists its swaps, and a second session makes them on the routed database and writes
+``eco.odb`` from that.
+
+The eight shorts join ``bank_req_out_data`` bits 59, 60 and 61 of each bank. The bank drives those three
+constant outputs from one tie cell, so its abstract has three pins on one net and the top's three nets meet
+inside every bank. The cure is a tie cell for each output in the bank, which needs the bank routed and
+signed off again.
+
+Two smaller changes went into the ECO with that fix. Its swaps now skip cells on a path within 10 ps of a
+hold miss, since on D5 they had taken fast hold from -1.1 to -5.9 ps. It also reads the constraints after
+extraction, so that the port budgets count from the extracted clock arrival, as in sign-off.
+
+Flat timing (F2)
+----------------
+
+``make check-flat`` timed both final netlists in sta with the command's extraction of T2 under the top and
+of the bank (a ``--only parasitics`` run of the bank) under each instance::
+
+    FLAT func slow: setup WNS -56.2 ps, TNS -1786.2 ps; hold WNS -23.8 ps, TNS -23.8 ps; 96711 endpoints; FAIL
+    FLAT func fast: setup WNS 76.5 ps, TNS 0.0 ps; hold WNS -5.9 ps, TNS -24.4 ps; 96711 endpoints; FAIL
+    FLAT shift slow: setup WNS 1569.2 ps, TNS 0.0 ps; hold WNS -20.7 ps, TNS -20.7 ps; 96713 endpoints; FAIL
+    FLAT shift fast: setup WNS 1901.3 ps, TNS 0.0 ps; hold WNS -5.9 ps, TNS -24.4 ps; 96713 endpoints; FAIL
+
+The worst paths are T2's port paths; F1's miss into banks 4 and 7 (-123.8 ps, behind an 859 ps slew) is
+gone with the pin slew limit. Every line also fails on the eight tie-driven bank nets without parasitics.
+
+Targets
+-------
+
+``scripts/check_targets.py`` on D5 and the bank passed 22 of 23 rows (SLVT 7.8% of the top's cells and
+16.4% over the gateway, outline 1.009:1, channels 11.98 um, the bench figures). It failed the port-register
+skew across both levels: 72 ps from the mean (port registers at 471 to 598 ps, mean 543 ps).

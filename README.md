@@ -8,19 +8,17 @@ and placed eight times) sit in two rows around a horizontal spine that holds the
 and remap at the west end, egress at the east end, crossbars along the spine, fill unit and AXI4-Lite control
 in the middle. Each bank holds a 4-way, 256-set window table in two 256x128 SRAMs and a 128x64 reverse map.
 
-![Top: eight banks, four R0 below the 76 um spine and four MX above it, with the power grid](doc/atg_top_g3.png)
+![Top: eight banks, four R0 below the 76 um spine and four MX above it, routed, with the power grid](doc/atg_top_routed.png)
 
-The picture shows the top of run G3 (see `runs/runs.rst`): placed, with its clock tree, global route and
-fill, not routed in detail. It was drawn by `flow/image.tcl` from that run's final-stage database.
+The picture shows the routed top of run D5 (see `runs/runs.rst`), drawn by `flow/image.tcl` from its
+final-stage database.
 
-**Status: the bank is signed off; the top is not.** `signoff run signoff/atg_bank.toml` passes all 27
-checks (runs R5 and R6, recorded in `runs/signoff.csv`). The top's whole sign-off run so far judged a
-globally routed layout (run T1); what fails is in `signoff/pending`, and what is open is listed below.
-The second detailed route of the top (run D2, after the cells were spread) cut the router's count from
-16,841 after its first iteration to 3,918 and 2,897 after the next two, but had not converged when this
-pass ended. The top has since been placed again with a slew limit on the bank pins (runs P14 and C5), and
-its global route with the clock branches below gates on the default rule has no overflow (G6). Its third
-detailed route (D3) was lost with the machine it ran on before its first iteration ended.
+**Status: the bank is signed off; the top is routed but not signed off.** `signoff run
+signoff/atg_bank.toml` passes all its checks (runs R5 to R8, recorded in `runs/signoff.csv`). The top
+routes with no violation (run D5), and its whole sign-off run on that layout (run T2) failed on port-path
+timing and port-register skew, slew at the channel buffers, eight shorts through the banks' tie-driven
+outputs, and the router's patch wires, which the ECO stage lost and now keeps. What fails is in
+`signoff/pending`, and what is open is listed below.
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -39,9 +37,9 @@ views are typical-only, with a 10% derate.
 |---|---|---|---|
 | Core clock, bank | 941 ps | setup slack +13.9 ps, signed off | R5 |
 | Hold, bank | no violation | +4.4 ps, signed off | R5 |
-| Core clock, top | 941 ps | -75.2 ps at global route after repair (lane 3 ingress queue); not judged by sign-off (no detailed route) | G6 |
-| Hold, top | no violation | -18.3 ps at the fast corner at global route after repair (`maint_bus_tag[15]`) | G6 |
-| Flat timing, both levels | no violation | func slow -123.8 ps (bank 4 and 7 inputs, behind an 859 ps slew at the bank pin), fast hold +4.7 ps; shift slow -467.0 ps (a pin-to-pin path, since removed in the RTL); the top on global-route parasitics | F1 |
+| Core clock, top | 941 ps | setup slack -59.3 ps on port paths into the fill unit (43 endpoints) | T2 |
+| Hold, top | no violation | -24.8 ps at the slow corner, -6.0 ps at the fast one (`scan_in[35]` into `u_control.event_set[47]`) | T2 |
+| Flat timing, both levels | no violation | func slow -56.2 ps, fast hold -5.9 ps; shift slow hold -20.7 ps; the top on its extraction | F2 |
 | Translations per cycle, sustained | at least 3.96 | 4.000 | bench `workload` |
 | Responses per cycle, sustained | at least 3.96 | 4.000 | bench `workload` |
 | Request hit latency | at most 11, equal for every bank | 11 for every bank | bench `workload` |
@@ -49,45 +47,35 @@ views are typical-only, with a 10% derate.
 | Translations per cycle, uniform random banks | reported | 2.694 | bench `random_banks` |
 | Partition utilisation | 54% | 53.4% at placement | R4 |
 | Top outline | 1:1 to 1.3:1 | 385.8 x 389.3 um die, 1.009:1 | P13 |
-| Channels between partitions | at most 12 um, plain | 11.976 um, no cells | P13 |
-| SLVT share | at most 25% of cells | bank 18.2%, top 8.6% at placement | R5, P13 |
-| Cells | about 22,000 a bank, 18,000 at the top | 22,033 a bank at synthesis; 32,454 at the top after placement | R5, P13 |
-| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.58% on each rail; top not judged (no extraction) | R5, T1 |
-| Skew at port registers | at most 47 ps | bank 13.2 ps; top not judged (no extraction) | R5, T1 |
-| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | bank routed clean on M1-M6; top globally routed on M2-M7, detailed route unfinished | R5, G4, D2 |
+| Channels between partitions | at most 12 um, plain | 11.98 um, no cells | D5 |
+| SLVT share | at most 25% of cells | bank 18.2%, top 7.8%, 16.4% over the gateway | R5, D5 |
+| Cells | about 22,000 a bank, 18,000 at the top | 22,033 a bank at synthesis; 42,914 placed at the top after routing, as sign-off counts them | R5, T2 |
+| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.58% on each rail; top 0.88% from 339 bump feed points | R5, T2 |
+| Skew at port registers | at most 47 ps | bank 13.2 ps; top 64.0 ps (50 of 1,330 port registers over); 72 ps across both levels | R5, T2 |
+| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | both routed with no router violation on their layers | R5, D5 |
 | Mutants, top draw | 85% overall, 70% in control | 100% and 80% (30 of 30, 16 of 20; the four survivors change no defined output) | *Bench bring-up* |
 | Mutants, bank draw | 85% overall, 70% in control | 28 of 30 and 19 of 20 (survivors 8, 20 and 99) | *Bench bring-up* |
-| Coverage | 90% of lines and branches | passed at both levels | R5, T1 |
+| Coverage | 90% of lines and branches | passed at both levels (top 99.8% of lines, 99.3% of branches) | R5, T2 |
 
 ## What is open
 
-- The top's global route with the slew limit (G6) reads setup -75.2 ps and fast hold -18.3 ps after repair.
-  The setup repair had reached +8.2 ps before the hold repair and the last legalisation and incremental
-  route, so the loss comes from those steps; its cause has not been read yet.
-- The top's detailed route is bounded at two iterations (run D3 was lost with its machine, so the bound
-  has not been tried). The second detailed route (run D2) had not converged after 3 hours 50 minutes at 14 threads and was
-  stopped: 16,841 violations after its first iteration, 3,918 and 2,897 after the next two, and 1,203 at
-  80% of the fourth, most of them end-of-line keep-out on M2. Without it the top has no extraction, so its timing, clocks, electrical
-  rules, IR drop, power, routing, LVS and DRC have not been judged by the sign-off command
-  (`signoff/pending`). Where the remaining violations lie has not been mapped; the route now writes its
-  markers after every iteration.
-- The bank's timing views carry no slew limit on their pins, and their setup and hold checks do not depend
-  on the input slew. The top's repair therefore leaves long spine wires ending in slow edges at the bank
-  pins (651 ps at `u_bank_0/maint_perm[2]` on placement parasitics of G4, 859 ps behind F1's worst path),
-  which only flat timing sees. The top's constraints now hold every pin to 320 ps (commit 2154f94), but the
-  top has been placed, given its tree and routed globally with it (P14, C5, G6); the top's other figures
-  here come from the constraints before it.
-- Flat timing (run F1) is from the globally routed G3: func slow -123.8 ps into banks 4 and 7 (the slew
-  above), and eight bank nets driven by tie cells carry no parasitics in the bank's extraction. The shift
-  miss of F1 was a pin-to-pin path through the reset bypass and is gone from the RTL.
-- Setup at the top's global route reads -18.4 ps (G4). The ECO stage after the route repairs setup by
-  threshold swaps only, since the router here cannot route a few changed nets alone (it laid new wires
-  over the old ones on a test copy of the bank); hold buffers or slew repair need a full route.
-- The top's clock tree puts its own `core_clk` registers at 264 to 541 ps of insertion at the slow corner
-  (277 ps of skew, C4); the sign-off limit of 47 ps applies to registers on port paths, which have not been
-  measured on a routed top.
-- The targets script's port-register skew now reads the extraction and the routed bank views (on an
-  earlier database every bank pin read the same arrival); it has not run on a routed top.
+- Port registers of the top miss the 47 ps skew limit (64.0 ps, 50 of 1,330, run T2), and with them the
+  port budgets: setup -59.3 ps from `fill_req_ready` into `u_fill_unit.u_request_fifo`, whose registers are
+  clocked 75 ps before the mean, and hold -24.8 ps from `scan_in[35]` into a register clocked 111 ps after
+  it. The tree stage balances the mean arrival of each register group, not the port registers among
+  themselves; the fix belongs in that stage and reruns the top from the tree on.
+- 62 pins of the top break the 320 ps slew limit (worst 428 ps at `channel_mouth9115326`), at the ends of
+  wires across the spine into the channel buffers (run T2).
+- LVS finds eight shorts, one in each bank, between `bank_req_out_data` bits 59, 60 and 61: the bank drives
+  those constant outputs from one tie net. The cure is a tie cell for each output in the bank, which needs
+  the bank routed and signed off again. Six M2 shapes of the top's database were missing from its GDS in
+  T2; their cause has not been read.
+- T2's routing and DRC markers came mostly from the router's patch wires, which the ECO stage dropped by
+  writing its database after extraction. The ECO now makes its swaps on the routed database; the layout
+  built that way has not been judged by the whole sign-off run yet.
+- The ECO's threshold swaps found no cell left to swap on the worst port paths, which are SLVT already.
+- Eight tie-driven bank nets have no parasitics in the bank's extraction, so every flat-timing line fails on
+  them (run F2).
 - The bank's mutant draw left survivors 8, 20, 23, 29 and 99 (R5 to R7). The bench now kills 23 and 29.
   8, 20 and 99 change no output of the top, as the record *Bench bring-up* explains. 20 changes an idle
   bank output that the plan's section *Resets* holds at zero, which only a bank-level bench would see, and
