@@ -525,6 +525,9 @@ n/r: not recorded by that run.
   D5: the same route without the bound, no violation after seven iterations in 41 minutes, and the top's
   first routed layout. Both miss setup on port paths into the fill unit's request queue, whose registers
   are clocked 75 ps before the mean that the port budgets count from (record *Top clock tree and routing*).
+- R8: the bank's whole sign-off run on the third machine's rebuild (not recorded with ``--record``):
+  SIGNOFF PASS, 28 checks passed, setup +13.9 ps and hold +4.4 ps, mutant survivors 8, 20 and 99, as in R7.
+  The top's ``levels`` check reads this run.
 - T2: the top's whole sign-off run on D5, recorded in ``runs/signoff.csv``. Hold is the worst over the
   corners (slow, -24.8 ps); DRC is the deck's count on 305 of 1,521 windows, most of it from the router's
   patch wires, which the ECO stage had lost. F2: flat timing of both levels on T2's extraction (func slow
