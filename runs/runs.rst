@@ -431,6 +431,16 @@ overflow and DRC are first measured after the clock tree and routing.
      - 39,009
      - 42,914 (placed)
      - 6,194
+   * - T3
+     - top
+     - sign-off FAIL
+     - -59.4
+     - n/r
+     - -24.8
+     - \-
+     - n/r
+     - n/r
+     - n/r
 
 n/r: not recorded by that run.
 
@@ -532,6 +542,9 @@ n/r: not recorded by that run.
   corners (slow, -24.8 ps); DRC is the deck's count on 305 of 1,521 windows, most of it from the router's
   patch wires, which the ECO stage had lost. F2: flat timing of both levels on T2's extraction (func slow
   setup -56.2 ps, fast hold -5.9 ps). Both in the record *Top clock tree and routing*.
+- T3: the top's whole sign-off run again after the ECO stage was changed to keep the router's patch wires,
+  and after R8. Routing and the GDS check pass; IR drop fails at 2.74% now that the banks' own power counts
+  (record *Top clock tree and routing*).
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -543,4 +556,4 @@ Records
 - *Pending queue depth* (synthesis)
 - *Bench bring-up* (bench and mutants)
 - *Bank: routed layouts and whole sign-off runs* (R3 to R5; R6 in the list above)
-- *Top clock tree and routing* (P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1, T2, F1, F2)
+- *Top clock tree and routing* (P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1 to T3, F1, F2)

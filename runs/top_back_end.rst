@@ -1,7 +1,7 @@
 Top clock tree and routing
 ==========================
 
-Runs P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1, T2, F1 and F2: ``atg_top`` with the bank of run R4 (R5 and R6 give
+Runs P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1 to T3, F1 and F2: ``atg_top`` with the bank of run R4 (R5 and R6 give
 the same views), from placement to the routed layout. Timing is the flow's own: setup at the slow corner and hold at the fast one, in ``func``.
 
 Clock tree on the first spine (C1, C2)
@@ -614,3 +614,24 @@ Targets
 ``scripts/check_targets.py`` on D5 and the bank passed 22 of 23 rows (SLVT 7.8% of the top's cells and
 16.4% over the gateway, outline 1.009:1, channels 11.98 um, the bench figures). It failed the port-register
 skew across both levels: 72 ps from the mean (port registers at 471 to 598 ps, mean 543 ps).
+
+Whole sign-off run with the patch wires kept (T3)
+-------------------------------------------------
+
+The ECO stage was run again with its swaps made on the routed database (178 cells), followed by the final
+stage, the GDS and the views, and ``signoff run signoff/atg_top.toml -j 10 --record`` judged the result
+after the bank's own run R8. Routing now passes, the GDS check finds no shape of the database missing (T2
+had missed six on M2, so they too came with the patches), and LVS is down to the eight shorts through the
+banks' tie net. Timing is T2's within 0.1 ps: setup -59.4 ps on 48 endpoints, hold -24.8 ps slow and
+-6.0 ps fast, the fast-corner misses down from 9 to 6 endpoints with the ECO's hold guard.
+
+IR drop fails in T3 where it passed in T2::
+
+    FAIL  ir           0 of 2 items passed, 1235 s
+            fail drop/VDD: 2.7426 % (at most 2.25), 19.2 mV at u_bank_0 (48.228, 80.877)
+            fail drop/VSS: 2.782 % (at most 2.25), 19.5 mV at u_bank_0 (48.228, 80.493)
+
+T2 ran before the bank had a run of its own on this machine, so the banks drew only what their views state,
+which is nothing. With R8 in place every bank counts with the 29.3 mW of its own run, and the worst drop
+lies inside ``u_bank_0``. T2's 0.88% is therefore not a figure of the top; T3's 2.74% is, and it has its
+pending row. The grid's share between the levels and the bumps' feed points have not been revisited yet.

@@ -15,10 +15,10 @@ final-stage database.
 
 **Status: the bank is signed off; the top is routed but not signed off.** `signoff run
 signoff/atg_bank.toml` passes all its checks (runs R5 to R8, recorded in `runs/signoff.csv`). The top
-routes with no violation (run D5), and its whole sign-off run on that layout (run T2) failed on port-path
-timing and port-register skew, slew at the channel buffers, eight shorts through the banks' tie-driven
-outputs, and the router's patch wires, which the ECO stage lost and now keeps. What fails is in
-`signoff/pending`, and what is open is listed below.
+routes with no violation (run D5). Its latest whole sign-off run (T3) fails on port-path timing and
+port-register skew, slew at the channel buffers, eight shorts through the banks' tie-driven outputs and
+static IR drop with the banks' own power counted. What fails is in `signoff/pending`, and what is open is
+listed below.
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -37,8 +37,8 @@ views are typical-only, with a 10% derate.
 |---|---|---|---|
 | Core clock, bank | 941 ps | setup slack +13.9 ps, signed off | R5 |
 | Hold, bank | no violation | +4.4 ps, signed off | R5 |
-| Core clock, top | 941 ps | setup slack -59.3 ps on port paths into the fill unit (43 endpoints) | T2 |
-| Hold, top | no violation | -24.8 ps at the slow corner, -6.0 ps at the fast one (`scan_in[35]` into `u_control.event_set[47]`) | T2 |
+| Core clock, top | 941 ps | setup slack -59.4 ps on port paths into the fill unit (48 endpoints) | T3 |
+| Hold, top | no violation | -24.8 ps at the slow corner, -6.0 ps at the fast one (`scan_in[35]` into `u_control.event_set[47]`) | T3 |
 | Flat timing, both levels | no violation | func slow -56.2 ps, fast hold -5.9 ps; shift slow hold -20.7 ps; the top on its extraction | F2 |
 | Translations per cycle, sustained | at least 3.96 | 4.000 | bench `workload` |
 | Responses per cycle, sustained | at least 3.96 | 4.000 | bench `workload` |
@@ -50,8 +50,8 @@ views are typical-only, with a 10% derate.
 | Channels between partitions | at most 12 um, plain | 11.98 um, no cells | D5 |
 | SLVT share | at most 25% of cells | bank 18.2%, top 7.8%, 16.4% over the gateway | R5, D5 |
 | Cells | about 22,000 a bank, 18,000 at the top | 22,033 a bank at synthesis; 42,914 placed at the top after routing, as sign-off counts them | R5, T2 |
-| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.58% on each rail; top 0.88% from 339 bump feed points | R5, T2 |
-| Skew at port registers | at most 47 ps | bank 13.2 ps; top 64.0 ps (50 of 1,330 port registers over); 72 ps across both levels | R5, T2 |
+| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.58% on each rail; top 2.74% (VDD) and 2.78% (VSS) with each bank at 29.3 mW, worst inside `u_bank_0` | R5, T3 |
+| Skew at port registers | at most 47 ps | bank 13.2 ps; top 64.0 ps (50 of 1,330 port registers over); 72 ps across both levels | R5, T3 |
 | Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | both routed with no router violation on their layers | R5, D5 |
 | Mutants, top draw | 85% overall, 70% in control | 100% and 80% (30 of 30, 16 of 20; the four survivors change no defined output) | *Bench bring-up* |
 | Mutants, bank draw | 85% overall, 70% in control | 28 of 30 and 19 of 20 (survivors 8, 20 and 99) | *Bench bring-up* |
@@ -59,8 +59,8 @@ views are typical-only, with a 10% derate.
 
 ## What is open
 
-- Port registers of the top miss the 47 ps skew limit (64.0 ps, 50 of 1,330, run T2), and with them the
-  port budgets: setup -59.3 ps from `fill_req_ready` into `u_fill_unit.u_request_fifo`, whose registers are
+- Port registers of the top miss the 47 ps skew limit (64.0 ps, 50 of 1,330, runs T2 and T3), and with them the
+  port budgets: setup -59.4 ps from `fill_req_ready` into `u_fill_unit.u_request_fifo`, whose registers are
   clocked 75 ps before the mean, and hold -24.8 ps from `scan_in[35]` into a register clocked 111 ps after
   it. The tree stage balances the mean arrival of each register group, not the port registers among
   themselves; the fix belongs in that stage and reruns the top from the tree on.
@@ -68,11 +68,13 @@ views are typical-only, with a 10% derate.
   wires across the spine into the channel buffers (run T2).
 - LVS finds eight shorts, one in each bank, between `bank_req_out_data` bits 59, 60 and 61: the bank drives
   those constant outputs from one tie net. The cure is a tie cell for each output in the bank, which needs
-  the bank routed and signed off again. Six M2 shapes of the top's database were missing from its GDS in
-  T2; their cause has not been read.
-- T2's routing and DRC markers came mostly from the router's patch wires, which the ECO stage dropped by
-  writing its database after extraction. The ECO now makes its swaps on the routed database; the layout
-  built that way has not been judged by the whole sign-off run yet.
+  the bank routed and signed off again.
+- Static IR drop at the top is 2.74% against 2.25% once every bank counts with the 29.3 mW of its own run
+  (T3; T2's 0.88% left the banks' power out). The worst point lies inside `u_bank_0`; the split of the drop
+  between the levels and the feed points have not been revisited.
+- The ECO stage had dropped the router's patch wires by writing its database after extraction (T2: 24,266
+  Min_Area markers on M2 and most of the deck's markers). It now makes its swaps on the routed database,
+  and T3's routing and GDS checks pass.
 - The ECO's threshold swaps found no cell left to swap on the worst port paths, which are SLVT already.
 - Eight tie-driven bank nets have no parasitics in the bank's extraction, so every flat-timing line fails on
   them (run F2).
