@@ -543,7 +543,8 @@ n/r: not recorded by that run.
   patch wires, which the ECO stage had lost. F2: flat timing of both levels on T2's extraction (func slow
   setup -56.2 ps, fast hold -5.9 ps). Both in the record *Top clock tree and routing*.
 - T3: the top's whole sign-off run again after the ECO stage was changed to keep the router's patch wires,
-  and after R8. Routing and the GDS check pass; IR drop fails at 2.74% now that the banks' own power counts
+  and after R8: 22 checks passed, DRC clean on the deck's 305 windows, routing and the GDS check pass; IR
+  drop fails at 2.74% now that the banks' own power counts
   (record *Top clock tree and routing*).
 
 Bench runs are in the record *Bench bring-up*.

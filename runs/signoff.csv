@@ -36,9 +36,9 @@ atg_top,hit_latency_spread,0
 atg_top,hold_slack_ns,-0.024767
 atg_top,max_delays_ns,0.941
 atg_top,period_ns,0.941
-atg_top,power_mw,18.7881
+atg_top,power_mw,253.193
 atg_top,response_latency_spread,0
-atg_top,setup_slack_ns,-0.05928
+atg_top,setup_slack_ns,-0.059356
 atg_top,synth_cells,29320
 atg_top,timed_endpoints,30248
 atg_top,wire_length_um,785940

@@ -15,7 +15,7 @@ final-stage database.
 
 **Status: the bank is signed off; the top is routed but not signed off.** `signoff run
 signoff/atg_bank.toml` passes all its checks (runs R5 to R8, recorded in `runs/signoff.csv`). The top
-routes with no violation (run D5). Its latest whole sign-off run (T3) fails on port-path timing and
+routes with no violation (run D5). Its latest whole sign-off run (T3) passes 22 checks, DRC and routing among them, and fails on port-path timing and
 port-register skew, slew at the channel buffers, eight shorts through the banks' tie-driven outputs and
 static IR drop with the banks' own power counted. What fails is in `signoff/pending`, and what is open is
 listed below.
