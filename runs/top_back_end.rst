@@ -591,7 +591,7 @@ inside every bank. The cure is a tie cell for each output in the bank, which nee
 signed off again.
 
 On the rebuilt layout the loop printed a setup WNS of -640.3 ps after its second pass and -59.2 ps after
-the third, in both runs of the stage; the final figures agree with sign-off's, but the transient reading
+the third, in both runs of the changed stage (not with the constraints read before extraction); the final figures agree with sign-off's, but the transient reading
 has not been explained. Two smaller changes went into the ECO with that fix. Its swaps now skip cells on a path within 10 ps of a
 hold miss, since on D5 they had taken fast hold from -1.1 to -5.9 ps. It also reads the constraints after
 extraction, so that the port budgets count from the extracted clock arrival, as in sign-off.
