@@ -70,8 +70,9 @@ views are typical-only, with a 10% derate.
   those constant outputs from one tie net. The cure is a tie cell for each output in the bank, which needs
   the bank routed and signed off again.
 - Static IR drop at the top is 2.74% against 2.25% once every bank counts with the 29.3 mW of its own run
-  (T3; T2's 0.88% left the banks' power out). The worst point lies inside `u_bank_0`; the split of the drop
-  between the levels and the feed points have not been revisited.
+  (T3; T2's 0.88% left the banks' power out). The eight worst points are the banks, each read at one node at
+  its centre; the top's own cells see at most 1.44%. How the command spreads a bank's current over its M6
+  supply pins has not been read, and the feed points have not been revisited.
 - The ECO stage had dropped the router's patch wires by writing its database after extraction (T2: 24,266
   Min_Area markers on M2 and most of the deck's markers). It now makes its swaps on the routed database,
   and T3's routing and GDS checks pass.
