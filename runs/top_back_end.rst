@@ -637,7 +637,7 @@ T2 ran before the bank had a run of its own on this machine, so the banks drew o
 which is nothing. With R8 in place every bank counts with the 29.3 mW of its own run, and the worst drop
 lies inside ``u_bank_0``. T2's 0.88% is therefore not a figure of the top; T3's 2.74% is, and it has its
 pending row. In its voltage map each bank appears once, as one M1 node at its centre (19.2 mV at
-``u_bank_0``, 12.0 mV at ``u_bank_7``), while the worst of the top's own cells reads 10.1 mV (1.44%, the
+``u_bank_0``, 11.9 mV at ``u_bank_7``), while the worst of the top's own cells reads 10.1 mV (1.44%, the
 core clock's port buffer). The bank's abstract carries 29 M6 straps for each supply; whether the command
 spreads a bank's current over them or sinks it at that one node has not been read. The grid's share between
 the levels and the bumps' feed points have not been revisited yet.
