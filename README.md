@@ -67,8 +67,9 @@ views are typical-only, with a 10% derate.
 - 62 pins of the top break the 320 ps slew limit (worst 428 ps at `channel_mouth9115326`), at the ends of
   wires across the spine into the channel buffers (run T2).
 - LVS finds eight shorts, one in each bank, between `bank_req_out_data` bits 59, 60 and 61: the bank drives
-  those constant outputs from one tie net. The cure is a tie cell for each output in the bank, which needs
-  the bank routed and signed off again.
+  those constant outputs from one tie net. Synthesis maps constants with `hilomap -singleton`, so one TIELO
+  cell (`_37878_`) drives all three ports. The cure is a tie cell for each output port, which changes both
+  levels' netlists and needs the bank and the top built and signed off again.
 - Static IR drop at the top is 2.74% against 2.25% once every bank counts with the 29.3 mW of its own run
   (T3; T2's 0.88% left the banks' power out). The eight worst points are the banks, each read at one node at
   its centre; the top's own cells see at most 1.44%. How the command spreads a bank's current over its M6
