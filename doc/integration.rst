@@ -401,8 +401,9 @@ The following figures are estimates and must be treated as such in chip sign-off
 Hand-off views
 --------------
 
-``make handoff`` collects these views under ``build/handoff`` with a list of their checksums. None of them
-is kept in the repository.
+``make handoff`` collects these views under ``build/handoff`` with a list of their checksums
+(``MANIFEST.sha256``) and reads each one back (``build/handoff/readback``). None of them is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -413,13 +414,23 @@ is kept in the repository.
    * - GDS
      - ``atg_top`` with the eight placed banks.
    * - LEF
-     - Abstract of ``atg_top``.
+     - Abstracts of ``atg_top`` and of ``atg_bank``.
    * - Liberty
-     - Timing models of ``atg_top`` at the slow, typical and fast corners.
+     - Timing models of both levels at the slow, typical and fast corners, each written in a session of its
+       own with one corner loaded, from the constraints without a driving cell.
    * - Verilog
      - Netlists of both levels with scan stitched. The bank's netlist serves every ``u_bank_*`` instance.
    * - SPEF
-     - Extracted parasitics of both levels.
+     - The sign-off command's extraction of both levels, one file per corner (SS, TT, FF). The command
+       extracts once, so the three files of a level hold the same parasitics.
    * - SDC
-     - Constraints of ``atg_top`` for the ``func`` and ``shift`` modes, and the ``func`` constraints with
-       every port budget resolved against the layout.
+     - Constraints of both levels for ``func`` and ``shift`` as the project writes them
+       (``LEVEL.MODE.sdc``; their port budgets source the sign-off command's clock-arrival helper), and the
+       same constraints written back by the timer with every budget resolved against the routed layout at
+       the slow corner (``LEVEL.MODE.resolved.sdc``). The resolved files source nothing; they name one
+       register's clock pin as each budget's reference, so they serve with the netlist, not with the
+       abstract, whose Liberty carries the block's clock latency itself.
+
+The read-back loads each LEF into a fresh database, each Liberty at its corner under a harness with the
+level's ports in both modes, and each netlist with its SS extraction and its resolved constraints in both
+modes. A resolved file that still sources a file fails it.

@@ -18,7 +18,6 @@ for level in atg_top atg_bank; do
   sources+=" $(printf "$signoff/parasitics/%s.spef " SS TT FF)"
   sources+=" $(printf "constraints/$level.%s.sdc " func shift)"
 done
-sources+=" $top/views/atg_top.func.resolved.sdc $bank/views/atg_bank.func.resolved.sdc"
 missing=0
 for file in $sources; do
   [ -s "$file" ] || { echo "handoff: $file is missing or empty"; missing=1; }
@@ -40,7 +39,7 @@ cp "$top/final.gds" "$package/atg_top.gds"
 for level in atg_top atg_bank; do
   folder=$([ $level = atg_top ] && echo "$top" || echo "$bank")
   signoff=$([ $level = atg_top ] && echo "$signoff_top" || echo "$signoff_bank")
-  cp "$folder/views/$level.lef" "$folder/views/$level.func.resolved.sdc" "$package/"
+  cp "$folder/views/$level.lef" "$package/"
   for corner in slow typical fast; do
     cp "$folder/views/$level.$corner.lib" "$package/"
   done
@@ -49,6 +48,14 @@ for level in atg_top atg_bank; do
     cp "$signoff/parasitics/$corner.spef" "$package/$level.$corner.spef"
   done
   cp "constraints/$level.func.sdc" "constraints/$level.shift.sdc" "$package/"
+  # The project's constraints source the sign-off command's clock-arrival helper; these are written back with
+  # every budget resolved against the routed layout at the slow corner, driving cells included.
+  for mode in func shift; do
+    env LEVEL=$level OUT="$folder" MODE=$mode CORNER=SS SDC_OUT="$package/$level.$mode.resolved.sdc" \
+      openroad -exit -no_init -threads 1 scripts/resolve_sdc.tcl > "$folder/logs/resolve_$mode.log" 2>&1 \
+      && grep -q "^RESOLVED " "$folder/logs/resolve_$mode.log" \
+      || { echo "handoff: the $mode constraints of $level were not resolved, see $folder/logs/resolve_$mode.log"; exit 1; }
+  done
 done
 (cd "$package" && sha256sum * > MANIFEST.sha256)
 echo "handoff: $(ls "$package" | wc -l) files in $package"

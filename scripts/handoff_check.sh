@@ -11,6 +11,7 @@ expected="atg_top.gds MANIFEST.sha256"
 for level in $levels; do
   expected+=" $level.lef $level.slow.lib $level.typical.lib $level.fast.lib $level.v"
   expected+=" $level.SS.spef $level.TT.spef $level.FF.spef $level.func.sdc $level.shift.sdc"
+  expected+=" $level.func.resolved.sdc $level.shift.resolved.sdc"
 done
 missing=0
 for file in $expected; do
@@ -45,7 +46,8 @@ for level in $levels; do
 done
 
 # SESSIONS
-# Each LEF into a fresh database, each Liberty at its corner in a session of its own, in both modes
+# Each LEF into a fresh database, each Liberty at its corner in a session of its own, in both modes, and each
+# netlist with its extraction and its resolved constraints
 status=0
 session() {
   local name=$1; shift
@@ -67,6 +69,10 @@ for level in $levels; do
     for mode in func shift; do
       session $level.$corner.$mode VIEW=liberty LEVEL=$level CORNER=$corner MODE=$mode HARNESS="$record/$level.harness.v"
     done
+  done
+  # The resolved constraints were written at the slow corner
+  for mode in func shift; do
+    session $level.netlist.$mode VIEW=netlist LEVEL=$level CORNER=SS MODE=$mode
   done
 done
 

@@ -3,7 +3,7 @@ set package $::env(PACKAGE)
 set view $::env(VIEW)
 set block_views [list $level $package]
 set result "READBACK $view $level"
-if {$view eq "liberty"} { append result " $::env(CORNER) $::env(MODE)" }
+if {$view in {liberty netlist}} { append result " $::env(CORNER) $::env(MODE)" }
 
 # A failed load stops the session with a status of its own, which the calling script reports.
 if {[catch {
@@ -44,6 +44,29 @@ if {$view eq "liberty"} {
   set paths [llength [find_timing_paths -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1]]
   puts [format "%s: %s.%s.lib, %d pins linked, %d paths, worst setup %.1f ps, worst hold %.1f ps" $result $level \
     $corner_name $pins $paths [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# NETLIST
+# The level's netlist with its extraction and its resolved constraints, which must stand without any sourced
+# file. The top's netlist links the bank's Liberty from the package at the same corner.
+if {$view eq "netlist"} {
+  set block_views [expr {$level eq "atg_top" ? [list atg_bank $package] : {}}]
+  source flow/platform.tcl
+  set_thread_count 1
+  source flow/platform_lef.tcl
+  read_verilog $package/$level.v
+  link_design $level
+  read_spef $package/$level.$::env(CORNER).spef
+  set sdc $package/$level.$::env(MODE).resolved.sdc
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line {^\s*source\s} $text]} { error "$sdc sources a file" }
+  read_sdc $sdc
+  if {![llength [all_clocks]]} { error "no clock from $sdc" }
+  set inputs [llength [all_inputs]]
+  puts [format "%s: %s.v with %s.%s.spef and %s, %d inputs, worst setup %.1f ps, worst hold %.1f ps" $result \
+    $level $level $::env(CORNER) [file tail $sdc] $inputs [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
 } message]} {
