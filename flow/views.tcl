@@ -80,15 +80,50 @@ if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $constraints_text -> setup
     ![regexp {set_clock_uncertainty -hold ([0-9.]+)} $constraints_text -> hold_uncertainty]} {
   error "views: no clock uncertainty in constraints/$level.func.sdc"
 }
-set_input_delay -clock core_clk -max 0 $data_inputs
-set_input_delay -clock core_clk -min 0 $data_inputs
+# A port's zero delay goes on the clock of its own budget: the constraints' clock-arrival helper refuses to
+# move a budget with a reference pin to another clock (the top's AXI ports belong to cfg_clk).
+set clock_port_of [dict create]
+foreach clock [all_clocks] {
+  dict set clock_port_of [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]]
+}
+set port_clock [dict create]
+foreach port $data_inputs {
+  foreach clock [all_clocks] {
+    if {![catch {set_input_delay -clock $clock -max 0 $port; set_input_delay -clock $clock -min 0 $port}]} {
+      dict set port_clock [get_full_name $port] [get_name $clock]
+      break
+    }
+  }
+  if {![dict exists $port_clock [get_full_name $port]]} { error "views: no clock takes a delay at [get_full_name $port]" }
+}
+# With one clock every check relates to it. With several, each check relates to the clock of the worst path
+# from the port, over the shorter of the two clocks' periods (the 2:1 crossing of cfg_clk and core_clk is
+# synchronous, with rising edges together).
+proc worst_target {port side} {
+  set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+  if {![llength $ends]} { return "" }
+  return [get_name [[lindex $ends 0] target_clk]]
+}
 set derated_checks [dict create]
 foreach port $data_inputs {
   set setup_slack [get_property $port slack_max]
   set hold_slack [get_property $port slack_min]
   if {$setup_slack eq "" || $hold_slack eq "" || abs($setup_slack) > 1e6 || abs($hold_slack) > 1e6} continue
-  dict set derated_checks [get_full_name $port] setup_rising [expr {$period - $setup_uncertainty - $setup_slack}]
-  dict set derated_checks [get_full_name $port] hold_rising [expr {-$hold_slack - $hold_uncertainty}]
+  set name [get_full_name $port]
+  set setup_period $period
+  if {[llength [all_clocks]] == 1} {
+    set setup_clock [dict get $port_clock $name]
+    set hold_clock $setup_clock
+  } else {
+    set setup_clock [worst_target $port max]
+    set hold_clock [worst_target $port min]
+    if {$setup_clock eq "" || $hold_clock eq ""} continue
+    set setup_period [expr {min([get_property [get_clocks [dict get $port_clock $name]] period],
+                                [get_property [get_clocks $setup_clock] period])}]
+  }
+  dict set derated_checks $name [dict get $clock_port_of $setup_clock] setup_rising \
+    [expr {$setup_period - $setup_uncertainty - $setup_slack}]
+  dict set derated_checks $name [dict get $clock_port_of $hold_clock] hold_rising [expr {-$hold_slack - $hold_uncertainty}]
 }
 
 # The views' data inputs carry the slew limit and the derated checks
@@ -99,17 +134,24 @@ set edited {}
 set limited 0
 set lengthened 0
 set pin ""
+set related ""
 set check ""
 foreach line $lines {
   if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
     set pin $name
+    set related ""
+    set check ""
+  }
+  if {[regexp {related_pin : "([^"]+)";} $line -> clock_pin]} {
+    set related $clock_pin
     set check ""
   }
   if {[regexp {timing_type : (\w+);} $line -> type]} {
     set check $type
   }
-  if {[regexp {^(\s*)values\("([-0-9.eE]+)"\);} $line -> indent value] && [dict exists $derated_checks $pin $check]} {
-    set wanted [dict get $derated_checks $pin $check]
+  if {[regexp {^(\s*)values\("([-0-9.eE]+)"\);} $line -> indent value] && \
+      [dict exists $derated_checks $pin $related $check]} {
+    set wanted [dict get $derated_checks $pin $related $check]
     if {$wanted > $value} {
       set line [format {%svalues("%.5f");} $indent $wanted]
       incr lengthened
