@@ -94,6 +94,118 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     break
   }
 }
+# SLEW
+# A detailed route can lay a net longer than global route did (D8: a NAND2x2 in RVT with 9 loads and 35 fF of
+# wire, 358 ps against the 320 ps limit, where global route read no pin over). The driver of each net with a
+# pin over 90% of the limit moves one flavour faster, which keeps its wires; the margin covers sign-off's
+# extraction, which read up to 22 ps more slew than the final stage (T5). A driver near a hold miss stays.
+set eco_slew_share 0.9
+set handle [open constraints/$level.func.sdc]
+set constraints_text [read $handle]
+close $handle
+if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]} $constraints_text -> slew_limit]} {
+  error "eco: no design-wide set_max_transition in constraints/$level.func.sdc"
+}
+# Cells are handled as timer objects, since a name with brackets reads as a pattern
+proc near_hold {cell} {
+  global route_hold_margin
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $route_hold_margin} { return 1 }
+  }
+  return 0
+}
+proc swap_flavour {inst map} {
+  set master [[$inst getMaster] getName]
+  foreach {from to} $map {
+    if {[string match *$from $master]} {
+      set target [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+      if {$target eq "NULL" || $from eq $to} { return 0 }
+      $inst swapMaster $target
+      return 1
+    }
+  }
+  return 0
+}
+proc slew_drivers {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  set over 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    incr over
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} { set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {![llength $pin]} { error "eco: no pin or port $name of the slew report" }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  return [list $over [dict values $drivers]]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lassign [slew_drivers [expr {$eco_slew_share * $slew_limit}]] over drivers
+  set changed 0
+  foreach cell $drivers {
+    if {[near_hold $cell]} continue
+    incr changed [swap_flavour [sta::sta_to_db_inst $cell] $faster]
+  }
+  puts "eco: slew pass $pass, $over pins over [expr {$eco_slew_share * $slew_limit}] ps on [llength $drivers] drivers,\
+    $changed swapped"
+  if {$changed == 0} break
+}
+set_max_transition $slew_limit [current_design]
+
+# HOLD
+# Cells on a path within 2 ps of a hold miss at the fast corner move one flavour slower, the nearest to the
+# endpoint first, and a swap is undone where a pin of the cell then has less setup slack than the ECO's setup
+# margin (D8 and T6: -0.3 ps from bank_reset_n[3] through an RVT inverter into u_bank_3/core_rst_n).
+set eco_hold_margin 2.0
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+proc worst_setup {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set tried 0
+  set changed {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin] {
+    # The path's pins run from the endpoint back through the launching register into its clock tree, which
+    # stays as it is
+    set start [get_full_name [get_property $end startpoint]]
+    set endpoint [get_full_name [get_property $end endpoint]]
+    # The start is the launching register's output pin, whose cell is the last one tried
+    foreach pin [[$end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell]} {
+        set inst [sta::sta_to_db_inst $cell]
+        set old_master [$inst getMaster]
+        if {[swap_flavour $inst $slower]} {
+          incr tried
+          if {[worst_setup $cell] >= $eco_setup_margin} {
+            lappend changed "[get_full_name $cell] ([$old_master getName] to [[$inst getMaster] getName], for $endpoint)"
+            break
+          }
+          $inst swapMaster $old_master
+        }
+      }
+      if {[get_full_name $pin] eq $start} break
+    }
+  }
+  puts "eco: hold pass $pass, $tried swaps tried, [llength $changed] kept: [join $changed {; }];\
+    hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+  if {![llength $changed]} break
+}
+
 if {[cell_states $block] ne $before} {
   error "eco: a cell changed its outline or place, or cells were added or removed"
 }

@@ -101,7 +101,11 @@ check-targets-fault:
 # bank's under each of its eight instances), from the whole sign-off runs of both levels, in both modes at
 # the slow and fast corners: four sta sessions side by side, each printing one FLAT line. Then the worst
 # slack into and out of every bank instance, and the bank's port budgets derived from the functional runs
-# (atg_bank.func.budgets.sdc and the CSV tables in $(FLAT)).
+# (atg_bank.func.budgets.sdc and the CSV tables in $(FLAT)). The top's constraints are first written back with
+# every port budget resolved against the top's own routed layout (scripts/resolve_sdc.tcl), so that each budget
+# counts from the same register as at the top's sign-off. Read flat as they stand, the clock-arrival helper
+# takes its mean over the banks' registers too: in F5 the reference register sat at 519.7 ps against the
+# top's own mean of 450.6 ps (slow corner), which moved every port budget of the top by about 70 ps.
 FLAT := $(CHECKS)/flat
 FLAT_THREADS ?= 2
 SIGNOFF_TOP := $(BUILD)/signoff/atg_top
@@ -117,14 +121,24 @@ check-flat:
 	  $(foreach tag,SS FF,$(SIGNOFF_TOP)/parasitics/$(tag).spef $(SIGNOFF_BANK)/parasitics/$(tag).spef); do \
 	  test -f $$file || { echo "flat timing: not run, no $$file (run the sign-off command at both levels)"; exit 1; }; \
 	done
+	@cmp -s $(TOP)/final.v $(SIGNOFF_TOP)/layout/final.v || { echo "flat timing: not run, \
+	  $(SIGNOFF_TOP) was extracted from another layout than $(TOP)/final.v (run the sign-off command again)"; exit 1; }
 	@rm -rf $(FLAT) && mkdir -p $(FLAT)
-	@env $(call flat_inputs,SS) MODE=func CORNER=slow REPORT=$(FLAT)/func.slow.rpt \
+	@for mode in func shift; do \
+	  env $(TOP_ENV) MODE=$$mode CORNER=SS SDC_OUT=$(FLAT)/atg_top.$$mode.resolved.sdc openroad -exit -no_init \
+	    -threads 1 scripts/resolve_sdc.tcl > $(FLAT)/resolve_$$mode.log 2>&1 & \
+	done; wait; \
+	for mode in func shift; do \
+	  grep -h '^RESOLVED ' $(FLAT)/resolve_$$mode.log \
+	  || { echo "flat timing: not run, the $$mode constraints were not resolved (see $(FLAT)/resolve_$$mode.log)"; exit 1; }; \
+	done
+	@env $(call flat_inputs,SS) MODE=func CORNER=slow REPORT=$(FLAT)/func.slow.rpt SDC=$(FLAT)/atg_top.func.resolved.sdc \
 	  $(flat_sta) > $(FLAT)/func.slow.log 2>&1 & \
-	env $(call flat_inputs,FF) MODE=func CORNER=fast REPORT=$(FLAT)/func.fast.rpt \
+	env $(call flat_inputs,FF) MODE=func CORNER=fast REPORT=$(FLAT)/func.fast.rpt SDC=$(FLAT)/atg_top.func.resolved.sdc \
 	  $(flat_sta) > $(FLAT)/func.fast.log 2>&1 & \
-	env $(call flat_inputs,SS) MODE=shift CORNER=slow REPORT=$(FLAT)/shift.slow.rpt \
+	env $(call flat_inputs,SS) MODE=shift CORNER=slow REPORT=$(FLAT)/shift.slow.rpt SDC=$(FLAT)/atg_top.shift.resolved.sdc \
 	  $(flat_sta) > $(FLAT)/shift.slow.log 2>&1 & \
-	env $(call flat_inputs,FF) MODE=shift CORNER=fast REPORT=$(FLAT)/shift.fast.rpt \
+	env $(call flat_inputs,FF) MODE=shift CORNER=fast REPORT=$(FLAT)/shift.fast.rpt SDC=$(FLAT)/atg_top.shift.resolved.sdc \
 	  $(flat_sta) > $(FLAT)/shift.fast.log 2>&1 & \
 	wait
 	@status=0; for run in $(FLAT_RUNS); do \

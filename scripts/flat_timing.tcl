@@ -3,9 +3,10 @@
 # corner and one mode a session, so that the clock reaches each bank flop through the top's tree and the
 # bank's own. Run by sta:
 #   CORNER=slow|fast MODE=func|shift TOP_NETLIST= TOP_SPEF= BANK_NETLIST= BANK_SPEF= REPORT= sta -exit THIS
-# SDC may name another constraint file (the planted fault uses it), and TOP_DEF the top's DEF, from which
-# the banks' orientations are read. Prints one FLAT line and exits 1 when a slack is negative, a bank
-# instance is missing, a net of either level has no parasitics or a bank's boundary has no timed path.
+# SDC may name another constraint file (check-flat gives the resolved ones, the planted fault a changed
+# copy), and TOP_DEF the top's DEF, from which the banks' orientations are read. Prints one FLAT line and
+# exits 1 when a slack is negative, a bank instance is missing, a net of either level has no parasitics or a
+# bank's boundary has no timed path.
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set report $::env(REPORT)
