@@ -671,6 +671,86 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - \-
      - \-
+   * - G13
+     - top
+     - global route
+     - +0.2
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - n/r
+     - n/r
+   * - D8
+     - top
+     - final (ECO)
+     - +13.1
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - T6
+     - top
+     - sign-off
+     - +8.4
+     - 0
+     - -0.3
+     - \-
+     - 0
+     - 29,284
+     - 6,225.9
+   * - F5
+     - both
+     - flat timing
+     - -29.1
+     - -2,234.2
+     - +1.8
+     - \-
+     - \-
+     - \-
+     - \-
+   * - D9
+     - top
+     - final (ECO)
+     - +13.1
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - T7
+     - top
+     - sign-off
+     - +8.4
+     - 0
+     - +3.0
+     - \-
+     - 0
+     - 29,284
+     - 6,225.9
+   * - T8
+     - top
+     - sign-off
+     - +8.4
+     - 0
+     - +3.0
+     - \-
+     - 0
+     - 29,284
+     - 6,225.9
+   * - F6
+     - both
+     - flat timing
+     - +8.4
+     - 0
+     - +3.3
+     - \-
+     - \-
+     - \-
+     - \-
 
 n/r: not recorded by that run.
 
@@ -823,6 +903,37 @@ n/r: not recorded by that run.
   and R9's netlists; four-state check passed.
 - C10 and G12: in a build of their own, the top's tree on the bank views with the 60 ps slew limit and the
   derated input checks, and its global route with the spacing-only rule. Not routed in detail.
+- G13 and D8: the top from C10's tree (built in a folder of its own and copied in, its input hash unchanged)
+  on the bank views with derated input checks, global route with the 10% slew margin, detailed route with the
+  spacing-only rule (49.8 minutes at 14 threads, 0 violations), ECO of 476 threshold swaps to a 10 ps setup
+  margin. The final stage read setup +13.1 ps, one hold miss of -0.3 ps into ``u_bank_3/core_rst_n`` and 11
+  pins over the slew limit on one net (record *Top on the derated bank views*).
+- T6: ``signoff run signoff/atg_top.toml -j 12 --record`` on D8 and R10: SIGNOFF FAIL, 25 passed; setup
+  +8.4 ps; open hold (-0.3 ps, one endpoint) and slew (10 pins on one net, 358 ps); routing and DRC failed
+  only on their pending rows, with no marker left.
+- F5: ``make check-flat`` on T6's and R10's extractions with the top's constraints read flat: func slow setup
+  -29.1 ps inside the top from its input ports, since the clock-arrival helper's mean then takes in the banks'
+  registers; every bank boundary passed; hold and shift pass. Targets 22 of 23 (port registers across both
+  levels 60 ps from the mean). Bench on D8's and R9's netlists passed, with the same figures as L5 and L6.
+- D9: D8's routed database through the ECO with its new slew and hold steps (51 drivers one flavour faster,
+  ``bank_reset_n[3]`` one flavour slower): final setup +13.1 ps, hold +3.0 ps, no pin over the slew limit.
+- T7: the sign-off command on D9 and R10, whole, with the pending rows of T6: SIGNOFF FAIL, 25 passed; every
+  check that failed did so only on a pending row under which nothing failed any more (slack, electrical,
+  routing, DRC). Setup +8.4 ps, hold +3.0 ps, no slew pin over, port-register skew 34.1 ps, IR drop 1.61% and
+  1.49%, power 253.6 mW.
+- T8: the same run with the pending list empty. ``signoff run signoff/atg_top.toml -j 11 --record``: SIGNOFF PASS, 29
+  passed (setup +8.4 ps, hold +3.0 ps; mutants 29 of 30 and 17 of 20, survivor 17 in the whole draw).
+- F6: ``make check-flat`` on T7's and R10's extractions with the top's constraints resolved against its own
+  layout. Func slow setup +8.4 ps, func fast hold +3.3 ps, shift passes at both corners;
+  least setup into a bank +40.0 ps. Scan flush and the four-state check passed on D9's and R9's netlists; targets 22 of 23 on D9
+  (port registers across both levels 60 ps from the mean).
+- ``make handoff`` on D9 with T7's extraction (the same layout as T8's) and R10's: 26 files with their
+  checksums; every view loads. Read with its SS extraction and its resolved constraints, the top's netlist
+  gives setup +8.4 ps and the bank's +15.1 ps, the figures of T8 and R10.
+- L5 to L8: ``make gates`` on D9's top and R9's bank netlists: L5 (``workload``) hit latency 11 and response
+  latency 9 in every bank, 4.000 translations and 4.000 responses per cycle; L6 (``random_banks``) 2.694
+  translations per cycle; L7 (``core_reset``) and L8 (``cfg_reset``) BENCH PASS. The planted fault of
+  ``make gates-fault`` was not run again on these netlists (last seen failing at L1).
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -836,3 +947,4 @@ Records
 - *Bank: routed layouts and whole sign-off runs* (R3 to R5; R6 in the list above)
 - *Top clock tree and routing* (P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1 to T3, F1, F2)
 - *Bank views, clock feed and crossings* (P18 to P21, G11, D7, T5, C10, G12, F4)
+- *Top on the derated bank views* (G13, D8, T6, F5, D9, T7, T8, F6)

@@ -27,18 +27,18 @@ atg_top,bench_response_latency_max,9
 atg_top,bench_response_latency_min,9
 atg_top,bench_responses_per_cycle,4
 atg_top,bench_translations_per_cycle,4
-atg_top,cell_area_um2,6150.86
+atg_top,cell_area_um2,6225.92
 atg_top,core_area_um2,148344
 atg_top,die_area_um2,150128
 atg_top,excepted_endpoints,8
 atg_top,exceptions,6
 atg_top,hit_latency_spread,0
-atg_top,hold_slack_ns,0.001451
+atg_top,hold_slack_ns,0.002965
 atg_top,max_delays_ns,0.941
 atg_top,period_ns,0.941
-atg_top,power_mw,253.542
+atg_top,power_mw,253.62
 atg_top,response_latency_spread,0
-atg_top,setup_slack_ns,-0.002335
+atg_top,setup_slack_ns,0.008425
 atg_top,synth_cells,29284
 atg_top,timed_endpoints,30152
-atg_top,wire_length_um,794647
+atg_top,wire_length_um,791764

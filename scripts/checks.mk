@@ -121,8 +121,8 @@ check-flat:
 	  $(foreach tag,SS FF,$(SIGNOFF_TOP)/parasitics/$(tag).spef $(SIGNOFF_BANK)/parasitics/$(tag).spef); do \
 	  test -f $$file || { echo "flat timing: not run, no $$file (run the sign-off command at both levels)"; exit 1; }; \
 	done
-	@cmp -s $(TOP)/final.v $(SIGNOFF_TOP)/layout/final.v || { echo "flat timing: not run, \
-	  $(SIGNOFF_TOP) was extracted from another layout than $(TOP)/final.v (run the sign-off command again)"; exit 1; }
+	@cmp -s $(TOP)/final.v $(SIGNOFF_TOP)/layout/final.v || { echo "flat timing: not run, $(SIGNOFF_TOP)" \
+	  "was extracted from another layout than $(TOP)/final.v (run the sign-off command again)"; exit 1; }
 	@rm -rf $(FLAT) && mkdir -p $(FLAT)
 	@for mode in func shift; do \
 	  env $(TOP_ENV) MODE=$$mode CORNER=SS SDC_OUT=$(FLAT)/atg_top.$$mode.resolved.sdc openroad -exit -no_init \

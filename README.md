@@ -10,15 +10,17 @@ in the middle. Each bank holds a 4-way, 256-set window table in two 256x128 SRAM
 
 ![Top: eight banks, four R0 below the 76 um spine and four MX above it, routed, with the power grid](doc/atg_top_routed.png)
 
-The picture shows the routed top of run D7 (see `runs/runs.rst`), drawn by `flow/image.tcl` from its
+The picture shows the routed top of run D9 (see `runs/runs.rst`), drawn by `flow/image.tcl` from its
 final-stage database.
 
-**Status: the bank is signed off; the top is not.** `signoff run signoff/atg_bank.toml --record` passes all
-its checks (run R10, 28 checks). The top's whole run T5 reads SIGNOFF FAIL with 25 checks passed, hold,
-port-register skew, LVS, IR drop and power among them. It misses setup by 2.3 ps on four endpoints and slew
-by up to 22 ps on 14 pins, and its routing and DRC checks fail on 15 router markers and 47 width markers, all
-on nets that this round gave twice the default width. Each miss, its cause and the fix now in the flow are in
-`signoff/pending`; the fixes were not yet run through detailed routing. Release 1.0 has not been made.
+**Status: both levels are signed off; release 1.0 has not been made.** `signoff run signoff/atg_bank.toml
+--record` passes all its checks (run R10, 28 checks), and `signoff run signoff/atg_top.toml --record`
+passes all of the top's (run T8, 29 checks) on the layout D9, with setup +8.4 ps, hold +3.0 ps, no pin
+over the slew limit and no router or DRC marker. Flat timing across both levels passes in both modes at both
+corners (F6), and so do the scan flush and the four-state check. One of the project's own targets misses:
+the port registers across both levels spread 60 ps from their common mean against 47 ps (each level alone
+passes). Release 1.0 needs one `make signoff` from a clean checkout and `signoff run --release` at both
+levels, which this round did not run.
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -28,54 +30,51 @@ section *RTL freeze* lists both.
 
 ## Targets and results
 
-Bank figures come from commit 2ffcc2c (run R10, the layout of R9) and top figures from commit 8d3d826
-(runs G11, D7, T5 and F4), on this repository's own flow and the sign-off command; each row names its run
-(`runs/runs.rst`). Timing is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF),
-with 5% derates and 28 ps setup uncertainty. The SRAM views are typical-only, with a 10% derate.
+Bank figures come from commit 2ffcc2c (run R10, the layout of R9) and top figures from commit 3e0dccb
+(runs G13, D9, T7, T8 and F6), on this repository's own flow and the sign-off command; each row names its
+run (`runs/runs.rst`). Timing is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
+(FF), with 5% derates and 28 ps setup uncertainty. The SRAM views are typical-only, with a 10% derate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, bank | 941 ps | setup slack +15.1 ps, signed off | R10 |
 | Hold, bank | no violation | +5.0 ps, signed off | R10 |
-| Core clock, top | 941 ps | setup slack -2.3 ps on 4 endpoints into the ingress scheduler (T4: -24.6 ps on 36) | T5 |
-| Hold, top | no violation | +1.5 ps, met at every corner in both modes | T5 |
-| Flat timing, both levels | no violation | func slow setup -39.6 ps (into `u_bank_7`; F3: -56.9 ps); hold and shift pass; every bank instance on its own extraction | F4 |
-| Translations per cycle, sustained | at least 3.96 | 4.000 on RTL and on T3's and R8's netlists | bench `workload`, L1 |
-| Responses per cycle, sustained | at least 3.96 | 4.000 on RTL and netlists | bench `workload`, L1 |
-| Request hit latency | at most 11, equal for every bank | 11 for every bank, RTL and netlists | bench `workload`, L1, R10 |
-| Response latency | at most 9, equal for every bank | 9 for every bank, RTL and netlists | bench `workload`, L1, R9 |
-| Translations per cycle, uniform random banks | reported | 2.694 | bench `random_banks`, L2 |
+| Core clock, top | 941 ps | setup slack +8.4 ps, signed off (`fill_req_ready` into `fill_req_window[15]`) | T8 |
+| Hold, top | no violation | +3.0 ps, signed off (T6 on D8: -0.3 ps, mended by the ECO) | T8 |
+| Flat timing, both levels | no violation | func slow setup +8.4 ps, hold +3.3 ps; shift passes; least setup into a bank +40.0 ps; every bank instance on its own extraction | F6 |
+| Translations per cycle, sustained | at least 3.96 | 4.000 on RTL and on D9's and R9's netlists | bench `workload`, L5, T8 |
+| Responses per cycle, sustained | at least 3.96 | 4.000 on RTL and netlists | bench `workload`, L5, T8 |
+| Request hit latency | at most 11, equal for every bank | 11 for every bank, RTL and netlists | bench `workload`, L5, R10 |
+| Response latency | at most 9, equal for every bank | 9 for every bank, RTL and netlists | bench `workload`, L5, R10 |
+| Translations per cycle, uniform random banks | reported | 2.694 on RTL and netlists | bench `random_banks`, L6 |
 | Partition utilisation | 54% | 53.4% at placement | R4 |
-| Top outline | 1:1 to 1.3:1 | 385.8 x 389.3 um die, 1.004:1 as the targets script reads it | D7 |
-| Channels between partitions | at most 12 um, plain | 12.00 um, no cells | D7 |
-| SLVT share | at most 25% of cells | bank 18.2%, top 7.6%, 16.4% over the gateway | R10, D7 |
+| Top outline | 1:1 to 1.3:1 | 385.8 x 389.3 um die, 1.004:1 as the targets script reads it | D9 |
+| Channels between partitions | at most 12 um, plain | 12.00 um, no cells | D9 |
+| SLVT share | at most 25% of cells | bank 18.2%, top 8.7%, 16.6% over the gateway | R10, D9 |
 | Cells | planned 22,137 a bank and 29,292 at the top (the plan's *Sizing*; first estimates 22,000 and 18,000) | 22,137 a bank and 29,292 at the top at synthesis | S4, S5 |
-| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.60%; top 1.61% (VDD, 11.3 mV) and 1.49% (VSS, 10.5 mV) with each bank at 29.3 mW | R10, T5 |
-| Skew at port registers | at most 47 ps | bank 14.5 ps; top 42.5 ps (slow, worst corner); 41 ps across both levels (targets script) | R10, T5, D7 |
-| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | on their layers; bank clean, top 15 router markers (M5) | R10, D7 |
-| Mutants, top draw | 85% overall, 70% in control | 100% and 80% (30 of 30, 16 of 20; the four survivors change no defined output) | *Bench bring-up* |
+| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.60%; top 1.61% (VDD, 11.3 mV) and 1.49% (VSS, 10.5 mV) with each bank at 29.3 mW | R10, T8 |
+| Skew at port registers | at most 47 ps | bank 14.5 ps; top 34.1 ps (slow, worst corner); **60 ps across both levels, misses** (targets script; D7: 41 ps) | R10, T8, D9 |
+| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | on their layers; both clean | R10, T8 |
+| Mutants, top draw | 85% overall, 70% in control | 96.7% and 85% (29 of 30, 17 of 20 with 2 more proved equivalent; T7 the same); survivors 17 (reset value of a lane queue phase bit), 92, 95 and 107 | T8, *Bench bring-up* |
 | Mutants, bank draw | 85% overall, 70% in control | 29 of 30 and 19 of 20 with the bank's own bench (survivor 8, equivalent) | R10, *Bench bring-up* |
 | Coverage | 90% of lines and branches | passed at both levels (top 99.8% of lines, 99.3% of branches) | R5, T2 |
 
 ## What is open
 
-- The top's sign-off (T5): setup -2.3 ps on 4 endpoints into the ingress scheduler, 14 pins up to 342 ps of
-  slew, 15 `Rect Only` router markers on M5 and 47 width markers in DRC. The markers are all on the 15 nets
-  that took twice the default width (12 channel crossings and the banks' clock feed), which the kit's
-  width rule forbids; the rule is now twice the spacing only. The ECO now works to a 10 ps setup margin and
-  the last design repair keeps a 10% slew margin. These three changes were judged at global route (G12) or
-  not at all, and the next whole run must show them. Each miss has its row in `signoff/pending`.
-- Flat timing (F4, on T5's and R10's extractions): setup into `u_bank_0`, `u_bank_3`, `u_bank_6` and
-  `u_bank_7` misses, by up to 39.6 ps, while the top's own timing passes there. The bank's views left its
-  derates and the slew at its pins out of their input checks. `flow/views.tcl` now takes both in and gives
-  every bank input a 60 ps slew limit; the top's tree and global route on those views (C10, G12) met timing,
-  but they were not routed in detail. Hold and shift pass flat. Derived budgets and each placement's margin
-  are in the integration notes.
-- The banks' clock feed: the west banks' pins still arrive 18 to 41 ps after the east ones (D7), inside the
-  skew limit across both levels (41 ps against 47 ps) but a cost on flat setup into the east banks.
-- The hand-off's three SPEF corners are one extraction (the command extracts once), and its SDCs source the
-  sign-off command's `sdc.tcl`, which integration does not have. Release 1.0 has not been made, since the top
-  is not signed off.
+- Port-register clock across both levels (targets script, D9): the top's port registers see their clock at
+  465 to 488 ps and the banks' at 515 to 539 ps (slow corner), 60 ps from the common mean against 47 ps
+  (D7: 41 ps). Each level alone passes, and flat timing has no miss at any bank boundary. The cause was not
+  diagnosed this round; a fix needs a new tree and a new route.
+- Release 1.0 has not been made: it needs one `make signoff` from a clean checkout at the release commit and
+  `signoff run --release` at both levels.
+- The bank has not been rerun against the budgets derived from flat timing: four `req_in_*` groups arrive
+  up to 12 ps after the bank's 700 ps, and flat timing passes there (integration notes, *Partition budgets*).
+- The hand-off's three SPEF corners are one extraction (the command extracts once). Its resolved SDCs name
+  one register's clock pin as each budget's reference, so they serve with the netlists, not with the
+  abstract.
+- `make gates-fault` (the planted netlist fault) was last run on L1's netlists, not on D9's.
+- Top mutant 17 (T7, T8: bit 1 of the reset value of `u_ingress.g_lane[3].u_queue.phase` inverted) survives the
+  bench and has no better test yet, nor a written reason that it is equivalent.
 - `scripts/unit_sizes.tcl` repeats the mapping steps of `flow/synth.tcl` (about 25 lines); sharing them would
   change the synthesis stage's inputs and rebuild both levels, so it waits for the next rebuild.
 
