@@ -915,7 +915,7 @@ n/r: not recorded by that run.
   -29.1 ps inside the top from its input ports, since the clock-arrival helper's mean then takes in the banks'
   registers; every bank boundary passed; hold and shift pass. Targets 22 of 23 (port registers across both
   levels 60 ps from the mean). Bench on D8's and R9's netlists passed, with the same figures as L5 and L6.
-- D9: D8's routed database through the ECO with its new slew and hold steps (51 drivers one flavour faster,
+- D9: D8's routed database through the ECO with its new slew and hold steps (50 drivers one flavour faster,
   ``bank_reset_n[3]`` one flavour slower): final setup +13.1 ps, hold +3.0 ps, no pin over the slew limit.
 - T7: the sign-off command on D9 and R10, whole, with the pending rows of T6: SIGNOFF FAIL, 25 passed; every
   check that failed did so only on a pending row under which nothing failed any more (slack, electrical,

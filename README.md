@@ -94,8 +94,8 @@ This is what CI runs (`.ci/run`): the reference model's tests, the bench, covera
 through `signoff run --only lock,design,bench,coverage,mutants`, the bank's flow through global placement with its constraint,
 macro, supply and floorplan checks, the top's synthesis, and `signoff run --early` at both levels. The steps run
 in three lanes side by side within 15 cores, and the run prints each step's verdict and time and
-`N passed, M failed`. From a clean clone of commit 98261b9 with an empty HOME it took 856 s (14 min 16 s),
-7 passed, on this machine with no other job; an earlier clone (commit 8908f74) took 1,249 s while flow runs
+`N passed, M failed`. From a clean clone of commit 6a47e51 with an empty HOME it took 1,111 s (18 min 31 s),
+7 passed, on this machine with no other job (commit 98261b9: 856 s); an earlier clone (commit 8908f74) took 1,249 s while flow runs
 held about eight cores. The top's mutants set that time.
 
 ## Building
@@ -104,7 +104,7 @@ held about eight cores. The top's mutants set that time.
 |---|---|
 | `make place` | both levels synthesised, scanned, floorplanned and placed; bank views; top picture |
 | `make bank-back-end`, `make top-back-end` | clock tree, routing, fill, extraction, GDS and (bank) the routed views |
-| `make handoff` | the top's GDS, LEF and Liberty at each corner, the bank's abstract (LEF, Liberty at each corner), both levels' netlists, the sign-off extraction of both levels at each corner and both levels' SDC for each mode, with checksums and a read-back of every view, under `build/handoff` |
+| `make handoff` | the top's GDS, LEF and Liberty at each corner, the bank's abstract (LEF, Liberty at each corner), both levels' netlists, the sign-off extraction of both levels at each corner and both levels' SDC for each mode as written and resolved against the layout, with checksums and a read-back of every view (each netlist with its extraction and resolved SDC), under `build/handoff` |
 | `make signoff` | every level from the RTL to GDS, the sign-off command at each level, and the project's own checks |
 | `make bench` | the top's bench and the bank's own bench in Verilator under `build/tb` |
 | `make gates` | the bench on the final netlists of both levels, with latency and throughput for each bank |
