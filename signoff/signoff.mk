@@ -4,15 +4,35 @@
 test:
 	scripts/test.sh
 
-# Both levels from the netlist to GDS, then the sign-off command at each level and the project's own checks.
-# Every step runs even after a failure, and the target fails if any of them did. The checks are called as
-# plain make, not through the MAKE variable, since make runs a line that names it even under 'make -n'.
-signoff: bank-back-end top-back-end top-bumps
-	@status=0; \
-	signoff run signoff/atg_bank.toml -j 8 || status=1; \
-	signoff run signoff/atg_top.toml -j 8 || status=1; \
-	make --no-print-directory checks || status=1; \
-	exit $$status
+# Both levels from the netlist to GDS, the sign-off command at each level and the project's own checks.
+# Under make -j, the bank's sign-off runs as soon as the bank is built, beside the top's back end, and the
+# project's checks beside the top's sign-off. Each step writes its exit status, so every step runs even
+# after a failure, and the target fails if any of them did. SIGNOFF_FLAGS passes flags to both sign-off
+# runs (make signoff SIGNOFF_FLAGS="--release --record" for a release). The checks are called as plain
+# make, not through the MAKE variable, since make runs a line that names it even under 'make -n'.
+SIGNOFF_FLAGS ?=
+SIGNOFF_BANK_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_STATUS := $(BUILD)/signoff_status
+.PHONY: signoff-bank-step signoff-top-step signoff-checks-step
+
+signoff: signoff-bank-step signoff-top-step signoff-checks-step
+	@status=0; for step in atg_bank atg_top checks; do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
+	  echo "signoff: $$step exit status $$code"; [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
+
+signoff-bank-step: bank-back-end
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/atg_bank
+	@signoff run signoff/atg_bank.toml -j $(SIGNOFF_BANK_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/atg_bank
+
+signoff-top-step: top-back-end top-bumps
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/atg_top
+	@signoff run signoff/atg_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/atg_top
+
+signoff-checks-step: bank-back-end top-back-end top-bumps
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/checks
+	@make --no-print-directory checks; echo $$? > $(SIGNOFF_STATUS)/checks
 
 signoff-bank: bank-back-end
 	signoff run signoff/atg_bank.toml -j 8
