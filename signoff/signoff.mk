@@ -8,8 +8,9 @@ test:
 # Under make -j, the bank's sign-off runs as soon as the bank is built, beside the top's back end, and the
 # project's checks beside the top's sign-off. Each step writes its exit status, so every step runs even
 # after a failure, and the target fails if any of them did. SIGNOFF_FLAGS passes flags to both sign-off
-# runs (make signoff SIGNOFF_FLAGS="--release --record" for a release). The checks are called as plain
-# make, not through the MAKE variable, since make runs a line that names it even under 'make -n'.
+# runs (make -j3 signoff SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv). The checks are
+# called as plain make, not through the MAKE variable, since make runs a line that names it even under
+# 'make -n'.
 SIGNOFF_FLAGS ?=
 SIGNOFF_BANK_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 8
@@ -33,6 +34,19 @@ signoff-top-step: top-back-end top-bumps
 signoff-checks-step: bank-back-end top-back-end top-bumps
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/checks
 	@make --no-print-directory checks; echo $$? > $(SIGNOFF_STATUS)/checks
+
+# RELEASE
+# After a recorded make signoff: the release bars at both levels, which compare the figures with the record
+# (the command refuses --record together with --release). Each run has a folder of its own, so the
+# recorded runs' reports and extractions stay for the checks and the hand-off.
+.PHONY: release
+release:
+	@status=0; \
+	signoff run signoff/atg_bank.toml -j $(SIGNOFF_BANK_CORES) --release --out $(BUILD)/signoff/release_atg_bank \
+	  || status=1; \
+	signoff run signoff/atg_top.toml -j $(SIGNOFF_TOP_CORES) --release --out $(BUILD)/signoff/release_atg_top \
+	  || status=1; \
+	exit $$status
 
 signoff-bank: bank-back-end
 	signoff run signoff/atg_bank.toml -j 8
