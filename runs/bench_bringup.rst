@@ -203,3 +203,34 @@ plan's *Resets* asks of an idle output, and the RTL holds the last event's way i
 plan would fail the unmutated design, so none was added. The choice is for the RTL: either these outputs are
 zeroed while idle, as the plan asks, or the plan names them as exceptions. Until then 99 stays a survivor
 and the bank's bench checks those fields only after a reset edge.
+
+Top mutant 17: the lane queue's phase reset
+-------------------------------------------
+
+Mutant 17 of the top draw (T7, T8) inverts bit 1 of the reset value of
+``u_ingress.g_lane[3].u_queue.phase``, so that lane's phase register starts at 2 instead of 0 after a reset.
+It survives every top bench run, and no test can kill it: it is equivalent. The phase is a free-running count
+of cycles modulo 4 that only the queue itself reads. A pending item stores ``phase + in_wait`` as its slot,
+and a held item leaves when its stored slot equals ``phase``. Every comparison is between two values that
+both carry the same offset, so a different start changes no slot's distance from the present cycle, and
+``held``, ``write_pointer``, ``out_valid`` and ``out_data`` reset as before. The phase is no port of the
+queue, and its only readers are the slot it stores and the due comparison.
+
+P22 proves it. ``tests/formal/phase_reset.sby`` (task ``pdr``, ``abc pdr``) compares the queue with a copy of
+itself whose phase resets to ``2'b10``, fed by a lane that keeps the scheduler contract (the same miter
+and contract as the proof that the queue lost its read pointer without a change at its outputs, in the
+plan's *Changes after the freeze*; the scheduler keeping that contract is the proof ``lane_contract``).
+``make check-lane-queue`` runs it beside the other three proofs::
+
+    SBY 21:08:15 [phase_reset_pdr] summary: Elapsed clock time [H:MM:SS (secs)]: 0:03:26 (206)
+    SBY 21:08:15 [phase_reset_pdr] DONE (PASS, rc=0)
+
+and ``make check-lane-queue-fault`` plants a fourth fault, the same copy with ``out_data`` reset to all
+ones, which must fail, and does, on the output comparison::
+
+    SBY 21:08:15 [phase_reset_pdr] summary:   failed assertion lane_queue_equiv._witness_.check_310 at lane_queue_equiv.sv:97.18-97.78 step 1
+    SBY 21:08:15 [phase_reset_pdr] DONE (FAIL, rc=2)
+
+The proof covers the reset value 2, which is the mutant; it was not run for 1 or 3. Mutant 17 stays a
+survivor in the sign-off command's count (17 of 20 in control), since the draw and the design are not
+changed to remove it.
