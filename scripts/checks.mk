@@ -10,7 +10,9 @@ TOP_DATABASE = $(call latest_database,$(BUILD)/flow_top)
 .PHONY: checks doc-tables check-scan-bank check-scan-top check-xprop check-targets check-flat check-lane-queue \
 	check-scan-fault check-xprop-fault check-targets-fault check-flat-fault check-lane-queue-fault
 
-checks: check-scan-bank check-scan-top check-xprop bench-workload check-targets check-flat
+# Flat timing reads the sign-off runs' extractions; the other checks read only the layouts and the RTL.
+CHECKS_ON_LAYOUT := check-scan-bank check-scan-top check-xprop bench-workload check-targets
+checks: $(CHECKS_ON_LAYOUT) check-flat
 
 # SCAN FLUSH
 # The netlist is written from the latest database of each level; the top's holds the bank's.
