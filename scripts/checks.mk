@@ -10,9 +10,14 @@ TOP_DATABASE = $(call latest_database,$(BUILD)/flow_top)
 .PHONY: checks doc-tables check-scan-bank check-scan-top check-xprop check-targets check-flat check-lane-queue \
 	check-scan-fault check-xprop-fault check-targets-fault check-flat-fault check-lane-queue-fault
 
-# Flat timing reads the sign-off runs' extractions; the other checks read only the layouts and the RTL.
+# Flat timing reads the sign-off runs' extractions; the other checks read only the layouts and the RTL. The
+# checks run one after another even under make -j, since the targets script reads the log that
+# bench-workload writes (run in parallel, it read no bench figures).
 CHECKS_ON_LAYOUT := check-scan-bank check-scan-top check-xprop bench-workload check-targets
+.PHONY: checks-on-layout
+.NOTPARALLEL: checks checks-on-layout
 checks: $(CHECKS_ON_LAYOUT) check-flat
+checks-on-layout: $(CHECKS_ON_LAYOUT)
 
 # SCAN FLUSH
 # The netlist is written from the latest database of each level; the top's holds the bank's.

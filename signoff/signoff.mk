@@ -34,7 +34,7 @@ signoff-top-step: top-back-end top-bumps
 
 signoff-checks-step: bank-back-end top-back-end top-bumps
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/checks
-	@make --no-print-directory $(CHECKS_ON_LAYOUT); echo $$? > $(SIGNOFF_STATUS)/checks
+	@make --no-print-directory checks-on-layout; echo $$? > $(SIGNOFF_STATUS)/checks
 
 signoff-flat-step: signoff-bank-step signoff-top-step
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/flat
