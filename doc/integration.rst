@@ -24,7 +24,7 @@ central channel to the spine and is balanced to the banks' internal flops, so th
 insertion delay per clock. The cfg tree serves only the control block with the AXI slave, and is matched to the core tree. Both
 clock pins are on the south edge at the central channel (Pins by edge).
 
-.. list-table:: Mean register clock arrival behind ``core_clk`` (views of D9's layout)
+.. list-table:: Mean register clock arrival behind ``core_clk`` (views of D10's layout)
    :header-rows: 1
 
    * - Corner
@@ -35,6 +35,10 @@ clock pins are on the south edge at the central channel (Pins by edge).
      - 336.1
    * - slow
      - 437.2
+
+The banks' clock pins are fed by a tree of their own (a root, one buffer for each side and one beside each
+pin), whose root and sides the ECO moves to SLVT so that the banks' port registers and the top's lie within
+the specification's 47 ps of their common mean (33 ps on D10; the bank pins at 278 to 284 ps, slow corner).
 
 The interface specification gives no limit for the skew between the two clock pins. The chip's timing of
 the gateway must therefore include the skew that its own clock network delivers.
@@ -68,7 +72,7 @@ What each reset alone does at every port is tabled in the interface specificatio
 A request or an AXI access offered in the first cycle after either reset waits for its ready and is then
 handled like any other. The testbench checks this with a reset of one domain in the middle of traffic
 (runs ``core_reset`` and ``cfg_reset``), which pass on the RTL (the bench check of the sign-off runs) and
-on the final netlists of both levels (L7 and L8, D9's top and R9's bank).
+on the final netlists of both levels (L11 and L12, D10's top and the rebuilt bank of R14).
 
 Credits
 -------
@@ -227,7 +231,7 @@ The bank's timing model needs care at the top. Its setup and hold values at the 
 and as the timer writes them they leave out the bank's 5% derates and the slew at the pin. ``flow/views.tcl``
 therefore takes setup at 60 ps of input slew, gives every data input a ``max_transition`` of 60 ps, and
 lengthens each input's setup and hold to what its derated paths need (record *Bank views, clock feed and
-crossings*). The top must hold every bank input pin to 60 ps of slew for the model to stand; T7 read the
+crossings*). The top must hold every bank input pin to 60 ps of slew for the model to stand; T10 read the
 worst bank pin at 57.1 ps (``u_bank_7/maint_op[1]``).
 
 Power
@@ -263,7 +267,7 @@ which it feeds at three points under the pad, 6 um apart.
      - 49
      - 147
 
-The feed points are written from the routed top by ``flow/bumps.tcl`` and are the sources of T7's IR-drop
+The feed points are written from the routed top by ``flow/bumps.tcl`` and are the sources of T10's IR-drop
 analysis. They model bumps with ideal supplies, and the package is not part of the analysis.
 
 Power figures
@@ -282,19 +286,19 @@ workload run (``workload``) in zero-delay simulation, so glitch power is left ou
      - Note
    * - One bank
      - 29.3
-     - R10
+     - R14
      - of which 19.3 mW in the SRAM and register file models (R8)
    * - Eight banks
      - 234.4
-     - T7
+     - T10
      - each bank at the figure of its own run
    * - Top level's own cells
      - 19.2
-     - T7
+     - T10
      - the block's total less the eight banks
    * - Block
      - 253.6
-     - T7
+     - T10
      -
 
 IR drop
@@ -315,15 +319,15 @@ bank cell.
      - 0.75%
      - 0.59%
      - 0.60%
-     - R10
+     - R14
    * - Top, bumps to bank pins
      - 2.25%
      - 1.61%
      - 1.49%
-     - T7
+     - T10
 
-The top's worst point is a bank, read at one node (11.3 mV on VDD and 10.5 mV on VSS at ``u_bank_0``, T7).
-The bank's own worst point is its register file (4.15 mV and 4.17 mV, R10). The sum stays within 3%.
+The top's worst point is a bank, read at one node (11.3 mV on VDD and 10.5 mV on VSS at ``u_bank_0``, T10).
+The bank's own worst point is its register file (4.15 mV and 4.17 mV, R14). The sum stays within 3%.
 
 Partition budgets
 -----------------
@@ -331,12 +335,12 @@ Partition budgets
 One set of constraints serves all eight bank instances. ``make check-flat`` times both levels flat on their
 sign-off extractions and derives, for each bank pin group, the worst arrival (inputs) and required time
 (outputs) over the eight placements at the slow and fast corners, relative to the bank's mean register clock
-arrival. ``make doc-tables`` writes the tables below from that run (F6). The bank was closed against the
+arrival. ``make doc-tables`` writes the tables below from that run (F8). The bank was closed against the
 budgets of the interface specification (Bank port timing, the columns "Bank closed at"), not against these,
-and has not been rerun against them. Four ``req_in_*`` groups arrive up to 12 ps after the bank's 700 ps
-(``req_in_set`` at 712 ps), and the derived figures of some output groups also exceed the bank's 700 ps (``req_out_valid`` at
-762 ps): there the top spends more than its share. Flat timing passes there all the
-same (F6), since the paths behind those pins have more slack than that, and the top's own timing sees them
+and has not been rerun against them. Three ``req_in_*`` groups arrive up to 11 ps after the bank's 700 ps
+(``req_in_offset`` at 711 ps), and the derived figures of some output groups also exceed the bank's 700 ps
+(``req_out_lane`` at 769 ps): there the top spends more than its share. Flat timing passes there all the
+same (F8), since the paths behind those pins have more slack than that, and the top's own timing sees them
 through the bank's derated input checks. The bank's constraints derived from the run are written to
 ``build/checks/flat/atg_bank.func.budgets.sdc``.
 
@@ -347,10 +351,10 @@ through the bank's derated input checks. The bank's constraints derived from the
 Eight placements
 ----------------
 
-The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F6). Every
-placement passes in both modes at both corners: in ``func`` the least setup slack into a bank is +40.0 ps
-(``u_bank_0``, slow), out of one +24.3 ps (``u_bank_4``, slow), and the least hold slack into one +5.2 ps
-(``u_bank_7``, fast). The top's constraints were read with every budget resolved against the top's own
+The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F8). Every
+placement passes in both modes at both corners: in ``func`` the least setup slack into a bank is +41.7 ps
+(``u_bank_4``, slow), out of one +22.0 ps (``u_bank_4``, slow), the least hold slack into one +11.8 ps
+(``u_bank_3``, fast) and out of one +30.6 ps (``u_bank_2``, fast). The top's constraints were read with every budget resolved against the top's own
 layout, so that its port budgets count from the same register as at its sign-off (record *Top on the
 derated bank views*).
 
@@ -359,8 +363,8 @@ derated bank views*).
 Latency and throughput
 ----------------------
 
-The figures come from the testbench run on the final netlists of both levels (``make gates``, D9's top and
-R9's bank), with every cell at zero delay. Latency is counted in core cycles from acceptance on the input port to the transfer on
+The figures come from the testbench run on the final netlists of both levels (``make gates``, D10's top and
+the rebuilt bank of R14), with every cell at zero delay. Latency is counted in core cycles from acceptance on the input port to the transfer on
 the output port.
 
 .. list-table::
@@ -372,19 +376,19 @@ the output port.
      - Run
    * - Hit latency, west request to east header, least and greatest over the eight banks
      - 11 and 11 in each bank
-     - L5
+     - L9
    * - Response latency, east response to west response, least and greatest over the eight banks
      - 9 and 9 in each bank
-     - L5
+     - L9
    * - Translations per cycle, four different banks each cycle
      - 4.000
-     - L5
+     - L9
    * - Responses per cycle, four different banks each cycle
      - 4.000
-     - L5
+     - L9
    * - Translations per cycle, uniformly random banks
      - 2.694
-     - L6
+     - L10
 
 Estimates
 ---------
@@ -399,7 +403,7 @@ The following figures are estimates and must be treated as such in chip sign-off
   estimates.
 * Power leaves out glitches, because its activity comes from a zero-delay run.
 * The latency and throughput figures are cycle counts of a zero-delay simulation. Timing at speed rests on
-  static timing (README, T8 and F6).
+  static timing (README, T10 and F8).
 
 Hand-off views
 --------------

@@ -413,7 +413,10 @@ Clocks
 ``core_clk`` (941 ps) enters on the south edge at the central channel and reaches the spine through it. Its
 tree balances the top's port and spine registers against the arrival at the banks' internal flops, which is
 the bank's pin latency plus the bank's tree. The banks' clock pins hang on a feed of their own, with a buffer
-beside each pin. Flat timing confirms the balance. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway
+beside each pin. The tree counts the bank's mean register latency, and the bank's port registers see the
+clock about 22 ps after that mean, so the ECO moves the feed's trunk (its root and both sides) to SLVT: the
+port registers of both levels then lie within the 47 ps limit of their common mean (33 ps, release 1.0).
+Flat timing confirms the balance. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway
 and delivered with its rising edges aligned to ``core_clk``. It serves only ``atg_control``, its tree is
 matched to the core tree, and the 2:1 crossing is timed as synchronous. A core event is held in a core
 register until a cfg edge has taken it, using a cfg phase register read in the core domain, and a cfg write
@@ -966,3 +969,15 @@ Changes after the freeze:
   without the pointer equal at its outputs to the last one with it, under the slot scheduler's contract,
   and the scheduler keeping that contract. The queue now asserts that at most one held entry is due. Each of
   the eight queues lost three flops.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ff7328a. Both levels were built from an empty build folder on a new machine by
+``make -j3 signoff SIGNOFF_FLAGS=--record``, which was started four times while the sign-off target was
+corrected (record *Release 1.0*); every stage ran on inputs whose content is that of ff7328a, and the last
+invocation, at ff7328a, kept every stage and gave ``SIGNOFF PASS`` at ``atg_bank`` and ``atg_top`` with the
+project's own checks passing (scan flush, four-state outputs, all 23 targets and flat timing). ``make
+release`` then gave the release bars' ``SIGNOFF PASS`` at both levels. The runs are R14, T10 and F8, and
+R15 and T11 for the release bars; their figures are in the README and the record *Release 1.0*. No
+sign-off item is open at that commit.

@@ -751,6 +751,126 @@ overflow and DRC are first measured after the clock tree and routing.
      - \-
      - \-
      - \-
+   * - R11
+     - bank
+     - sign-off PASS
+     - +15.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 22,134
+     - 3,846
+   * - C11
+     - top
+     - clock tree
+     - -2.4
+     - -2.4
+     - +9.7
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - P23
+     - top
+     - clock tree (probe)
+     - n/r
+     - n/r
+     - n/r
+     - \-
+     - \-
+     - n/r
+     - n/r
+   * - G14
+     - top
+     - global route
+     - +0.2
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - n/r
+     - n/r
+   * - D10
+     - top
+     - final (ECO)
+     - +11.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - T9
+     - top
+     - sign-off PASS
+     - +8.4
+     - 0
+     - +3.3
+     - \-
+     - 0
+     - 29,284
+     - 6,225.9
+   * - F7
+     - both
+     - flat timing
+     - +8.4
+     - 0
+     - +3.3
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R14
+     - bank
+     - sign-off PASS
+     - +15.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 22,134
+     - 3,846
+   * - T10
+     - top
+     - sign-off PASS
+     - +8.4
+     - 0
+     - +3.3
+     - \-
+     - 0
+     - 29,284
+     - 6,225.9
+   * - F8
+     - both
+     - flat timing
+     - +8.4
+     - 0
+     - +3.3
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R15
+     - bank
+     - release PASS
+     - +15.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 22,134
+     - 3,846
+   * - T11
+     - top
+     - release PASS
+     - +8.4
+     - 0
+     - +3.3
+     - \-
+     - 0
+     - 29,284
+     - 6,225.9
 
 n/r: not recorded by that run.
 
@@ -934,6 +1054,31 @@ n/r: not recorded by that run.
   latency 9 in every bank, 4.000 translations and 4.000 responses per cycle; L6 (``random_banks``) 2.694
   translations per cycle; L7 (``core_reset``) and L8 (``cfg_reset``) BENCH PASS. The planted fault of
   ``make gates-fault`` was not run again on these netlists (last seen failing at L1).
+- P22: SymbiYosys (``abc pdr``) proves the lane queue with its phase register reset to 2, top mutant 17,
+  equal at its outputs to the queue itself under the scheduler contract (206 s); the copy with its output
+  register reset to ones fails, as it must (record *Bench bring-up*).
+- R11 and R12: the bank rebuilt from an empty build folder on a new machine (commit a8f1402), its recorded
+  sign-off run (``signoff run signoff/atg_bank.toml -j 6 --record``, SIGNOFF PASS, 28 passed) and a run with
+  ``--release`` (SIGNOFF PASS, 29 passed, the record compared); the figures of R10.
+- C11 and G14: the top's tree and global route of the rebuild, with the figures of C10 and G13.
+- P23: copies of C11's database with parts of the banks' clock feed moved to SLVT, read by the targets
+  script's method for the port registers of both levels (36.7 ps on C11; 13.2 ps with the feed's trunk).
+- D10: the detailed route of G14 (28.2 minutes at 14 threads, no violation) and the ECO with the feed step
+  (the bank pins 26.6 ps earlier at slow; 236 setup and 49 slew swaps): final setup +11.2 ps, hold +3.3 ps;
+  the port registers of both levels 33.4 ps from their common mean.
+- T9 and F7: the first ``make -j3 signoff SIGNOFF_FLAGS=--record`` to reach the end (commit c1a7412): the
+  top's sign-off run passed (29 passed; setup +8.4 ps, hold +3.3 ps), flat timing passed, and the checks
+  step failed on the targets script, which had run while the bench was still being built (no bench figures
+  in its log) and read the port registers of both levels at 33 ps.
+- R14, T10 and F8: ``make -j3 signoff SIGNOFF_FLAGS=--record`` at commit ff7328a, release 1.0, on the
+  stages built by the runs above (every stage skipped, its inputs unchanged): SIGNOFF PASS at both levels,
+  the checks (scan flush, four-state, all 23 targets) and flat timing passed.
+- R15 and T11: ``make release`` at ff7328a, the sign-off command with ``--release`` at both levels, each
+  comparing its figures with the record: SIGNOFF PASS at both levels.
+- L9 to L12: ``make gates`` on D10's netlists (the top's and the rebuilt bank's): hit latency 11 and response
+  latency 9 in every bank, 4.000 translations and responses per cycle, 2.694 with random banks,
+  ``core_reset`` and ``cfg_reset`` BENCH PASS; ``make gates-fault`` failed the planted inverter at cycle
+  901, as it must.
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -943,8 +1088,9 @@ Records
 - *Bank reset budget* (P1, P2)
 - *Top placement: north pins and bank views* (P3 to P5, P7)
 - *Pending queue depth* (synthesis)
-- *Bench bring-up* (bench and mutants)
+- *Bench bring-up* (bench and mutants, P22)
 - *Bank: routed layouts and whole sign-off runs* (R3 to R5; R6 in the list above)
 - *Top clock tree and routing* (P10 to P14, C1 to C8, G1 to G7, D1 to D5, T1 to T3, F1, F2)
 - *Bank views, clock feed and crossings* (P18 to P21, G11, D7, T5, C10, G12, F4)
 - *Top on the derated bank views* (G13, D8, T6, F5, D9, T7, T8, F6)
+- *Release 1.0* (R11, R12, C11, P23, G14, D10, T9, F7, R14, T10, F8, R15, T11, L9 to L12)

@@ -33,12 +33,12 @@ atg_top,die_area_um2,150128
 atg_top,excepted_endpoints,8
 atg_top,exceptions,6
 atg_top,hit_latency_spread,0
-atg_top,hold_slack_ns,0.002965
+atg_top,hold_slack_ns,0.003333
 atg_top,max_delays_ns,0.941
 atg_top,period_ns,0.941
-atg_top,power_mw,253.62
+atg_top,power_mw,253.625
 atg_top,response_latency_spread,0
-atg_top,setup_slack_ns,0.008425
+atg_top,setup_slack_ns,0.008426
 atg_top,synth_cells,29284
 atg_top,timed_endpoints,30152
 atg_top,wire_length_um,791764

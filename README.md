@@ -10,17 +10,20 @@ in the middle. Each bank holds a 4-way, 256-set window table in two 256x128 SRAM
 
 ![Top: eight banks, four R0 below the 76 um spine and four MX above it, routed, with the power grid](doc/atg_top_routed.png)
 
-The picture shows the routed top of run D9 (see `runs/runs.rst`), drawn by `flow/image.tcl` from its
-final-stage database.
+The picture shows the routed top of run D10, release 1.0 (see `runs/runs.rst`), drawn by `flow/image.tcl`
+from its final-stage database; it is byte for byte the picture of D9, since D10's ECO changed only
+threshold flavours.
 
-**Status: both levels are signed off; release 1.0 has not been made.** `signoff run signoff/atg_bank.toml
---record` passes all its checks (run R10, 28 checks), and `signoff run signoff/atg_top.toml --record`
-passes all of the top's (run T8, 29 checks) on the layout D9, with setup +8.4 ps, hold +3.0 ps, no pin
-over the slew limit and no router or DRC marker. Flat timing across both levels passes in both modes at both
-corners (F6), and so do the scan flush and the four-state check. One of the project's own targets misses:
-the port registers across both levels spread 60 ps from their common mean against 47 ps (each level alone
-passes). Release 1.0 needs one `make signoff` from a clean checkout and `signoff run --release` at both
-levels, which this round did not run.
+**Status: release 1.0, commit ff7328a; both levels signed off.** From an empty build folder,
+`make -j3 signoff SIGNOFF_FLAGS=--record` built both levels from the RTL to GDS (every stage on inputs
+whose content is that of ff7328a) and ran the sign-off command at each level and the project's own checks:
+`SIGNOFF PASS atg_bank` (run R14, 28 checks) and `SIGNOFF PASS atg_top` (run T10, 29 checks) on the layout
+D10, with setup +8.4 ps, hold +3.3 ps, no pin over the slew limit and no router or DRC marker. Flat timing
+across both levels passes in both modes at both corners (F8), and so do the scan flush, the four-state
+check and all 23 of the project's targets, the port registers across both levels at 33 ps from their
+common mean against 47 ps. `make release`, the sign-off command with `--release` at both levels, then
+passed (R15 and T11). How the run was made, started four times as the target was corrected, is in the
+record *Release 1.0*.
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -30,53 +33,56 @@ section *RTL freeze* lists both.
 
 ## Targets and results
 
-Bank figures come from commit 2ffcc2c (run R10, the layout of R9) and top figures from commit 3e0dccb
-(runs G13, D9, T7, T8 and F6), on this repository's own flow and the sign-off command; each row names its
-run (`runs/runs.rst`). Timing is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
+Figures come from release 1.0 at commit ff7328a: the bank's layout rebuilt from an empty build (its
+sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and the bench on D10's netlists
+(L9 to L12), on this repository's own flow and the sign-off command; each row names its run
+(`runs/runs.rst`). Timing is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
 (FF), with 5% derates and 28 ps setup uncertainty. The SRAM views are typical-only, with a 10% derate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 941 ps | setup slack +15.1 ps, signed off | R10 |
-| Hold, bank | no violation | +5.0 ps, signed off | R10 |
-| Core clock, top | 941 ps | setup slack +8.4 ps, signed off (`fill_req_ready` into `fill_req_window[15]`) | T8 |
-| Hold, top | no violation | +3.0 ps, signed off (T6 on D8: -0.3 ps, mended by the ECO) | T8 |
-| Flat timing, both levels | no violation | func slow setup +8.4 ps, hold +3.3 ps; shift passes; least setup into a bank +40.0 ps; every bank instance on its own extraction | F6 |
-| Translations per cycle, sustained | at least 3.96 | 4.000 on RTL and on D9's and R9's netlists | bench `workload`, L5, T8 |
-| Responses per cycle, sustained | at least 3.96 | 4.000 on RTL and netlists | bench `workload`, L5, T8 |
-| Request hit latency | at most 11, equal for every bank | 11 for every bank, RTL and netlists | bench `workload`, L5, R10 |
-| Response latency | at most 9, equal for every bank | 9 for every bank, RTL and netlists | bench `workload`, L5, R10 |
-| Translations per cycle, uniform random banks | reported | 2.694 on RTL and netlists | bench `random_banks`, L6 |
-| Partition utilisation | 54% | 53.4% at placement | R4 |
-| Top outline | 1:1 to 1.3:1 | 385.8 x 389.3 um die, 1.004:1 as the targets script reads it | D9 |
-| Channels between partitions | at most 12 um, plain | 12.00 um, no cells | D9 |
-| SLVT share | at most 25% of cells | bank 18.2%, top 8.7%, 16.6% over the gateway | R10, D9 |
+| Core clock, bank | 941 ps | setup slack +15.1 ps, signed off | R14, R15 |
+| Hold, bank | no violation | +5.0 ps, signed off | R14, R15 |
+| Core clock, top | 941 ps | setup slack +8.4 ps, signed off (`fill_req_ready` into `fill_req_window[15]`) | T10, T11 |
+| Hold, top | no violation | +3.3 ps, signed off (`u_control.event_way[14]` into a scan input of `u_ingress.g_maint[1].data[11]`) | T10, T11 |
+| Flat timing, both levels | no violation | func slow setup +8.4 ps, fast hold +3.3 ps; shift passes; least setup into a bank +41.7 ps, out of one +22.0 ps; every bank instance on its own extraction | F8 |
+| Translations per cycle, sustained | at least 3.96 | 4.000 on RTL and on D10's netlists | bench `workload`, L9, T10 |
+| Responses per cycle, sustained | at least 3.96 | 4.000 on RTL and netlists | bench `workload`, L9, T10 |
+| Request hit latency | at most 11, equal for every bank | 11 for every bank, RTL and netlists | bench `workload`, L9, R14 |
+| Response latency | at most 9, equal for every bank | 9 for every bank, RTL and netlists | bench `workload`, L9, R14 |
+| Translations per cycle, uniform random banks | reported | 2.694 on RTL and netlists | bench `random_banks`, L10 |
+| Partition utilisation | 54% | 53.5% at placement (targets script) | F8's checks |
+| Top outline | 1:1 to 1.3:1 | 385.8 x 389.3 um die, 1.004:1 as the targets script reads it | D10 |
+| Channels between partitions | at most 12 um, plain | 12.00 um, no cells | D10 |
+| SLVT share | at most 25% of cells | bank 18.2%, top 8.7%, 16.6% over the gateway | D10 |
 | Cells | planned 22,137 a bank and 29,292 at the top (the plan's *Sizing*; first estimates 22,000 and 18,000) | 22,137 a bank and 29,292 at the top at synthesis | S4, S5 |
-| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.60%; top 1.61% (VDD, 11.3 mV) and 1.49% (VSS, 10.5 mV) with each bank at 29.3 mW | R10, T8 |
-| Skew at port registers | at most 47 ps | bank 14.5 ps; top 34.1 ps (slow, worst corner); **60 ps across both levels, misses** (targets script; D7: 41 ps) | R10, T8, D9 |
-| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | on their layers; both clean | R10, T8 |
-| Mutants, top draw | 85% overall, 70% in control | 96.7% and 85% (29 of 30, 17 of 20 with 2 more proved equivalent; T7 the same); survivors 17 (reset value of a lane queue phase bit), 92, 95 and 107 | T8, *Bench bring-up* |
-| Mutants, bank draw | 85% overall, 70% in control | 29 of 30 and 19 of 20 with the bank's own bench (survivor 8, equivalent) | R10, *Bench bring-up* |
-| Coverage | 90% of lines and branches | passed at both levels (top 99.8% of lines, 99.3% of branches) | R5, T2 |
+| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.60%; top 1.61% (VDD, 11.3 mV) and 1.49% (VSS, 10.5 mV) with each bank at 29.3 mW | R14, T10 |
+| Skew at port registers | at most 47 ps | bank 14.5 ps; top 34.1 ps (slow, worst corner); across both levels 33 ps from their common mean (targets script; D9: 60 ps, before the ECO's feed step) | R14, T10, D10 |
+| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | on their layers; both clean | R14, T10 |
+| Mutants, top draw | 85% overall, 70% in control | 96.7% and 85% (29 of 30, 17 of 20 with 2 more proved equivalent); survivors 17 (reset value of a lane queue phase bit, proved equivalent by P22), 92, 95 and 107 | T10, *Bench bring-up* |
+| Mutants, bank draw | 85% overall, 70% in control | 29 of 30 and 20 of 20 through the top's bench (survivor 8, equivalent); 93.3% and 95% with the bank's own bench, which binds at a release (survivors 8, 20 and 99) | R14, R15, *Bench bring-up* |
+| Coverage | 90% of lines and branches | passed at both levels (bank 100% and 100%, top 99.8% of lines and 99.3% of branches) | R14, T10 |
 
 ## What is open
 
-- Port-register clock across both levels (targets script, D9): the top's port registers see their clock at
-  465 to 488 ps and the banks' at 515 to 539 ps (slow corner), 60 ps from the common mean against 47 ps
-  (D7: 41 ps). Each level alone passes, and flat timing has no miss at any bank boundary. The cause was not
-  diagnosed this round; a fix needs a new tree and a new route.
-- Release 1.0 has not been made: it needs one `make signoff` from a clean checkout at the release commit and
-  `signoff run --release` at both levels.
-- The bank has not been rerun against the budgets derived from flat timing: four `req_in_*` groups arrive
-  up to 12 ps after the bank's 700 ps, and flat timing passes there (integration notes, *Partition budgets*).
+- The bank has not been rerun against the budgets derived from flat timing: some `req_in_*` groups arrive
+  after the bank's 700 ps, and flat timing passes there (integration notes, *Partition budgets*).
 - The hand-off's three SPEF corners are one extraction (the command extracts once). Its resolved SDCs name
   one register's clock pin as each budget's reference, so they serve with the netlists, not with the
   abstract.
-- `make gates-fault` (the planted netlist fault) was last run on L1's netlists, not on D9's.
-- Top mutant 17 (T7, T8: bit 1 of the reset value of `u_ingress.g_lane[3].u_queue.phase` inverted) survives the
-  bench and has no better test yet, nor a written reason that it is equivalent.
+- The ECO's feed step moves a fixed part of the banks' clock feed (its trunk) to SLVT, chosen from P23 on
+  C11; it does not measure the port registers of both levels itself, so a new tree or bank needs the
+  targets script's figure read again. The tree's matching still counts the bank's mean register latency
+  and stops within one 24 ps delay buffer, which is the cause the feed step makes up for.
+- Bank mutant 99 survives the bank's own bench: `ecc_way`, and likewise `ecc_double`, `ecc_set`, `miss_tag`
+  and `miss_set`, hold the last event's value while their valid is low, where the plan's *Resets* asks an
+  idle output to read zero. Either the RTL zeroes them or the plan names them as exceptions
+  (*Bench bring-up*); bank mutant 20 is caught only through the top's bench.
+- Top mutants 92, 95 and 107 survive and change no output that the specification or AXI4-Lite defines
+  (*Bench bring-up*); mutant 17 is proved equivalent at the lane queue's outputs (P22) and stays a
+  survivor in the command's count.
 - `scripts/unit_sizes.tcl` repeats the mapping steps of `flow/synth.tcl` (about 25 lines); sharing them would
-  change the synthesis stage's inputs and rebuild both levels, so it waits for the next rebuild.
+  change the synthesis stage's inputs and rebuild both levels, which release 1.0 did not do.
 
 ## Tools
 
@@ -94,9 +100,9 @@ This is what CI runs (`.ci/run`): the reference model's tests, the bench, covera
 through `signoff run --only lock,design,bench,coverage,mutants`, the bank's flow through global placement with its constraint,
 macro, supply and floorplan checks, the top's synthesis, and `signoff run --early` at both levels. The steps run
 in three lanes side by side within 15 cores, and the run prints each step's verdict and time and
-`N passed, M failed`. From a clean clone of commit 6a47e51 with an empty HOME it took 1,111 s (18 min 31 s),
-7 passed, on this machine with no other job (commit 98261b9: 856 s); an earlier clone (commit 8908f74) took 1,249 s while flow runs
-held about eight cores. The top's mutants set that time.
+`N passed, M failed`. From a clean clone of commit ff7328a with an empty HOME it took 752 s (12 min 32 s),
+7 passed, on this machine while the top's release run held eight cores; on the previous machine a clone of
+6a47e51 took 1,111 s with no other job. The top's mutants set that time.
 
 ## Building
 
@@ -105,10 +111,11 @@ held about eight cores. The top's mutants set that time.
 | `make place` | both levels synthesised, scanned, floorplanned and placed; bank views; top picture |
 | `make bank-back-end`, `make top-back-end` | clock tree, routing, fill, extraction, GDS and (bank) the routed views |
 | `make handoff` | the top's GDS, LEF and Liberty at each corner, the bank's abstract (LEF, Liberty at each corner), both levels' netlists, the sign-off extraction of both levels at each corner and both levels' SDC for each mode as written and resolved against the layout, with checksums and a read-back of every view (each netlist with its extraction and resolved SDC), under `build/handoff` |
-| `make signoff` | every level from the RTL to GDS, the sign-off command at each level, and the project's own checks |
+| `make signoff` | every level from the RTL to GDS, the sign-off command at each level, and the project's own checks; run it as `make -j3 signoff SIGNOFF_FLAGS=--record` to run the bank's sign-off beside the top's back end and record the figures |
+| `make release` | after a recorded `make signoff`: the sign-off command with `--release` at both levels, which compares the figures with the record, in `build/signoff/release_*` |
 | `make bench` | the top's bench and the bank's own bench in Verilator under `build/tb` |
 | `make gates` | the bench on the final netlists of both levels, with latency and throughput for each bank |
-| `make check-lane-queue` | the lane queue proofs (and `check-lane-queue-fault`, three planted faults that must fail) |
+| `make check-lane-queue` | the lane queue proofs (and `check-lane-queue-fault`, four planted faults that must fail) |
 | `make model` | the two Murphi models of the bank protocol (rumur) |
 | `make doc-tables RUN=...` | the integration notes' tables of bank budgets, margins and the eight placements, from the last flat run |
 | `make checks` | scan flush of every chain, four-state outputs after reset, targets that sign-off does not measure, flat timing across both levels |
