@@ -199,8 +199,10 @@ the record that R14 and T10 had written. R15, the bank::
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS atg_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-At the release bars the bank's mutants count with its own bench alone: 93.3% of all (survivors 8 and 20)
-and 95% in control (survivor 99), against 85% and 70%. T11, the top::
+At the release bars the bank's mutants count with the top's bench alone, through which the bank is
+tested, and not with the bank's own bench (an extra bench): 93.3% of all (survivors 8 and 20) and 95% in
+control (survivor 99), against 85% and 70%. R14, with the bank's own bench, caught 29 of 30 and 20 of 20
+(survivor 8). T11, the top::
 
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS atg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

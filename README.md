@@ -60,7 +60,7 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
 | Skew at port registers | at most 47 ps | bank 14.5 ps; top 34.1 ps (slow, worst corner); across both levels 33 ps from their common mean (targets script; D9: 60 ps, before the ECO's feed step) | R14, T10, D10 |
 | Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | on their layers; both clean | R14, T10 |
 | Mutants, top draw | 85% overall, 70% in control | 96.7% and 85% (29 of 30, 17 of 20 with 2 more proved equivalent); survivors 17 (reset value of a lane queue phase bit, proved equivalent by P22), 92, 95 and 107 | T10, *Bench bring-up* |
-| Mutants, bank draw | 85% overall, 70% in control | 29 of 30 and 20 of 20 through the top's bench (survivor 8, equivalent); 93.3% and 95% with the bank's own bench, which binds at a release (survivors 8, 20 and 99) | R14, R15, *Bench bring-up* |
+| Mutants, bank draw | 85% overall, 70% in control | 29 of 30 and 20 of 20 with the bank's own bench added (survivor 8, equivalent); 93.3% and 95% with the top's bench alone, which is what binds at a release (survivors 8, 20 and 99) | R14, R15, *Bench bring-up* |
 | Coverage | 90% of lines and branches | passed at both levels (bank 100% and 100%, top 99.8% of lines and 99.3% of branches) | R14, T10 |
 
 ## What is open
@@ -74,10 +74,10 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
   C11; it does not measure the port registers of both levels itself, so a new tree or bank needs the
   targets script's figure read again. The tree's matching still counts the bank's mean register latency
   and stops within one 24 ps delay buffer, which is the cause the feed step makes up for.
-- Bank mutant 99 survives the bank's own bench: `ecc_way`, and likewise `ecc_double`, `ecc_set`, `miss_tag`
-  and `miss_set`, hold the last event's value while their valid is low, where the plan's *Resets* asks an
-  idle output to read zero. Either the RTL zeroes them or the plan names them as exceptions
-  (*Bench bring-up*); bank mutant 20 is caught only through the top's bench.
+- Bank mutants 20 and 99 are caught only by the bank's own bench, which the release bars do not count
+  (R15). 99 shows that `ecc_way`, and likewise `ecc_double`, `ecc_set`, `miss_tag` and `miss_set`, hold the
+  last event's value while their valid is low, where the plan's *Resets* asks an idle output to read zero:
+  either the RTL zeroes them or the plan names them as exceptions (*Bench bring-up*).
 - Top mutants 92, 95 and 107 survive and change no output that the specification or AXI4-Lite defines
   (*Bench bring-up*); mutant 17 is proved equivalent at the lane queue's outputs (P22) and stays a
   survivor in the command's count.
