@@ -22,7 +22,7 @@ place: bank-report bank-abstract top-report top-image
 # BANK
 bank-synth:
 	@mkdir -p $(BANK)
-	@$(STAGE) synth $(BANK) --inputs flow/synth.tcl $(BANK_RTL) --outputs $(BANK)/synth.v -- \
+	@$(STAGE) synth $(BANK) --inputs flow/synth.tcl flow/synth_steps.tcl $(BANK_RTL) --outputs $(BANK)/synth.v -- \
 	  env $(BANK_ENV) RTL="$(BANK_RTL)" yosys -c flow/synth.tcl
 
 bank-floorplan: bank-synth
@@ -59,7 +59,7 @@ bank-abstract: bank-place
 # TOP
 top-synth:
 	@mkdir -p $(TOP)
-	@$(STAGE) synth $(TOP) --inputs flow/synth.tcl $(RTL_FILES) --outputs $(TOP)/synth.v -- \
+	@$(STAGE) synth $(TOP) --inputs flow/synth.tcl flow/synth_steps.tcl $(RTL_FILES) --outputs $(TOP)/synth.v -- \
 	  env $(TOP_ENV) RTL="$(RTL_FILES)" BLACKBOXES=atg_bank yosys -c flow/synth.tcl
 
 top-floorplan: top-synth bank-abstract
