@@ -25,47 +25,128 @@ set_load 6 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # PORT BUDGETS
-# Every bank input goes straight into a flop and every output comes straight from one. The top keeps
-# 700 ps of each cycle for its spine crossing and the bank keeps the rest (213 ps after uncertainty).
+# Written by scripts/publish_budgets.py from the flat timing of run F8; do not edit. Each pin
+# group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output
+# maximums and 40 ps for output minimums, and for inputs and in shift never less than the plan's share.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set outside_max 700
-set outside_min 0
 
 # RESET
-# The reset fans out to every flop without a register at the pin. Its top register stands at the bank's
-# column, so the top keeps only 200 ps and the bank's reset tree gets the rest of the cycle.
-set_input_delay {*}$outside -max 200 [get_ports core_rst_n]
-set_input_delay {*}$outside -min $outside_min [get_ports core_rst_n]
+set_input_delay {*}$outside -max 230 [get_ports core_rst_n]
+set_input_delay {*}$outside -min -17 [get_ports core_rst_n]
 
 # SCAN
-# Static in functional operation, as at the top: a token 100 ps outside, so a chain's far end does not
-# bind the functional clock, and the shift budgets hold the chains in shift mode
-set_input_delay {*}$outside -max 100 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 100 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 540 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 472 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # REQUEST AND MAINTENANCE IN
-set_input_delay {*}$outside -max $outside_max [get_ports {req_in_* maint_op* maint_node* maint_frame* maint_perm* maint_inject_*}]
-set_input_delay {*}$outside -min $outside_min [get_ports {req_in_* maint_op* maint_node* maint_frame* maint_perm* maint_inject_*}]
+set_input_delay {*}$outside -max 700 [get_ports {maint_frame[*]}]
+set_input_delay {*}$outside -min -1 [get_ports {maint_frame[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {maint_inject_bit_a[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {maint_inject_bit_a[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {maint_inject_bit_b[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {maint_inject_bit_b[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {maint_inject_mode[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {maint_inject_mode[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {maint_node[*]}]
+set_input_delay {*}$outside -min -2 [get_ports {maint_node[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {maint_op[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {maint_op[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {maint_perm[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {maint_perm[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {req_in_agent[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_agent[*]}]
+set_input_delay {*}$outside -max 701 [get_ports {req_in_attr[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_attr[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {req_in_kind[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_kind[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {req_in_lane[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_lane[*]}]
+set_input_delay {*}$outside -max 716 [get_ports {req_in_offset[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_offset[*]}]
+set_input_delay {*}$outside -max 706 [get_ports {req_in_opcode[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_opcode[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {req_in_requester[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_requester[*]}]
+set_input_delay {*}$outside -max 700 [get_ports req_in_requester_valid]
+set_input_delay {*}$outside -min 0 [get_ports req_in_requester_valid]
+set_input_delay {*}$outside -max 705 [get_ports {req_in_set[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_set[*]}]
+set_input_delay {*}$outside -max 708 [get_ports {req_in_tag[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_tag[*]}]
+set_input_delay {*}$outside -max 701 [get_ports {req_in_txn[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_txn[*]}]
+set_input_delay {*}$outside -max 700 [get_ports req_in_valid]
+set_input_delay {*}$outside -min 0 [get_ports req_in_valid]
+set_input_delay {*}$outside -max 700 [get_ports {req_in_wait[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_in_wait[*]}]
 
 # REQUEST OUT
-set_output_delay {*}$outside -max $outside_max [get_ports {req_out_*}]
-set_output_delay {*}$outside -min $outside_min [get_ports {req_out_*}]
+set_output_delay {*}$outside -max 593 [get_ports {req_out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {req_out_data[*]}]
+set_output_delay {*}$outside -max 784 [get_ports {req_out_lane[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {req_out_lane[*]}]
+set_output_delay {*}$outside -max 767 [get_ports req_out_valid]
+set_output_delay {*}$outside -min 0 [get_ports req_out_valid]
+set_output_delay {*}$outside -max 736 [get_ports {req_out_wait[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {req_out_wait[*]}]
 
 # RESPONSE IN
-set_input_delay {*}$outside -max $outside_max [get_ports {rsp_in_*}]
-set_input_delay {*}$outside -min $outside_min [get_ports {rsp_in_*}]
+set_input_delay {*}$outside -max 700 [get_ports {rsp_in_index[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rsp_in_index[*]}]
+set_input_delay {*}$outside -max 700 [get_ports rsp_in_kind]
+set_input_delay {*}$outside -min 0 [get_ports rsp_in_kind]
+set_input_delay {*}$outside -max 700 [get_ports {rsp_in_lane[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rsp_in_lane[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {rsp_in_status[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rsp_in_status[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {rsp_in_user[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rsp_in_user[*]}]
+set_input_delay {*}$outside -max 700 [get_ports rsp_in_valid]
+set_input_delay {*}$outside -min 0 [get_ports rsp_in_valid]
+set_input_delay {*}$outside -max 700 [get_ports {rsp_in_wait[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rsp_in_wait[*]}]
 
 # RESPONSE OUT
-set_output_delay {*}$outside -max $outside_max [get_ports {rsp_out_*}]
-set_output_delay {*}$outside -min $outside_min [get_ports {rsp_out_*}]
+set_output_delay {*}$outside -max 660 [get_ports {rsp_out_data[*]}]
+set_output_delay {*}$outside -min -22 [get_ports {rsp_out_data[*]}]
+set_output_delay {*}$outside -max 772 [get_ports {rsp_out_lane[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {rsp_out_lane[*]}]
+set_output_delay {*}$outside -max 749 [get_ports rsp_out_valid]
+set_output_delay {*}$outside -min 0 [get_ports rsp_out_valid]
+set_output_delay {*}$outside -max 744 [get_ports {rsp_out_wait[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {rsp_out_wait[*]}]
 
-# TOKENS, MISSES AND STATUS
-set_input_delay {*}$outside -max $outside_max [get_ports {miss_ready}]
-set_input_delay {*}$outside -min $outside_min [get_ports {miss_ready}]
-set_output_delay {*}$outside -max $outside_max [get_ports {replay_post complete_post cq_credit miss_valid miss_tag[*] miss_set[*]}]
-set_output_delay {*}$outside -min $outside_min [get_ports {replay_post complete_post cq_credit miss_valid miss_tag[*] miss_set[*]}]
-set_output_delay {*}$outside -max $outside_max [get_ports {ecc_* init_done maint_busy}]
-set_output_delay {*}$outside -min $outside_min [get_ports {ecc_* init_done maint_busy}]
+# TOKENS AND MISSES
+set_output_delay {*}$outside -max 370 [get_ports complete_post]
+set_output_delay {*}$outside -min -50 [get_ports complete_post]
+set_output_delay {*}$outside -max 331 [get_ports cq_credit]
+set_output_delay {*}$outside -min -54 [get_ports cq_credit]
+set_input_delay {*}$outside -max 700 [get_ports miss_ready]
+set_input_delay {*}$outside -min 0 [get_ports miss_ready]
+set_output_delay {*}$outside -max 534 [get_ports {miss_set[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {miss_set[*]}]
+set_output_delay {*}$outside -max 556 [get_ports {miss_tag[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {miss_tag[*]}]
+set_output_delay {*}$outside -max 747 [get_ports miss_valid]
+set_output_delay {*}$outside -min 0 [get_ports miss_valid]
+set_output_delay {*}$outside -max 385 [get_ports replay_post]
+set_output_delay {*}$outside -min -50 [get_ports replay_post]
+
+# STATUS
+set_output_delay {*}$outside -max 233 [get_ports ecc_double]
+set_output_delay {*}$outside -min -80 [get_ports ecc_double]
+set_output_delay {*}$outside -max 173 [get_ports {ecc_set[*]}]
+set_output_delay {*}$outside -min -96 [get_ports {ecc_set[*]}]
+set_output_delay {*}$outside -max 270 [get_ports ecc_valid]
+set_output_delay {*}$outside -min -28 [get_ports ecc_valid]
+set_output_delay {*}$outside -max 172 [get_ports {ecc_way[*]}]
+set_output_delay {*}$outside -min -96 [get_ports {ecc_way[*]}]
+set_output_delay {*}$outside -max 442 [get_ports init_done]
+set_output_delay {*}$outside -min -23 [get_ports init_done]
+set_output_delay {*}$outside -max 305 [get_ports maint_busy]
+set_output_delay {*}$outside -min 0 [get_ports maint_busy]

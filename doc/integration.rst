@@ -332,17 +332,15 @@ The bank's own worst point is its register file (4.15 mV and 4.17 mV, R14). The 
 Partition budgets
 -----------------
 
-One set of constraints serves all eight bank instances. ``make check-flat`` times both levels flat on their
-sign-off extractions and derives, for each bank pin group, the worst arrival (inputs) and required time
-(outputs) over the eight placements at the slow and fast corners, relative to the bank's mean register clock
-arrival. ``make doc-tables`` writes the tables below from that run (F8). The bank was closed against the
-budgets of the interface specification (Bank port timing, the columns "Bank closed at"), not against these,
-and has not been rerun against them. Three ``req_in_*`` groups arrive up to 11 ps after the bank's 700 ps
-(``req_in_offset`` at 711 ps), and the derived figures of some output groups also exceed the bank's 700 ps
-(``req_out_lane`` at 769 ps): there the top spends more than its share. Flat timing passes there all the
-same (F8), since the paths behind those pins have more slack than that, and the top's own timing sees them
-through the bank's derated input checks. The bank's constraints derived from the run are written to
-``build/checks/flat/atg_bank.func.budgets.sdc``.
+One set of constraints serves all eight bank instances. The bank is closed against the budgets of the
+interface specification (Bank port timing), which are the worst that the eight placements of run F8 needed
+at both corners, 15 ps further out (the plan's *Port budgets*). Its views carry those budgets, so the top's
+own sign-off holds every placement to them. ``make check-flat`` times both levels flat on their sign-off
+extractions, derives for each bank pin group the worst arrival (inputs) and required time (outputs) over
+the eight placements at the slow and fast corners, relative to the bank's mean register clock arrival, and
+fails if any placement needs more than the budget. ``make doc-tables`` writes the tables below from that
+run (F9). The column "Bank closed at" gives the budgets, and each margin is the budget less what a
+placement needs.
 
 .. include:: tables/bank_budgets.rst
 

@@ -991,34 +991,19 @@ Bank port timing
 ~~~~~~~~~~~~~~~~
 
 Every bank input goes into a flop before any logic, and every output comes straight from a flop, apart
-from clock, reset and scan. One budget therefore serves all eight placements. Delays are measured from the
-mean clock arrival at the bank's flops, and the minimum delays are 0. The top keeps its share of each
-cycle for the spine crossing, and the bank keeps the rest.
+from clock, reset and scan. One set of budgets therefore serves all eight placements. Delays are measured
+from the mean clock arrival at the bank's flops. The top keeps its share of each cycle for the spine
+crossing, and the bank keeps the rest, less the 28 ps of setup uncertainty.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 20 36
+The plan gave the top 700 ps of each functional cycle on every data port, 200 ps on ``core_rst_n``, a
+token 100 ps on the scan ports, which are static in ``func``, and 2,500 ps of the 5,000 ps shift cycle.
+Each pin group's budget is the worst that the eight placements of the flat run F8 needed at the slow and
+fast corners, with a margin of 5 ps on inputs, 15 ps on output maximums and 40 ps on output minimums. An
+input or shift budget is never less than the plan's share, and no minimum is above zero. One figure serves
+both corners. The plan derives the margins (section *Port budgets*). These are the figures that the
+bank's constraints state and that its flow and sign-off close against.
 
-   * - Ports
-     - Mode
-     - Delay outside
-     - Left inside the bank
-   * - all data ports
-     - func
-     - 700 ps
-     - 941 - 700 - 28 = 213 ps
-   * - ``core_rst_n``
-     - func
-     - 200 ps
-     - 941 - 200 - 28 = 713 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - func
-     - 100 ps
-     - static, a token budget as at the top
-   * - all ports
-     - shift
-     - 2,500 ps
-     - 5,000 - 2,500 - 28 = 2,472 ps
+.. include:: tables/bank_port_budgets.rst
 
 The bank's reset has no register at its pin and fans out to every flop. Its top register stands at the
 bank's column, so it needs little time outside.

@@ -8,7 +8,7 @@ from pathlib import Path
 BANKS = [f"u_bank_{index}" for index in range(8)]
 COLUMNS = ["setup in", "setup out", "hold in", "hold out"]
 CORNERS = ["slow", "fast"]
-USAGE = "usage: bank_budgets.py OUT_DIR BANK_SDC REPORT..."
+USAGE = "usage: bank_budgets.py OUT_DIR BANK_SDC_PREFIX REPORT..."
 
 
 def number(text):
@@ -88,7 +88,7 @@ def read_bank_sdc(path):
         assignment = re.match(r"^set (\w+) ([-\d.]+)$", line)
         if assignment:
             variables[assignment.group(1)] = float(assignment.group(2))
-        delay = re.match(r"^set_(input|output)_delay \{\*\}\$\w+ -(max|min) (\$?[\w.]+) \[get_ports (?:\{([^}]+)\}|(\S+))\]$",
+        delay = re.match(r"^set_(input|output)_delay \{\*\}\$\w+ -(max|min) (\$?[-\w.]+) \[get_ports (?:\{([^}]+)\}|(\S+))\]$",
                          line)
         if delay:
             kind, side, value, braced, bare = delay.groups()
@@ -132,48 +132,8 @@ def write_csv(path, rows):
         csv.writer(handle).writerows(rows)
 
 
-def main():
-    if len(sys.argv) < 4:
-        print(USAGE)
-        return 1
-    out_dir = Path(sys.argv[1])
-    bank_sdc = sys.argv[2]
-    reports = sys.argv[3:]
-    out_dir.mkdir(parents=True, exist_ok=True)
-    status = 0
-
-    # PER-BANK TABLE
-    table = []
-    functional = {}
-    for report in reports:
-        mode, corner, rows, failures = read_section(report)
-        label = f"{mode} {corner}" if mode else report
-        if failures:
-            print(f"FLAT BANK {label}: FAIL ({', '.join(failures)})")
-            status = 1
-            continue
-        table.extend(rows)
-        if mode == "func":
-            functional[corner] = report
-    print(f"{'bank':9} {'orient':6} {'mode':5} {'corner':6} " + " ".join(f"{column:>9}" for column in COLUMNS))
-    for row in table:
-        print(f"{row[0]:9} {row[1]:6} {row[2]:5} {row[3]:6} " + " ".join(f"{value:9.1f}" for value in row[4:]))
-    write_csv(out_dir / "bank_slack.csv", [["Bank", "Orientation", "Mode", "Corner", "Setup in (ps)",
-                                            "Setup out (ps)", "Hold in (ps)", "Hold out (ps)"]]
-              + [row[:4] + [f"{value:.1f}" for value in row[4:]] for row in table])
-
-    # BUDGETS
-    missing = [corner for corner in CORNERS if corner not in functional]
-    if missing:
-        print(f"BUDGETS: FAIL (no functional report at the {' and '.join(missing)} corner)")
-        return 1
-    try:
-        clock, period, uncertainty, preamble, delays = read_bank_sdc(bank_sdc)
-        dumps = {corner: read_pins(functional[corner] + ".pins") for corner in CORNERS}
-    except (OSError, ValueError, KeyError) as error:
-        print(f"BUDGETS: FAIL ({error})")
-        return 1
-
+def derive(dumps, period, uncertainty):
+    """{(kind, group, check): [(delay, bank, corner, port)]} and {(kind, group): ports} from one mode's dumps."""
     # The bank's constraints measure each delay from a register near its mean latency, taken late for
     # setup and early for hold, and the bank's mean flat latency stands for that register here. A path into
     # the bank was captured in the flat run through the top's tree at the other speed, so the top's
@@ -184,8 +144,7 @@ def main():
     for corner, (latencies, pins) in dumps.items():
         absent = [bank for bank in BANKS if bank not in latencies]
         if absent:
-            print(f"BUDGETS: FAIL (no clock latency for {', '.join(absent)} at the {corner} corner)")
-            return 1
+            raise ValueError(f"no clock latency for {', '.join(absent)} at the {corner} corner")
         for (bank, side, port, check), times in pins.items():
             kind = "input" if side == "in" else "output"
             ports.setdefault((kind, group_of(port)), set()).add(port)
@@ -203,71 +162,124 @@ def main():
             else:
                 delay = latency["early"] + uncertainty["hold"] - time
             derived.setdefault((kind, group_of(port), check), []).append((delay, bank, corner, port))
+    return derived, ports
 
-    budget_rows = [["Pin group", "Direction", "Clock", "Max (ps)", "Worst for max", "Min (ps)", "Worst for min",
-                    "Max slow (ps)", "Max fast (ps)", "Min slow (ps)", "Min fast (ps)", "Current max (ps)",
-                    "Current min (ps)"]]
-    margin_rows = [["Pin group", "Check"] + BANKS]
-    sdc_lines = []
-    for kind in ("input", "output"):
-        sdc_lines.append(f"\n# {kind.upper()}S")
-        for group in sorted(name for direction, name in ports if direction == kind):
-            members = sorted(ports[(kind, group)])
-            current = {}
-            for side in ("max", "min"):
-                values = {current_budget(delays, kind, side, port) for port in members}
-                current[side] = values.pop() if len(values) == 1 else None
-            target = f"{group}[*]" if any(port != group for port in members) else group
-            row = [group, kind, clock]
-            by_corner = []
-            worst = {}
-            for check, side in (("setup", "max"), ("hold", "min")):
-                entries = derived.get((kind, group, check), [])
-                pick = max if side == "max" else min
-                for corner in CORNERS:
-                    own = [entry[0] for entry in entries if entry[2] == corner]
-                    by_corner.append(f"{pick(own):.1f}" if own else "none")
-                if not entries:
-                    row += ["none", "no timed path"]
-                    continue
-                value, bank, corner, port = pick(entries)
-                value = math.ceil(value) if side == "max" else math.floor(value)
-                worst[side] = value
-                row += [value, f"{bank} {corner} {port}"]
-                margins = []
-                for placement in BANKS:
-                    own = [entry[0] for entry in entries if entry[1] == placement]
-                    if not own:
-                        margins.append("none")
-                    else:
-                        margins.append(f"{(value - max(own)) if side == 'max' else (min(own) - value):.1f}")
-                margin_rows.append([group, check] + margins)
-            row += by_corner
-            row += [f"{current[side]:g}" if current[side] is not None else "mixed" for side in ("max", "min")]
-            budget_rows.append(row)
-            noted = False
-            for side in ("max", "min"):
-                if side in worst:
-                    value = worst[side]
-                    note = ""
-                elif current[side] is not None:
-                    value = current[side]
-                    note = "" if noted else f"# {target} has no timed path in the flat run, so its current budget is kept\n"
-                    noted = True
-                else:
-                    print(f"BUDGETS: FAIL ({group} has no {side} path and no single current budget)")
-                    return 1
-                sdc_lines.append(f"{note}set_{kind}_delay {{*}}$outside -{side} {value:g} [get_ports {{{target}}}]")
 
-    reports_named = " ".join(functional[corner] for corner in CORNERS)
-    sdc = (f"# Written by scripts/bank_budgets.py from the flat timing reports {reports_named}\n"
-           + preamble
-           + "# PORT BUDGETS\n"
-           + f"# Each pin group's worst delay over the eight placements at the slow and fast corners\n"
-           + "source /opt/signoff/sdc.tcl\n"
-           + f"set outside [at_mean_arrival {clock}]\n"
-           + "\n".join(sdc_lines) + "\n")
-    (out_dir / "atg_bank.func.budgets.sdc").write_text(sdc)
+def main():
+    if len(sys.argv) < 4:
+        print(USAGE)
+        return 1
+    out_dir = Path(sys.argv[1])
+    sdc_prefix = sys.argv[2]
+    reports = sys.argv[3:]
+    out_dir.mkdir(parents=True, exist_ok=True)
+    status = 0
+
+    # PER-BANK TABLE
+    table = []
+    by_mode = {}
+    for report in reports:
+        mode, corner, rows, failures = read_section(report)
+        label = f"{mode} {corner}" if mode else report
+        if failures:
+            print(f"FLAT BANK {label}: FAIL ({', '.join(failures)})")
+            status = 1
+            continue
+        table.extend(rows)
+        by_mode.setdefault(mode, {})[corner] = report
+    print(f"{'bank':9} {'orient':6} {'mode':5} {'corner':6} " + " ".join(f"{column:>9}" for column in COLUMNS))
+    for row in table:
+        print(f"{row[0]:9} {row[1]:6} {row[2]:5} {row[3]:6} " + " ".join(f"{value:9.1f}" for value in row[4:]))
+    write_csv(out_dir / "bank_slack.csv", [["Bank", "Orientation", "Mode", "Corner", "Setup in (ps)",
+                                            "Setup out (ps)", "Hold in (ps)", "Hold out (ps)"]]
+              + [row[:4] + [f"{value:.1f}" for value in row[4:]] for row in table])
+
+    # BUDGETS AND MARGINS
+    # Each placement's figure at each corner against the bank's published budget, which its constraints
+    # state for every pin group. A negative margin fails the check.
+    budget_rows = [["Mode", "Pin group", "Direction", "Clock", "Max (ps)", "Worst for max", "Min (ps)",
+                    "Worst for min", "Max slow (ps)", "Max fast (ps)", "Min slow (ps)", "Min fast (ps)",
+                    "Budget max (ps)", "Budget min (ps)", "Least setup margin (ps)", "Least hold margin (ps)"]]
+    margin_rows = [["Mode", "Pin group", "Check", "Corner"] + BANKS]
+    sdc_texts = []
+    for mode in ("func", "shift"):
+        missing = [corner for corner in CORNERS if corner not in by_mode.get(mode, {})]
+        if missing:
+            print(f"BUDGETS {mode}: FAIL (no report at the {' and '.join(missing)} corner)")
+            status = 1
+            continue
+        try:
+            clock, period, uncertainty, preamble, delays = read_bank_sdc(f"{sdc_prefix}.{mode}.sdc")
+            dumps = {corner: read_pins(by_mode[mode][corner] + ".pins") for corner in CORNERS}
+            derived, ports = derive(dumps, period, uncertainty)
+        except (OSError, ValueError, KeyError) as error:
+            print(f"BUDGETS {mode}: FAIL ({error})")
+            status = 1
+            continue
+        negative = []
+        sdc_lines = []
+        for kind in ("input", "output"):
+            sdc_lines.append(f"\n# {kind.upper()}S")
+            for group in sorted(name for direction, name in ports if direction == kind):
+                members = sorted(ports[(kind, group)])
+                budget = {}
+                for side in ("max", "min"):
+                    values = {current_budget(delays, kind, side, port) for port in members}
+                    budget[side] = values.pop() if len(values) == 1 else None
+                    if budget[side] is None:
+                        negative.append(f"{group} has no single {side} budget")
+                target = f"{group}[*]" if any(port != group for port in members) else group
+                row = [mode, group, kind, clock]
+                by_corner = []
+                least = {}
+                worst = {}
+                for check, side in (("setup", "max"), ("hold", "min")):
+                    entries = derived.get((kind, group, check), [])
+                    pick = max if side == "max" else min
+                    for corner in CORNERS:
+                        own = [entry[0] for entry in entries if entry[2] == corner]
+                        by_corner.append(f"{pick(own):.1f}" if own else "none")
+                    if not entries:
+                        row += ["none", "no timed path"]
+                        continue
+                    value, bank, corner, port = pick(entries)
+                    worst[side] = math.ceil(value) if side == "max" else math.floor(value)
+                    row += [worst[side], f"{bank} {corner} {port}"]
+                    for corner in CORNERS:
+                        margins = []
+                        for placement in BANKS:
+                            own = [entry[0] for entry in entries if entry[1] == placement and entry[2] == corner]
+                            if not own or budget[side] is None:
+                                margins.append("none")
+                                continue
+                            margin = budget[side] - max(own) if side == "max" else min(own) - budget[side]
+                            margins.append(f"{margin:.1f}")
+                            least[check] = min(least.get(check, margin), margin)
+                            if margin < 0:
+                                negative.append(f"{group} {check} at {placement} {corner}: {margin:.1f} ps")
+                        margin_rows.append([mode, group, check, corner] + margins)
+                row += by_corner
+                row += [f"{budget[side]:g}" if budget[side] is not None else "mixed" for side in ("max", "min")]
+                row += [f"{least[check]:.1f}" if check in least else "none" for check in ("setup", "hold")]
+                budget_rows.append(row)
+                for side in ("max", "min"):
+                    value = worst.get(side, budget[side])
+                    if value is not None:
+                        sdc_lines.append(f"set_{kind}_delay {{*}}$outside -{side} {value:g} [get_ports {{{target}}}]")
+        reports_named = " ".join(by_mode[mode][corner] for corner in CORNERS)
+        sdc_texts.append((mode, f"# Written by scripts/bank_budgets.py from the flat timing reports {reports_named}\n"
+                          + preamble + "# PORT BUDGETS\n"
+                          + "# Each pin group's worst delay over the eight placements at the slow and fast corners\n"
+                          + "source /opt/signoff/sdc.tcl\n" + f"set outside [at_mean_arrival {clock}]\n"
+                          + "\n".join(sdc_lines) + "\n"))
+        if negative:
+            print(f"BUDGETS {mode}: FAIL ({len(negative)} below the published budgets: {'; '.join(negative[:8])})")
+            status = 1
+        else:
+            print(f"BUDGETS {mode}: every placement keeps the published budgets at both corners")
+
+    for mode, text in sdc_texts:
+        (out_dir / f"atg_bank.{mode}.derived.sdc").write_text(text)
     write_csv(out_dir / "bank_budgets.csv", budget_rows)
     write_csv(out_dir / "bank_margins.csv", margin_rows)
     print(f"BUDGETS: {len(budget_rows) - 1} pin groups, written to {out_dir}")

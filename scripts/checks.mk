@@ -153,7 +153,7 @@ check-flat:
 	  if [ -z "$$line" ]; then echo "FLAT $$run: FAIL (no result, see $(FLAT)/$$run.log)"; status=1; \
 	  else echo "$$line"; case "$$line" in *"; pass") ;; *) status=1 ;; esac; fi; \
 	done; \
-	python3 scripts/bank_budgets.py $(FLAT) constraints/atg_bank.func.sdc \
+	python3 scripts/bank_budgets.py $(FLAT) constraints/atg_bank \
 	  $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).rpt) | tee $(FLAT)/banks.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; exit $$status
 
@@ -182,10 +182,24 @@ check-flat-fault:
 	  > $(CHECKS)/flat_fault/cut/func.slow.rpt
 	@grep -q '^BANK ' $(CHECKS)/flat_fault/func.slow.rpt || { echo "flat table fault: no section to cut"; exit 1; }
 	@! grep -q '^BANK ' $(CHECKS)/flat_fault/cut/func.slow.rpt || { echo "flat table fault: not planted"; exit 1; }
-	@! python3 scripts/bank_budgets.py $(CHECKS)/flat_fault/cut constraints/atg_bank.func.sdc \
+	@! python3 scripts/bank_budgets.py $(CHECKS)/flat_fault/cut constraints/atg_bank \
 	  $(CHECKS)/flat_fault/cut/func.slow.rpt > $(CHECKS)/flat_fault/cut/banks.txt \
 	  || { echo "flat table fault: the missing section was not found"; exit 1; }
 	@grep -h '^FLAT BANK' $(CHECKS)/flat_fault/cut/banks.txt
 	@grep -q '^FLAT BANK func slow: FAIL (no bank boundary section)' $(CHECKS)/flat_fault/cut/banks.txt \
 	  || { echo "flat table fault: failed for another reason"; exit 1; }
 	@echo "flat table fault: found, as it must be"
+	@mkdir -p $(CHECKS)/flat_fault/budget
+	@for mode in func shift; do \
+	  sed 's/-max \([0-9]*\) \[get_ports {req_in_offset\[\*\]}\]/-max 600 [get_ports {req_in_offset[*]}]/' \
+	    constraints/atg_bank.$$mode.sdc > $(CHECKS)/flat_fault/budget/atg_bank.$$mode.sdc; \
+	done
+	@grep -q -- '-max 600 \[get_ports {req_in_offset' $(CHECKS)/flat_fault/budget/atg_bank.func.sdc \
+	  || { echo "budget fault: not planted"; exit 1; }
+	@! python3 scripts/bank_budgets.py $(CHECKS)/flat_fault/budget $(CHECKS)/flat_fault/budget/atg_bank \
+	  $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).rpt) > $(CHECKS)/flat_fault/budget/banks.txt \
+	  || { echo "budget fault: a budget below the placements was not found"; exit 1; }
+	@grep -h '^BUDGETS func' $(CHECKS)/flat_fault/budget/banks.txt
+	@grep -q '^BUDGETS func: FAIL (.*req_in_offset setup' $(CHECKS)/flat_fault/budget/banks.txt \
+	  || { echo "budget fault: failed for another reason"; exit 1; }
+	@echo "budget fault: found, as it must be"

@@ -46,11 +46,10 @@ names = ["req_out_data[59]", "req_out_data[60]", "req_out_data[61]"]
 reason = "the bank field of the global tag is driven as zero in every bank, and the request crossbar inserts the bank's number when it merges the bank's output onto its lane bus"
 
 # PORT BUDGETS
-# Every bank input goes straight into a flop and every output comes straight from one, so the
-# spine crossing gets 700 ps of each cycle (the placed top needed 698 ps to the farthest bank).
-# The reset is registered once per bank at its column in the top, so 200 ps outside leaves the
-# bank's reset tree 713 ps. Scan pins are static in func, with a token 100 ps outside, and are
-# timed in shift.
+# The plan's share of each cycle outside the bank, which the constraints' input budgets never go below: 700 ps
+# on data inputs, 200 ps on the reset, a token 100 ps on the scan inputs in func, and half the shift cycle.
+# Functional outputs take what the placements need, at least 150 ps. The constraints carry each pin group's
+# budget from the flat timing of the eight placements.
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
@@ -70,7 +69,7 @@ load_ff = 6.0
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.150]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6.0
 
