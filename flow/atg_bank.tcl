@@ -1,5 +1,6 @@
 # VIEWS
 set block_views {}
+set views_carry_budgets 1            ;# the views hold the top to the published port budgets
 
 # FLOORPLAN
 set utilisation 0.54               ;# cells, taps and macros over the core, at placement

@@ -1,5 +1,6 @@
 # VIEWS
 set block_views [list atg_bank [file dirname $::env(OUT)]/flow_bank]   ;# beside the top's own folder
+set views_carry_budgets 0
 
 # FLOORPLAN
 # Bank b stands in column b mod 4 from the west, in the south row (R0) for b < 4 and the north row (MX)

@@ -2,7 +2,8 @@
 # Clock tree, global and detailed routing, fill, final views and GDS, after placement, for each level.
 BACK_END_FILES := flow/back_end.tcl flow/corners.tcl
 BANK_BACK_END := $(BACK_END_FILES) flow/atg_bank.tcl constraints/atg_bank.func.sdc
-BANK_ROUTED_VIEWS := $(foreach corner,slow fast,$(BANK)/views/atg_bank.$(corner).lib $(BANK)/views/atg_bank.$(corner).latency)
+BANK_ROUTED_VIEWS := $(foreach corner,slow fast,$(BANK)/views/atg_bank.$(corner).lib $(BANK)/views/atg_bank.$(corner).latency \
+  $(BANK)/views/atg_bank.$(corner).port_latency)
 TOP_BACK_END := $(BACK_END_FILES) flow/atg_top.tcl constraints/atg_top.func.sdc $(BANK_ROUTED_VIEWS)
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -10,7 +11,8 @@ KLAYOUT_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 STREAM_GDS := $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-VIEW_INPUTS = --inputs $(BANK)/final.odb $(BANK)/final.spef $(BANK_BACK_END) flow/platform.tcl flow/views.tcl
+VIEW_INPUTS = --inputs $(BANK)/final.odb $(BANK)/final.spef $(BANK_BACK_END) flow/platform.tcl flow/views.tcl \
+  flow/port_cone.tcl
 
 .PHONY: bank-cts bank-groute bank-route bank-final bank-gds bank-views bank-back-end \
 	top-cts top-groute top-route top-eco top-final top-gds top-back-end top-views top-bumps top-image-routed handoff
@@ -47,10 +49,12 @@ bank-gds: bank-final
 # The bank's views from its routed layout, each corner in a session of its own
 bank-views: bank-final
 	@$(STAGE) views_slow $(BANK) --outputs $(BANK)/views/atg_bank.slow.lib $(BANK)/views/atg_bank.slow.latency \
+	  $(BANK)/views/atg_bank.slow.port_latency \
 	  $(BANK)/views/atg_bank.lef $(VIEW_INPUTS) -- env $(BANK_ENV) CORNER=SS openroad -exit -no_init flow/views.tcl
 	@$(STAGE) views_typical $(BANK) --outputs $(BANK)/views/atg_bank.typical.lib $(VIEW_INPUTS) -- \
 	  env $(BANK_ENV) CORNER=TT openroad -exit -no_init flow/views.tcl
 	@$(STAGE) views_fast $(BANK) --outputs $(BANK)/views/atg_bank.fast.lib $(BANK)/views/atg_bank.fast.latency \
+	  $(BANK)/views/atg_bank.fast.port_latency \
 	  $(VIEW_INPUTS) -- \
 	  env $(BANK_ENV) CORNER=FF openroad -exit -no_init flow/views.tcl
 
@@ -59,7 +63,7 @@ bank-views: bank-final
 top-back-end: top-gds
 
 top-cts: top-place bank-views
-	@$(STAGE) cts $(TOP) --outputs $(TOP)/cts.odb --inputs $(TOP)/place.odb $(TOP_BACK_END) flow/cts.tcl -- \
+	@$(STAGE) cts $(TOP) --outputs $(TOP)/cts.odb --inputs $(TOP)/place.odb $(TOP_BACK_END) flow/cts.tcl flow/port_cone.tcl -- \
 	  env $(TOP_ENV) openroad -exit -no_init flow/cts.tcl
 
 # The top's global route ends with steps of its own, in a script that runs the common one first

@@ -30,6 +30,40 @@ puts $handle [format "%.1f" [mean_clock_arrival core_clk]]
 close $handle
 puts "views: $corner_name, mean register clock arrival [exec cat $out/views/$level.$corner_name.latency] ps"
 
+# PORT REGISTER LATENCY
+# The top's tree matches a bank's clock pin by the registers behind the bank's ports, which see the clock
+# later than the bank's mean (218.5 ps against 196.1 ps at the slow corner in R14).
+source flow/port_cone.tcl
+set port_register_names [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^(core_clk|cfg_clk|core_rst_n|cfg_rst_n|scan_en|test_mode|scan_in|scan_out)} [$bterm getName]] ||
+      [$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set found [registers_after [$bterm getNet] 0]
+  } else {
+    set found [register_before [$bterm getNet] 0]
+  }
+  foreach inst $found {
+    dict set port_register_names [$inst getName] 1
+  }
+}
+lassign [::clock_arrival::measure core_clk] measured_clock measured_pins measured_means
+set port_total 0.0
+set port_count 0
+dict for {pin corners} $measured_pins {
+  if {![dict exists $port_register_names [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
+  set port_total [expr {$port_total + [sta::time_sta_ui [dict get $corners $corner_name]]}]
+  incr port_count
+}
+if {!$port_count} {
+  error "views: no port register found behind the ports"
+}
+set handle [open $out/views/$level.$corner_name.port_latency w]
+puts $handle [format "%.1f" [expr {$port_total / $port_count}]]
+close $handle
+puts "views: $corner_name, mean port register clock arrival [exec cat $out/views/$level.$corner_name.port_latency] ps\
+  over $port_count registers"
+
 # The outline, and the functional constraints with every port budget resolved against this layout's clock
 # arrival, from the constraints as they stand
 if {$corner_name eq "slow"} {
@@ -65,6 +99,34 @@ set_input_transition -min 0 $data_inputs
 # One corner a session, since a session with several corners gives every view the slow clock-to-output
 set view_file $out/views/$level.$corner_name.lib
 write_timing_model -library_name ${level}_$corner_name -cell_name $level $view_file
+
+# BUDGETS IN THE VIEWS
+# The views hold the top to the bank's published budgets, not to the bank's own paths. Each data input's
+# checks are lengthened by the slack that the bank leaves at its budget, and at the slow corner each output's
+# clock-to-output arc as well, so a top that meets the views keeps every budget. The fast view's outputs stay
+# as the bank is, since a later output there would hide hold misses at the top. The slow view's outputs then
+# read late for hold, which flat timing checks on both netlists.
+set budget_slack [dict create]
+if {$views_carry_budgets} {
+  foreach port [concat $data_inputs [all_outputs]] {
+    set name [get_full_name $port]
+    if {[regexp {^scan_} $name]} continue
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      if {$slack ne "" && abs($slack) < 1e6 && $slack > 0} {
+        dict set budget_slack $name $side $slack
+      }
+    }
+  }
+  puts "views: $corner_name, [dict size $budget_slack] ports hold slack at their budgets"
+}
+proc budget_slack_of {name side} {
+  global budget_slack
+  if {[dict exists $budget_slack $name $side]} {
+    return [dict get $budget_slack $name $side]
+  }
+  return 0.0
+}
 
 # CHECKS WITH DERATES
 # The model's setup and hold values at the inputs leave out the constraints' derates and uncertainty (the
@@ -122,8 +184,14 @@ foreach port $data_inputs {
                                 [get_property [get_clocks $setup_clock] period])}]
   }
   dict set derated_checks $name [dict get $clock_port_of $setup_clock] setup_rising \
-    [expr {$setup_period - $setup_uncertainty - $setup_slack}]
-  dict set derated_checks $name [dict get $clock_port_of $hold_clock] hold_rising [expr {-$hold_slack - $hold_uncertainty}]
+    [expr {$setup_period - $setup_uncertainty - $setup_slack + [budget_slack_of $name max]}]
+  dict set derated_checks $name [dict get $clock_port_of $hold_clock] hold_rising \
+    [expr {-$hold_slack - $hold_uncertainty + [budget_slack_of $name min]}]
+}
+
+# The top derates the views' arcs as its own cells, so an output arc is raised by its slack less that derate
+if {![regexp {set_timing_derate -late ([0-9.]+) -cell_delay\n} $constraints_text -> late_derate]} {
+  error "views: no late cell derate in constraints/$level.func.sdc"
 }
 
 # The views' data inputs carry the slew limit and the derated checks
@@ -133,6 +201,8 @@ close $handle
 set edited {}
 set limited 0
 set lengthened 0
+set raised 0
+set table_kind ""
 set pin ""
 set related ""
 set check ""
@@ -148,6 +218,15 @@ foreach line $lines {
   }
   if {[regexp {timing_type : (\w+);} $line -> type]} {
     set check $type
+  }
+  if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
+    set table_kind $table
+  }
+  if {$corner_name eq "slow" && $check eq "rising_edge" && $table_kind in {cell_rise cell_fall} &&
+      [regexp {^(\s*)values\("([-0-9.eE, ]+)"\);} $line -> indent row] && [budget_slack_of $pin max] > 0} {
+    set raise [expr {[budget_slack_of $pin max] / $late_derate}]
+    set line [format {%svalues("%s");} $indent [join [lmap value [split $row ,] {format %.5f [expr {[string trim $value] + $raise}]}] ,]]
+    incr raised
   }
   if {[regexp {^(\s*)values\("([-0-9.eE]+)"\);} $line -> indent value] && \
       [dict exists $derated_checks $pin $related $check]} {
@@ -166,4 +245,5 @@ foreach line $lines {
 set handle [open $view_file w]
 puts -nonewline $handle [join $edited \n]
 close $handle
-puts "views: $corner_name, $limited data inputs limited to $view_input_slew ps, $lengthened check values lengthened"
+puts "views: $corner_name, $limited data inputs limited to $view_input_slew ps, $lengthened check values lengthened,\
+  $raised output delay tables raised to the budgets"
