@@ -1,6 +1,7 @@
 # CELLS
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set output_port_buffer BUFx2_ASAP7_75t_L
+set port_hold_buffer BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
 # LVT buffers like the flops. Hardened blocks named here stay on the tree as sinks.
@@ -29,12 +30,15 @@ if {$level eq "atg_top"} {
   set layer_adjustments {M2 0.5 M3 0.35 M4-M7 0.15}
 
   # The banks are timed by the views of their routed layout, and their clock pins get a feed of their own
-  set block_views {atg_bank build/flow_bank/views}
+  set block_views [list atg_bank [file dirname $out]/flow_bank/views]
   set tree_blocks {atg_bank}
   set block_feed_buffer BUFx12_ASAP7_75t_L
   set clock_port_buffer BUFx16f_ASAP7_75t_L
   set clock_delay_buffer BUFx4_ASAP7_75t_L
   set clock_match_step 24.0
+  set clock_match_fine 5.0             ;# ps left behind that a fine step is tried for, half the least step
+  set clock_fine_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+    BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 }
 
 # REPORTS

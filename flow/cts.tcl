@@ -251,10 +251,11 @@ read_sdc constraints/$level.func.sdc
 estimate_parasitics -placement
 
 # CLOCK MATCHING
-# The top's registers, the registers inside the blocks (their pin's arrival plus the block's own mean latency,
-# from its views) and every other clock's registers should see the same mean arrival at the slow corner.
-# Each branch behind the latest gets as many delay buffers at its root as fit in the difference, so none
-# overtakes it, until none lies a whole buffer behind.
+# The top's registers, the registers inside the blocks and every other clock's registers should see the same
+# mean arrival at the slow corner. A block counts by the registers behind its ports (its pin's arrival plus
+# their mean latency, from its views), and is set against the top's registers at its pins, so the two sides
+# of every crossing line up. Each branch behind the latest gets as many delay buffers at its root as fit in
+# the difference, so none overtakes it, and then one buffer of the size that comes closest.
 proc corner_arrival {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   dict for {clock corners} $times {
@@ -263,19 +264,40 @@ proc corner_arrival {pin corner} {
   return 0.0
 }
 
+proc mean_pin_arrival {names corner} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [corner_arrival [get_pins $name] $corner]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+proc block_pin_names {} {
+  global block_clock_pins
+  return [lmap pin $block_clock_pins {
+    set iterm [lindex $pin 0]
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+
+# The top's registers at the blocks' pins, and the blocks' own port registers, at one corner
+proc port_register_arrivals {corner} {
+  global crossing_registers block_latency
+  mean_clock_arrival core_clk $corner
+  set top [lmap name $crossing_registers {corner_arrival [get_pins $name] $corner}]
+  set blocks [lmap name [block_pin_names] {expr {[corner_arrival [get_pins $name] $corner] + [dict get $block_latency $corner]}}]
+  return [list $top $blocks]
+}
+
 proc branch_arrivals {corner} {
-  global block_clock_pins block_latency other_clocks
+  global block_clock_pins block_latency other_clocks crossing_registers
   set arrivals [dict create core_clk [mean_clock_arrival core_clk $corner]]
   foreach clock $other_clocks {
     dict set arrivals $clock [mean_clock_arrival $clock $corner]
   }
   if {[llength $block_clock_pins]} {
-    set total 0.0
-    foreach pin $block_clock_pins {
-      set iterm [lindex $pin 0]
-      set total [expr {$total + [corner_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]}]
-    }
-    dict set arrivals blocks [expr {$total / [llength $block_clock_pins] + [dict get $block_latency $corner]}]
+    set offset [expr {[mean_pin_arrival $crossing_registers $corner] - [dict get $arrivals core_clk]}]
+    dict set arrivals blocks [expr {[mean_pin_arrival [block_pin_names] $corner] + [dict get $block_latency $corner] - $offset}]
   }
   return $arrivals
 }
@@ -303,9 +325,24 @@ if {$block_feed ne ""} {
   set block_latency {}
   foreach {name folder} $block_views {
     foreach corner {slow fast} {
-      dict set block_latency $corner [string trim [exec cat $folder/$name.$corner.latency]]
+      dict set block_latency $corner [string trim [exec cat $folder/$name.$corner.port_latency]]
     }
   }
+  source flow/port_cone.tcl
+  set crossing_registers {}
+  foreach pin $block_clock_pins {
+    foreach iterm [[[lindex $pin 0] getInst] getITerms] {
+      if {[regexp {^(core_clk|core_rst_n|scan_en|scan_in|scan_out)} [[$iterm getMTerm] getName]] ||
+          [$iterm getNet] eq "NULL"} continue
+      if {[$iterm isInputSignal]} {
+        lappend crossing_registers {*}[register_before [$iterm getNet] 0]
+      } elseif {[$iterm isOutputSignal]} {
+        lappend crossing_registers {*}[registers_after [$iterm getNet] 0]
+      }
+    }
+  }
+  set crossing_registers [lsort -unique [lmap inst $crossing_registers {string cat [$inst getName] /CLK}]]
+  puts "cts: [llength $crossing_registers] top registers at the block pins"
 }
 
 proc add_delay {block master branch count} {
@@ -324,17 +361,71 @@ proc add_delay {block master branch count} {
     $iterm connect $net
   }
   dict set branch_roots $branch [list [$inst findITerm A]]
+  return $inst
 }
 
-# The timer takes in new clock buffers only when the clocks are defined again, so each round reads the
+proc remove_delay {block inst branch} {
+  global branch_roots
+  set feed [[$inst findITerm A] getNet]
+  set net [[$inst findITerm Y] getNet]
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend roots $iterm
+    }
+  }
+  foreach iterm $roots {
+    $iterm connect $feed
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  dict set branch_roots $branch $roots
+}
+
+proc measure_arrivals {} {
+  global level
+  read_sdc constraints/$level.func.sdc
+  estimate_parasitics -placement
+  return [branch_arrivals slow]
+}
+
+proc measure_corners {} {
+  global level
+  read_sdc constraints/$level.func.sdc
+  estimate_parasitics -placement
+  return [dict create slow [branch_arrivals slow] fast [branch_arrivals fast]]
+}
+
+proc corner_difference {arrivals branch reference} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set worst [expr {max($worst, abs([dict get $arrivals $corner $reference] - [dict get $arrivals $corner $branch]))}]
+  }
+  return $worst
+}
+
+proc report_port_registers {title} {
+  foreach corner {slow fast} {
+    lassign [port_register_arrivals $corner] top blocks
+    set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+    set block_mean [expr {[tcl::mathop::+ {*}$blocks] / [llength $blocks]}]
+    puts [format "cts: %s at %s, top registers at the block pins %.1f ps (%.1f to %.1f), blocks' port registers\
+      %.1f ps, difference %.1f ps" $title $corner $top_mean [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] \
+      $block_mean [expr {$block_mean - $top_mean}]]
+  }
+}
+
+# The timer takes in new clock buffers only when the clocks are defined again, so each measurement reads the
 # constraints anew.
 if {[dict size $branch_roots] > 1} {
+  if {$block_feed ne ""} {
+    measure_arrivals
+    report_port_registers "before matching"
+  }
   set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
   set added 0
   for {set round 0} {$round < 8} {incr round} {
-    read_sdc constraints/$level.func.sdc
-    estimate_parasitics -placement
-    set arrivals [branch_arrivals slow]
+    set arrivals [measure_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set round_added 0
     dict for {branch arrival} $arrivals {
@@ -348,6 +439,53 @@ if {[dict size $branch_roots] > 1} {
     }
     if {!$round_added} break
   }
+
+  # FINE MATCHING
+  # What is left is less than one delay buffer, and the corners differ: the banks' feed gains less at the
+  # fast corner than the top's tree. The top's tree is matched to the blocks and every other clock to the
+  # top's. The branch of a pair that is earlier over both corners together gets one more buffer at its root,
+  # tried in each of the fine sizes and kept in the one that leaves the smallest difference at the worse
+  # corner, if any beats none.
+  set pairs {}
+  if {[dict exists $branch_roots blocks]} {
+    lappend pairs {core_clk blocks}
+  }
+  foreach clock $other_clocks {
+    lappend pairs [list $clock core_clk]
+  }
+  foreach pair $pairs {
+    lassign $pair branch reference
+    set arrivals [measure_corners]
+    set lead 0.0
+    foreach corner {slow fast} {
+      set lead [expr {$lead + [dict get $arrivals $corner $reference] - [dict get $arrivals $corner $branch]}]
+    }
+    if {$lead < 0} {
+      lassign $pair reference branch
+    }
+    set error [corner_difference $arrivals $branch $reference]
+    if {$error < $clock_match_fine} continue
+    set inst [add_delay $block [[ord::get_db] findMaster [lindex $clock_fine_buffers 0]] $branch fine]
+    set best_master ""
+    set best_error $error
+    foreach name $clock_fine_buffers {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      set left [corner_difference [measure_corners] $branch $reference]
+      puts [format "cts: fine step on %s, %s leaves %.1f ps" $branch $name $left]
+      if {$left < $best_error} {
+        set best_master $name
+        set best_error $left
+      }
+    }
+    if {$best_master eq ""} {
+      remove_delay $block $inst $branch
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $best_master]
+    }
+    puts [format "cts: %s %.1f ps from %s at the worse corner, fine step %s leaves %.1f ps" $branch $error \
+      $reference [expr {$best_master eq "" ? "none" : $best_master}] $best_error]
+  }
+
   read_sdc constraints/$level.func.sdc
   estimate_parasitics -placement
   foreach corner {slow fast} {
@@ -357,6 +495,9 @@ if {[dict size $branch_roots] > 1} {
   }
   detailed_placement
   estimate_parasitics -placement
+  if {$block_feed ne ""} {
+    report_port_registers "after matching"
+  }
 }
 
 report_stage_timing $out/reports/cts_tree.rpt "cts before repair"
@@ -370,6 +511,38 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
   -max_passes 200
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0 -max_buffer_percent 40
+
+# OUTPUT PORT HOLD
+# repair_timing leaves hold misses at output ports (RSZ-0064 on the bank's ecc_* outputs, whose budget lets
+# the top capture them late at the slow corner). A delay buffer goes in front of each such port's buffer,
+# one a pass, about 9 ps each at the fast corner.
+set port_delay_master [lindex $port_hold_buffer 0]
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set short {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $route_hold_margin] {
+    set port [get_ports -quiet [get_full_name [get_property $end endpoint]]]
+    if {[llength $port] && [sta::port_direction $port] eq "output"} {
+      lappend short $port
+    }
+  }
+  if {![llength $short]} break
+  foreach port $short {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      error "cts: output [get_full_name $port] is not driven by a port buffer"
+    }
+    insert_buffer -buffer_cell $port_delay_master -load_pins [get_pins [$driver getName]/A]
+  }
+  estimate_parasitics -placement
+  puts "cts: output port hold pass $pass, [llength $short] ports within [format %.0f $route_hold_margin] ps,\
+    hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -41,53 +41,29 @@ proc cell_states {block} {
 }
 set before [cell_states $block]
 
-# BANK FEED
-# The tree gives the banks' registers the top's mean clock arrival (each bank pin's arrival plus the views'
-# mean latency), but the bank's port registers see their clock 22.4 ps after the bank's mean (218.5 against
-# 196.1 ps at the slow corner), and the delay buffers of the tree leave the top's registers up to one buffer
-# (24 ps) behind. Routed, the two levels' port registers then lay 60 ps from their common mean (D9) against
-# the specification's 47 ps. The trunk of the banks' feed (its root and the two sides) moves from LVT to
-# SLVT, which keeps every wire and brings every bank pin 28.3 ps earlier on the tree's database (probe P23;
-# the whole feed, 37.5 ps, would take more of the setup slack into the banks, 40.0 ps flat in F6). The
-# setup passes below then repair any path into a bank that falls under their margin.
-set feed_trunk {blockclk_root blockclk_west blockclk_east}
-proc feed_pin_arrival {corner} {
+# SLVT SHARE AND POWER
+# Reported before and after the swaps, power at the slow corner with the timer's default activity
+proc eco_figures {title} {
   global block
-  # The helper reads the arrivals of the last timing update, which these bring up to date at both corners
-  sta::worst_slack_cmd max
-  sta::worst_slack_cmd min
-  set total 0.0
-  set count 0
+  set cells 0
+  set slvt 0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$iterm getNet] eq "NULL" || ([$mterm getSigType] ne "CLOCK" && ![regexp {clk$} [$mterm getName]])} continue
-      set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/[[$iterm getMTerm] getName]] vertices] 0] rise]
-      dict for {clock corners} $times {
-        if {![dict exists $corners $corner]} { error "eco: no $corner arrival at [$inst getName]/[$mterm getName]" }
-        set total [expr {$total + [sta::time_sta_ui [dict get $corners $corner]]}]
-        incr count
-        break
-      }
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} continue
+    incr cells
+    if {$flavour eq "SL"} {
+      incr slvt
     }
   }
-  if {!$count} { error "eco: no block clock pin found" }
-  return [expr {$total / $count}]
-}
-if {[llength $block_views]} {
-  set pins_before [list [feed_pin_arrival slow] [feed_pin_arrival fast]]
-  foreach name $feed_trunk {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
-      error "eco: feed buffer $name is missing or not in LVT"
-    }
-    $inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$inst getMaster] getName]]]
+  sta::redirect_string_begin
+  report_power -corner slow
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total]} {
+    error "eco: no total in the power report"
   }
-  puts [format "eco: bank feed trunk in SLVT, bank clock pins from %.1f to %.1f ps at slow, %.1f to %.1f ps at fast;\
-    setup WNS %s ps" [lindex $pins_before 0] [feed_pin_arrival slow] [lindex $pins_before 1] [feed_pin_arrival fast] \
-    [sta::format_time [sta::worst_slack_cmd max] 1]]
+  puts [format "eco: %s, SLVT %d of %d cells (%.2f%%), total power %.2f mW" $title $slvt $cells \
+    [expr {100.0 * $slvt / $cells}] [expr {1e3 * $total}]]
 }
+eco_figures "before the swaps"
 
 # Each pass moves every RVT or LVT cell on a path below the margin one flavour faster (R to L, L to SL),
 # except cells on a path within the hold margin. The margin covers the difference to sign-off's extraction,
@@ -258,6 +234,7 @@ if {[cell_states $block] ne $before} {
   error "eco: a cell changed its outline or place, or cells were added or removed"
 }
 
+eco_figures "after the swaps"
 report_stage_timing $out/reports/eco.rpt "routed, extracted, after the ECO"
 
 # SWAP LIST

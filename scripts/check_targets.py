@@ -182,14 +182,14 @@ else:
 # CLOCK AT PORT REGISTERS
 # The arrival at a bank's port register is the top's arrival at that bank's clock pin plus the bank's
 # own arrival at the register. Both levels need a clock tree.
-def arrivals(level, database):
+def arrivals(level, database, corner):
     os.makedirs(CHECKS, exist_ok=True)
-    log = os.path.join(CHECKS, f"port_clock_{level}.log")
+    log = os.path.join(CHECKS, f"port_clock_{level}_{corner}.log")
     # The final stage's database comes with its extraction; the bank is seen through its routed views
     spef = database[:-len(".odb")] + ".spef" if database.endswith("final.odb") else ""
     if spef and not os.path.exists(spef):
         raise RuntimeError(f"no extraction {spef} beside {database}")
-    environment = dict(os.environ, LEVEL=level, DATABASE=database, SPEF=spef,
+    environment = dict(os.environ, LEVEL=level, DATABASE=database, SPEF=spef, CORNER=corner,
                        BANK_VIEWS=os.path.join(BANK, "views"))
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-exit", "-no_init", "scripts/port_clock.tcl"], env=environment,
@@ -211,16 +211,20 @@ if not bank_tree or not top_tree:
     not_run("port register clock skew", "both", f"<= {PORT_SKEW_PS:.0f} ps of the mean", f"no clock tree in {missing}")
 else:
     try:
-        bank_values = arrivals("atg_bank", bank_tree)["PORTREG"]
-        top_values = arrivals("atg_top", top_tree)
-        combined = list(top_values["PORTREG"].values())
-        for pin, latency in top_values["BANKPIN"].items():
-            combined += [latency + inner for inner in bank_values.values()]
-        mean = sum(combined) / len(combined)
-        worst = max(abs(value - mean) for value in combined)
-        row("port register insertion", "both", f"{mean:.0f} ps mean, {min(combined):.0f} to {max(combined):.0f}",
-            "reported", True, f"{top_tree}, {bank_tree}")
-        row("port register clock skew", "both", f"{worst:.0f} ps from the mean", f"<= {PORT_SKEW_PS:.0f} ps",
+        figures = {}
+        for corner, tag in (("slow", "SS"), ("fast", "FF")):
+            bank_values = arrivals("atg_bank", bank_tree, tag)["PORTREG"]
+            top_values = arrivals("atg_top", top_tree, tag)
+            combined = list(top_values["PORTREG"].values())
+            for pin, latency in top_values["BANKPIN"].items():
+                combined += [latency + inner for inner in bank_values.values()]
+            mean = sum(combined) / len(combined)
+            figures[corner] = (mean, min(combined), max(combined), max(abs(value - mean) for value in combined))
+        row("port register insertion", "both", ", ".join(f"{corner} {mean:.0f} ps mean, {low:.0f} to {high:.0f}"
+            for corner, (mean, low, high, worst) in figures.items()), "reported", True, f"{top_tree}, {bank_tree}")
+        worst = max(entry[3] for entry in figures.values())
+        row("port register clock skew", "both", ", ".join(f"{entry[3]:.0f} ps {corner}"
+            for corner, entry in figures.items()) + " from the mean", f"<= {PORT_SKEW_PS:.0f} ps",
             worst <= PORT_SKEW_PS, f"{top_tree}, {bank_tree}")
     except (RuntimeError, OSError) as error:
         not_run("port register clock skew", "both", f"<= {PORT_SKEW_PS:.0f} ps of the mean", str(error))
