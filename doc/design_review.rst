@@ -3,8 +3,11 @@ Gatineau-ATG design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 12 are the faults found then. Rows 13 to 18 were found
-when the revised plan was reviewed again. The faults below are fixed in the design as the plan and the
-interface specification now describe it.
+when the revised plan was reviewed again. Rows 19 to 25 were found when the plan of release 1.1 (the
+banks' clock matched by their port registers, budgets from the placements carried in the bank's views)
+was reviewed by a reviewer new to the design, with the requirements and the changed plan. The faults
+below are fixed in the design as the plan and the interface specification now describe it, or are listed
+as open in the README where the fix is partial.
 
 Bench runs and the two Murphi models (the pipeline model and the protocol model) are described in the
 *Gatineau-ATG design plan* (Verification). Every bench run checks the exact cycle of every transfer and
@@ -143,3 +146,58 @@ ends with a credit audit.
      - serious
      - The fill port closes and accepted fills are written before the walk. The port reopens after it.
      - Bench run races (an invalidate against an accepted fill).
+   * - 19
+     - The budgets count from the banks' clock. The new tree brings the banks' port registers level with
+       the top's, about 22 ps earlier against them than on D10, where F8 was taken, so input maximums move
+       out and output minimums down by that much, beyond a 15 ps margin.
+     - serious
+     - Setup budgets and input hold are carried in the bank's views, so the top's own sign-off holds every
+       placement to them whatever the clock does. Output minimums, which the views do not hold, take a
+       40 ps margin. ``make check-flat`` fails on any placement below a budget.
+     - Flat timing of release 1.1 (F9) against the published budgets, and the budget fault of ``make
+       check-flat-fault``.
+   * - 20
+     - The slow view's raised clock-to-output arcs serve hold analysis too, so the top's sign-off cannot
+       fail on a hold miss at the slow corner out of a bank, where F8 finds the worst output hold for
+       seven groups. One minimum for both corners also makes the bank meet a slow-corner figure at the
+       fast corner.
+     - serious
+     - Flat timing times hold at both corners on both netlists, and ``make check-flat`` compares every
+       output minimum at both corners. The bank meets the single figure at the fast corner with delay on
+       the status outputs, whose maximums leave room. An unraised view for hold was not written.
+     - Flat timing of release 1.1 (F9), hold out of each bank at the slow corner.
+   * - 21
+     - The tree matches on placement estimates, and routing moved the top's registers about 28 ps and the
+       banks' pins about 6 ps earlier on the last build (C11 to D10), with no clock step left after the
+       tree to correct it.
+     - serious
+     - The targets script reads the port registers of both levels on the final layout at both corners and
+       fails above 47 ps. The tree's own figure right after matching is recorded against it. No
+       calibration or routed trim was added.
+     - Targets script on release 1.1's final layout, and the record *Release 1.1* (tree against routed).
+   * - 22
+     - The port registers across both levels are read only at the slow corner, while the limit holds at
+       both. D10 reads 48 ps at the fast corner.
+     - moderate
+     - The targets script reads both corners, each level with its own view of the other.
+     - Targets script on release 1.1's final layout, and on D10 (48 ps fast, fails).
+   * - 23
+     - The margin is asserted, not derived for each side, and the top derates the views' raised arcs once
+       more, so outputs are held tighter than their budgets.
+     - moderate
+     - Margins differ by side (15 ps, 5 ps on input minimums, 40 ps on output minimums) and the plan's
+       *Port budgets* derives each. An output arc is raised by its slack divided by the top's derate.
+     - Flat timing of release 1.1 (F9), least margin of each group at each corner.
+   * - 24
+     - ``cfg_clk`` is matched to the mean of all top registers, and a fine step on ``core_clk`` can leave it
+       behind, at the 2:1 crossing.
+     - moderate
+     - The fine steps run in pairs, the top's tree against the banks first and ``cfg_clk`` against the
+       top's tree after it. The crossing is timed as synchronous at both corners by the sign-off command.
+     - Top sign-off of release 1.1, setup and hold at both corners.
+   * - 25
+     - The views carry no shift budgets and skip the scan ports, so shift is held only by flat timing.
+     - minor
+     - Shift keeps half of its 5,000 ps cycle on every port, far from what the placements need, and
+       ``make check-flat`` compares every shift budget at both corners.
+     - Flat timing of release 1.1 (F9) in shift mode.

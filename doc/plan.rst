@@ -410,13 +410,20 @@ Clocking, resets and test
 Clocks
 ~~~~~~
 
-``core_clk`` (941 ps) enters on the south edge at the central channel and reaches the spine through it. Its
-tree balances the top's port and spine registers against the arrival at the banks' internal flops, which is
-the bank's pin latency plus the bank's tree. The banks' clock pins hang on a feed of their own, with a buffer
-beside each pin. The tree counts the bank's mean register latency, and the bank's port registers see the
-clock about 22 ps after that mean, so the ECO moves the feed's trunk (its root and both sides) to SLVT: the
-port registers of both levels then lie within the 47 ps limit of their common mean (33 ps, release 1.0).
-Flat timing confirms the balance. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway
+``core_clk`` (941 ps) enters on the south edge at the central channel and reaches the spine through it. The
+banks' clock pins hang on a feed of their own, with a buffer beside each pin. The tree balances the top's
+registers at the bank pins against the bank's port registers, whose arrival is the bank pin's arrival plus
+the mean latency of the bank's port registers. The bank's view stage writes that latency for each corner
+(203.8 ps slow and 128.6 ps fast on R14's layout, against 196.1 ps and 121.3 ps for all of the bank's
+registers, as the constraints' clock-arrival helper reads them; the targets script reads late derated
+arrivals, 218.5 ps for the same registers, and reads both levels that way). The tree first adds 24 ps delay buffers at the root of each branch that is behind the latest at
+the slow corner. The banks' feed is mostly wire and gains less at the fast corner than the top's tree, so
+the two cannot match at both corners at once. The top's tree is therefore paired with the banks, and
+``cfg_clk`` with the top's tree, and the branch of a pair that is earlier over both corners together gets one
+more buffer at its root. That buffer is tried in nine sizes and flavours, from a BUFx16f in SLVT to a BUFx2
+in LVT, and the one that leaves the smallest difference at the worse corner is kept, or none. The port
+registers of both levels must lie within 47 ps of their common mean at both corners, and the tree aims at
+30 ps so that routing and the ECO's setup passes keep margin. The ECO holds no clock step. Flat timing confirms the balance. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway
 and delivered with its rising edges aligned to ``core_clk``. It serves only ``atg_control``, its tree is
 matched to the core tree, and the 2:1 crossing is timed as synchronous. A core event is held in a core
 register until a cfg edge has taken it, using a cfg phase register read in the core domain, and a cfg write
@@ -691,6 +698,55 @@ share outside the bank was set from the placed top, which needed 698 ps to reach
 farthest bank. The bank's reset register stands at its column in the top, so the reset needs little time
 outside and leaves the rest of the cycle to the tree that fans it out to every flop.
 
+Port budgets
+~~~~~~~~~~~~
+
+The share outside the bank set a floor for each input. Release 1.0 closed the bank at 700 ps on every
+data port, while the flat run F8 showed the top spending more on a few groups (``req_in_offset`` at
+711 ps, ``req_out_lane`` at 769 ps, ``core_rst_n`` at 225 ps) and capturing some outputs late, with minimum
+delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets taken from the placements.
+
+- ``make check-flat`` derives each pin group's worst delay over the eight placements at both corners, in
+  both modes, relative to the bank's mean register latency in the flat run. ``scripts/publish_budgets.py``
+  adds the margin to F8's figures and writes them into the bank's constraints and into the interface
+  specification, which state them once each.
+- Inputs keep the plan's share as a floor. Functional outputs do not, because the ECC event outputs must
+  be held until the top's late capture at the slow corner. At a 700 ps budget the hold delay that this
+  takes at the fast corner left ``ecc_way`` without setup slack (dev run of the bank, +10.9 ps before the
+  delay was added). The shift budgets keep half the cycle on every port.
+- One figure serves both corners, so the bank meets each minimum at the fast corner too, where the
+  placements need less (``ecc_set`` -15.4 ps fast against -55.4 ps slow in F8).
+- The bank's views carry the budgets, not the bank's own paths. Each input's setup and hold checks are
+  lengthened by the slack that the bank leaves at its budget, and each clock-to-output arc of the slow view
+  is raised by its setup slack. A top that meets the views therefore keeps every setup budget and every
+  input hold budget, and its sign-off checks that. The fast view's outputs are left as the bank is,
+  because a later output there would hide hold misses at the top.
+- The raised slow arcs hide hold at the slow corner out of the banks from the top's own sign-off. Flat
+  timing checks it on both netlists (F8: +37.0 ps at the least, ``u_bank_2``), and so does the output
+  hold budget, which ``make check-flat`` compares at both corners.
+- ``make check-flat`` fails when any placement falls below a published budget at either corner.
+
+The margins are 5 ps on inputs, 15 ps on output maximums and 40 ps on output minimums. The views refer to
+the same register as the bank's constraints, whose late derated arrival was 209.6 ps at the slow corner on
+R14's layout. Flat timing counts the bank's mean flat latency, 207.1 ps late and 181.8 ps early in F8, so
+the views hold inputs about 2.5 ps tighter than flat timing and outputs about as much looser. The top
+derates the views' arcs as its own cells, so an output arc is raised by its slack divided by the 1.05
+derate. The top's routing and clock change between runs, but its sign-off on the views keeps setup and
+input hold to the budgets, so for those the margin only covers what the views do not see. Inputs take the
+least, because every ps costs the bank on its port registers. Their paths carry hold delay, since a port
+register whose clock comes late against the constraints' reference register must hold its data longer,
+and the same delay then counts against setup. With 15 ps on input maximums the bank's tree stage missed
+setup by 16.8 ps at ``u_lookup.s3_opcode[4]``, behind four hold buffers (dev run R18).
+
+Output hold is not held by the views, and its figures move with the banks' clock against the top's
+registers. Between F6 and F8 the ECC outputs moved by the 26.6 ps of the ECO's feed step at the slow corner
+and by less than 2 ps beside it. Release 1.1's tree moves the banks' port registers against the top's by
+about 15 ps at the slow corner and 17 ps at the fast one, earlier than on D10. This was estimated from the
+tree on R14's views (probe P24) and the drift from C11 to D10. The 40 ps covers that move and the 15 ps of
+the other sides, and costs the bank only delay on a few status outputs, whose maximums are far from their
+budgets. OCV needs no margin of its own, since the flat run already applies the derates and the top's
+early-late spread at each bank pin.
+
 Verification
 ------------
 
@@ -869,13 +925,13 @@ cells. The sweep that chose it, made on the RTL of that time, gave these bank ce
 Top units
 ~~~~~~~~~
 
-The top was synthesised once more with its hierarchy kept (run S3, on the RTL before the lane queues lost
-their read pointers, which took 24 flops out of the top), so that every unit is counted with its
-submodules. ``scripts/unit_sizes.tcl`` made that run and wrote the figures below. Each unit is then
-optimised on its own, so the units add up to 32,926 cells against 29,338 flat. Of the 3,588 cells of
-difference, 2,064 are inverters and buffers. Among them are 408 buffers on the request crossbar's
+The top was synthesised once more with its hierarchy kept (run S6, on the RTL as it stands now), so that
+every unit is counted with its submodules. ``scripts/unit_sizes.tcl`` made that run with the flow's own
+synthesis steps and wrote the figures below. Each unit is then optimised on its own, so the units add up
+to 34,447 cells against 29,284 in the flat netlist (its 29,292 cells less the eight banks). Of the 5,163
+cells of difference, 2,792 are inverters and buffers. Among them are 408 buffers on the request crossbar's
 maintenance bus, which is fanned out to the eight banks port to port and is plain wire in the flat netlist.
-The flat netlist also has 50 fewer flops (6,510 against 6,560). Which flops it removed across unit
+The flat netlist also has 50 fewer flops (6,486 against 6,536). Which flops it removed across unit
 boundaries was not traced.
 
 .. list-table::
@@ -888,20 +944,20 @@ boundaries was not traced.
      - Clock gates
      - What sets the size
    * - ``atg_ingress``
-     - 11,308
-     - 3,251
+     - 12,589
+     - 3,239
      - 32
-     - Each of the four lane queues holds three 94-bit items and an output register (394 flops, 971
+     - Each of the four lane queues holds three 94-bit items and an output register (391 flops, 1,297
        cells). Each west response release buffer holds three 40-bit entries and the output
        register (167 flops, 497 cells). The slot scheduler takes 2,317 cells and 204 flops. The rest is the
        four 77-bit input registers, the bank hash, the four-entry maintenance queue of 78-bit ops and the
-       completion queue counters of the eight banks (803 flops, 3,111 cells).
+       completion queue counters of the eight banks (803 flops, 3,088 cells).
    * - ``atg_egress``
-     - 7,353
-     - 1,985
+     - 7,593
+     - 1,973
      - 28
      - Four east request release buffers of three 80-bit entries and the output register (327 flops, 941
-       cells each), four lane queues of three 21-bit items (102 flops, 273 cells each) and its own slot
+       cells each), four lane queues of three 21-bit items (99 flops, 333 cells each) and its own slot
        scheduler (2,338 cells, 204 flops).
    * - ``atg_remap_table``
      - 4,378
@@ -940,8 +996,8 @@ boundaries was not traced.
      - The eight bank reset registers, the two reset synchronisers, and a tie cell and buffer for each of
        the eight top scan outputs, which the flow stitches later.
 
-The lane queues, release buffers and slot schedulers of the ingress and egress take 15,383 of the
-32,926 cells, close to the whole first estimate of 18,000 for the top. We plan the top at the
+The lane queues, release buffers and slot schedulers of the ingress and egress take 16,927 of the
+34,447 cells, close to the whole first estimate of 18,000 for the top. We plan the top at the
 29,292 cells of its flat synthesis, which is what the function needs, and the gateway at 206,388
 cells with eight banks of 22,137. These replace the first estimates of 18,000 and 194,000. Nothing was
 added to the RTL or taken out of it to reach either figure.
