@@ -161,7 +161,9 @@ proc slew_drivers {limit} {
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     incr over
+    # A block's bus pin matches only unescaped (u_bank_6/maint_frame[9]), a cell's pin only escaped
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} { set pin [get_pins -quiet $name] }
     if {![llength $pin]} { set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]] }
     if {![llength $pin]} { error "eco: no pin or port $name of the slew report" }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
