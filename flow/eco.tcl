@@ -73,7 +73,11 @@ set eco_setup_margin 10.0
 # (grt::GlobalRouter::addDirtyNet) that it leaves on the database.
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set db [ord::get_db]
+# The timer's paths go stale after swaps: with the banks' views of release 1.1 it reported a worst slack
+# without a path behind it (-619.1 ps) and found no failing path in the next pass, and a later query of a
+# path failed inside its expansion (signal 11). Each pass reads the constraints again, which rebuilds them.
 for {set pass 1} {$pass <= 8} {incr pass} {
+  read_sdc constraints/$level.func.sdc
   set candidates [dict create]
   foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $eco_setup_margin] {
@@ -174,6 +178,7 @@ proc slew_drivers {limit} {
   return [list $over [dict values $drivers]]
 }
 for {set pass 1} {$pass <= 3} {incr pass} {
+  read_sdc constraints/$level.func.sdc
   lassign [slew_drivers [expr {$eco_slew_share * $slew_limit}]] over drivers
   set changed 0
   foreach cell $drivers {
@@ -201,30 +206,39 @@ proc worst_setup {cell} {
   return $worst
 }
 for {set pass 1} {$pass <= 4} {incr pass} {
+  read_sdc constraints/$level.func.sdc
   set tried 0
   set changed {}
+  # Every path is read before any swap, since a swap leaves the timer's paths stale. The path's pins run
+  # from the endpoint back through the launching register into its clock tree, which stays as it is, and
+  # the start is the launching register's output pin, whose cell is the last one tried.
+  set hold_paths {}
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $eco_hold_margin] {
-    # The path's pins run from the endpoint back through the launching register into its clock tree, which
-    # stays as it is
     set start [get_full_name [get_property $end startpoint]]
-    set endpoint [get_full_name [get_property $end endpoint]]
-    # The start is the launching register's output pin, whose cell is the last one tried
+    set cells {}
     foreach pin [[$end path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
       if {[llength $cell]} {
-        set inst [sta::sta_to_db_inst $cell]
-        set old_master [$inst getMaster]
-        if {[swap_flavour $inst $slower]} {
-          incr tried
-          if {[worst_setup $cell] >= $eco_setup_margin} {
-            lappend changed "[get_full_name $cell] ([$old_master getName] to [[$inst getMaster] getName], for $endpoint)"
-            break
-          }
-          $inst swapMaster $old_master
-        }
+        lappend cells $cell
       }
       if {[get_full_name $pin] eq $start} break
+    }
+    lappend hold_paths [list [get_full_name [get_property $end endpoint]] $cells]
+  }
+  foreach entry $hold_paths {
+    lassign $entry endpoint cells
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set old_master [$inst getMaster]
+      if {[swap_flavour $inst $slower]} {
+        incr tried
+        if {[worst_setup $cell] >= $eco_setup_margin} {
+          lappend changed "[get_full_name $cell] ([$old_master getName] to [[$inst getMaster] getName], for $endpoint)"
+          break
+        }
+        $inst swapMaster $old_master
+      }
     }
   }
   puts "eco: hold pass $pass, $tried swaps tried, [llength $changed] kept: [join $changed {; }];\
