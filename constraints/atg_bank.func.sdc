@@ -23,6 +23,7 @@ set_case_analysis 0 [get_ports scan_en]
 # LOADS AND DRIVERS
 set_load 6 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_max_transition 320 [current_design]
 
 # PORT BUDGETS
 # Written by scripts/publish_budgets.py from the flat timing of run F8; do not edit. Each pin

@@ -15,6 +15,9 @@ set clock_port_buffer ""
 # Setup came out better after extraction than at global route, and hold a few ps worse
 set route_setup_margin 10
 set route_hold_margin 10
+# The detailed route of the bank (R20) left a BUFx10 with 110 loads at 329 ps against the 320 ps limit at the
+# fast corner, where global route had read it under 288 ps, so the bank's repair there aims 30% under the limit
+set route_slew_margin 30
 
 # ROUTING
 set signal_layers M2-M6
@@ -22,6 +25,7 @@ set clock_layers M4-M6
 set layer_adjustments {M2-M6 0.25}   ;# share of each layer's tracks that global routing leaves free
 
 if {$level eq "atg_top"} {
+  set route_slew_margin 0                ;# the top's own global route repairs at 10% after this one
   set signal_layers M2-M7
   set clock_layers M4-M7
   # The first detailed route of the top (run D1) left 13,249 of its 22,947 violations on M2 and 5,108 on M3,

@@ -45,7 +45,7 @@ report_stage_timing $out/reports/groute_first.rpt "global route before repair"
 
 # REPAIR ON ROUTED PARASITICS
 # Each repair moves cells, so the nets that legalisation touches are routed again
-repair_design
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_design.rpt

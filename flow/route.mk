@@ -14,7 +14,7 @@ STREAM_GDS := $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_22
 VIEW_INPUTS = --inputs $(BANK)/final.odb $(BANK)/final.spef $(BANK_BACK_END) flow/platform.tcl flow/views.tcl \
   flow/port_cone.tcl
 
-.PHONY: bank-cts bank-groute bank-route bank-final bank-gds bank-views bank-back-end \
+.PHONY: bank-cts bank-groute bank-route bank-eco bank-final bank-gds bank-views bank-back-end \
 	top-cts top-groute top-route top-eco top-final top-gds top-back-end top-views top-bumps top-image-routed handoff
 
 bank-back-end: bank-gds bank-views
@@ -34,10 +34,17 @@ bank-route: bank-groute
 	  flow/detail_route.tcl -- \
 	  env $(BANK_ENV) openroad -exit -no_init flow/detail_route.tcl
 
-bank-final: bank-route
+# Setup and slew on the extracted route are repaired by threshold swaps, which keep every wire
+bank-eco: bank-route
+	@$(STAGE) eco $(BANK) --outputs $(BANK)/eco.odb --inputs $(BANK)/route.odb $(BANK_BACK_END) flow/eco.tcl \
+	  flow/eco_apply.tcl -- \
+	  env $(BANK_ENV) sh -c 'openroad -exit -no_init flow/eco.tcl && openroad -exit -no_init flow/eco_apply.tcl'
+	@head -n 3 $(BANK)/reports/eco_before.rpt; head -n 3 $(BANK)/reports/eco.rpt
+
+bank-final: bank-eco
 	@$(STAGE) final $(BANK) --outputs $(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v $(BANK)/final.spef \
-	  --inputs $(BANK)/route.odb $(BANK_BACK_END) flow/finish.tcl -- \
-	  env $(BANK_ENV) ROUTED=route openroad -exit -no_init flow/finish.tcl
+	  --inputs $(BANK)/eco.odb $(BANK_BACK_END) flow/finish.tcl -- \
+	  env $(BANK_ENV) ROUTED=eco openroad -exit -no_init flow/finish.tcl
 	@head -n 12 $(BANK)/reports/final.rpt
 
 # The fake macros have no layout, so their cells stay empty in the GDS
