@@ -37,8 +37,11 @@ clock pins are on the south edge at the central channel (Pins by edge).
      - 437.2
 
 The banks' clock pins are fed by a tree of their own (a root, one buffer for each side and one beside each
-pin), whose root and sides the ECO moves to SLVT so that the banks' port registers and the top's lie within
-the specification's 47 ps of their common mean (33 ps on D10; the bank pins at 278 to 284 ps, slow corner).
+pin). In release 1.0 the ECO moves its root and sides to SLVT so that the banks' port registers and the
+top's lie within the specification's 47 ps of their common mean at the slow corner (33 ps on D10); the
+fast corner reads 48 ps. The flow at the head of this repository matches the feed by the bank's
+port-register latency instead, without an ECO step (record *Release 1.1*, 42 ps slow and 11 ps fast, not
+signed off).
 
 The interface specification gives no limit for the skew between the two clock pins. The chip's timing of
 the gateway must therefore include the skew that its own clock network delivers.
@@ -339,8 +342,9 @@ own sign-off holds every placement to them. ``make check-flat`` times both level
 extractions, derives for each bank pin group the worst arrival (inputs) and required time (outputs) over
 the eight placements at the slow and fast corners, relative to the bank's mean register clock arrival, and
 fails if any placement needs more than the budget. ``make doc-tables`` writes the tables below from that
-run (F9). The column "Bank closed at" gives the budgets, and each margin is the budget less what a
-placement needs.
+run (F9, on the layouts of this repository's head, not signed off). The column "Bank closed at" gives the
+budgets, and each margin is the budget less what a placement needs. F9 misses output minimums at the slow
+corner by up to 15.0 ps and ``scan_in`` in shift by 1.0 ps, so these budgets are not yet kept.
 
 .. include:: tables/bank_budgets.rst
 
@@ -349,12 +353,11 @@ placement needs.
 Eight placements
 ----------------
 
-The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F8). Every
-placement passes in both modes at both corners: in ``func`` the least setup slack into a bank is +41.7 ps
-(``u_bank_4``, slow), out of one +22.0 ps (``u_bank_4``, slow), the least hold slack into one +11.8 ps
-(``u_bank_3``, fast) and out of one +30.6 ps (``u_bank_2``, fast). The top's constraints were read with every budget resolved against the top's own
-layout, so that its port budgets count from the same register as at its sign-off (record *Top on the
-derated bank views*).
+The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F9, not
+signed off; release 1.0's F8 is in the record *Release 1.0*). Every placement passes in both modes at both
+corners: in ``func`` the least setup slack into a bank is +38.3 ps (``u_bank_6``, slow), out of one
++68.1 ps (``u_bank_2``, slow), the least hold slack into one +66.3 ps (``u_bank_6``, fast) and out of one
++20.0 ps (``u_bank_5``, fast).
 
 .. include:: tables/eight_placements.rst
 

@@ -1037,3 +1037,14 @@ project's own checks passing (scan flush, four-state outputs, all 23 targets and
 release`` then gave the release bars' ``SIGNOFF PASS`` at both levels. The runs are R14, T10 and F8, and
 R15 and T11 for the release bars; their figures are in the README and the record *Release 1.0*. No
 sign-off item is open at that commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is not declared, and release 1.0 stays the signed-off design. Its run from an empty build folder
+at commit 29d8423 stopped in the top's ECO stage and was completed in the same folder after two fixes of
+that stage. The bank failed on slew behind one high-fanout buffer, the top on one clock pin's slew at the
+typical corner, and flat timing found output hold budgets up to 15 ps short at the slow corner (record
+*Release 1.1*). The port registers of both levels lay 42 ps and 11 ps from their common mean, against
+release 1.0's 33 ps and 48 ps. The next run takes the budgets from F9, on the new clock, and includes the
+bank's ECO stage and its global-route slew margin.

@@ -204,6 +204,11 @@ plan would fail the unmutated design, so none was added. The choice is for the R
 zeroed while idle, as the plan asks, or the plan names them as exceptions. Until then 99 stays a survivor
 and the bank's bench checks those fields only after a reset edge.
 
+The plan's *Resets* and the interface specification (*Bank partition ports*) have since named these five
+fields as the exception: they read zero after reset and then hold the last miss request or ECC event. The
+unmutated RTL meets that, and 99 stays a survivor of the top's bench alone, which cannot see it because the
+top reads these fields only together with their valid bit.
+
 Top mutant 17: the lane queue's phase reset
 -------------------------------------------
 

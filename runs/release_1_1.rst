@@ -1,0 +1,193 @@
+Release 1.1: budgets from the placements and the banks' clock matched at its cause
+==================================================================================
+
+Runs R16 to R19, P24 to P27, C12 (development), and the release run at commit 29d8423 (R20, C13, G15,
+D11, T12, F9). Release 1.1 is not declared: the release run stopped in the top's ECO stage, and its bank
+failed one sign-off check. Release 1.0 (ff7328a) closed the
+bank at the interface specification's flat 700 ps while F8 showed the top spending more, and matched the
+banks' clock by their mean register latency, which an ECO step on the feed then made up for.
+
+Budgets from the eight placements
+---------------------------------
+
+``scripts/bank_budgets.py`` (run by ``make check-flat``) now derives every pin group's worst delay over the
+eight placements at both corners in both modes, and compares each placement with the budget that the
+bank's constraints state. Run on F8's reports, the derived table is committed as
+``runs/flat_f8_budgets.csv``, and ``scripts/publish_budgets.py`` turns it into the constraints' port budgets
+and the interface specification's table. The margins were set from the bank runs below (plan, *Port
+budgets*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - Run
+     - Budgets
+     - Result
+   * - R16
+     - 15 ps on every side, inputs and outputs never below 700 ps
+     - final stage setup +1.6 ps; hold -9.1 ps at the fast corner on ``ecc_set[1]``, which
+       ``repair_timing`` could not mend (RSZ-0064), with ``ecc_way`` left +10.9 ps of setup
+   * - R17
+     - outputs without the 700 ps floor, 40 ps on output minimums
+     - global route setup -8.8 ps at ``u_lookup.s3_offset[19]`` (stopped)
+   * - R18
+     - as R17, 5 ps on input minimums
+     - tree stage setup -16.8 ps at ``u_lookup.s3_opcode[4]``, behind four hold buffers (stopped)
+   * - R19
+     - as R18, 5 ps on input maximums (the release's budgets)
+     - tree stage -9.2 ps, global route +4.8 ps, then as R20 below
+
+R19's inputs have the content of the release commit, and its stages gave R20's figures, so it served as
+a preview of the release run's bank. The failing path of R18 shows why inputs take the least margin: the
+port register's clock comes 39 ps before the constraints' reference register at the slow corner, the hold
+repair at the fast corner put four BUFx2 in RVT on the pin's path, and at the slow corner those take
+136 ps of a cycle whose input budget had grown by 16 ps.
+
+The views carry the budgets (``flow/views.tcl``): every input's setup and hold checks are lengthened by
+the bank's slack at its budget, and every clock-to-output arc of the slow view is raised by the setup
+slack divided by the top's 1.05 derate. On R14's layout this lengthened 692 check values at each corner
+and raised 336 output tables at the slow one.
+
+The banks' clock (P24, C12)
+---------------------------
+
+The view stage writes the mean clock latency of the bank's port registers per corner, and the top's tree
+matches each bank pin by it against the top's 147 registers at the bank pins. P24 built the top's tree on
+release 1.0's placement with R14's views (port registers 203.8 ps slow, 128.6 ps fast, against 196.1 ps
+and 121.3 ps for all of the bank's registers). Its coarse rounds left the top's tree 3.1 ps behind the
+banks at the slow corner and 21.1 ps ahead at the fast one; the fine step kept a BUFx16f in SLVT on
+the top's root, which left 11.4 ps at the worse corner. The targets script's method on P24's database
+then read the port registers of both levels 25.6 ps from their common mean at the slow corner and
+17.0 ps at the fast one. C12, the same tree on R16's views with a first pairing rule that always
+delayed the branch behind at the slow corner, put its fine buffer on the banks' feed and made the fast
+corner worse (18.4 ps); the rule now delays the branch that is earlier over both corners together.
+
+On release 1.0's own layouts the same method reads C11 (the tree) at 36.7 ps slow and 41.6 ps fast, and
+D10 (routed, with the ECO's feed step) at 33.4 ps slow and 48.0 ps fast. From C11 to D10 routing moved the
+top's registers at the bank pins 28 ps earlier at the slow corner (14 ps at the fast one), the bank pins
+about 6.5 ps earlier once the feed step's 26.6 ps is taken out (1.6 ps later at the fast one). The
+targets script now reads both corners, and D10 fails it at the fast one.
+
+P25 ran the new ECO stage on release 1.0's routed database to try it: 476 setup swaps as in D9, SLVT share
+7.92% before and 8.32% after, and 29.20 mW before and 29.30 mW after at the timer's default activity.
+
+The release run
+---------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` was started at 04:58 on an empty build folder at commit
+29d8423. It ended at 06:47 with exit status 2, 1 h 49 min in, when the top's ECO stage stopped::
+
+    eco: pass 1, 378 cells on failing paths, 333 swapped, setup WNS -619.1 ps
+    eco: pass 2, 0 cells on failing paths, 0 swapped, setup WNS -619.1 ps
+    Error: eco.tcl, 184 eco: no pin or port u_bank_6/maint_frame[9] of the slew report
+
+Two faults of the ECO stage showed there, neither of them seen on release 1.0's views (P25):
+
+- The slew pass looks a reported pin up with its brackets escaped, and OpenSTA matches a block's bus pin
+  only unescaped. Commit 3f80292 tries the plain name as well.
+- After the setup swaps the timer reported a worst slack of -619.1 ps with no path behind it, and its next
+  pass found no failing path. Resumed at 3f80292 in the same build folder, the stage then failed with
+  signal 11 inside a path's expansion in the hold pass, which swapped cells while it still held the
+  timer's path objects. Commit b5792b8 reads the constraints again at the head of every pass and reads
+  all hold paths before any swap. On the run's routed top the stage then ended: 333 setup swaps, 34 slew
+  swaps, 6 hold swaps, SLVT 8.13% of the top's cells before and 8.56% after, 30.00 mW before and after at
+  the timer's default activity.
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` was then run twice more in the same build folder, at 3f80292 and
+at b5792b8. Every stage before the ECO was skipped, its inputs unchanged, and the last invocation ran the
+ECO, the final stage, the GDS, the views and every sign-off step. These are the figures below. They are not
+from one run on an empty folder, so release 1.1 could not be declared on them even had every check passed.
+
+.. list-table:: Release run at 29d8423, ECO and later stages at b5792b8
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Result
+   * - R20 (bank)
+     - ``SIGNOFF FAIL atg_bank``, 27 passed, failed ``electrical``: 14 pins (slow) and 19 pins (fast) over
+       the 320 ps slew limit behind one BUFx10 with 110 loads, worst 332 ps at ``_28104_/B``. Setup
+       +4.9 ps, hold +4.1 ps, 29.35 mW, IR drop 0.60%. The final stage read setup -3.8 ps.
+   * - C13 (tree)
+     - 18.6 min. Top registers at the bank pins 505.8 ps, the banks' port registers 493.8 ps at the slow
+       corner, 314.7 ps and 327.2 ps at the fast one. The targets script's method right after the tree:
+       23.3 ps slow and 17.7 ps fast from the common mean. After repair setup -8.9 ps, hold +9.8 ps fast.
+   * - G15
+     - setup -5.9 ps at ``u_control.event_set[4]``, behind a bank's raised ``ecc_set`` arc; 17.2 min.
+   * - D11
+     - route 36.4 min, no violation; ECO before setup -19.0 ps, after +4.0 ps; final +4.0 ps setup,
+       +3.2 ps hold.
+   * - T12 (top)
+     - ``SIGNOFF FAIL atg_top``, 27 passed, failed ``clocks`` (one of 6,486 register clock pins at
+       81.7 ps against 60 ps at the typical corner, ``u_fill_unit.u_fill_fifo.data[1][42]``, on a leaf
+       net of the tree with seven loads) and ``levels`` (the bank's FAIL). Setup +4.0 ps, hold +2.1 ps,
+       no slew pin over, 254.0 mW, IR drop 1.62%.
+   * - F9 (flat)
+     - passes in both modes at both corners (func slow setup +14.2 ps, fast hold +3.0 ps). The budgets fail:
+       output minimums at the slow corner on ``complete_post`` (-15.0 ps at ``u_bank_3``),
+       ``init_done`` (-12.4 ps), ``ecc_valid`` (-9.1 ps), ``cq_credit`` and ``ecc_set`` (about -1 ps),
+       and in shift ``scan_in`` setup by 1.0 ps.
+   * - Checks
+     - scan flush and four-state passed; targets 23 of 23, the port registers of both levels 42 ps slow
+       and 11 ps fast from their common mean; SLVT 18.4% bank, 9.1% top, 16.8% over the gateway.
+
+The output minimums moved by more than their 40 ps margin: the tree put the banks' port registers earlier
+against the top's capture registers at the slow corner than the estimate in the plan, and the views do
+not hold output hold. The next step is to take the budgets from F9, which has the new clock, rather than
+widen the margin again.
+
+The bank's slew miss was not seen in any earlier bank run. Global route had read that net under 288 ps,
+and the ECO's slew pass could not mend it since its driver is already the fastest flavour that keeps the
+wires. Commit after b5792b8 gives the bank an ECO stage like the top's and makes its global-route repair
+aim 30% under the slew limit. P27 took R20's tree database through those steps: ``electrical`` and
+``slack`` then passed (setup +14.8 ps, hold +4.2 ps); the other checks were not run on it.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (R14, T10, F8, D10)
+     - This round (R20, T12, F9, D11)
+   * - Bank setup and hold
+     - +15.1 ps, +5.0 ps
+     - +4.9 ps, +4.1 ps
+   * - Top setup and hold
+     - +8.4 ps, +3.3 ps
+     - +4.0 ps, +2.1 ps
+   * - Flat, func slow setup and fast hold
+     - +8.4 ps, +3.3 ps
+     - +14.2 ps, +3.0 ps
+   * - Worst budget margin
+     - not compared (bank closed at 700 ps)
+     - -15.0 ps (output minimum, ``complete_post``)
+   * - Port registers across both levels
+     - 33 ps slow, 48 ps fast
+     - 42 ps slow, 11 ps fast
+   * - SLVT share, bank, top, gateway
+     - 18.2%, 8.7%, 16.6%
+     - 18.4%, 9.1%, 16.8%
+   * - Power, top
+     - 253.6 mW
+     - 254.0 mW
+   * - IR drop, top
+     - 1.61%
+     - 1.62%
+   * - ECO clock step
+     - feed trunk to SLVT
+     - none
+
+What failed or went unchecked
+-----------------------------
+
+- Release 1.1 is not declared. The release run did not finish in one invocation, and both levels fail
+  one sign-off check each (bank slew, one top clock pin's slew at the typical corner).
+- ``make release``, ``make handoff`` and ``make gates`` were not run on these layouts.
+- Output hold budgets miss by up to 15.0 ps at the slow corner, and ``scan_in`` in shift by 1.0 ps.
+- The top's clock-pin slew at the typical corner has no fix yet.
+- The bank's fix (its ECO stage and the global-route slew margin) was checked on P27 for electrical
+  and slack only.

@@ -14,16 +14,21 @@ The picture shows the routed top of run D10, release 1.0 (see `runs/runs.rst`), 
 from its final-stage database; it is byte for byte the picture of D9, since D10's ECO changed only
 threshold flavours.
 
-**Status: release 1.0, commit ff7328a; both levels signed off.** From an empty build folder,
-`make -j3 signoff SIGNOFF_FLAGS=--record` built both levels from the RTL to GDS (every stage on inputs
-whose content is that of ff7328a) and ran the sign-off command at each level and the project's own checks:
-`SIGNOFF PASS atg_bank` (run R14, 28 checks) and `SIGNOFF PASS atg_top` (run T10, 29 checks) on the layout
-D10, with setup +8.4 ps, hold +3.3 ps, no pin over the slew limit and no router or DRC marker. Flat timing
-across both levels passes in both modes at both corners (F8), and so do the scan flush, the four-state
-check and all 23 of the project's targets, the port registers across both levels at 33 ps from their
-common mean against 47 ps. `make release`, the sign-off command with `--release` at both levels, then
-passed (R15 and T11). How the run was made, started four times as the target was corrected, is in the
-record *Release 1.0*.
+**Status: release 1.0, commit ff7328a, is the signed-off design. Release 1.1 is not declared.** Release 1.0
+was built from an empty build folder by `make -j3 signoff SIGNOFF_FLAGS=--record` and gave
+`SIGNOFF PASS atg_bank` (R14) and `SIGNOFF PASS atg_top` (T10) on the layout D10, with flat timing (F8),
+the scan flush, the four-state check and the targets passing, and `make release` passed (R15, T11). Its
+commit builds as before. The targets script now reads the port registers of both levels at both corners,
+and D10 reads 48 ps at the fast corner against 47 ps (33 ps at the slow one).
+
+Release 1.1 (bank budgets from the eight placements, carried in the bank's views, and the banks' clock
+matched by their port registers' latency) was built from an empty folder at commit 29d8423. The run
+stopped in the top's ECO stage, which was fixed (3f80292, b5792b8) and resumed in the same folder. Bank
+R20 fails one check (slew behind one BUFx10 with 110 loads), top T12 fails one (a clock pin's slew at the
+typical corner), and the published output hold budgets miss by up to 15 ps at the slow corner in flat
+timing (F9), which itself passes. The targets pass, the port registers of both levels at 42 ps slow and
+11 ps fast. The record *Release 1.1* gives the runs and the fixes; the bank's fix is committed and was
+checked on its own database for slew and slack only (P27).
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -52,12 +57,12 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
 | Response latency | at most 9, equal for every bank | 9 for every bank, RTL and netlists | bench `workload`, L9, R14 |
 | Translations per cycle, uniform random banks | reported | 2.694 on RTL and netlists | bench `random_banks`, L10 |
 | Partition utilisation | 54% | 53.5% at placement (targets script) | F8's checks |
-| Top outline | 1:1 to 1.3:1 | 385.8 x 389.3 um die, 1.004:1 as the targets script reads it | D10 |
+| Top outline | 1:1 to 1.3:1 | 386.688 x 388.240 um die (150,128 um2), 1.004:1 | T10 |
 | Channels between partitions | at most 12 um, plain | 12.00 um, no cells | D10 |
 | SLVT share | at most 25% of cells | bank 18.2%, top 8.7%, 16.6% over the gateway | D10 |
 | Cells | planned 22,137 a bank and 29,292 at the top (the plan's *Sizing*; first estimates 22,000 and 18,000) | 22,137 a bank and 29,292 at the top at synthesis | S4, S5 |
 | Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.60%; top 1.61% (VDD, 11.3 mV) and 1.49% (VSS, 10.5 mV) with each bank at 29.3 mW | R14, T10 |
-| Skew at port registers | at most 47 ps | bank 14.5 ps; top 34.1 ps (slow, worst corner); across both levels 33 ps from their common mean (targets script; D9: 60 ps, before the ECO's feed step) | R14, T10, D10 |
+| Skew at port registers | at most 47 ps | bank 14.5 ps; top 34.1 ps (slow, worst corner); across both levels 33 ps from their common mean at the slow corner and 48 ps at the fast one, which misses (targets script, which read only the slow corner at release 1.0) | R14, T10, D10 |
 | Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | on their layers; both clean | R14, T10 |
 | Mutants, top draw | 85% overall, 70% in control | 96.7% and 85% (29 of 30, 17 of 20 with 2 more proved equivalent); survivors 17 (reset value of a lane queue phase bit, proved equivalent by P22), 92, 95 and 107 | T10, *Bench bring-up* |
 | Mutants, bank draw | 85% overall, 70% in control | 29 of 30 and 20 of 20 with the bank's own bench added (survivor 8, equivalent); 93.3% and 95% with the top's bench alone, which is what binds at a release (survivors 8, 20 and 99) | R14, R15, *Bench bring-up* |
@@ -65,24 +70,30 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
 
 ## What is open
 
-- The bank has not been rerun against the budgets derived from flat timing: some `req_in_*` groups arrive
-  after the bank's 700 ps, and flat timing passes there (integration notes, *Partition budgets*).
+- Release 1.0's layout D10 reads the port registers of both levels 48 ps from their common mean at the
+  fast corner, against 47 ps. The targets script read only the slow corner then (33 ps); it now reads both.
+- The banks' clock is matched on the tree's placement estimate, and nothing after the tree corrects it.
+  Routing moved the top's registers at the bank pins earlier than the banks' (about 28 ps against 6 ps at
+  the slow corner from C11 to D10), and the record *Release 1.1* compares the figure after the tree with
+  the routed one.
+- The slow view's raised clock-to-output arcs hide hold at the slow corner out of the banks from the top's
+  own sign-off; flat timing and the output hold budgets cover it (design review, row 20).
+- The budgets come from F8, a run on release 1.0's clock. Release 1.1's tree moves the banks' clock against
+  the top's registers, which the views carry for setup and input hold, and the 40 ps output hold margin
+  for the rest (plan, *Port budgets*).
 - The hand-off's three SPEF corners are one extraction (the command extracts once). Its resolved SDCs name
   one register's clock pin as each budget's reference, so they serve with the netlists, not with the
   abstract.
-- The ECO's feed step moves a fixed part of the banks' clock feed (its trunk) to SLVT, chosen from P23 on
-  C11; it does not measure the port registers of both levels itself, so a new tree or bank needs the
-  targets script's figure read again. The tree's matching still counts the bank's mean register latency
-  and stops within one 24 ps delay buffer, which is the cause the feed step makes up for.
-- Bank mutants 20 and 99 are caught only by the bank's own bench, which the release bars do not count
-  (R15). 99 shows that `ecc_way`, and likewise `ecc_double`, `ecc_set`, `miss_tag` and `miss_set`, hold the
-  last event's value while their valid is low, where the plan's *Resets* asks an idle output to read zero:
-  either the RTL zeroes them or the plan names them as exceptions (*Bench bring-up*).
+- Bank mutants 20 and 99 are caught only by the bank's own bench, which the release bars do not count.
+  Both change a bank output only while its valid bit is low (20 `req_out_lane` in the first reset cycle,
+  99 `ecc_way` between ECC events), and the top reads those fields only together with their valid bit,
+  so no top-level port shows either. The unmutated `miss_tag`, `miss_set`, `ecc_double`, `ecc_set`
+  and `ecc_way` hold the last miss request or event while their valid bit is low, which the plan's
+  *Resets* and the interface specification (*Bank partition ports*) name as the exception to an idle
+  output reading zero.
 - Top mutants 92, 95 and 107 survive and change no output that the specification or AXI4-Lite defines
   (*Bench bring-up*); mutant 17 is proved equivalent at the lane queue's outputs (P22) and stays a
   survivor in the command's count.
-- `scripts/unit_sizes.tcl` repeats the mapping steps of `flow/synth.tcl` (about 25 lines); sharing them would
-  change the synthesis stage's inputs and rebuild both levels, which release 1.0 did not do.
 
 ## Tools
 
