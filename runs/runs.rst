@@ -1080,6 +1080,12 @@ n/r: not recorded by that run.
   ``core_reset`` and ``cfg_reset`` BENCH PASS; ``make gates-fault`` failed the planted inverter at cycle
   901, as it must.
 
+- R16 to R19, P24 to P27, C12 and the release run of 29d8423 (R20, C13, G15, D11, T12, F9): budgets from
+  the placements and the banks' clock matched by port-register latency. R20 ``SIGNOFF FAIL atg_bank``
+  (slew, setup +4.9 ps, hold +4.1 ps), T12 ``SIGNOFF FAIL atg_top`` (one clock pin's slew at the typical
+  corner, and the bank's verdict; setup +4.0 ps, hold +2.1 ps), F9 passes with output hold budgets up to
+  15.0 ps short; record *Release 1.1*.
+
 Bench runs are in the record *Bench bring-up*.
 
 Records
@@ -1094,3 +1100,4 @@ Records
 - *Bank views, clock feed and crossings* (P18 to P21, G11, D7, T5, C10, G12, F4)
 - *Top on the derated bank views* (G13, D8, T6, F5, D9, T7, T8, F6)
 - *Release 1.0* (R11, R12, C11, P23, G14, D10, T9, F7, R14, T10, F8, R15, T11, L9 to L12)
+- *Release 1.1* (R16 to R20, P24 to P27, C12, C13, G15, D11, T12, F9; not declared)

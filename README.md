@@ -111,9 +111,7 @@ This is what CI runs (`.ci/run`): the reference model's tests, the bench, covera
 through `signoff run --only lock,design,bench,coverage,mutants`, the bank's flow through global placement with its constraint,
 macro, supply and floorplan checks, the top's synthesis, and `signoff run --early` at both levels. The steps run
 in three lanes side by side within 15 cores, and the run prints each step's verdict and time and
-`N passed, M failed`. From a clean clone of commit 82c8586 with an empty HOME it took 602 s (10 min 2 s),
-7 passed, on this machine with no other job; a clone of ff7328a took 752 s while the top's release run held
-eight cores. The top's mutants set that time.
+`N passed, M failed`. From a clean clone of commit 454e92b with an empty HOME it took 611 s (10 min 11 s), 7 passed, beside no other job. The top's mutants set that time.
 
 ## Building
 
