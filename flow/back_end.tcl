@@ -10,6 +10,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_blocks {}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set clock_port_buffer ""
+set clock_leaf_reach 40             ;# um from its leaf buffer that a register may lie, see FAR SINKS in cts.tcl
 
 # REPAIR AFTER THE TREE AND AT GLOBAL ROUTE
 # Setup came out better after extraction than at global route, and hold a few ps worse

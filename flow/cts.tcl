@@ -144,6 +144,17 @@ proc ungated {net} {
   return 0
 }
 
+# The clock port that an ungated net comes from
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set net [[[[driver_of $net] getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 # Ungated leaf buffers, those that drive register clock pins
 proc leaf_buffers {block} {
   set found {}
@@ -164,6 +175,53 @@ proc leaf_buffers {block} {
 }
 
 set leaves [leaf_buffers $block]
+
+# FAR SINKS
+# Where registers are sparse, as between the top's blocks, the tree builder's clusters can reach far: in T12 a
+# register 85 um from its leaf buffer saw 81.7 ps of clock slew at TT, against the specification's 60 ps. A
+# register further than the reach from its leaf buffer goes onto the nearest leaf buffer of the same clock's
+# ungated tree, where one lies within the reach.
+proc move_far_sinks {block leaves reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach leaf $leaves {
+    set source [clock_source [[$leaf findITerm Y] getNet]]
+    dict lappend points $source $leaf {*}[lrange [[$leaf findITerm Y] getAvgXY] 1 2]
+  }
+  set moved 0
+  dict for {source tree} $points {
+    foreach {leaf leaf_x leaf_y} $tree {
+      set net [[$leaf findITerm Y] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance <= $reach * $dbu} continue
+        set best $leaf
+        set best_distance $distance
+        foreach {other other_x other_y} $tree {
+          set other_distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$other_distance < $best_distance} {
+            set best $other
+            set best_distance $other_distance
+          }
+        }
+        if {$best_distance > $reach * $dbu} {
+          puts [format "cts: %s %.1f um from %s, no leaf buffer within reach" [[$iterm getInst] getName] \
+            [expr {$distance / double($dbu)}] [$leaf getName]]
+          continue
+        }
+        $iterm connect [[$best findITerm Y] getNet]
+        incr moved
+        puts [format "cts: %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [$leaf getName] \
+          [expr {$distance / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+      }
+    }
+  }
+  puts "cts: $moved registers further than $reach um from their leaf buffer moved to a nearer one"
+}
+move_far_sinks $block $leaves $clock_leaf_reach
+
 set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
 foreach pin $macro_clock_pins {
   lassign $pin iterm old_name
