@@ -28,7 +28,8 @@ set_max_transition 320 [current_design]
 # PORT BUDGETS
 # Written by scripts/publish_budgets.py from the flat timing of run F9; do not edit. Each pin
 # group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output
-# maximums and 40 ps for output minimums, and for inputs and in shift never less than the plan's share.
+# maximums and 40 ps for output minimums, never less than the plan's share that the sign-off
+# configuration states.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -141,11 +142,11 @@ set_output_delay {*}$outside -min -117 [get_ports replay_post]
 # STATUS
 set_output_delay {*}$outside -max 195 [get_ports ecc_double]
 set_output_delay {*}$outside -min -110 [get_ports ecc_double]
-set_output_delay {*}$outside -max 137 [get_ports {ecc_set[*]}]
+set_output_delay {*}$outside -max 150 [get_ports {ecc_set[*]}]
 set_output_delay {*}$outside -min -138 [get_ports {ecc_set[*]}]
 set_output_delay {*}$outside -max 195 [get_ports ecc_valid]
 set_output_delay {*}$outside -min -78 [get_ports ecc_valid]
-set_output_delay {*}$outside -max 148 [get_ports {ecc_way[*]}]
+set_output_delay {*}$outside -max 150 [get_ports {ecc_way[*]}]
 set_output_delay {*}$outside -min -132 [get_ports {ecc_way[*]}]
 set_output_delay {*}$outside -max 390 [get_ports init_done]
 set_output_delay {*}$outside -min -76 [get_ports init_done]

@@ -27,7 +27,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # PORT BUDGETS
 # Written by scripts/publish_budgets.py from the flat timing of run F9; do not edit. Each pin
 # group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output
-# maximums and 40 ps for output minimums, and for inputs and in shift never less than the plan's share.
+# maximums and 40 ps for output minimums, never less than the plan's share that the sign-off
+# configuration states.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

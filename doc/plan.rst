@@ -423,7 +423,14 @@ the two cannot match at both corners at once. The top's tree is therefore paired
 more buffer at its root. That buffer is tried in nine sizes and flavours, from a BUFx16f in SLVT to a BUFx2
 in LVT, and the one that leaves the smallest difference at the worse corner is kept, or none. The port
 registers of both levels must lie within 47 ps of their common mean at both corners, and the tree aims at
-30 ps so that routing and the ECO's setup passes keep margin. The ECO holds no clock step. Flat timing confirms the balance. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway
+30 ps so that routing and the ECO's setup passes keep margin. The ECO holds no clock step. Flat timing confirms the balance.
+
+The top's registers are sparse between the blocks, and the tree builder's clusters can reach far there: in
+T12 one register lay 85 um from its leaf buffer and saw 81.7 ps of clock slew at the typical corner, against
+the specification's 60 ps. Right after the tree, a register more than 40 um from its leaf buffer goes onto
+the nearest leaf buffer of the same clock's ungated tree, where one lies within 40 um. On T12's tree this
+moved two registers, and left three ``cfg_clk`` registers (44 to 56 um) that have no leaf within reach and
+passed the slew check. The move comes before the matching, which measures the tree with it. ``cfg_clk`` (1,882 ps) is divided by 2 outside the gateway
 and delivered with its rising edges aligned to ``core_clk``. It serves only ``atg_control``, its tree is
 matched to the core tree, and the 2:1 crossing is timed as synchronous. A core event is held in a core
 register until a cfg edge has taken it, using a cfg phase register read in the core domain, and a cfg write
@@ -708,8 +715,9 @@ delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets tak
 
 - ``make check-flat`` derives each pin group's worst delay over the eight placements at both corners, in
   both modes, relative to the bank's mean register latency in the flat run. ``scripts/publish_budgets.py``
-  adds the margin to F8's figures and writes them into the bank's constraints and into the interface
-  specification, which state them once each.
+  adds the margin to a flat run's figures and writes them into the bank's constraints and into the
+  interface specification, which state them once each. The first budgets came from F8; the present ones
+  come from F9, the first flat run on release 1.1's matched clock.
 - Inputs keep the plan's share as a floor. Functional outputs do not, because the ECC event outputs must
   be held until the top's late capture at the slow corner. At a 700 ps budget the hold delay that this
   takes at the fast corner left ``ecc_way`` without setup slack (dev run of the bank, +10.9 ps before the
@@ -744,7 +752,12 @@ and by less than 2 ps beside it. Release 1.1's tree moves the banks' port regist
 about 15 ps at the slow corner and 17 ps at the fast one, earlier than on D10. This was estimated from the
 tree on R14's views (probe P24) and the drift from C11 to D10. The 40 ps covers that move and the 15 ps of
 the other sides, and costs the bank only delay on a few status outputs, whose maximums are far from their
-budgets. OCV needs no margin of its own, since the flat run already applies the derates and the top's
+budgets. F9, the first run on the matched tree, missed output minimums by up to 15.0 ps at the slow corner
+(``complete_post``): the tree put the banks' port registers earlier against the top's capture registers than
+P24 had estimated. The budgets were therefore published again from F9 with the same margins, rather than
+with a wider output margin, since F9's clock is the one that the tree now builds; the 40 ps then covers the
+run-to-run movement of routing and the ECO only. On F9 this moves output minimums out by up to 67 ps
+(``replay_post`` -117 ps, ``ecc_set`` -138 ps) and shift ``scan_in`` to 2,935 ps. OCV needs no margin of its own, since the flat run already applies the derates and the top's
 early-late spread at each bank pin.
 
 Verification

@@ -7,18 +7,18 @@ atg_bank,bench_response_latency_max,9
 atg_bank,bench_response_latency_min,9
 atg_bank,bench_responses_per_cycle,4
 atg_bank,bench_translations_per_cycle,4
-atg_bank,cell_area_um2,3845.75
+atg_bank,cell_area_um2,3875.92
 atg_bank,core_area_um2,12208.5
 atg_bank,die_area_um2,12711
 atg_bank,excepted_endpoints,0
 atg_bank,exceptions,2
-atg_bank,hold_slack_ns,0.004978
+atg_bank,hold_slack_ns,0.004234
 atg_bank,period_ns,0.941
-atg_bank,power_mw,29.3003
-atg_bank,setup_slack_ns,0.015089
+atg_bank,power_mw,29.2893
+atg_bank,setup_slack_ns,0.012295
 atg_bank,synth_cells,22134
 atg_bank,timed_endpoints,20022
-atg_bank,wire_length_um,161281
+atg_bank,wire_length_um,161106
 atg_top,bench_cycles,4417
 atg_top,bench_hit_latency_max,11
 atg_top,bench_hit_latency_min,11

@@ -3,6 +3,7 @@ import csv
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 USAGE = "usage: publish_budgets.py DERIVED_CSV RUN"
@@ -14,15 +15,28 @@ MODES = ["func", "shift"]
 MARGIN = {("input", "max"): 5, ("input", "min"): 5, ("output", "max"): 15, ("output", "min"): 40}
 
 # PLANNED SHARES
-# An input's budget never gives the top less than the plan's share of the cycle, and no minimum is above
-# zero. Functional outputs take what the placements need: the ECC event outputs must be held late for the
-# top's capture at the slow corner, which at 700 ps left the bank no room for the delay.
-FLOORS = {
-    ("func", "input"): [("core_rst_n", 200), ("scan_*", 100), ("*", 700)],
-    ("func", "output"): [("*", 0)],
-    ("shift", "input"): [("*", 2500)],
-    ("shift", "output"): [("*", 2500)],
-}
+# An input's or output's budget never gives the top less than the plan's share of the cycle, which the bank's
+# sign-off configuration states ([[timing.port]], the upper end of input_ns and output_ns, first entry that
+# names the pin group), and no minimum is above zero. Functional outputs take what the placements need above
+# that share: the ECC event outputs must be held late for the top's capture at the slow corner, which at
+# 700 ps left the bank no room for the delay.
+SIGNOFF_CONFIG = "signoff/atg_bank.toml"
+
+
+def read_floors(path):
+    """{(mode, direction): [(pattern, ps)]} from the sign-off configuration's port entries, in their order."""
+    floors = {(mode, direction): [] for mode in MODES for direction in ("input", "output")}
+    with open(path, "rb") as handle:
+        ports = tomllib.load(handle).get("timing", {}).get("port", [])
+    for entry in ports:
+        for direction in ("input", "output"):
+            share = entry.get(f"{direction}_ns")
+            if share is None:
+                continue
+            for mode in entry.get("modes", MODES):
+                floors[(mode, direction)].append((entry["name"], round(share[1] * 1000)))
+    return floors
+
 
 # SECTIONS
 # Constraints are kept by interface, in this order
@@ -40,8 +54,8 @@ PERIODS = {"func": 941, "shift": 5000}
 UNCERTAINTY = 28
 
 
-def floor_of(mode, direction, group):
-    for pattern, value in FLOORS[(mode, direction)]:
+def floor_of(floors, mode, direction, group):
+    for pattern, value in floors[(mode, direction)]:
         if re.fullmatch(pattern.replace("*", ".*"), group):
             return value
     raise ValueError(f"no planned share for {group} in {mode}")
@@ -65,7 +79,7 @@ def read_derived(path):
     return rows
 
 
-def publish(rows):
+def publish(rows, floors):
     """{mode: [(section, group, direction, width_pattern, max, min, derived max, derived min)]}"""
     budgets = {mode: [] for mode in MODES}
     for row in rows:
@@ -76,7 +90,7 @@ def publish(rows):
         for side, column in (("max", "Max (ps)"), ("min", "Min (ps)")):
             text = row[column]
             derived[side] = None if text == "none" else float(text)
-        top_max = floor_of(mode, row["Direction"], group)
+        top_max = floor_of(floors, mode, row["Direction"], group)
         direction = row["Direction"]
         if derived["max"] is not None:
             top_max = max(top_max, math.ceil(derived["max"] + MARGIN[(direction, "max")]))
@@ -92,7 +106,8 @@ def sdc_section(mode, entries, run, ports):
     lines = ["# PORT BUDGETS",
              f"# Written by scripts/publish_budgets.py from the flat timing of run {run}; do not edit. Each pin",
              "# group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output",
-             "# maximums and 40 ps for output minimums, and for inputs and in shift never less than the plan's share.",
+             "# maximums and 40 ps for output minimums, never less than the plan's share that the sign-off",
+             "# configuration states.",
              "source /opt/signoff/sdc.tcl",
              "set outside [at_mean_arrival core_clk]"]
     for title, _ in SECTIONS:
@@ -138,7 +153,7 @@ def main():
         return 1
     derived_csv, run = sys.argv[1:]
     try:
-        budgets = publish(read_derived(derived_csv))
+        budgets = publish(read_derived(derived_csv), read_floors(SIGNOFF_CONFIG))
         ports = widths_from_rtl("rtl/atg_bank.sv")
         for mode in MODES:
             path = Path(f"constraints/atg_bank.{mode}.sdc")
