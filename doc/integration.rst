@@ -343,9 +343,11 @@ own sign-off holds every placement to them. ``make check-flat`` times both level
 extractions, derives for each bank pin group the worst arrival (inputs) and required time (outputs) over
 the eight placements at the slow and fast corners, relative to the bank's mean register clock arrival, and
 fails if any placement needs more than the budget. ``make doc-tables`` writes the tables below from that
-run (F9, on the layouts of this repository's head, not signed off). The column "Bank closed at" gives the
-budgets, and each margin is the budget less what a placement needs. F9 misses output minimums at the slow
-corner by up to 15.0 ps and ``scan_in`` in shift by 1.0 ps, so these budgets are not yet kept.
+run (F10, on the layouts of this repository's head, not signed off). The column "Bank closed at" gives the
+budgets, and each margin is the budget less what a placement needs. F10 does not keep these budgets: 241
+margins are below zero, input hold and output setup on most pin groups (worst ``scan_out`` setup -128.3 ps
+in ``func``, ``core_rst_n`` hold -62.2 ps at the fast corner), since the banks' clock arrived late on F10's
+routed layout (record *Release 1.1*, *Second release run*).
 
 .. include:: tables/bank_budgets.rst
 
@@ -354,11 +356,11 @@ corner by up to 15.0 ps and ``scan_in`` in shift by 1.0 ps, so these budgets are
 Eight placements
 ----------------
 
-The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F9, not
-signed off; release 1.0's F8 is in the record *Release 1.0*). Every placement passes in both modes at both
-corners: in ``func`` the least setup slack into a bank is +38.3 ps (``u_bank_6``, slow), out of one
-+68.1 ps (``u_bank_2``, slow), the least hold slack into one +66.3 ps (``u_bank_6``, fast) and out of one
-+20.0 ps (``u_bank_5``, fast).
+The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F10, not
+signed off; release 1.0's F8 is in the record *Release 1.0*). F10 fails hold at the fast corner in both
+modes (-28.3 ps into ``u_bank_4``), and passes setup: in ``func`` the least setup slack into a bank is
++120.7 ps (``u_bank_3``, slow), out of one +13.9 ps (``u_bank_1``, slow), and the least hold slack out of
+one +129.5 ps (``u_bank_2``, fast).
 
 .. include:: tables/eight_placements.rst
 

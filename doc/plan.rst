@@ -718,8 +718,9 @@ delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets tak
   adds the margin to a flat run's figures and writes them into the bank's constraints and into the
   interface specification, which state them once each. The first budgets came from F8; the present ones
   come from F9, the first flat run on release 1.1's matched clock.
-- Inputs keep the plan's share as a floor. Functional outputs do not, because the ECC event outputs must
-  be held until the top's late capture at the slow corner. At a 700 ps budget the hold delay that this
+- Inputs keep the plan's share as a floor. Functional outputs keep only 150 ps, because the ECC event
+  outputs must be held until the top's late capture at the slow corner. The bank's sign-off configuration
+  states these shares, and ``scripts/publish_budgets.py`` reads them from it. At a 700 ps budget the hold delay that this
   takes at the fast corner left ``ecc_way`` without setup slack (dev run of the bank, +10.9 ps before the
   delay was added). The shift budgets keep half the cycle on every port.
 - One figure serves both corners, so the bank meets each minimum at the fast corner too, where the
@@ -1059,5 +1060,12 @@ at commit 29d8423 stopped in the top's ECO stage and was completed in the same f
 that stage. The bank failed on slew behind one high-fanout buffer, the top on one clock pin's slew at the
 typical corner, and flat timing found output hold budgets up to 15 ps short at the slow corner (record
 *Release 1.1*). The port registers of both levels lay 42 ps and 11 ps from their common mean, against
-release 1.0's 33 ps and 48 ps. The next run takes the budgets from F9, on the new clock, and includes the
-bank's ECO stage and its global-route slew margin.
+release 1.0's 33 ps and 48 ps.
+
+The second release run, at commit 5f79a7e in one invocation from an empty folder, took the budgets from F9
+and included the bank's ECO stage, its global-route slew margin and the tree's far-sink step. The bank
+passed sign-off (R22). The top failed setup by 138.0 ps out of the banks, hold by 53.3 ps into them and
+slew on 49 pins, the worst the first net of the banks' clock feed at 407.3 ps (T13), and flat timing and
+the budgets failed with it (F10). The next round starts from that net: it is one long wire from the
+clock port's buffer to the feed's root, and no step after the tree repairs its slew. The bank's output
+load should also come from the placements (up to 23.2 fF against the constraints' 6 fF).

@@ -1,9 +1,10 @@
 Release 1.1: budgets from the placements and the banks' clock matched at its cause
 ==================================================================================
 
-Runs R16 to R19, P24 to P27, C12 (development), and the release run at commit 29d8423 (R20, C13, G15,
-D11, T12, F9). Release 1.1 is not declared: the release run stopped in the top's ECO stage, and its bank
-failed one sign-off check. Release 1.0 (ff7328a) closed the
+Runs R16 to R19, P24 to P28, C12 (development), the release run at commit 29d8423 (R20, C13, G15,
+D11, T12, F9), R21 (stopped), and the second release run at commit 5f79a7e (R22, C14, G16, D12, T13,
+F10). Release 1.1 is not declared: the first release run stopped in the top's ECO stage and its bank
+failed one sign-off check; in the second the bank passed and the top failed slack and slew. Release 1.0 (ff7328a) closed the
 bank at the interface specification's flat 700 ps while F8 showed the top spending more, and matched the
 banks' clock by their mean register latency, which an ECO step on the feed then made up for.
 
@@ -143,51 +144,141 @@ wires. Commit after b5792b8 gives the bank an ECO stage like the top's and makes
 aim 30% under the slew limit. P27 took R20's tree database through those steps: ``electrical`` and
 ``slack`` then passed (setup +14.8 ps, hold +4.2 ps); the other checks were not run on it.
 
+Second release run
+------------------
+
+The next round republished the budgets from F9 (``runs/flat_f9_budgets.csv``), whose clock is the matched
+one, with the same margins, and gave the tree a step that moves a register more than 40 um from its leaf
+buffer onto the nearest leaf of the same clock within 40 um (plan, *Clocks*). On T12's tree that step moved
+two registers, one of them the 85.6 um sink of the clock-slew miss. P28, the top's tree stage from
+T12's placement on R20's views with the step, matched as C13 did (12.0 ps and 12.5 ps between the top's
+registers at the bank pins and the banks' port registers, slow and fast) and ended at -8.9 ps of setup.
+
+R21, the bank of ``make -j3 signoff SIGNOFF_FLAGS=--record`` on an empty folder at ac9526c, failed the
+sign-off command's ``sdc`` check: the new budgets gave ``ecc_set`` 137 ps and ``ecc_way`` 148 ps outside,
+below the 150 ps that the bank's sign-off configuration states as the least share of a functional output.
+The run was stopped. ``scripts/publish_budgets.py`` now reads the plan's shares from that configuration, so
+the two cannot disagree again, and both groups are at 150 ps.
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` was then run once, on an empty build folder at commit 5f79a7e,
+from 10:41 to about 14:00 with exit status 2. It ran through without a stop; the figures below are all from
+it.
+
+.. list-table:: Release run at 5f79a7e
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Result
+   * - R22 (bank)
+     - ``SIGNOFF PASS atg_bank``, 28 passed. Setup +12.3 ps, hold +4.2 ps, 29.29 mW, 22,134 cells at
+       synthesis. The slew fix of 28b3330 held: ``electrical`` passed. Route 30.2 min.
+   * - C14 (tree)
+     - 19.7 min. No register lay more than 40 um from its leaf buffer on ``core_clk``; four ``cfg_clk``
+       registers (43 to 57 um) had no leaf within reach. After matching, the top's registers at the bank
+       pins 504.7 ps against the banks' port registers 492.5 ps at the slow corner, 314.3 ps against
+       326.5 ps at the fast one. After repair setup -24.8 ps at ``u_control.event_valid[0]``, hold +9.9 ps.
+   * - G16
+     - setup -49.9 ps at ``u_control.event_way[0]``, from ``u_bank_0/ecc_way[0]``; 17.0 min.
+   * - D12
+     - route 26.5 min, no violation. ECO before setup -138.0 ps and hold -60.3 ps at the fast corner;
+       2,957 swaps over seven setup passes, two slew passes and the hold passes left setup at -138.0 ps;
+       SLVT 8.11% before and 10.75% after, 32.20 mW and 32.30 mW at the timer's default activity.
+   * - T13 (top)
+     - ``SIGNOFF FAIL atg_top``, 27 passed, failed ``slack`` and ``electrical``. Setup -138.0 ps at the
+       slow corner (``u_bank_4/ecc_set[1]`` to ``u_control.event_set[33]``, 217 endpoints), hold -53.3 ps
+       at the fast one (``bank_reset_n[0]`` to ``u_bank_0/core_rst_n``, 140 endpoints); 49 pins over the
+       320 ps slew limit at the slow corner, worst ``blockclk_root/A`` at 407.3 ps (the input of the
+       banks' clock feed), then the scan-enable pins of the remap table's clock gates at up to 392 ps.
+       The clock-slew check passed at the typical corner. 253.59 mW.
+   * - F10 (flat)
+     - ``func`` and ``shift`` pass setup (func slow +11.3 ps) and fail hold at the fast corner by 28.3 ps
+       (into ``u_bank_4``). The budget check fails on 241 margins, input hold and output setup on most
+       pin groups (worst ``scan_out`` setup -128.3 ps, ``core_rst_n`` hold -62.2 ps at the fast corner).
+   * - Checks
+     - scan flush and four-state passed; targets 22 of 23: the port registers of both levels 93 ps slow
+       and 96 ps fast from their common mean, against 47 ps.
+
+Every failure of T13 and F10 points the same way: on the routed layout the banks are clocked far later
+than on the tree's estimate. Setup fails on paths out of the banks, hold on paths into them, and the port
+registers of the two levels are 93 ps apart where the tree left them 12 ps apart. The feed's first net,
+from the clock port's buffer to ``blockclk_root``, reads 407.3 ps of slew at sign-off; on G16's database
+with the placement estimate it read 187.0 ps, with 61.4 ps of wire delay. That net is the cause to take up
+first. It is one wire of about 210 um without a repeater, from the port's buffer at the south edge
+(y = 1.1 um) to ``blockclk_root`` at the blocks' centre (y = 194.1 um), and it also feeds the top's own
+tree. T12's final database has the same net between the same two buffers at the same places, and T12 had
+no pin over the slew limit, so the routed wire of this net differs between the two runs; which layers it
+took in T13 was not read. Nothing after the tree repairs a clock net's slew, and the ECO cannot help there,
+since it changes threshold flavours only.
+
+A second weakness showed on G16's database, read with the placement estimate: the top drives up to
+23.2 fF on a bank output (``ecc_double``; median 10.7 fF, 1,063 of 1,408 bank output pins above 6 fF),
+while the bank is closed and its budget slack is taken at the 6 fF of its constraints. The views then add
+the difference to the top's side: ``u_bank_0/ecc_way[0]`` left the bank with 148.7 ps of slew into
+18.5 fF, and the capture register's setup time rose to 41.9 ps. The output load in the bank's
+constraints and sign-off configuration should come from the placements, as the budgets do.
+
 Before and after
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Release 1.0 (R14, T10, F8, D10)
-     - This round (R20, T12, F9, D11)
+     - First run (R20, T12, F9, D11)
+     - Second run (R22, T13, F10, D12)
    * - Bank setup and hold
      - +15.1 ps, +5.0 ps
      - +4.9 ps, +4.1 ps
+     - +12.3 ps, +4.2 ps
    * - Top setup and hold
      - +8.4 ps, +3.3 ps
      - +4.0 ps, +2.1 ps
+     - -138.0 ps, -53.3 ps
    * - Flat, func slow setup and fast hold
      - +8.4 ps, +3.3 ps
      - +14.2 ps, +3.0 ps
+     - +11.3 ps, -28.3 ps
    * - Worst budget margin
      - not compared (bank closed at 700 ps)
      - -15.0 ps (output minimum, ``complete_post``)
+     - -128.3 ps (``scan_out`` setup), 241 margins below zero
    * - Port registers across both levels
      - 33 ps slow, 48 ps fast
      - 42 ps slow, 11 ps fast
+     - 93 ps slow, 96 ps fast
    * - SLVT share, bank, top, gateway
      - 18.2%, 8.7%, 16.6%
      - 18.4%, 9.1%, 16.8%
+     - 18.0%, 11.4%, 16.9%
    * - Power, top
      - 253.6 mW
      - 254.0 mW
+     - 253.6 mW
    * - IR drop, top
      - 1.61%
      - 1.62%
+     - 1.61%
    * - ECO clock step
      - feed trunk to SLVT
+     - none
+
+     - none
      - none
 
 What failed or went unchecked
 -----------------------------
 
-- Release 1.1 is not declared. The release run did not finish in one invocation, and both levels fail
-  one sign-off check each (bank slew, one top clock pin's slew at the typical corner).
-- ``make release``, ``make handoff`` and ``make gates`` were not run on these layouts.
-- Output hold budgets miss by up to 15.0 ps at the slow corner, and ``scan_in`` in shift by 1.0 ps.
-- The top's clock-pin slew at the typical corner has no fix yet.
-- The bank's fix (its ECO stage and the global-route slew margin) was checked on P27 for electrical
-  and slack only.
+- Release 1.1 is not declared. The first release run did not finish in one invocation, and both levels
+  failed one sign-off check each (bank slew, one top clock pin's slew at the typical corner). The second
+  ran through in one invocation: the bank passed sign-off, the top failed ``slack`` and ``electrical``,
+  flat timing failed hold, the budget check failed 241 margins and the targets failed the port registers.
+- The banks' clock feed comes out of routing far later than the tree's estimate (its first net at 407.3 ps
+  of slew in T13), which has no fix yet.
+- The bank is closed at 6 fF on its outputs, while the top drives up to 23.2 fF on them.
+- ``make release``, ``make handoff`` and ``make gates`` were not run on either run's layouts.
+- The far-sink step of the tree moved no register in C14, so the clock-slew fix is seen to pass at the
+  typical corner on T13 without having been exercised there; on T12's tree (P28) it moved the register
+  that missed.

@@ -1085,6 +1085,16 @@ n/r: not recorded by that run.
   (slew, setup +4.9 ps, hold +4.1 ps), T12 ``SIGNOFF FAIL atg_top`` (one clock pin's slew at the typical
   corner, and the bank's verdict; setup +4.0 ps, hold +2.1 ps), F9 passes with output hold budgets up to
   15.0 ps short; record *Release 1.1*.
+- P28: the top's tree stage with the far-sink step, from T12's placement on R20's views: two registers
+  moved, matching as in C13, setup -8.9 ps after repair.
+- R21: the bank of ``make -j3 signoff SIGNOFF_FLAGS=--record`` at ac9526c (budgets from F9), which failed
+  the sign-off command's ``sdc`` check on ``ecc_set`` and ``ecc_way`` (below the configuration's 150 ps);
+  the run was stopped.
+- R22, C14, G16, D12, T13 and F10: ``make -j3 signoff SIGNOFF_FLAGS=--record`` at 5f79a7e on an empty
+  build folder, in one invocation. R22 ``SIGNOFF PASS atg_bank`` (setup +12.3 ps, hold +4.2 ps); T13
+  ``SIGNOFF FAIL atg_top`` (setup -138.0 ps, hold -53.3 ps, 49 pins over the slew limit, worst the banks'
+  clock feed root input at 407.3 ps); F10 fails hold by 28.3 ps and 241 budget margins; targets 22 of 23
+  (port registers 93 ps slow, 96 ps fast); record *Release 1.1*.
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -1100,4 +1110,4 @@ Records
 - *Bank views, clock feed and crossings* (P18 to P21, G11, D7, T5, C10, G12, F4)
 - *Top on the derated bank views* (G13, D8, T6, F5, D9, T7, T8, F6)
 - *Release 1.0* (R11, R12, C11, P23, G14, D10, T9, F7, R14, T10, F8, R15, T11, L9 to L12)
-- *Release 1.1* (R16 to R20, P24 to P27, C12, C13, G15, D11, T12, F9; not declared)
+- *Release 1.1* (R16 to R22, P24 to P28, C12 to C14, G15, G16, D11, D12, T12, T13, F9, F10; not declared)

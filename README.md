@@ -22,13 +22,15 @@ commit builds as before. The targets script now reads the port registers of both
 and D10 reads 48 ps at the fast corner against 47 ps (33 ps at the slow one).
 
 Release 1.1 (bank budgets from the eight placements, carried in the bank's views, and the banks' clock
-matched by their port registers' latency) was built from an empty folder at commit 29d8423. The run
-stopped in the top's ECO stage, which was fixed (3f80292, b5792b8) and resumed in the same folder. Bank
-R20 fails one check (slew behind one BUFx10 with 110 loads), top T12 fails one (a clock pin's slew at the
-typical corner), and the published output hold budgets miss by up to 15 ps at the slow corner in flat
-timing (F9), which itself passes. The targets pass, the port registers of both levels at 42 ps slow and
-11 ps fast. The record *Release 1.1* gives the runs and the fixes; the bank's fix is committed and was
-checked on its own database for slew and slack only (P27).
+matched by their port registers' latency) is not declared. Its second release run, one invocation of
+`make -j3 signoff SIGNOFF_FLAGS=--record` on an empty build folder at commit 5f79a7e, gave
+`SIGNOFF PASS atg_bank` (R22: setup +12.3 ps, hold +4.2 ps) on budgets republished from flat run F9, and
+`SIGNOFF FAIL atg_top` (T13: setup -138.0 ps out of the banks, hold -53.3 ps into them, 49 pins over the
+slew limit, the worst at 407.3 ps on the first net of the banks' clock feed). Flat timing (F10) fails hold
+by 28.3 ps, 241 budget margins are below zero, and the port registers of both levels are 93 ps apart at
+the slow corner, where the tree had left them 12 ps apart: on the routed layout the banks are clocked far
+later than on the tree's estimate. The record *Release 1.1* gives both release runs, their causes and the
+fixes made between them. The tables in the integration notes are from F10.
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -78,9 +80,15 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
   the routed one.
 - The slow view's raised clock-to-output arcs hide hold at the slow corner out of the banks from the top's
   own sign-off; flat timing and the output hold budgets cover it (design review, row 20).
-- The budgets come from F8, a run on release 1.0's clock. Release 1.1's tree moves the banks' clock against
-  the top's registers, which the views carry for setup and input hold, and the 40 ps output hold margin
-  for the rest (plan, *Port budgets*).
+- The budgets come from F9, the first flat run on release 1.1's matched clock, and no run keeps them yet:
+  F10 misses 241 margins, since its banks' clock came out of routing late (below).
+- The first net of the banks' clock feed, one wire of about 210 um from the clock port's buffer to the
+  feed's root, read 407.3 ps of slew at sign-off in T13 (187.0 ps on the placement estimate at global
+  route), and nothing after the tree repairs a clock net's slew. It is the cause of T13's setup, hold and
+  slew misses and of F10's.
+- The bank is closed at 6 fF on its outputs, while the top drives up to 23.2 fF on them (median 10.7 fF,
+  read on G16's database); the views then put the bank's slower output on the top's side of the budget.
+- `make release`, `make handoff` and `make gates` were not run on release 1.1's layouts.
 - The hand-off's three SPEF corners are one extraction (the command extracts once). Its resolved SDCs name
   one register's clock pin as each budget's reference, so they serve with the netlists, not with the
   abstract.
