@@ -207,8 +207,10 @@ with the placement estimate it read 187.0 ps, with 61.4 ps of wire delay. That n
 first. It is one wire of about 210 um without a repeater, from the port's buffer at the south edge
 (y = 1.1 um) to ``blockclk_root`` at the blocks' centre (y = 194.1 um), and it also feeds the top's own
 tree. T12's final database has the same net between the same two buffers at the same places, and T12 had
-no pin over the slew limit, so the routed wire of this net differs between the two runs; which layers it
-took in T13 was not read. Nothing after the tree repairs a clock net's slew, and the ECO cannot help there,
+no pin over the slew limit, so the routed wire of this net differs between the two runs. In the sign-off
+extractions it has about the same resistance in both (4,198 ohm in T12, 4,174 ohm in T13, summed over its
+segments) and twice the capacitance in T13 (47.5 fF against 23.4 fF); which layers and neighbours it took
+was not read. Nothing after the tree repairs a clock net's slew, and the ECO cannot help there,
 since it changes threshold flavours only.
 
 A second weakness showed on G16's database, read with the placement estimate: the top drives up to
