@@ -251,7 +251,7 @@ foreach pin $macro_clock_pins {
 }
 
 # HARDENED BLOCK FEED
-# The blocks' clock pins hang on a tree of their own from the port net: a root buffer at their centre, one
+# The blocks' clock pins hang on a tree of their own from the clock's net: a root buffer at their centre, one
 # buffer for the blocks on either side of it, and one beside each pin, just inside the spine.
 proc centre {points} {
   set x 0.0
@@ -263,10 +263,57 @@ proc centre {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# The feed branches off the top's tree after the tree's own wire into the core rows, not at the port's buffer.
+# At the top the clock port's buffer stands in the south pocket, and in T13 the feed's own wire from there
+# across the plain central channel (about 190 um of M5, 4.2 kohm) read 47.5 fF in sign-off's extraction
+# against T12's 23.4 fF: 407 ps of slew at the feed's root, and the port registers of both levels lay
+# up to 96 ps from their common mean in flat run F10, where the tree had put them 12 ps apart on its
+# estimate. Past the first buffer in the
+# core rows the channel's wire is common to the banks and the top's registers: an error in its estimate
+# moves both alike, and the timer's common path pessimism removal takes the derate off it on every path
+# between them. Where no single chain of buffers leads into the core rows, the feed starts at the port net.
+proc in_core_rows {block inst} {
+  set low 1e30
+  set high -1e30
+  foreach row [$block getRows] {
+    if {[string match *_pocket [$row getName]]} continue
+    set low [expr {min($low, [[$row getBBox] yMin])}]
+    set high [expr {max($high, [[$row getBBox] yMax])}]
+  }
+  set box [$inst getBBox]
+  return [expr {[$box yMin] >= $low && [$box yMax] <= $high}]
+}
+
+proc core_branch_net {block net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+    if {[in_core_rows $block $inst]} {
+      puts "cts: the block feed branches from [$net getName], behind [$inst getName] in the core rows"
+      return $net
+    }
+  }
+  return ""
+}
+
 set block_feed ""
 if {[llength $block_clock_pins]} {
   set feed_master [[ord::get_db] findMaster $block_feed_buffer]
-  set port_net [dict get $source_nets [lindex $block_clock_pins 0 1]]
+  set feed_clock [lindex $block_clock_pins 0 1]
+  set port_net [core_branch_net $block [dict get $source_nets $feed_clock]]
+  if {$port_net eq ""} {
+    set port_net [dict get $source_nets $feed_clock]
+  }
+  # The top's branch of that clock is matched from the same net
+  dict set source_nets $feed_clock $port_net
   set points {}
   foreach pin $block_clock_pins {
     lappend points [lrange [[lindex $pin 0] getAvgXY] 1 2]

@@ -67,6 +67,40 @@ report_stage_timing $out/reports/groute_full.rpt "global route, full again"
 # margin covers sign-off's extraction, which read up to 22 ps more slew than this stage's estimate on 14
 # pins that it had left within the limit (run T5).
 repair_design -slew_margin 10
+
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en by case analysis, which hides its nets from every repair after the
+# tree stage. On T13 its tree read 347 ps at u_remap_table's scan enable pins here and 392 to 409 ps in
+# sign-off's extraction (a BUFx10 with 72 loads across the remap table), so 48 to 60 pins failed the slew
+# limit. Its nets alone are repaired once more, at the 30% margin of the bank's global route, with every
+# other net held.
+set scan_enable_nets [dict create]
+set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  dict set scan_enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isDoNotTouch] && ![dict exists $scan_enable_nets $net]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+unset_case_analysis [get_ports scan_en]
+puts "groute: scan enable tree of [dict size $scan_enable_nets] nets repaired at a 30% slew margin"
+repair_design -slew_margin 30
+set_case_analysis 0 [get_ports scan_en]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_full_design.rpt
