@@ -411,7 +411,13 @@ Clocks
 ~~~~~~
 
 ``core_clk`` (941 ps) enters on the south edge at the central channel and reaches the spine through it. The
-banks' clock pins hang on a feed of their own, with a buffer beside each pin. The tree balances the top's
+banks' clock pins hang on a feed of their own, with a buffer beside each pin. The feed branches off the
+top's tree behind the tree's first buffer in the spine's rows, so the wire across the channel (about 155 um,
+where no row holds a repeater) is common to the banks and the top's registers: an error in its estimate
+moves both alike, and the timer's common path pessimism removal takes the derate off it on every path
+between them. In T13 the feed had a channel wire of its own from the port's buffer in the south pocket;
+sign-off's extraction read twice T12's capacitance on it (47.5 fF), 407 ps of slew at the feed's root, and
+the port registers of the two levels ended up to 96 ps from their common mean. The tree balances the top's
 registers at the bank pins against the bank's port registers, whose arrival is the bank pin's arrival plus
 the mean latency of the bank's port registers. The bank's view stage writes that latency for each corner
 (203.8 ps slow and 128.6 ps fast on R14's layout, against 196.1 ps and 121.3 ps for all of the bank's
@@ -476,6 +482,11 @@ Full scan with mux-D flops, every flop of both levels swapped for a scan flop. E
 the core domain, each on a separate top-level scan port. The top has seven core chains and one cfg chain.
 ``scan_out`` is tied low in the RTL and the chains are stitched by the flow. ``test_mode`` makes the resets
 controllable from the pins.
+
+The functional constraints hold ``scan_en`` at 0 by case analysis, which hides its tree from the repairs.
+The tree stage repairs it with the case taken off, and the top's global route repairs its nets alone once
+more on the routed estimate, at a 30% slew margin with every other net held: on T13 that tree read 347 ps
+at global route and up to 409 ps at sign-off on the remap table's scan enable pins, against 320 ps.
 
 Floorplan
 ---------

@@ -263,25 +263,31 @@ proc centre {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# The feed branches off the top's tree after the tree's own wire into the core rows, not at the port's buffer.
-# At the top the clock port's buffer stands in the south pocket, and in T13 the feed's own wire from there
-# across the plain central channel (about 190 um of M5, 4.2 kohm) read 47.5 fF in sign-off's extraction
-# against T12's 23.4 fF: 407 ps of slew at the feed's root, and the port registers of both levels lay
-# up to 96 ps from their common mean in flat run F10, where the tree had put them 12 ps apart on its
-# estimate. Past the first buffer in the
-# core rows the channel's wire is common to the banks and the top's registers: an error in its estimate
-# moves both alike, and the timer's common path pessimism removal takes the derate off it on every path
-# between them. Where no single chain of buffers leads into the core rows, the feed starts at the port net.
+# The feed branches off the top's tree behind the tree's first buffer in the core rows, not at the port's
+# buffer. At the top the clock port's buffer stands in the south pocket, and in T13 the feed's own wire from
+# there across the plain central channel (about 190 um of M5, 4.2 kohm) read 47.5 fF in sign-off's
+# extraction against T12's 23.4 fF. That gave 407 ps of slew at the feed's root, and the port registers of
+# both levels lay up to 96 ps from their common mean in flat run F10, where the tree had put them 12 ps apart
+# on its estimate. Behind that buffer the channel's wire is common to the banks and the top's registers, so
+# an error in its estimate moves both alike, and the timer's common path pessimism removal takes the derate
+# off it on every path between them. The tree builder's wire repair can leave a buffer in the channel until
+# legalisation puts it on the nearest row, so a buffer counts by its nearest row.
 proc in_core_rows {block inst} {
-  set low 1e30
-  set high -1e30
-  foreach row [$block getRows] {
-    if {[string match *_pocket [$row getName]]} continue
-    set low [expr {min($low, [[$row getBBox] yMin])}]
-    set high [expr {max($high, [[$row getBBox] yMax])}]
-  }
   set box [$inst getBBox]
-  return [expr {[$box yMin] >= $low && [$box yMax] <= $high}]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set nearest ""
+  set nearest_distance 1e30
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set dx [expr {max([$row_box xMin] - $x, 0, $x - [$row_box xMax])}]
+    set dy [expr {max([$row_box yMin] - $y, 0, $y - [$row_box yMax])}]
+    if {$dx + $dy < $nearest_distance} {
+      set nearest $row
+      set nearest_distance [expr {$dx + $dy}]
+    }
+  }
+  return [expr {![string match *_pocket [$nearest getName]]}]
 }
 
 proc core_branch_net {block net} {
@@ -310,7 +316,7 @@ if {[llength $block_clock_pins]} {
   set feed_clock [lindex $block_clock_pins 0 1]
   set port_net [core_branch_net $block [dict get $source_nets $feed_clock]]
   if {$port_net eq ""} {
-    set port_net [dict get $source_nets $feed_clock]
+    error "cts: no chain of single buffers leads from the $feed_clock port into the core rows"
   }
   # The top's branch of that clock is matched from the same net
   dict set source_nets $feed_clock $port_net
@@ -450,11 +456,12 @@ if {$block_feed ne ""} {
   puts "cts: [llength $crossing_registers] top registers at the block pins"
 }
 
+# A branch's delay buffers stand beside the driver of its net, so the wires to its roots stay as they were
 proc add_delay {block master branch count} {
   global branch_roots
   set roots [dict get $branch_roots $branch]
   set feed [[lindex $roots 0] getNet]
-  lassign [[lindex $roots 0] getAvgXY] found x y
+  lassign [[driver_of $feed] getAvgXY] found x y
   set inst [odb::dbInst_create $block $master clkdelay_${branch}_$count]
   set net [odb::dbNet_create $block clknet_[$inst getName]]
   $net setSigType CLOCK
@@ -564,6 +571,11 @@ if {[dict size $branch_roots] > 1} {
     set lead 0.0
     foreach corner {slow fast} {
       set lead [expr {$lead + [dict get $arrivals $corner $reference] - [dict get $arrivals $corner $branch]}]
+    }
+    # A step on the top's tree after its pair with the blocks would undo that match
+    if {$lead < 0 && $reference eq "core_clk" && [dict exists $branch_roots blocks]} {
+      puts [format "cts: %s later than core_clk over both corners by %.1f ps, no fine step" $branch [expr {-$lead}]]
+      continue
     }
     if {$lead < 0} {
       lassign $pair reference branch

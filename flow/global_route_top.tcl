@@ -42,38 +42,26 @@ puts "groute: $crossing_count of [llength $crossing_slacks] crossings get crossi
 # The wires from the feed's root buffer to its west and east buffers, and from those to the bank pins' own
 # buffers, span about 100 um each. On D6 the west side was laid longer than the east (6,215 against 4,256
 # ohm), and the west banks' clock pins came 33 to 59 ps after the east ones (282 ps). The same rule takes
-# away most of their coupling.
+# away most of their coupling. The clock ports' nets take it too: in T13 the feed crossed the channel on the
+# port's net without a rule, beside the tree's own crossing with the tree builder's, and sign-off's
+# extraction read twice T12's capacitance on it.
 set feed_count 0
-foreach name {clknet_blockclk_root clknet_blockclk_west clknet_blockclk_east} {
+foreach name {clknet_blockclk_root clknet_blockclk_west clknet_blockclk_east clknet_clkport_core_clk
+    clknet_clkport_cfg_clk} {
   set net [[ord::get_db_block] findNet $name]
   if {$net ne "NULL"} {
     $net setNonDefaultRule $crossing_ndr
     incr feed_count
   }
 }
-puts "groute: $feed_count block clock feed nets get crossing_2s"
-
-# FULL ROUTE AGAIN
-# Each incremental route sends the rerouted nets round the crowded remap table and the spine's centre. A net
-# there grew from 9.5 to 21.6 fF, and the rerouted leaves of the clock tree put port registers up to 25 ps
-# further from the mean. A last full route gives every net a negotiated path again.
-global_route -congestion_report_file $out/reports/congestion_final.rpt -verbose
-estimate_parasitics -global_routing
-report_stage_timing $out/reports/groute_full.rpt "global route, full again"
-
-# DESIGN REPAIR ON THE FULL ROUTE
-# The full route lays some nets longer than the estimate that the first repair saw (T4: 36 pins over the slew
-# limit, up to 423 ps on a BUFx10 with 32 loads), so slew and capacitance are repaired once more. Its
-# margin covers sign-off's extraction, which read up to 22 ps more slew than this stage's estimate on 14
-# pins that it had left within the limit (run T5).
-repair_design -slew_margin 10
+puts "groute: $feed_count block clock feed and clock port nets get crossing_2s"
 
 # SCAN ENABLE TREE
 # The functional constraints hold scan_en by case analysis, which hides its nets from every repair after the
 # tree stage. On T13 its tree read 347 ps at u_remap_table's scan enable pins here and 392 to 409 ps in
 # sign-off's extraction (a BUFx10 with 72 loads across the remap table), so 48 to 60 pins failed the slew
-# limit. Its nets alone are repaired once more, at the 30% margin of the bank's global route, with every
-# other net held.
+# limit. Its nets alone are repaired once more on the first route's estimate, at the 30% margin of the bank's
+# global route, with every other net held, and the full route below lays them with the rest.
 set scan_enable_nets [dict create]
 set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
 while {[llength $pending]} {
@@ -100,7 +88,22 @@ set_case_analysis 0 [get_ports scan_en]
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+detailed_placement
 
+# FULL ROUTE AGAIN
+# Each incremental route sends the rerouted nets round the crowded remap table and the spine's centre. A net
+# there grew from 9.5 to 21.6 fF, and the rerouted leaves of the clock tree put port registers up to 25 ps
+# further from the mean. A last full route gives every net a negotiated path again.
+global_route -congestion_report_file $out/reports/congestion_final.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing $out/reports/groute_full.rpt "global route, full again"
+
+# DESIGN REPAIR ON THE FULL ROUTE
+# The full route lays some nets longer than the estimate that the first repair saw (T4: 36 pins over the slew
+# limit, up to 423 ps on a BUFx10 with 32 loads), so slew and capacitance are repaired once more. Its
+# margin covers sign-off's extraction, which read up to 22 ps more slew than this stage's estimate on 14
+# pins that it had left within the limit (run T5).
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_full_design.rpt
