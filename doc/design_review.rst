@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by work
 through it and recomputing its budgets. Rows 1 to 12 are the faults found then. Rows 13 to 18 were found
 when the revised plan was reviewed again. Rows 19 to 25 were found when the plan of release 1.1 (the
 banks' clock matched by their port registers, budgets from the placements carried in the bank's views)
-was reviewed by a reviewer new to the design, with the requirements and the changed plan. The faults
+was reviewed by a reviewer new to the design, with the requirements and the changed plan. Rows 26 to 31
+were found in the same way when the banks' feed was moved to branch off the top's tree in the spine and the
+scan enable tree was given a repair of its own at global route (release 1.1's third run). The faults
 below are fixed in the design as the plan and the interface specification now describe it, or are listed
 as open in the README where the fix is partial.
 
@@ -201,3 +203,51 @@ ends with a credit audit.
      - Shift keeps half of its 5,000 ps cycle on every port, far from what the placements need, and
        ``make check-flat`` compares every shift budget at both corners.
      - Flat timing of release 1.1 (F9) in shift mode.
+   * - 26
+     - With the feed branching off the top's tree in the spine, the top's branch begins at a net whose
+       loads lie far apart, and a delay buffer placed at the first of them drives the others through a
+       long wire, so one half of the top's registers lands after the other.
+     - serious
+     - A branch's delay buffers are placed beside the driver of its net, so the wires to its roots stay
+       as the tree builder laid them.
+     - Tree stage C15 (placement of ``clkdelay_core_clk_*``, port registers after matching), and the
+       targets script on release 1.1's final layout.
+   * - 27
+     - The budgets come from F9, whose clock had its feed at the port's buffer. Moving the branch point
+       moves the banks against the top by different amounts at the two corners, and the output minimum
+       margin (40 ps) was derived for routing and the ECO only.
+     - moderate
+     - None in this run. ``make check-flat`` compares every budget with the eight placements at both
+       corners in both modes, and a miss is republished from that run.
+     - Flat timing F11, budget check.
+   * - 28
+     - The clock port nets keep no spacing rule, so the channel wire that is now common to the banks and
+       the top's registers can still take the coupling that doubled T13's, and ``cfg_clk`` shares no path
+       with ``core_clk`` at its 2:1 crossing.
+     - moderate
+     - The clock ports' nets take the same ``crossing_2s`` rule as the feed. The tree's own crossing
+       already has the tree builder's rule.
+     - Top sign-off T14 (slew, setup and hold at both corners, the ``cfg_clk`` crossing among them), and
+       flat timing F11.
+   * - 29
+     - The search for the branch point could fail quietly and leave the feed at the port's buffer, as in
+       T13, with a missing log line as the only sign. It did on its first probe, since the tree builder's
+       wire repair leaves buffers in the channel until legalisation.
+     - moderate
+     - A buffer counts by its nearest row, and the tree stage stops when no chain of single buffers leads
+       into the core rows.
+     - Tree stage C15 names the branch net.
+   * - 30
+     - The fine step for ``cfg_clk`` could put a buffer on the top's tree when ``cfg_clk`` is the later one,
+       which would undo the top's match with the banks.
+     - minor
+     - A clock later than the top's tree gets no fine step after the top's tree has been matched to the
+       banks. The step is logged.
+     - Tree stage C15 log.
+   * - 31
+     - The scan enable repair at global route moves cells in the crowded remap table, and the incremental
+       route after it reroutes their neighbours, clock leaves among them.
+     - minor
+     - The repair runs on the first route's estimate, before the last full route, which lays every net
+       again.
+     - Global route G17 and top sign-off T14 (slew on the remap table's scan enable pins, port registers).

@@ -274,8 +274,8 @@ proc centre {points} {
 # legalisation puts it on the nearest row, so a buffer counts by its nearest row.
 proc in_core_rows {block inst} {
   set box [$inst getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
   set nearest_distance 1e30
   foreach row [$block getRows] {
