@@ -40,6 +40,8 @@ if {$level eq "atg_top"} {
   set block_feed_buffer BUFx12_ASAP7_75t_L
   set clock_port_buffer BUFx16f_ASAP7_75t_L
   set clock_delay_buffer BUFx4_ASAP7_75t_L
+  set block_output_buffer BUFx4_ASAP7_75t_L
+  set block_output_reach 20          ;# um of net span above which a block output gets a buffer at its pin
   set clock_match_step 24.0
   set clock_match_fine 5.0             ;# ps left behind that a fine step is tried for, half the least step
   set clock_fine_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \

@@ -48,6 +48,49 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $port_buffers output ports buffered"
 
+# BLOCK OUTPUT BUFFERS
+# A hardened block is closed at the load of its constraints (6 fF for the bank), but the top's wires from its
+# outputs reach 23 fF. On the tree database of c3ebdb6 u_bank_0/ecc_set[6] drove 19.3 fF at 155 ps of slew,
+# which raised the view's clock-to-output delay beyond the budget and the capture register's setup time to
+# 44.7 ps (-57.5 ps at global route). Every block output whose net spans more than the reach gets a buffer
+# beside its pin, and the stub between them is kept from the repairs so that none removes the buffer.
+if {[info exists block_output_buffer]} {
+  set output_master [[ord::get_db] findMaster $block_output_buffer]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set block_outputs 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span <= $block_output_reach * $dbu} continue
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {$y < $middle ? $y + 2 * $dbu : $y - 2 * $dbu}]
+      set name [string map {/ _ . _ "\\" "" "\[" _ "\]" ""} "[$inst getName]_[[$iterm getMTerm] getName]"]
+      set buffer [odb::dbInst_create $block $output_master blockout_$name]
+      set stub [odb::dbNet_create $block blockout_net_$name]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      $iterm connect $stub
+      [$buffer findITerm A] connect $stub
+      [$buffer findITerm Y] connect $net
+      $stub setDoNotTouch 1
+      incr block_outputs
+    }
+  }
+  puts "cts: $block_outputs block outputs buffered beside their pins"
+}
+
 # CLOCK PORTS
 set clock_ports {}
 foreach clock [all_clocks] {

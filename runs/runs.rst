@@ -1095,6 +1095,17 @@ n/r: not recorded by that run.
   ``SIGNOFF FAIL atg_top`` (setup -138.0 ps, hold -53.3 ps, 49 pins over the slew limit, worst the banks'
   clock feed root input at 407.3 ps); F10 fails hold by 28.3 ps and 241 budget margins; targets 22 of 23
   (port registers 93 ps slow, 96 ps fast); record *Release 1.1*.
+- P29: the top's tree stage of bbe36a4 (the feed branching off the top's tree in the core rows) on T13's
+  placement and R22's views. The search for the branch point found no buffer in the core rows, since the
+  tree builder's wire repair leaves its buffers in the channel until legalisation, and the feed fell back
+  to the port's net without a stop. R23, the bank of ``make -j3 signoff SIGNOFF_FLAGS=--record`` at
+  bbe36a4, was stopped in its route.
+- P30: the same at f31db31 (nearest row, stop when no chain is found): the stage stopped on a method that
+  ``dbBox`` lacks. R24, the bank of the release run at f31db31, was stopped in its route.
+- P31: the tree stage of c3ebdb6 on T13's placement up to the feed: the feed branches from ``net15485``
+  behind ``wire15485``, the tree builder's repair buffer at the channel's mouth.
+- P32: the tree stage and global route of c3ebdb6 on T13's placement and R22's views; record
+  *Release 1.1*.
 
 Bench runs are in the record *Bench bring-up*.
 
