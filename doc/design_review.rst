@@ -218,8 +218,9 @@ ends with a credit audit.
        margin (40 ps) was derived for routing and the ECO only.
      - moderate
      - None in this run. ``make check-flat`` compares every budget with the eight placements at both
-       corners in both modes, and a miss is republished from that run.
-     - Flat timing F11, budget check.
+       corners in both modes. F11 found eight budgets short, which stay open until they are published
+       again from F11.
+     - Flat timing F11, budget check (fails, eight margins).
    * - 28
      - The clock port nets keep no spacing rule, so the channel wire that is now common to the banks and
        the top's registers can still take the coupling that doubled T13's, and ``cfg_clk`` shares no path

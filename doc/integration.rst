@@ -343,11 +343,12 @@ own sign-off holds every placement to them. ``make check-flat`` times both level
 extractions, derives for each bank pin group the worst arrival (inputs) and required time (outputs) over
 the eight placements at the slow and fast corners, relative to the bank's mean register clock arrival, and
 fails if any placement needs more than the budget. ``make doc-tables`` writes the tables below from that
-run (F10, on the layouts of this repository's head, not signed off). The column "Bank closed at" gives the
-budgets, and each margin is the budget less what a placement needs. F10 does not keep these budgets: 241
-margins are below zero, input hold and output setup on most pin groups (worst ``scan_out`` setup -128.3 ps
-in ``func``, ``core_rst_n`` hold -62.2 ps at the fast corner), since the banks' clock arrived late on F10's
-routed layout (record *Release 1.1*, *Second release run*).
+run (F11, release 1.1's third run at 973438a, whose two levels passed sign-off). The column "Bank closed at"
+gives the budgets, and each margin is the budget less what a placement needs. F11 keeps all but eight
+budgets: six input setup budgets are short by 2.2 to 6.1 ps at the slow corner (``req_in_agent``,
+``req_in_attr``, ``req_in_requester_valid``, ``rsp_in_index`` and ``rsp_in_valid``), and ``scan_out``
+setup at ``u_bank_7`` by 47.6 ps in ``func`` and 55.4 ps in ``shift``, where flat timing still leaves
+1,520 ps of setup slack (record *Release 1.1*, *Third release run*).
 
 .. include:: tables/bank_budgets.rst
 
@@ -356,11 +357,11 @@ routed layout (record *Release 1.1*, *Second release run*).
 Eight placements
 ----------------
 
-The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F10, not
-signed off; release 1.0's F8 is in the record *Release 1.0*). F10 fails hold at the fast corner in both
-modes (-28.3 ps into ``u_bank_4``), and passes setup: in ``func`` the least setup slack into a bank is
-+120.7 ps (``u_bank_3``, slow), out of one +13.9 ps (``u_bank_1``, slow), and the least hold slack out of
-one +129.5 ps (``u_bank_2``, fast).
+The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F11;
+release 1.0's F8 is in the record *Release 1.0*). F11 passes both modes at both corners. In ``func`` the
+least setup slack into a bank is +49.1 ps (``u_bank_7``, slow), out of one +62.8 ps (``u_bank_6``, slow),
+and the least hold slack into one +55.9 ps (``u_bank_0``, fast) and out of one +70.4 ps (``u_bank_1``,
+fast).
 
 .. include:: tables/eight_placements.rst
 

@@ -741,6 +741,12 @@ delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets tak
   is raised by its setup slack. A top that meets the views therefore keeps every setup budget and every
   input hold budget, and its sign-off checks that. The fast view's outputs are left as the bank is,
   because a later output there would hide hold misses at the top.
+- The bank is closed at 6 fF on every output, and the views' arcs grow with the load beyond that. The
+  top's wires from a bank output reach 23 fF (median 10.7 fF on G16's database), so the top's tree stage
+  puts a BUFx4 beside every bank output whose net spans more than 20 um (1,158 of the 1,408 on T13's
+  placement) and keeps the stub between them from the repairs. Without it ``u_bank_0/ecc_set[6]`` drove
+  19.3 fF at 155 ps of slew on the probe of c3ebdb6 (P32), and the ECC event paths into ``u_control``
+  missed setup by 57.5 ps at global route.
 - The raised slow arcs hide hold at the slow corner out of the banks from the top's own sign-off. Flat
   timing checks it on both netlists (F8: +37.0 ps at the least, ``u_bank_2``), and so does the output
   hold budget, which ``make check-flat`` compares at both corners.
@@ -1077,6 +1083,13 @@ The second release run, at commit 5f79a7e in one invocation from an empty folder
 and included the bank's ECO stage, its global-route slew margin and the tree's far-sink step. The bank
 passed sign-off (R22). The top failed setup by 138.0 ps out of the banks, hold by 53.3 ps into them and
 slew on 49 pins, the worst the first net of the banks' clock feed at 407.3 ps (T13), and flat timing and
-the budgets failed with it (F10). The next round starts from that net: it is one long wire from the
-clock port's buffer to the feed's root, and no step after the tree repairs its slew. The bank's output
-load should also come from the placements (up to 23.2 fF against the constraints' 6 fF).
+the budgets failed with it (F10). That net was one long wire from the clock port's buffer to the feed's root,
+and no step after the tree repaired its slew.
+
+The third release run, at commit 973438a in one invocation from an empty folder, branched the feed off the
+top's tree in the spine, repaired the scan enable tree at global route and put a buffer beside every bank
+output with a long net. Both levels passed sign-off (R25, and T14 with setup +10.0 ps and hold +1.3 ps),
+and so did the scan flush, the four-state check, all 23 targets (port registers of both levels 24 ps slow
+and 12 ps fast from their common mean) and flat timing (F11). The budget check failed eight margins, six
+input setup budgets by 2.2 to 6.1 ps and ``scan_out`` setup at ``u_bank_7`` by up to 55.4 ps, so release
+1.1 is not declared after its third run. The next step is to publish the budgets again from F11.

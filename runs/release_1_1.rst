@@ -2,11 +2,15 @@ Release 1.1: budgets from the placements and the banks' clock matched at its cau
 ==================================================================================
 
 Runs R16 to R19, P24 to P28, C12 (development), the release run at commit 29d8423 (R20, C13, G15,
-D11, T12, F9), R21 (stopped), and the second release run at commit 5f79a7e (R22, C14, G16, D12, T13,
-F10). Release 1.1 is not declared: the first release run stopped in the top's ECO stage and its bank
-failed one sign-off check; in the second the bank passed and the top failed slack and slew. Release 1.0 (ff7328a) closed the
-bank at the interface specification's flat 700 ps while F8 showed the top spending more, and matched the
-banks' clock by their mean register latency, which an ECO step on the feed then made up for.
+D11, T12, F9), R21 (stopped), the second release run at commit 5f79a7e (R22, C14, G16, D12, T13, F10),
+probes P29 to P33 with R23 and R24 (stopped), and the third release run at commit 973438a (R25, C15, G17,
+D13, T14, F11), with the release bars (R26, T15), the bench on its netlists (L13 to L16) and its hand-off.
+Release 1.1 is not declared. The first release run stopped in the top's ECO stage and its bank failed one
+sign-off check. In the second the bank passed and the top failed slack and slew. In the third both levels
+passed sign-off and every check but one passed: the budget check of flat timing found eight budgets short.
+Release 1.0 (ff7328a) closed the bank at the interface specification's flat 700 ps while F8 showed the
+top spending more, and matched the banks' clock by their mean register latency, which an ECO step on the
+feed then made up for.
 
 Budgets from the eight placements
 ---------------------------------
@@ -220,53 +224,164 @@ the difference to the top's side: ``u_bank_0/ecc_way[0]`` left the bank with 148
 18.5 fF, and the capture register's setup time rose to 41.9 ps. The output load in the bank's
 constraints and sign-off configuration should come from the placements, as the budgets do.
 
+Third release run
+-----------------
+
+We read T13's routed database and G16's before changing anything. Four faults came out of it, and each
+got a fix in the flow.
+
+- The banks' feed crossed the central channel on a wire of its own, driven by the clock port's buffer in
+  the south pocket, while the top's tree crossed beside it behind two repair buffers with the tree
+  builder's spacing rule. The feed now branches off the top's tree behind the tree's first buffer in the
+  core rows (``wire15485`` at the channel's mouth), so the channel's wire is common to both, and the clock
+  ports' nets take the ``crossing_2s`` rule. The tree stage stops if no chain of single buffers leads into
+  the core rows. Its first probe (P29) showed why: the tree builder's wire repair leaves its buffers in the
+  channel until legalisation, and the search fell back to the port's net without a word. A buffer now
+  counts by its nearest row (P31).
+- A branch's delay buffers stood at the first of its roots. They now stand beside the driver of the
+  branch's net, since the top's branch now begins at a net whose loads lie 60 um apart (design review,
+  row 26).
+- The scan enable tree is held at 0 by case analysis in the functional constraints, which hid it from
+  every repair after the tree stage. Its nets alone are now repaired once more at global route, on the
+  first route's estimate and at a 30% slew margin, with every other net held. On P32 and P33 no pin was
+  over the slew limit at global route, against 35 on G16.
+- The bank is closed at 6 fF on its outputs, and the top drove up to 23 fF on them. On P32, with the
+  feed fixed, the ECC event paths still missed setup by 57.5 ps at global route: ``u_bank_0/ecc_set[6]``
+  drove 19.3 fF at 155 ps of slew, the view's clock-to-output arc grew with that load beyond the budget,
+  and the capture register's setup time rose to 44.7 ps. The top's tree stage now puts a BUFx4 beside
+  every bank output whose net spans more than 20 um (1,158 of 1,408), and keeps the stub from the
+  repairs. P33 then read -16.9 ps after the tree's repair and -36.9 ps at the end of global route.
+
+P32 and P33 built the top's tree and global route from T13's placement on R22's views. Both matched the
+port registers to -0.3 ps at the slow corner and 12.5 ps at the fast one right after the tree, against
+12.2 ps at both in C14. The review of the changed plan gave rows 26 to 31 of the design review.
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` was then run once, on an empty build folder in a clean clone
+of commit 973438a, from 16:18 to 18:48 (8,997 s), with exit status 2. Its last lines were::
+
+    signoff: atg_bank exit status 0
+    signoff: atg_top exit status 0
+    signoff: checks exit status 0
+    signoff: flat exit status 2
+    make: *** [signoff/signoff.mk:22: signoff] Error 1
+
+.. list-table:: Release run at 973438a
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Result
+   * - R25 (bank)
+     - ``SIGNOFF PASS atg_bank``, 27 passed. Setup +12.3 ps, hold +4.2 ps, 29.29 mW, the figures of R22.
+       The clone had no locked limits beside it when the bank's sign-off started, so ``lock`` read
+       "not applicable"; they were in place for T14 and for the release bars, where it passed.
+   * - C15 (tree)
+     - 19.6 min. 1,158 bank outputs buffered. The feed branches from ``net15485`` behind ``wire15485``.
+       After matching the top's registers at the bank pins 532.9 ps against the banks' port registers
+       532.6 ps at the slow corner, 327.8 ps against 340.3 ps at the fast one. After repair setup
+       -16.9 ps at ``u_control.event_valid[3]``, hold +9.9 ps. The figures are those of P33.
+   * - G17
+     - setup -36.9 ps at ``u_control.event_valid[3]`` (from ``u_bank_3/ecc_valid``, a 20.7 fF wire
+       behind a BUFx12f and an RVT capture register with 42.6 ps of setup time), three endpoints; no pin
+       over the slew limit; 15.9 min.
+   * - D13
+     - route 28.6 min, no violation. ECO before setup -42.8 ps and hold -7.0 ps at the fast corner; 458
+       swaps over three setup passes, two slew passes and three hold passes left setup +10.0 ps and hold
+       +1.3 ps; SLVT 8.07% before and 8.43% after, 32.20 mW and 32.30 mW at the timer's default activity.
+   * - T14 (top)
+     - ``SIGNOFF PASS atg_top``, 29 passed. Setup +10.0 ps (``u_bank_7/rsp_out_data[21]`` to
+       ``west_rsp_data[21]``), hold +1.3 ps at the fast corner, no pin over the slew limit (worst a bank
+       input at 58.4 ps against its 60 ps), port registers of the top 31.9 ps from their mean at the slow
+       corner, clock slew 56.0 ps at the typical corner, 254.2 mW, IR drop 1.61% (VDD) and 1.49% (VSS).
+   * - F11 (flat)
+     - ``func`` slow setup +11.2 ps, fast hold +1.3 ps; ``shift`` passes. The budget check fails eight
+       margins: input setup of ``req_in_agent`` (-5.7 ps, ``u_bank_3``), ``req_in_attr`` (-6.1 ps,
+       ``u_bank_2``; -2.2 ps, ``u_bank_7``), ``req_in_requester_valid`` (-3.8 ps, ``u_bank_2``),
+       ``rsp_in_index`` (-5.7 ps) and ``rsp_in_valid`` (-3.2 ps, both ``u_bank_4``), all at the slow
+       corner, and ``scan_out`` setup at ``u_bank_7`` (-47.6 ps in ``func``, -55.4 ps in ``shift``).
+   * - Checks
+     - scan flush and four-state passed; targets 23 of 23, the port registers of both levels 24 ps slow
+       and 12 ps fast from their common mean.
+
+``make release`` then ran the release bars on the same build: R26 ``SIGNOFF PASS atg_bank`` with 29
+checks, ``lock`` and ``record`` among them, and T15 ``SIGNOFF PASS atg_top`` with 30
+checks. ``make release`` ended with exit status 0. ``make gates`` on D13's netlists and
+R25's bank (L13 to L16) gave hit latency 11 and response latency 9 in every bank, 4.000 translations and
+responses per cycle, 2.694 with random banks, and ``core_reset`` and ``cfg_reset`` passed. ``make handoff`` wrote its 26 files with checksums, and the read-back loaded every view (each
+netlist with its extraction and resolved constraints at each corner and mode).
+
+The routed top of D13, drawn by ``flow/image.tcl`` from its final-stage database (``make
+top-image-routed``), is ``runs/atg_top_routed_d13.png``. It looks as D10's does, since the changes of this
+round add cells only in the spine's rows.
+
+The budget misses are small on the inputs and large on one output. The input budgets are F9's with 5 ps
+of margin, and the tree of this run puts the banks' port registers against the top's registers in another
+place than F9's tree did (C13 left them 12.0 ps and 12.5 ps apart, C15 -0.3 ps and 12.5 ps), so six input
+groups moved past their margin at the slow corner. ``scan_out`` of ``u_bank_7`` now passes through one of
+the new buffers beside the pin; in ``shift`` flat timing still leaves 1,520 ps of setup slack, so the miss
+is one of the budget alone. The budgets were not republished from F11 in this round, since that changes
+the bank's constraints and needs a new run of both levels.
+
 Before and after
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 24 19 19 19 19
 
    * - Figure
      - Release 1.0 (R14, T10, F8, D10)
      - First run (R20, T12, F9, D11)
      - Second run (R22, T13, F10, D12)
+     - Third run (R25, T14, F11, D13)
    * - Bank setup and hold
      - +15.1 ps, +5.0 ps
      - +4.9 ps, +4.1 ps
+     - +12.3 ps, +4.2 ps
      - +12.3 ps, +4.2 ps
    * - Top setup and hold
      - +8.4 ps, +3.3 ps
      - +4.0 ps, +2.1 ps
      - -138.0 ps, -53.3 ps
+     - +10.0 ps, +1.3 ps
    * - Flat, func slow setup and fast hold
      - +8.4 ps, +3.3 ps
      - +14.2 ps, +3.0 ps
      - +11.3 ps, -28.3 ps
+     - +11.2 ps, +1.3 ps
+   * - Flat, least setup into and out of a bank (func, slow)
+     - +41.7 ps, +22.0 ps
+     - +38.3 ps, +68.1 ps
+     - +120.7 ps, +13.9 ps
+     - +49.1 ps, +62.8 ps
    * - Worst budget margin
      - not compared (bank closed at 700 ps)
      - -15.0 ps (output minimum, ``complete_post``)
      - -128.3 ps (``scan_out`` setup), 241 margins below zero
+     - -55.4 ps (``scan_out`` setup, ``shift``), 8 margins below zero, the worst input -6.1 ps
    * - Port registers across both levels
      - 33 ps slow, 48 ps fast
      - 42 ps slow, 11 ps fast
      - 93 ps slow, 96 ps fast
+     - 24 ps slow, 12 ps fast
    * - SLVT share, bank, top, gateway
      - 18.2%, 8.7%, 16.6%
      - 18.4%, 9.1%, 16.8%
      - 18.0%, 11.4%, 16.9%
+     - 18.0%, 8.9%, 16.5%
    * - Power, top
      - 253.6 mW
      - 254.0 mW
      - 253.6 mW
+     - 254.2 mW
    * - IR drop, top
      - 1.61%
      - 1.62%
      - 1.61%
+     - 1.61%
    * - ECO clock step
      - feed trunk to SLVT
      - none
-
      - none
      - none
 
@@ -277,10 +392,18 @@ What failed or went unchecked
   failed one sign-off check each (bank slew, one top clock pin's slew at the typical corner). The second
   ran through in one invocation: the bank passed sign-off, the top failed ``slack`` and ``electrical``,
   flat timing failed hold, the budget check failed 241 margins and the targets failed the port registers.
-- The banks' clock feed comes out of routing far later than the tree's estimate (its first net at 407.3 ps
-  of slew in T13), which has no fix yet.
-- The bank is closed at 6 fF on its outputs, while the top drives up to 23.2 fF on them.
-- ``make release``, ``make handoff`` and ``make gates`` were not run on either run's layouts.
-- The far-sink step of the tree moved no register in C14, so the clock-slew fix is seen to pass at the
-  typical corner on T13 without having been exercised there; on T12's tree (P28) it moved the register
-  that missed.
+  The third passed sign-off at both levels and every project check but the budget check, which failed
+  eight margins. That was the third release run, so the budgets stay open with their figures and cause
+  above, in the README's open list. The sign-off command's pending list holds only its own checks, and
+  both levels passed them, so it stays empty.
+- The budgets were not republished from F11. Doing so changes the bank's constraints, so the bank and the
+  top would have to be built and signed off again.
+- The bank is still closed at 6 fF on its outputs. The top's buffers beside the pins keep the 1,158
+  outputs with nets longer than 20 um under that load. The loads of the other 250 were not read.
+- R25's ``lock`` check read "not applicable", since the clean clone had no locked limits beside it when
+  the bank's sign-off started. T14 and the release bars compared them and passed.
+- The fresh review of the changed plan (rows 26 to 31) did not cover the buffers beside the bank outputs,
+  which came after it.
+- The far-sink step of the tree moved no register in C14 or C15, so the clock-slew fix is seen to pass at
+  the typical corner on T13 and T14 without having been exercised there. On T12's tree (P28) it moved the
+  register that missed.

@@ -1104,8 +1104,27 @@ n/r: not recorded by that run.
   ``dbBox`` lacks. R24, the bank of the release run at f31db31, was stopped in its route.
 - P31: the tree stage of c3ebdb6 on T13's placement up to the feed: the feed branches from ``net15485``
   behind ``wire15485``, the tree builder's repair buffer at the channel's mouth.
-- P32: the tree stage and global route of c3ebdb6 on T13's placement and R22's views; record
+- P32: the tree stage and global route of c3ebdb6 on T13's placement and R22's views. After matching the
+  top's registers at the bank pins and the banks' port registers were -0.3 ps apart at the slow corner and
+  12.5 ps at the fast one; setup -32.1 ps after the tree's repair and -57.5 ps at global route
+  (``u_bank_0/ecc_set[6]`` into ``u_control.event_set[6]``, the bank pin driving 19.3 fF at 155 ps); no
+  pin over the slew limit at global route.
+- P33: the same at 973438a (a buffer beside every bank output whose net spans more than 20 um): matching
+  as P32, setup -16.9 ps after the tree's repair, -36.9 ps at the end of global route
+  (``u_bank_3/ecc_valid`` into ``u_control.event_valid[3]``), no pin over the slew limit; record
   *Release 1.1*.
+- R25, C15, G17, D13, T14 and F11: ``make -j3 signoff SIGNOFF_FLAGS=--record`` at 973438a on an empty
+  build folder in a clean clone, in one invocation (8,997 s, exit status 2). R25 ``SIGNOFF PASS
+  atg_bank`` (setup +12.3 ps, hold +4.2 ps); T14 ``SIGNOFF PASS atg_top`` (setup +10.0 ps, hold
+  +1.3 ps, 254.2 mW); F11 passes both modes at both corners and fails eight budget margins (worst
+  ``scan_out`` setup -55.4 ps in ``shift``, inputs down to -6.1 ps); targets 23 of 23 (port registers
+  24 ps slow, 12 ps fast); record *Release 1.1*.
+- R26 and T15: ``make release`` on that build, the sign-off command with ``--release`` at both levels.
+  R26 ``SIGNOFF PASS atg_bank`` (29 checks), T15 ``SIGNOFF PASS atg_top`` (30 checks).
+- L13 to L16: ``make gates`` on D13's netlists and R25's bank: hit latency 11 and response latency 9 in
+  every bank, 4.000 translations and responses per cycle, 2.694 with random banks, ``core_reset`` and
+  ``cfg_reset`` BENCH PASS.
+- ``make handoff`` on the same build: 26 files with checksums, every view read back.
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -1121,4 +1140,5 @@ Records
 - *Bank views, clock feed and crossings* (P18 to P21, G11, D7, T5, C10, G12, F4)
 - *Top on the derated bank views* (G13, D8, T6, F5, D9, T7, T8, F6)
 - *Release 1.0* (R11, R12, C11, P23, G14, D10, T9, F7, R14, T10, F8, R15, T11, L9 to L12)
-- *Release 1.1* (R16 to R22, P24 to P28, C12 to C14, G15, G16, D11, D12, T12, T13, F9, F10; not declared)
+- *Release 1.1* (R16 to R26, P24 to P33, C12 to C15, G15 to G17, D11 to D13, T12 to T15, F9 to F11,
+  L13 to L16; not declared)

@@ -22,15 +22,17 @@ commit builds as before. The targets script now reads the port registers of both
 and D10 reads 48 ps at the fast corner against 47 ps (33 ps at the slow one).
 
 Release 1.1 (bank budgets from the eight placements, carried in the bank's views, and the banks' clock
-matched by their port registers' latency) is not declared. Its second release run, one invocation of
-`make -j3 signoff SIGNOFF_FLAGS=--record` on an empty build folder at commit 5f79a7e, gave
-`SIGNOFF PASS atg_bank` (R22: setup +12.3 ps, hold +4.2 ps) on budgets republished from flat run F9, and
-`SIGNOFF FAIL atg_top` (T13: setup -138.0 ps out of the banks, hold -53.3 ps into them, 49 pins over the
-slew limit, the worst at 407.3 ps on the first net of the banks' clock feed). Flat timing (F10) fails hold
-by 28.3 ps, 241 budget margins are below zero, and the port registers of both levels are 93 ps apart at
-the slow corner, where the tree had left them 12 ps apart: on the routed layout the banks are clocked far
-later than on the tree's estimate. The record *Release 1.1* gives both release runs, their causes and the
-fixes made between them. The tables in the integration notes are from F10.
+matched by their port registers' latency) is not declared. Its third release run, one invocation of
+`make -j3 signoff SIGNOFF_FLAGS=--record` on an empty build folder at commit 973438a, gave
+`SIGNOFF PASS atg_bank` (R25: setup +12.3 ps, hold +4.2 ps) and `SIGNOFF PASS atg_top` (T14 on the layout
+D13: setup +10.0 ps, hold +1.3 ps, 254.2 mW), with the scan flush, the four-state check and all 23 targets
+passing (port registers of both levels 24 ps slow and 12 ps fast from their common mean). Flat timing (F11)
+passes both modes at both corners. The budget check of `make check-flat` fails eight margins, so the make
+target ended with exit status 2: six input setup budgets are 2.2 to 6.1 ps short at the slow corner, and
+`scan_out` setup at `u_bank_7` is 47.6 ps short in `func` and 55.4 ps in `shift`. This was the third
+release run, so release 1.1 is not declared, and the README keeps release 1.0 as the signed-off design.
+The record *Release 1.1* gives the three runs, their causes and the fixes between them. The tables in the
+integration notes are from F11.
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -75,20 +77,19 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
 - Release 1.0's layout D10 reads the port registers of both levels 48 ps from their common mean at the
   fast corner, against 47 ps. The targets script read only the slow corner then (33 ps); it now reads both.
 - The banks' clock is matched on the tree's placement estimate, and nothing after the tree corrects it.
-  Routing moved the top's registers at the bank pins earlier than the banks' (about 28 ps against 6 ps at
-  the slow corner from C11 to D10), and the record *Release 1.1* compares the figure after the tree with
-  the routed one.
+  On release 1.1's third run the tree left the port registers -0.3 ps apart at the slow corner and
+  12.5 ps at the fast one (C15), and the routed layout read 24 ps and 12 ps from their common mean (D13).
 - The slow view's raised clock-to-output arcs hide hold at the slow corner out of the banks from the top's
   own sign-off; flat timing and the output hold budgets cover it (design review, row 20).
-- The budgets come from F9, the first flat run on release 1.1's matched clock, and no run keeps them yet:
-  F10 misses 241 margins, since its banks' clock came out of routing late (below).
-- The first net of the banks' clock feed, one wire of about 210 um from the clock port's buffer to the
-  feed's root, read 407.3 ps of slew at sign-off in T13 (187.0 ps on the placement estimate at global
-  route), and nothing after the tree repairs a clock net's slew. It is the cause of T13's setup, hold and
-  slew misses and of F10's.
-- The bank is closed at 6 fF on its outputs, while the top drives up to 23.2 fF on them (median 10.7 fF,
-  read on G16's database); the views then put the bank's slower output on the top's side of the budget.
-- `make release`, `make handoff` and `make gates` were not run on release 1.1's layouts.
+- The budgets come from F9, and F11, the first flat run on the feed that branches off the top's tree in
+  the spine, misses eight of them (six input setup budgets by 2.2 to 6.1 ps, `scan_out` setup at
+  `u_bank_7` by 47.6 ps and 55.4 ps). Republishing them from F11 changes the bank's constraints and needs
+  a new run of both levels.
+- The bank is still closed at 6 fF on its outputs. The top now puts a buffer beside every bank output whose
+  net spans more than 20 um, so the bank drives less than that; the 250 outputs with shorter nets were
+  not read one by one.
+- `make release`, `make handoff` and `make gates` ran on the third run's build (record *Release 1.1*), but
+  they count for no release, since release 1.1 is not declared.
 - The hand-off's three SPEF corners are one extraction (the command extracts once). Its resolved SDCs name
   one register's clock pin as each budget's reference, so they serve with the netlists, not with the
   abstract.
