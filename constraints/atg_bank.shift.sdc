@@ -25,7 +25,7 @@ set_load 6 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # PORT BUDGETS
-# Written by scripts/publish_budgets.py from the flat timing of run F9; do not edit. Each pin
+# Written by scripts/publish_budgets.py from the flat timing of run F12; do not edit. Each pin
 # group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output
 # maximums and 40 ps for output minimums, never less than the plan's share that the sign-off
 # configuration states.
@@ -39,9 +39,9 @@ set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 # SCAN
 set_input_delay {*}$outside -max 2500 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 2935 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 2928 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2821 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 2892 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # REQUEST AND MAINTENANCE IN
@@ -124,30 +124,30 @@ set_output_delay {*}$outside -min 0 [get_ports {rsp_out_wait[*]}]
 
 # TOKENS AND MISSES
 set_output_delay {*}$outside -max 2500 [get_ports complete_post]
-set_output_delay {*}$outside -min -104 [get_ports complete_post]
+set_output_delay {*}$outside -min -94 [get_ports complete_post]
 set_output_delay {*}$outside -max 2500 [get_ports cq_credit]
-set_output_delay {*}$outside -min -94 [get_ports cq_credit]
+set_output_delay {*}$outside -min -81 [get_ports cq_credit]
 set_input_delay {*}$outside -max 2500 [get_ports miss_ready]
 set_input_delay {*}$outside -min 0 [get_ports miss_ready]
 set_output_delay {*}$outside -max 2500 [get_ports {miss_set[*]}]
-set_output_delay {*}$outside -min -29 [get_ports {miss_set[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {miss_set[*]}]
 set_output_delay {*}$outside -max 2500 [get_ports {miss_tag[*]}]
-set_output_delay {*}$outside -min -39 [get_ports {miss_tag[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {miss_tag[*]}]
 set_output_delay {*}$outside -max 2500 [get_ports miss_valid]
-set_output_delay {*}$outside -min -35 [get_ports miss_valid]
+set_output_delay {*}$outside -min 0 [get_ports miss_valid]
 set_output_delay {*}$outside -max 2500 [get_ports replay_post]
-set_output_delay {*}$outside -min -115 [get_ports replay_post]
+set_output_delay {*}$outside -min -92 [get_ports replay_post]
 
 # STATUS
 set_output_delay {*}$outside -max 2500 [get_ports ecc_double]
-set_output_delay {*}$outside -min -108 [get_ports ecc_double]
+set_output_delay {*}$outside -min -62 [get_ports ecc_double]
 set_output_delay {*}$outside -max 2500 [get_ports {ecc_set[*]}]
-set_output_delay {*}$outside -min -136 [get_ports {ecc_set[*]}]
+set_output_delay {*}$outside -min -120 [get_ports {ecc_set[*]}]
 set_output_delay {*}$outside -max 2500 [get_ports ecc_valid]
-set_output_delay {*}$outside -min -76 [get_ports ecc_valid]
+set_output_delay {*}$outside -min -56 [get_ports ecc_valid]
 set_output_delay {*}$outside -max 2500 [get_ports {ecc_way[*]}]
-set_output_delay {*}$outside -min -130 [get_ports {ecc_way[*]}]
+set_output_delay {*}$outside -min -119 [get_ports {ecc_way[*]}]
 set_output_delay {*}$outside -max 2500 [get_ports init_done]
-set_output_delay {*}$outside -min -74 [get_ports init_done]
+set_output_delay {*}$outside -min -28 [get_ports init_done]
 set_output_delay {*}$outside -max 2500 [get_ports maint_busy]
-set_output_delay {*}$outside -min -44 [get_ports maint_busy]
+set_output_delay {*}$outside -min -38 [get_ports maint_busy]

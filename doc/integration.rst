@@ -336,19 +336,21 @@ Partition budgets
 -----------------
 
 One set of constraints serves all eight bank instances. The bank is closed against the budgets of the
-interface specification (Bank port timing), which are the worst that the eight placements of run F9 needed
+interface specification (Bank port timing), which are the worst that the eight placements of run F12 needed
 at both corners, with the plan's margins (5 ps on inputs, 15 ps on output maximums, 40 ps on output
 minimums; the plan's *Port budgets*). Its views carry those budgets, so the top's
 own sign-off holds every placement to them. ``make check-flat`` times both levels flat on their sign-off
 extractions, derives for each bank pin group the worst arrival (inputs) and required time (outputs) over
 the eight placements at the slow and fast corners, relative to the bank's mean register clock arrival, and
-fails if any placement needs more than the budget. ``make doc-tables`` writes the tables below from that
-run (F11, release 1.1's third run at 973438a, whose two levels passed sign-off). The column "Bank closed at"
-gives the budgets, and each margin is the budget less what a placement needs. F11 keeps all but eight
-budgets: six input setup budgets are short by 2.2 to 6.1 ps at the slow corner (``req_in_agent``,
-``req_in_attr``, ``req_in_requester_valid``, ``rsp_in_index`` and ``rsp_in_valid``), and ``scan_out``
+fails if any placement needs more than the budget. An input's arrival is taken less the credit for the
+clock path that its launch and the bank's capture share, which an output's required time already carries.
+``make doc-tables`` writes the tables below from that run (F12: the check again on the databases of F11,
+release 1.1's third run at 973438a, with that credit). The column "Bank closed at" gives the budgets that
+those banks were closed at, and each margin is the budget less what a placement needs. F12 keeps every
+input budget (F11, before the credit, read six of them short by 2.2 to 6.1 ps). It misses ``scan_out``
 setup at ``u_bank_7`` by 47.6 ps in ``func`` and 55.4 ps in ``shift``, where flat timing still leaves
-1,520 ps of setup slack (record *Release 1.1*, *Third release run*).
+1,520 ps of setup slack (record *Release 1.1*, *Third release run*). The bank's constraints now state the
+budgets published from F12.
 
 .. include:: tables/bank_budgets.rst
 
@@ -357,8 +359,8 @@ setup at ``u_bank_7`` by 47.6 ps in ``func`` and 55.4 ps in ``shift``, where fla
 Eight placements
 ----------------
 
-The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F11;
-release 1.0's F8 is in the record *Release 1.0*). F11 passes both modes at both corners. In ``func`` the
+The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F12, the
+same slacks as F11; release 1.0's F8 is in the record *Release 1.0*). F12 passes both modes at both corners. In ``func`` the
 least setup slack into a bank is +49.1 ps (``u_bank_7``, slow), out of one +62.8 ps (``u_bank_6``, slow),
 and the least hold slack into one +55.9 ps (``u_bank_0``, fast) and out of one +70.4 ps (``u_bank_1``,
 fast).

@@ -727,8 +727,15 @@ delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets tak
 - ``make check-flat`` derives each pin group's worst delay over the eight placements at both corners, in
   both modes, relative to the bank's mean register latency in the flat run. ``scripts/publish_budgets.py``
   adds the margin to a flat run's figures and writes them into the bank's constraints and into the
-  interface specification, which state them once each. The first budgets came from F8; the present ones
-  come from F9, the first flat run on release 1.1's matched clock.
+  interface specification, which state them once each. The first budgets came from F8, the next from F9,
+  the first flat run on release 1.1's matched clock, and the present ones from F12, the check again on
+  F11's databases (the feed that branches off the top's tree, and the buffers at the bank outputs).
+- An input's arrival is taken less the credit for the clock path that its launch and the bank's capture
+  share, as the top's sign-off on the views takes it, and as an output's required time, which comes from
+  slacks, already carried it. Without it F11 read six input budgets short by 2.2 to 6.1 ps where the top
+  met the views with 10 ps and more: on the worst path into ``u_bank_2/req_in_attr[8]`` the top's slack
+  on the views was +10.3 ps, the credit 14.9 ps, and F11's margin -6.1 ps. With the credit (F12) every
+  input budget is kept on the same databases, and the least input margin is +4.6 ps (``scan_in``).
 - Inputs keep the plan's share as a floor. Functional outputs keep only 150 ps, because the ECC event
   outputs must be held until the top's late capture at the slow corner. The bank's sign-off configuration
   states these shares, and ``scripts/publish_budgets.py`` reads them from it. At a 700 ps budget the hold delay that this
@@ -775,7 +782,10 @@ budgets. F9, the first run on the matched tree, missed output minimums by up to 
 P24 had estimated. The budgets were therefore published again from F9 with the same margins, rather than
 with a wider output margin, since F9's clock is the one that the tree now builds; the 40 ps then covers the
 run-to-run movement of routing and the ECO only. On F9 this moves output minimums out by up to 67 ps
-(``replay_post`` -117 ps, ``ecc_set`` -138 ps) and shift ``scan_in`` to 2,935 ps. OCV needs no margin of its own, since the flat run already applies the derates and the top's
+(``replay_post`` -117 ps, ``ecc_set`` -138 ps) and shift ``scan_in`` to 2,935 ps. F11, the first run
+with a buffer beside each bank output, needed ``scan_out`` at 469 ps in ``func`` and 2,877 ps in ``shift``
+(``u_bank_7``), 48 and 55 ps beyond F9's budgets, since the views do not carry the scan ports' budgets; the
+budgets from F12 take 484 and 2,892 ps, with the same margins. OCV needs no margin of its own, since the flat run already applies the derates and the top's
 early-late spread at each bank pin.
 
 Verification

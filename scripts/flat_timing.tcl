@@ -146,6 +146,63 @@ foreach pin [all_registers -clock_pins] {
   if {[regexp {^(u_bank_\d+)/} [get_full_name $pin] -> bank]} { dict lappend clock_pins $bank $pin }
 }
 
+# CLOCK PATH COMMON TO LAUNCH AND CAPTURE
+# A required time carries the credit for the clock path that launch and capture share (its pessimism
+# removed), so an output's time, which comes from the outside loads' slacks, has it, and an input's bare
+# arrival does not. Each input load's arrival is therefore moved by that credit, read as the change of its
+# slack with the credit switched off: earlier for setup, later for hold. On F11's database the credit was
+# 14.9 ps on the worst path into u_bank_2/req_in_attr[8], most of the 16.4 ps between the top's slack on the
+# views and the budget margin that flat timing had read there.
+proc bank_pin_loads {bank pin} {
+  set inside {}
+  set outside {}
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {![$other is_leaf]} continue
+    if {[string match $bank/* [get_full_name $other]]} { lappend inside $other } else { lappend outside $other }
+  }
+  $connected finish
+  return [list $inside $outside]
+}
+set input_loads {}
+foreach bank $banks {
+  foreach pin [get_pins $bank/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    foreach other [lindex [bank_pin_loads $bank $pin] 0] {
+      if {[$other is_load] && ![sta::is_clock $other]} { lappend input_loads $other }
+    }
+  }
+}
+set common_credit [dict create]
+sta::set_crpr_enabled 0
+foreach load $input_loads {
+  foreach min_max {max min} {
+    foreach edge {rise fall} {
+      dict set common_credit [get_full_name $load] $min_max $edge [get_property $load slack_${min_max}_$edge]
+    }
+  }
+}
+sta::set_crpr_enabled 1
+set credited 0
+foreach load $input_loads {
+  foreach min_max {max min} {
+    foreach edge {rise fall} {
+      set without [dict get $common_credit [get_full_name $load] $min_max $edge]
+      set with [get_property $load slack_${min_max}_$edge]
+      set credit [expr {[finite $without] && [finite $with] ? $with - $without : 0.0}]
+      if {$credit < -0.01} { lappend failures "negative common-path credit at [get_full_name $load]" }
+      if {$credit > 0.01} { incr credited }
+      dict set common_credit [get_full_name $load] $min_max $edge $credit
+    }
+  }
+}
+if {![llength $input_loads]} { lappend failures "no bank input loads" }
+set handle [open $report a]
+puts $handle [format "common clock path credit: %d bank input loads, %d of their checks credited" \
+  [llength $input_loads] $credited]
+close $handle
+
 set handle [open $report.pins w]
 set rows {}
 foreach bank [lsort -dictionary $banks] {
@@ -170,15 +227,7 @@ foreach bank [lsort -dictionary $banks] {
   foreach pin [get_pins $bank/*] {
     set port [string range [get_full_name $pin] [string length $bank/] end]
     set direction [get_property $pin direction]
-    set inside {}
-    set outside {}
-    set connected [$pin connected_pin_iterator]
-    while {[$connected has_next]} {
-      set other [$connected next]
-      if {![$other is_leaf]} continue
-      if {[string match $bank/* [get_full_name $other]]} { lappend inside $other } else { lappend outside $other }
-    }
-    $connected finish
+    lassign [bank_pin_loads $bank $pin] inside outside
     set clocked 0
     foreach other $inside {
       if {![sta::is_clock $other] || ![$other is_load]} continue
@@ -200,8 +249,8 @@ foreach bank [lsort -dictionary $banks] {
       set side out
     }
 
-    # Inputs: latest and earliest arrival at the bank's loads. Outputs: the required time carried back to
-    # the bank's driver along each outside load, for the same edge.
+    # Inputs: latest and earliest arrival at the bank's loads, moved by the common-path credit. Outputs: the
+    # required time carried back to the bank's driver along each outside load, for the same edge.
     foreach {check min_max} {setup max hold min} {
       set slack {}
       set time {}
@@ -210,7 +259,8 @@ foreach bank [lsort -dictionary $banks] {
           lassign $entry edge arrival end_slack
           if {$slack eq "" || $end_slack < $slack} { set slack $end_slack }
           if {$side eq "in"} {
-            set value $arrival
+            set credit [dict get $common_credit [get_full_name $end] $min_max $edge]
+            set value [expr {$min_max eq "max" ? $arrival - $credit : $arrival + $credit}]
           } else {
             set value {}
             foreach driver $drivers {

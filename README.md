@@ -81,10 +81,11 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
   12.5 ps at the fast one (C15), and the routed layout read 24 ps and 12 ps from their common mean (D13).
 - The slow view's raised clock-to-output arcs hide hold at the slow corner out of the banks from the top's
   own sign-off; flat timing and the output hold budgets cover it (design review, row 20).
-- The budgets come from F9, and F11, the first flat run on the feed that branches off the top's tree in
-  the spine, misses eight of them (six input setup budgets by 2.2 to 6.1 ps, `scan_out` setup at
-  `u_bank_7` by 47.6 ps and 55.4 ps). Republishing them from F11 changes the bank's constraints and needs
-  a new run of both levels.
+- The bank's constraints state budgets published from F12, the flat check again on F11's databases with
+  an input's arrival taken less the credit for the clock path common to launch and capture. F12 keeps
+  every input budget that F11, without the credit, read short by 2.2 to 6.1 ps, and misses only `scan_out`
+  setup at `u_bank_7` (47.6 ps and 55.4 ps), which the new budgets take. Both levels have to be run
+  again on them.
 - The bank is still closed at 6 fF on its outputs. The top now puts a buffer beside every bank output whose
   net spans more than 20 um, so the bank drives less than that; the 250 outputs with shorter nets were
   not read one by one.
