@@ -759,7 +759,8 @@ delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets tak
   hold budget, which ``make check-flat`` compares at both corners.
 - ``make check-flat`` fails when any placement falls below a published budget at either corner.
 
-The margins are 5 ps on inputs, 15 ps on output maximums and 40 ps on output minimums. The views refer to
+The margins are 5 ps on inputs, 15 ps on output maximums, 20 ps on the scan ports' maximums and 40 ps
+on output minimums. The views refer to
 the same register as the bank's constraints, whose late derated arrival was 209.6 ps at the slow corner on
 R14's layout. Flat timing counts the bank's mean flat latency, 207.1 ps late and 181.8 ps early in F8, so
 the views hold inputs about 2.5 ps tighter than flat timing and outputs about as much looser. The top
@@ -785,8 +786,12 @@ run-to-run movement of routing and the ECO only. On F9 this moves output minimum
 (``replay_post`` -117 ps, ``ecc_set`` -138 ps) and shift ``scan_in`` to 2,935 ps. F11, the first run
 with a buffer beside each bank output, needed ``scan_out`` at 469 ps in ``func`` and 2,877 ps in ``shift``
 (``u_bank_7``), 48 and 55 ps beyond F9's budgets, since the views do not carry the scan ports' budgets; the
-budgets from F12 take 484 and 2,892 ps, with the same margins. OCV needs no margin of its own, since the flat run already applies the derates and the top's
-early-late spread at each bank pin.
+budgets from F12 take 489 and 2,897 ps. The views carry no budget of the scan ports, so their
+maximums take 20 ps, three times the most that shift ``scan_in`` moved from F9 to F11 (6.5 ps), for the
+run-to-run movement of the top's routing, as output hold takes 40 ps; a scan path inside the bank is a
+wire and a flop, so this costs the bank nothing that binds. OCV needs no margin of its own, since the
+flat run already applies the derates and the top's early-late spread at each bank pin, less the credit
+for the clock path that launch and capture share.
 
 Verification
 ------------

@@ -13,6 +13,11 @@ MODES = ["func", "shift"]
 # little, and every ps costs the bank on its port registers, whose paths carry hold delay. Output hold is
 # the one side that the views do not hold, so it also covers a move of the banks' clock against the top's.
 MARGIN = {("input", "max"): 5, ("input", "min"): 5, ("output", "max"): 15, ("output", "min"): 40}
+# The views carry no budget of the scan ports, so the top's sign-off does not hold it to them, and their
+# maximums take a margin for the run-to-run movement of the top's routing as output hold does: 20 ps, three
+# times the most that shift scan_in moved from F9 to F11 (6.5 ps). It costs the bank nothing that binds,
+# since a scan path inside the bank is one wire and a flop.
+SCAN_MAX_MARGIN = 20
 
 # PLANNED SHARES
 # An input's or output's budget never gives the top less than the plan's share of the cycle, which the bank's
@@ -93,7 +98,8 @@ def publish(rows, floors):
         top_max = floor_of(floors, mode, row["Direction"], group)
         direction = row["Direction"]
         if derived["max"] is not None:
-            top_max = max(top_max, math.ceil(derived["max"] + MARGIN[(direction, "max")]))
+            margin = SCAN_MAX_MARGIN if group.startswith("scan_") else MARGIN[(direction, "max")]
+            top_max = max(top_max, math.ceil(derived["max"] + margin))
         top_min = 0
         if derived["min"] is not None:
             top_min = min(top_min, math.floor(derived["min"] - MARGIN[(direction, "min")]))
@@ -106,8 +112,8 @@ def sdc_section(mode, entries, run, ports):
     lines = ["# PORT BUDGETS",
              f"# Written by scripts/publish_budgets.py from the flat timing of run {run}; do not edit. Each pin",
              "# group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output",
-             "# maximums and 40 ps for output minimums, never less than the plan's share that the sign-off",
-             "# configuration states.",
+             "# maximums, 20 ps for the scan ports' maximums and 40 ps for output minimums, never less than the",
+             "# plan's share that the sign-off configuration states.",
              "source /opt/signoff/sdc.tcl",
              "set outside [at_mean_arrival core_clk]"]
     for title, _ in SECTIONS:
