@@ -1125,6 +1125,14 @@ n/r: not recorded by that run.
   every bank, 4.000 translations and responses per cycle, 2.694 with random banks, ``core_reset`` and
   ``cfg_reset`` BENCH PASS.
 - ``make handoff`` on the same build: 26 files with checksums, every view read back.
+- F12: ``make check-flat`` with the flat timing script of df0b9b1 (an input's arrival less the credit
+  for the clock path common to launch and capture) on R25's and T14's sign-off extractions, against the
+  budgets from F9 that R25 was closed at: the same slacks as F11, every input budget kept (least margin +4.6 ps, ``scan_in``), ``scan_out`` setup at ``u_bank_7`` still -47.6 ps and
+  -55.4 ps. The bank's budgets were published from it.
+- P34: OpenSTA on T14's routed top with R25's slow view and the top's slow extraction, each bank output's
+  net: the 1,158 buffered stubs load the bank with at most 5.25 fF (``u_bank_4/ecc_double``, median
+  1.1 fF), the 250 unbuffered nets with at most 5.07 fF (``u_bank_3/miss_tag[12]``, median 2.1 fF), so no
+  bank output drives more than the 6 fF at which the bank is closed.
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -1140,5 +1148,5 @@ Records
 - *Bank views, clock feed and crossings* (P18 to P21, G11, D7, T5, C10, G12, F4)
 - *Top on the derated bank views* (G13, D8, T6, F5, D9, T7, T8, F6)
 - *Release 1.0* (R11, R12, C11, P23, G14, D10, T9, F7, R14, T10, F8, R15, T11, L9 to L12)
-- *Release 1.1* (R16 to R26, P24 to P33, C12 to C15, G15 to G17, D11 to D13, T12 to T15, F9 to F11,
+- *Release 1.1* (R16 to R26, P24 to P34, C12 to C15, G15 to G17, D11 to D13, T12 to T15, F9 to F12,
   L13 to L16; not declared)

@@ -86,9 +86,8 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
   every input budget that F11, without the credit, read short by 2.2 to 6.1 ps, and misses only `scan_out`
   setup at `u_bank_7` (47.6 ps and 55.4 ps), which the new budgets take. Both levels have to be run
   again on them.
-- The bank is still closed at 6 fF on its outputs. The top now puts a buffer beside every bank output whose
-  net spans more than 20 um, so the bank drives less than that; the 250 outputs with shorter nets were
-  not read one by one.
+- The bank is closed at 6 fF on its outputs. On T14's routed top (probe P34) no bank output drives more:
+  at most 5.25 fF behind the pin buffers and 5.07 fF on the 250 outputs without one.
 - `make release`, `make handoff` and `make gates` ran on the third run's build (record *Release 1.1*), but
   they count for no release, since release 1.1 is not declared.
 - The hand-off's three SPEF corners are one extraction (the command extracts once). Its resolved SDCs name
