@@ -28,7 +28,7 @@ set_max_transition 320 [current_design]
 # PORT BUDGETS
 # Written by scripts/publish_budgets.py from the flat timing of run F12; do not edit. Each pin
 # group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output
-# maximums, 20 ps for the scan ports' maximums and 40 ps for output minimums, never less than the
+# maximums, 75 ps for the scan ports' maximums and 40 ps for output minimums, never less than the
 # plan's share that the sign-off configuration states.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -40,9 +40,9 @@ set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 # SCAN
 set_input_delay {*}$outside -max 100 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 551 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 606 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 489 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 544 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # REQUEST AND MAINTENANCE IN

@@ -27,7 +27,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # PORT BUDGETS
 # Written by scripts/publish_budgets.py from the flat timing of run F12; do not edit. Each pin
 # group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output
-# maximums, 20 ps for the scan ports' maximums and 40 ps for output minimums, never less than the
+# maximums, 75 ps for the scan ports' maximums and 40 ps for output minimums, never less than the
 # plan's share that the sign-off configuration states.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -39,9 +39,9 @@ set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 # SCAN
 set_input_delay {*}$outside -max 2500 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 2943 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 2998 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2897 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 2952 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # REQUEST AND MAINTENANCE IN

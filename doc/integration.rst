@@ -337,7 +337,7 @@ Partition budgets
 
 One set of constraints serves all eight bank instances. The bank is closed against the budgets of the
 interface specification (Bank port timing), which are the worst that the eight placements of run F12 needed
-at both corners, with the plan's margins (5 ps on inputs, 15 ps on output maximums, 20 ps on the scan ports'
+at both corners, with the plan's margins (5 ps on inputs, 15 ps on output maximums, 75 ps on the scan ports'
 maximums, 40 ps on output minimums; the plan's *Port budgets*). Its views carry those budgets, so the top's
 own sign-off holds every placement to them. ``make check-flat`` times both levels flat on their sign-off
 extractions, derives for each bank pin group the worst arrival (inputs) and required time (outputs) over

@@ -748,6 +748,14 @@ delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets tak
   is raised by its setup slack. A top that meets the views therefore keeps every setup budget and every
   input hold budget, and its sign-off checks that. The fast view's outputs are left as the bank is,
   because a later output there would hide hold misses at the top.
+- A raised arc meets its budget at the 6 fF that the bank is closed at, and below that load it keeps its
+  value there. The top's buffers beside the bank outputs load most of them with about 1 fF, where R25's
+  slow view read ``rsp_out_data[21]`` 15.7 ps earlier than at 6 fF, so a top that met the views could
+  take that much beyond an output budget.
+- A carried input check is held 3 ps inside its budget, since the views and flat timing read the bank's
+  register latency apart by up to 2.5 ps either way: 2.5 ps tighter on R14 against F8, and 1.6 ps looser
+  on R25 against F12 (the top's slack on the views +10.3 ps into ``u_bank_2/req_in_attr[8]``, F12's
+  margin there +8.7 ps).
 - The bank is closed at 6 fF on every output, and the views' arcs grow with the load beyond that. The
   top's wires from a bank output reach 23 fF (median 10.7 fF on G16's database), so the top's tree stage
   puts a BUFx4 beside every bank output whose net spans more than 20 um (1,158 of the 1,408 on T13's
@@ -759,11 +767,11 @@ delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets tak
   hold budget, which ``make check-flat`` compares at both corners.
 - ``make check-flat`` fails when any placement falls below a published budget at either corner.
 
-The margins are 5 ps on inputs, 15 ps on output maximums, 20 ps on the scan ports' maximums and 40 ps
+The margins are 5 ps on inputs, 15 ps on output maximums, 75 ps on the scan ports' maximums and 40 ps
 on output minimums. The views refer to
 the same register as the bank's constraints, whose late derated arrival was 209.6 ps at the slow corner on
 R14's layout. Flat timing counts the bank's mean flat latency, 207.1 ps late and 181.8 ps early in F8, so
-the views hold inputs about 2.5 ps tighter than flat timing and outputs about as much looser. The top
+those views held inputs about 2.5 ps tighter than flat timing. The top
 derates the views' arcs as its own cells, so an output arc is raised by its slack divided by the 1.05
 derate. The top's routing and clock change between runs, but its sign-off on the views keeps setup and
 input hold to the budgets, so for those the margin only covers what the views do not see. Inputs take the
@@ -786,10 +794,10 @@ run-to-run movement of routing and the ECO only. On F9 this moves output minimum
 (``replay_post`` -117 ps, ``ecc_set`` -138 ps) and shift ``scan_in`` to 2,935 ps. F11, the first run
 with a buffer beside each bank output, needed ``scan_out`` at 469 ps in ``func`` and 2,877 ps in ``shift``
 (``u_bank_7``), 48 and 55 ps beyond F9's budgets, since the views do not carry the scan ports' budgets; the
-budgets from F12 take 489 and 2,897 ps. The views carry no budget of the scan ports, so their
-maximums take 20 ps, three times the most that shift ``scan_in`` moved from F9 to F11 (6.5 ps), for the
-run-to-run movement of the top's routing, as output hold takes 40 ps; a scan path inside the bank is a
-wire and a flop, so this costs the bank nothing that binds. OCV needs no margin of its own, since the
+budgets from F12 take 544 and 2,952 ps. The views carry no budget of the scan ports, so nothing holds
+the top to them, and their maximums take 75 ps, the largest move of a scan port between two release runs
+(``scan_out`` in ``shift``, 70.4 ps from F9 to F11). A scan path inside the bank is a wire and a flop, so
+this costs the bank nothing that binds. OCV needs no margin of its own, since the
 flat run already applies the derates and the top's early-late spread at each bank pin, less the credit
 for the clock path that launch and capture share.
 

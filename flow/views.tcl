@@ -120,6 +120,13 @@ if {$views_carry_budgets} {
   }
   puts "views: $corner_name, [dict size $budget_slack] ports hold slack at their budgets"
 }
+# The views and flat timing read the bank's register latency apart by up to 2.5 ps either way (R14 against
+# F8 2.5 ps tighter, R25 against F12 1.6 ps looser), so a carried input budget is held 3 ps inside.
+set view_input_guard 3.0
+proc input_guard_of {name} {
+  global view_input_guard
+  return [expr {[budget_slack_of $name max] > 0 ? $view_input_guard : 0.0}]
+}
 proc budget_slack_of {name side} {
   global budget_slack
   if {[dict exists $budget_slack $name $side]} {
@@ -184,7 +191,7 @@ foreach port $data_inputs {
                                 [get_property [get_clocks $setup_clock] period])}]
   }
   dict set derated_checks $name [dict get $clock_port_of $setup_clock] setup_rising \
-    [expr {$setup_period - $setup_uncertainty - $setup_slack + [budget_slack_of $name max]}]
+    [expr {$setup_period - $setup_uncertainty - $setup_slack + [budget_slack_of $name max] + [input_guard_of $name]}]
   dict set derated_checks $name [dict get $clock_port_of $hold_clock] hold_rising \
     [expr {-$hold_slack - $hold_uncertainty + [budget_slack_of $name min]}]
 }
@@ -192,6 +199,23 @@ foreach port $data_inputs {
 # The top derates the views' arcs as its own cells, so an output arc is raised by its slack less that derate
 if {![regexp {set_timing_derate -late ([0-9.]+) -cell_delay\n} $constraints_text -> late_derate]} {
   error "views: no late cell derate in constraints/$level.func.sdc"
+}
+
+# A raised arc meets its budget at the load that the bank is closed at. The top's buffers beside the bank
+# outputs load most of them with about 1 fF, where R25's slow view read rsp_out_data[21] 15.7 ps earlier
+# than at 6 fF, so below that load a raised arc keeps its value there.
+if {![regexp {set_load ([0-9.]+) \[all_outputs\]} $constraints_text -> closed_load]} {
+  error "views: no output load in constraints/$level.func.sdc"
+}
+proc value_at {loads values load} {
+  for {set index 1} {$index < [llength $loads]} {incr index} {
+    if {$load <= [lindex $loads $index] || $index == [llength $loads] - 1} break
+  }
+  set low [lindex $loads [expr {$index - 1}]]
+  set high [lindex $loads $index]
+  set from [lindex $values [expr {$index - 1}]]
+  set to [lindex $values $index]
+  return [expr {$from + ($to - $from) * ($load - $low) / ($high - $low)}]
 }
 
 # The views' data inputs carry the slew limit and the derated checks
@@ -221,11 +245,20 @@ foreach line $lines {
   }
   if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
     set table_kind $table
+    set table_loads {}
+  }
+  if {[regexp {^\s*index_1\("([-0-9.eE, ]+)"\);} $line -> row]} {
+    set table_loads [lmap value [split $row ,] {string trim $value}]
   }
   if {$corner_name eq "slow" && $check eq "rising_edge" && $table_kind in {cell_rise cell_fall} &&
       [regexp {^(\s*)values\("([-0-9.eE, ]+)"\);} $line -> indent row] && [budget_slack_of $pin max] > 0} {
     set raise [expr {[budget_slack_of $pin max] / $late_derate}]
-    set line [format {%svalues("%s");} $indent [join [lmap value [split $row ,] {format %.5f [expr {[string trim $value] + $raise}]}] ,]]
+    set values [lmap value [split $row ,] {string trim $value}]
+    if {[llength $table_loads] != [llength $values] || [llength $values] < 2} {
+      error "views: $pin $table_kind has [llength $values] values for [llength $table_loads] loads"
+    }
+    set floor [value_at $table_loads $values $closed_load]
+    set line [format {%svalues("%s");} $indent [join [lmap value $values {format %.5f [expr {max($value, $floor) + $raise}]}] ,]]
     incr raised
   }
   if {[regexp {^(\s*)values\("([-0-9.eE]+)"\);} $line -> indent value] && \

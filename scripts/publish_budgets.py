@@ -14,10 +14,10 @@ MODES = ["func", "shift"]
 # the one side that the views do not hold, so it also covers a move of the banks' clock against the top's.
 MARGIN = {("input", "max"): 5, ("input", "min"): 5, ("output", "max"): 15, ("output", "min"): 40}
 # The views carry no budget of the scan ports, so the top's sign-off does not hold it to them, and their
-# maximums take a margin for the run-to-run movement of the top's routing as output hold does: 20 ps, three
-# times the most that shift scan_in moved from F9 to F11 (6.5 ps). It costs the bank nothing that binds,
-# since a scan path inside the bank is one wire and a flop.
-SCAN_MAX_MARGIN = 20
+# maximums take the largest move of a scan port between two release runs, shift scan_out's 70.4 ps from F9
+# to F11 (the buffers beside the bank outputs came in between). It costs the bank nothing that binds, since
+# a scan path inside the bank is one wire and a flop.
+SCAN_MAX_MARGIN = 75
 
 # PLANNED SHARES
 # An input's or output's budget never gives the top less than the plan's share of the cycle, which the bank's
@@ -112,7 +112,7 @@ def sdc_section(mode, entries, run, ports):
     lines = ["# PORT BUDGETS",
              f"# Written by scripts/publish_budgets.py from the flat timing of run {run}; do not edit. Each pin",
              "# group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output",
-             "# maximums, 20 ps for the scan ports' maximums and 40 ps for output minimums, never less than the",
+             "# maximums, 75 ps for the scan ports' maximums and 40 ps for output minimums, never less than the",
              "# plan's share that the sign-off configuration states.",
              "source /opt/signoff/sdc.tcl",
              "set outside [at_mean_arrival core_clk]"]
