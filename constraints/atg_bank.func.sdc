@@ -26,7 +26,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_max_transition 320 [current_design]
 
 # PORT BUDGETS
-# Written by scripts/publish_budgets.py from the flat timing of run F12; do not edit. Each pin
+# Written by scripts/publish_budgets.py from the flat timing of run F13; do not edit. Each pin
 # group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output
 # maximums, 75 ps for the scan ports' maximums and 40 ps for output minimums, never less than the
 # plan's share that the sign-off configuration states.
@@ -40,9 +40,9 @@ set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 # SCAN
 set_input_delay {*}$outside -max 100 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 606 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 591 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 544 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 529 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # REQUEST AND MAINTENANCE IN
@@ -130,10 +130,10 @@ set_output_delay {*}$outside -max 225 [get_ports cq_credit]
 set_output_delay {*}$outside -min -83 [get_ports cq_credit]
 set_input_delay {*}$outside -max 700 [get_ports miss_ready]
 set_input_delay {*}$outside -min 0 [get_ports miss_ready]
-set_output_delay {*}$outside -max 405 [get_ports {miss_set[*]}]
-set_output_delay {*}$outside -min -23 [get_ports {miss_set[*]}]
+set_output_delay {*}$outside -max 445 [get_ports {miss_set[*]}]
+set_output_delay {*}$outside -min -14 [get_ports {miss_set[*]}]
 set_output_delay {*}$outside -max 515 [get_ports {miss_tag[*]}]
-set_output_delay {*}$outside -min -23 [get_ports {miss_tag[*]}]
+set_output_delay {*}$outside -min -14 [get_ports {miss_tag[*]}]
 set_output_delay {*}$outside -max 667 [get_ports miss_valid]
 set_output_delay {*}$outside -min 0 [get_ports miss_valid]
 set_output_delay {*}$outside -max 302 [get_ports replay_post]
@@ -150,5 +150,5 @@ set_output_delay {*}$outside -max 150 [get_ports {ecc_way[*]}]
 set_output_delay {*}$outside -min -122 [get_ports {ecc_way[*]}]
 set_output_delay {*}$outside -max 334 [get_ports init_done]
 set_output_delay {*}$outside -min -31 [get_ports init_done]
-set_output_delay {*}$outside -max 211 [get_ports maint_busy]
-set_output_delay {*}$outside -min -5 [get_ports maint_busy]
+set_output_delay {*}$outside -max 241 [get_ports maint_busy]
+set_output_delay {*}$outside -min -32 [get_ports maint_busy]

@@ -25,7 +25,7 @@ set_load 6 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # PORT BUDGETS
-# Written by scripts/publish_budgets.py from the flat timing of run F12; do not edit. Each pin
+# Written by scripts/publish_budgets.py from the flat timing of run F13; do not edit. Each pin
 # group's worst over the eight placements at both corners, 5 ps further out for inputs, 15 ps for output
 # maximums, 75 ps for the scan ports' maximums and 40 ps for output minimums, never less than the
 # plan's share that the sign-off configuration states.
@@ -39,9 +39,9 @@ set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 # SCAN
 set_input_delay {*}$outside -max 2500 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 2998 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 2983 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2952 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 2937 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # REQUEST AND MAINTENANCE IN
@@ -130,9 +130,9 @@ set_output_delay {*}$outside -min -81 [get_ports cq_credit]
 set_input_delay {*}$outside -max 2500 [get_ports miss_ready]
 set_input_delay {*}$outside -min 0 [get_ports miss_ready]
 set_output_delay {*}$outside -max 2500 [get_ports {miss_set[*]}]
-set_output_delay {*}$outside -min -20 [get_ports {miss_set[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {miss_set[*]}]
 set_output_delay {*}$outside -max 2500 [get_ports {miss_tag[*]}]
-set_output_delay {*}$outside -min -20 [get_ports {miss_tag[*]}]
+set_output_delay {*}$outside -min -11 [get_ports {miss_tag[*]}]
 set_output_delay {*}$outside -max 2500 [get_ports miss_valid]
 set_output_delay {*}$outside -min 0 [get_ports miss_valid]
 set_output_delay {*}$outside -max 2500 [get_ports replay_post]
@@ -150,4 +150,4 @@ set_output_delay {*}$outside -min -119 [get_ports {ecc_way[*]}]
 set_output_delay {*}$outside -max 2500 [get_ports init_done]
 set_output_delay {*}$outside -min -28 [get_ports init_done]
 set_output_delay {*}$outside -max 2500 [get_ports maint_busy]
-set_output_delay {*}$outside -min -38 [get_ports maint_busy]
+set_output_delay {*}$outside -min -29 [get_ports maint_busy]

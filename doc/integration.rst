@@ -336,21 +336,21 @@ Partition budgets
 -----------------
 
 One set of constraints serves all eight bank instances. The bank is closed against the budgets of the
-interface specification (Bank port timing), which are the worst that the eight placements of run F12 needed
+interface specification (Bank port timing), which are the worst that the eight placements of run F13 needed
 at both corners, with the plan's margins (5 ps on inputs, 15 ps on output maximums, 75 ps on the scan ports'
 maximums, 40 ps on output minimums; the plan's *Port budgets*). Its views carry those budgets, so the top's
 own sign-off holds every placement to them. ``make check-flat`` times both levels flat on their sign-off
 extractions, derives for each bank pin group the worst arrival (inputs) and required time (outputs) over
 the eight placements at the slow and fast corners, relative to the bank's mean register clock arrival, and
-fails if any placement needs more than the budget. An input's arrival is taken less the credit for the
-clock path that its launch and the bank's capture share, which an output's required time already carries.
-``make doc-tables`` writes the tables below from that run (F12: the check again on the databases of F11,
-release 1.1's third run at 973438a, with that credit). The column "Bank closed at" gives the budgets that
-those banks were closed at, and each margin is the budget less what a placement needs. F12 keeps every
-input budget (F11, before the credit, read six of them short by 2.2 to 6.1 ps). It misses ``scan_out``
-setup at ``u_bank_7`` by 47.6 ps in ``func`` and 55.4 ps in ``shift``, where flat timing still leaves
-1,520 ps of setup slack (record *Release 1.1*, *Third release run*). The bank's constraints now state the
-budgets published from F12.
+fails if any placement needs more than the budget. Pin slacks are read without the credit for the clock
+path that launch and capture share, and every time then takes the credit of the clock path common to the
+top and all banks. ``make doc-tables`` writes the tables below from that run (F13: the check again on the
+databases of F11, release 1.1's third run at 973438a). The column "Bank closed at" gives the budgets now
+published from F13, and each margin is the budget less what a placement needs, so these are the margins
+that F11's layout would keep, not those of the budgets that its banks were closed at. F11 itself, before
+the credit, read six input budgets short by 2.2 to 6.1 ps and ``scan_out`` short by 47.6 ps in ``func``
+and 55.4 ps in ``shift``, where flat timing still leaves 1,520 ps of setup slack (record *Release 1.1*,
+*Third release run*).
 
 .. include:: tables/bank_budgets.rst
 
@@ -359,8 +359,8 @@ budgets published from F12.
 Eight placements
 ----------------
 
-The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F12, the
-same slacks as F11; release 1.0's F8 is in the record *Release 1.0*). F12 passes both modes at both corners. In ``func`` the
+The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F13, the
+same slacks as F11; release 1.0's F8 is in the record *Release 1.0*). F13 passes both modes at both corners. In ``func`` the
 least setup slack into a bank is +49.1 ps (``u_bank_7``, slow), out of one +62.8 ps (``u_bank_6``, slow),
 and the least hold slack into one +55.9 ps (``u_bank_0``, fast) and out of one +70.4 ps (``u_bank_1``,
 fast).

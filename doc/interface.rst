@@ -997,7 +997,7 @@ crossing, and the bank keeps the rest, less the 28 ps of setup uncertainty.
 
 The plan gave the top 700 ps of each functional cycle on every data port, 200 ps on ``core_rst_n``, a
 token 100 ps on the scan ports, which are static in ``func``, and 2,500 ps of the 5,000 ps shift cycle.
-Each pin group's budget is the worst that the eight placements of the flat run F12 needed at the slow and
+Each pin group's budget is the worst that the eight placements of the flat run F13 needed at the slow and
 fast corners, with a margin of 5 ps on inputs, 15 ps on output maximums, 75 ps on the scan ports' maximums and
 40 ps on output minimums. An
 input or shift budget is never less than the plan's share, a functional output's never less than 150 ps,

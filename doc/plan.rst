@@ -728,14 +728,17 @@ delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets tak
   both modes, relative to the bank's mean register latency in the flat run. ``scripts/publish_budgets.py``
   adds the margin to a flat run's figures and writes them into the bank's constraints and into the
   interface specification, which state them once each. The first budgets came from F8, the next from F9,
-  the first flat run on release 1.1's matched clock, and the present ones from F12, the check again on
+  the first flat run on release 1.1's matched clock, and the present ones from F13, the check again on
   F11's databases (the feed that branches off the top's tree, and the buffers at the bank outputs).
-- An input's arrival is taken less the credit for the clock path that its launch and the bank's capture
-  share, as the top's sign-off on the views takes it, and as an output's required time, which comes from
-  slacks, already carried it. Without it F11 read six input budgets short by 2.2 to 6.1 ps where the top
-  met the views with 10 ps and more: on the worst path into ``u_bank_2/req_in_attr[8]`` the top's slack
-  on the views was +10.3 ps, the credit 14.9 ps, and F11's margin -6.1 ps. With the credit (F12) every
-  input budget is kept on the same databases, and the least input margin is +4.6 ps (``scan_in``).
+- Every delay takes the credit for the clock path that the top and all banks share, from the clock port
+  to ``wire15485`` (14.9 ps slow, 9.3 ps fast on F11's database), as the top's sign-off on the views takes
+  a path's credit. F11 took it for no input, and for outputs took each pin's own slack, whose credit can
+  be another path's: the load of ``u_bank_3/miss_set[7]`` read 372.9 ps where its worst path had 332.1 ps.
+  So F11 read six input budgets short by 2.2 to 6.1 ps where the top met the views with 10 ps and more
+  (``u_bank_2/req_in_attr[8]``: +10.3 ps on the views, -6.1 ps in F11), and read ``miss_set`` and
+  ``maint_busy`` 40 and 30 ps early. F12 took the credit from the pins' own slacks and published
+  budgets that the run which followed was stopped on. F13 reads the pins without the credit and adds the
+  common one. A path between two banks shares more of the tree, so it is never credited too much.
 - Inputs keep the plan's share as a floor. Functional outputs keep only 150 ps, because the ECC event
   outputs must be held until the top's late capture at the slow corner. The bank's sign-off configuration
   states these shares, and ``scripts/publish_budgets.py`` reads them from it. At a 700 ps budget the hold delay that this
@@ -754,7 +757,7 @@ delays down to -56 ps on ``ecc_set``. The bank is now closed against budgets tak
   take that much beyond an output budget.
 - A carried input check is held 3 ps inside its budget, since the views and flat timing read the bank's
   register latency apart by up to 2.5 ps either way: 2.5 ps tighter on R14 against F8, and 1.6 ps looser
-  on R25 against F12 (the top's slack on the views +10.3 ps into ``u_bank_2/req_in_attr[8]``, F12's
+  on R25 against F13 (the top's slack on the views +10.3 ps into ``u_bank_2/req_in_attr[8]``, F13's
   margin there +8.7 ps).
 - The bank is closed at 6 fF on every output, and the views' arcs grow with the load beyond that. The
   top's wires from a bank output reach 23 fF (median 10.7 fF on G16's database), so the top's tree stage
@@ -794,7 +797,7 @@ run-to-run movement of routing and the ECO only. On F9 this moves output minimum
 (``replay_post`` -117 ps, ``ecc_set`` -138 ps) and shift ``scan_in`` to 2,935 ps. F11, the first run
 with a buffer beside each bank output, needed ``scan_out`` at 469 ps in ``func`` and 2,877 ps in ``shift``
 (``u_bank_7``), 48 and 55 ps beyond F9's budgets, since the views do not carry the scan ports' budgets; the
-budgets from F12 take 544 and 2,952 ps. The views carry no budget of the scan ports, so nothing holds
+budgets from F13 take 529 and 2,937 ps (F13 reads them 15 ps earlier than F11, with the credit). The views carry no budget of the scan ports, so nothing holds
 the top to them, and their maximums take 75 ps, the largest move of a scan port between two release runs
 (``scan_out`` in ``shift``, 70.4 ps from F9 to F11). A scan path inside the bank is a wire and a flop, so
 this costs the bank nothing that binds. OCV needs no margin of its own, since the

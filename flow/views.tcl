@@ -121,7 +121,7 @@ if {$views_carry_budgets} {
   puts "views: $corner_name, [dict size $budget_slack] ports hold slack at their budgets"
 }
 # The views and flat timing read the bank's register latency apart by up to 2.5 ps either way (R14 against
-# F8 2.5 ps tighter, R25 against F12 1.6 ps looser), so a carried input budget is held 3 ps inside.
+# F8 2.5 ps tighter, R25 against F13 1.6 ps looser), so a carried input budget is held 3 ps inside.
 set view_input_guard 3.0
 proc input_guard_of {name} {
   global view_input_guard

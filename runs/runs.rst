@@ -1128,7 +1128,19 @@ n/r: not recorded by that run.
 - F12: ``make check-flat`` with the flat timing script of df0b9b1 (an input's arrival less the credit
   for the clock path common to launch and capture) on R25's and T14's sign-off extractions, against the
   budgets from F9 that R25 was closed at: the same slacks as F11, every input budget kept (least margin +4.6 ps, ``scan_in``), ``scan_out`` setup at ``u_bank_7`` still -47.6 ps and
-  -55.4 ps. The bank's budgets were published from it.
+  -55.4 ps. The bank's budgets were published from it. Its outputs' times came from each pin's own
+  slack, whose common-path credit can be another path's (``u_bank_3/miss_set[7]``: 372.9 ps at the pin,
+  332.1 ps on its worst path), so ``miss_set`` and ``maint_busy`` read 40 and 30 ps early.
+- R27: the bank of ``make -j3 signoff SIGNOFF_FLAGS=--record`` at b8746a1 (budgets from F12), stopped in
+  its route after a review of the budgets in the views; and again at 7ee2f4f (views held at the closed
+  load), stopped in its route when probe P35 (the view stage of 7ee2f4f on R25's layout, and the top's timing
+  on T14's layout with that slow view) read -26.7 ps
+  at ``fill_req_window[10]`` behind ``u_bank_3/miss_set[7]``, against F12's +15.9 ps margin there.
+- F13: ``make check-flat`` with the flat timing script of the next commit (pin slacks read without the
+  credit, every time taking the credit of the clock path common to the top and all banks, to
+  ``wire15485``: 14.9 ps slow, 9.3 ps fast) on the same extractions, against F12's budgets: the same
+  slacks as F11; inputs as F12, ``miss_set`` at 430 ps and ``maint_busy`` at 226 ps (F12: 390 and
+  196 ps), ``scan_in`` and ``scan_out`` 15 ps earlier than F12. The bank's budgets were published from it.
 - P34: OpenSTA on T14's routed top with R25's slow view and the top's slow extraction, each bank output's
   net: the 1,158 buffered stubs load the bank with at most 5.25 fF (``u_bank_4/ecc_double``, median
   1.1 fF), the 250 unbuffered nets with at most 5.07 fF (``u_bank_3/miss_tag[12]``, median 2.1 fF), so no
@@ -1148,5 +1160,5 @@ Records
 - *Bank views, clock feed and crossings* (P18 to P21, G11, D7, T5, C10, G12, F4)
 - *Top on the derated bank views* (G13, D8, T6, F5, D9, T7, T8, F6)
 - *Release 1.0* (R11, R12, C11, P23, G14, D10, T9, F7, R14, T10, F8, R15, T11, L9 to L12)
-- *Release 1.1* (R16 to R26, P24 to P34, C12 to C15, G15 to G17, D11 to D13, T12 to T15, F9 to F12,
+- *Release 1.1* (R16 to R26, P24 to P34, C12 to C15, G15 to G17, D11 to D13, T12 to T15, F9 to F13,
   L13 to L16; not declared)

@@ -147,12 +147,13 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # CLOCK PATH COMMON TO LAUNCH AND CAPTURE
-# A required time carries the credit for the clock path that launch and capture share (its pessimism
-# removed), so an output's time, which comes from the outside loads' slacks, has it, and an input's bare
-# arrival does not. Each input load's arrival is therefore moved by that credit, read as the change of its
-# slack with the credit switched off: earlier for setup, later for hold. On F11's database the credit was
-# 14.9 ps on the worst path into u_bank_2/req_in_attr[8], most of the 16.4 ps between the top's slack on the
-# views and the budget margin that flat timing had read there.
+# A pin's own slack takes the common-path credit of another path than its worst: on T14 the load of
+# u_bank_3/miss_set[7] read 372.9 ps where the worst path through it had 332.1 ps. The bank pins are
+# therefore read with the credit switched off, and every time then takes the credit of the clock path that
+# every register of the top and every bank share, from the clock port to the buffer behind which the
+# banks' feed branches off (14.9 ps at the slow corner on F11's database). A path between two banks
+# shares more, so this never credits too much. The top's registers on another clock have no path to a
+# bank pin.
 proc bank_pin_loads {bank pin} {
   set inside {}
   set outside {}
@@ -165,46 +166,71 @@ proc bank_pin_loads {bank pin} {
   $connected finish
   return [list $inside $outside]
 }
-set input_loads {}
-foreach bank $banks {
-  foreach pin [get_pins $bank/*] {
-    if {[get_property $pin direction] ne "input"} continue
-    foreach other [lindex [bank_pin_loads $bank $pin] 0] {
-      if {[$other is_load] && ![sta::is_clock $other]} { lappend input_loads $other }
-    }
+
+proc clock_driver {pin} {
+  set connected [$pin connected_pin_iterator]
+  set driver ""
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_leaf] && [$other is_driver]} { set driver $other }
   }
+  $connected finish
+  if {$driver eq ""} { return "" }
+  set inputs {}
+  foreach input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
+    if {[sta::is_clock $input]} { lappend inputs $input }
+  }
+  return [list $driver [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]]
 }
-set common_credit [dict create]
+
+set bank_chain {}
+set pin [lindex [dict get $clock_pins [lindex [lsort -dictionary $banks] 0]] 0]
+while {$pin ne ""} {
+  set step [clock_driver $pin]
+  if {$step eq ""} break
+  lassign $step driver pin
+  lappend bank_chain $driver
+}
+set bank_depth [dict create]
+foreach driver $bank_chain {
+  dict set bank_depth [get_full_name $driver] [dict size $bank_depth]
+}
+set met [dict create]
+set common_depth ""
+foreach pin [all_registers -clock_pins] {
+  if {[regexp {^u_bank_\d+/} [get_full_name $pin]]} continue
+  set walked {}
+  set meeting ""
+  while {$pin ne ""} {
+    set step [clock_driver $pin]
+    if {$step eq ""} break
+    lassign $step driver pin
+    set name [get_full_name $driver]
+    if {[dict exists $met $name]} { set meeting [dict get $met $name]; break }
+    lappend walked $name
+    if {[dict exists $bank_depth $name]} { set meeting [dict get $bank_depth $name]; break }
+  }
+  foreach name $walked { dict set met $name $meeting }
+  if {$meeting ne "" && ($common_depth eq "" || $meeting > $common_depth)} { set common_depth $meeting }
+}
+if {$common_depth eq ""} {
+  lappend failures "no clock path common to the top and the banks"
+  set common_credit 0.0
+} else {
+  set common_pin [lindex $bank_chain $common_depth]
+  set common_credit [expr {[get_property $common_pin arrival_max_rise] - [get_property $common_pin arrival_min_rise]}]
+  if {![finite $common_credit] || $common_credit < 0} {
+    lappend failures "no clock arrival at [get_full_name $common_pin]"
+    set common_credit 0.0
+  }
+  set handle [open $report a]
+  puts $handle [format "common clock path: to %s, credit %.1f ps" [get_full_name $common_pin] $common_credit]
+  close $handle
+}
 sta::set_crpr_enabled 0
-foreach load $input_loads {
-  foreach min_max {max min} {
-    foreach edge {rise fall} {
-      dict set common_credit [get_full_name $load] $min_max $edge [get_property $load slack_${min_max}_$edge]
-    }
-  }
-}
-sta::set_crpr_enabled 1
-set credited 0
-foreach load $input_loads {
-  foreach min_max {max min} {
-    foreach edge {rise fall} {
-      set without [dict get $common_credit [get_full_name $load] $min_max $edge]
-      set with [get_property $load slack_${min_max}_$edge]
-      set credit [expr {[finite $without] && [finite $with] ? $with - $without : 0.0}]
-      if {$credit < -0.01} { lappend failures "negative common-path credit at [get_full_name $load]" }
-      if {$credit > 0.01} { incr credited }
-      dict set common_credit [get_full_name $load] $min_max $edge $credit
-    }
-  }
-}
-if {![llength $input_loads]} { lappend failures "no bank input loads" }
-set handle [open $report a]
-puts $handle [format "common clock path credit: %d bank input loads, %d of their checks credited" \
-  [llength $input_loads] $credited]
-close $handle
 
 set handle [open $report.pins w]
-set rows {}
+set through_of [dict create]
 foreach bank [lsort -dictionary $banks] {
   set latencies {}
   foreach pin [expr {[dict exists $clock_pins $bank] ? [dict get $clock_pins $bank] : {}}] {
@@ -249,8 +275,8 @@ foreach bank [lsort -dictionary $banks] {
       set side out
     }
 
-    # Inputs: latest and earliest arrival at the bank's loads, moved by the common-path credit. Outputs: the
-    # required time carried back to the bank's driver along each outside load, for the same edge.
+    # Inputs: latest and earliest arrival at the bank's loads. Outputs: the required time carried back to
+    # the bank's driver along each outside load, for the same edge. Both then take the common-path credit.
     foreach {check min_max} {setup max hold min} {
       set slack {}
       set time {}
@@ -259,14 +285,14 @@ foreach bank [lsort -dictionary $banks] {
           lassign $entry edge arrival end_slack
           if {$slack eq "" || $end_slack < $slack} { set slack $end_slack }
           if {$side eq "in"} {
-            set credit [dict get $common_credit [get_full_name $end] $min_max $edge]
-            set value [expr {$min_max eq "max" ? $arrival - $credit : $arrival + $credit}]
+            set value [expr {$min_max eq "max" ? $arrival - $common_credit : $arrival + $common_credit}]
           } else {
             set value {}
             foreach driver $drivers {
               set driven [get_property $driver arrival_${min_max}_$edge]
               if {![finite $driven]} continue
-              set value [expr {$min_max eq "max" ? $driven + $end_slack : $driven - $end_slack}]
+              set value [expr {$min_max eq "max" ? $driven + $end_slack + $common_credit :
+                               $driven - $end_slack - $common_credit}]
             }
             if {$value eq ""} continue
           }
@@ -289,10 +315,18 @@ foreach bank [lsort -dictionary $banks] {
     lappend failures "no clock latency for $bank"
   }
 
+  dict set through_of $bank $through
+}
+close $handle
+
+# The slack through each bank's pins, with the credit again
+sta::set_crpr_enabled 1
+set rows {}
+foreach bank [lsort -dictionary $banks] {
   set worst {}
   foreach {key min_max direction} {setup_in max input setup_out max output hold_in min input hold_out min output} {
     set slack {}
-    set pins [dict get $through $direction]
+    set pins [dict get $through_of $bank $direction]
     if {[llength $pins]} {
       foreach end [find_timing_paths -through $pins -path_delay $min_max -group_path_count 1] {
         set value [sta::time_sta_ui [$end slack]]
@@ -315,7 +349,6 @@ foreach bank [lsort -dictionary $banks] {
   }
   lappend rows $row
 }
-close $handle
 
 set handle [open $report a]
 puts $handle "\nbank boundaries: worst slack through the bank pins (ps)"

@@ -1,6 +1,6 @@
-# Written by scripts/bank_budgets.py (make check-flat) from the flat timing reports of run F12, both modes at both corners
+# Written by scripts/bank_budgets.py (make check-flat) from the flat timing reports of run F13, both modes at both corners
 Mode,Pin group,Direction,Clock,Max (ps),Worst for max,Min (ps),Worst for min,Max slow (ps),Max fast (ps),Min slow (ps),Min fast (ps),Budget max (ps),Budget min (ps),Least setup margin (ps),Least hold margin (ps)
-func,core_rst_n,input,core_clk,203,u_bank_2 slow core_rst_n,23,u_bank_0 fast core_rst_n,202.5,93.5,69.8,23.2,218,0,15.5,23.2
+func,core_rst_n,input,core_clk,203,u_bank_2 slow core_rst_n,23,u_bank_0 fast core_rst_n,202.5,93.5,66.9,23.2,208,0,5.5,23.2
 func,maint_frame,input,core_clk,659,u_bank_0 slow maint_frame[14],44,u_bank_2 fast maint_frame[9],658.1,364.7,110.0,44.4,700,0,41.9,44.4
 func,maint_inject_bit_a,input,core_clk,467,u_bank_3 slow maint_inject_bit_a[2],44,u_bank_6 fast maint_inject_bit_a[0],466.7,256.0,114.1,44.7,700,0,233.3,44.7
 func,maint_inject_bit_b,input,core_clk,496,u_bank_0 slow maint_inject_bit_b[5],48,u_bank_6 fast maint_inject_bit_b[3],495.9,274.3,124.6,48.8,700,0,204.1,48.8
@@ -13,7 +13,7 @@ func,req_in_agent,input,core_clk,691,u_bank_3 slow req_in_agent[0],63,u_bank_5 f
 func,req_in_attr,input,core_clk,692,u_bank_2 slow req_in_attr[8],68,u_bank_5 fast req_in_attr[2],691.3,395.5,156.8,68.2,700,0,8.7,68.2
 func,req_in_kind,input,core_clk,672,u_bank_3 slow req_in_kind[0],83,u_bank_5 fast req_in_kind[0],671.2,379.4,183.5,83.6,700,0,28.8,83.6
 func,req_in_lane,input,core_clk,619,u_bank_7 slow req_in_lane[0],109,u_bank_0 fast req_in_lane[0],618.3,386.4,225.2,109.6,700,0,81.7,109.6
-func,req_in_offset,input,core_clk,696,u_bank_7 slow req_in_offset[12],71,u_bank_5 fast req_in_offset[11],695.5,415.0,156.4,71.5,715,0,19.5,71.5
+func,req_in_offset,input,core_clk,696,u_bank_7 slow req_in_offset[12],71,u_bank_5 fast req_in_offset[11],695.5,415.0,156.4,71.5,701,0,5.5,71.5
 func,req_in_opcode,input,core_clk,685,u_bank_2 slow req_in_opcode[2],70,u_bank_5 fast req_in_opcode[3],684.7,387.5,155.9,70.7,700,0,15.3,70.7
 func,req_in_requester,input,core_clk,679,u_bank_2 slow req_in_requester[4],58,u_bank_5 fast req_in_requester[3],679.0,395.2,136.2,58.4,700,0,21.0,58.4
 func,req_in_requester_valid,input,core_clk,689,u_bank_2 slow req_in_requester_valid,51,u_bank_5 fast req_in_requester_valid,689.0,392.4,124.0,51.6,700,0,11.0,51.6
@@ -30,29 +30,29 @@ func,rsp_in_user,input,core_clk,675,u_bank_4 slow rsp_in_user[2],70,u_bank_7 fas
 func,rsp_in_valid,input,core_clk,689,u_bank_4 slow rsp_in_valid,130,u_bank_6 fast rsp_in_valid,688.3,363.2,287.5,130.5,700,0,11.7,130.5
 func,rsp_in_wait,input,core_clk,685,u_bank_4 slow rsp_in_wait[1],72,u_bank_7 fast rsp_in_wait[1],684.4,362.8,155.3,72.0,700,0,15.6,72.0
 func,scan_en,input,core_clk,none,no timed path,none,no timed path,none,none,none,none,100,0,none,none
-func,scan_in,input,core_clk,531,u_bank_7 slow scan_in[0],62,u_bank_2 fast scan_in[2],530.4,391.1,102.4,62.8,535,0,4.6,62.8
-func,complete_post,output,core_clk,266,u_bank_0 slow complete_post,-56,u_bank_3 slow complete_post,265.7,196.0,-55.8,-29.5,327,-105,61.3,49.2
-func,cq_credit,output,core_clk,210,u_bank_6 slow cq_credit,-43,u_bank_0 slow cq_credit,209.3,131.6,-42.8,-22.7,256,-96,46.7,53.2
-func,ecc_double,output,core_clk,164,u_bank_4 slow ecc_double,-25,u_bank_1 slow ecc_double,163.9,126.5,-24.3,-6.0,195,-110,31.1,85.7
-func,ecc_set,output,core_clk,133,u_bank_3 slow ecc_set[1],-82,u_bank_2 slow ecc_set[3],132.2,95.0,-81.7,-41.1,150,-138,17.8,56.3
-func,ecc_valid,output,core_clk,172,u_bank_3 slow ecc_valid,-18,u_bank_6 slow ecc_valid,171.4,124.1,-17.9,-6.7,195,-78,23.6,60.1
-func,ecc_way,output,core_clk,132,u_bank_4 slow ecc_way[0],-82,u_bank_2 slow ecc_way[0],131.1,92.3,-81.4,-40.8,150,-132,18.9,50.6
-func,init_done,output,core_clk,319,u_bank_3 slow init_done,9,u_bank_5 fast init_done,318.2,214.6,11.2,9.2,390,-76,71.8,85.2
-func,maint_busy,output,core_clk,196,u_bank_6 slow maint_busy,35,u_bank_2 fast maint_busy,195.4,147.2,67.3,35.4,246,-47,50.6,82.4
-func,miss_set,output,core_clk,390,u_bank_3 slow miss_set[7],17,u_bank_5 fast miss_set[6],389.1,275.0,30.8,17.6,451,-32,61.9,49.6
-func,miss_tag,output,core_clk,500,u_bank_3 slow miss_tag[4],17,u_bank_5 fast miss_tag[8],499.8,298.2,24.0,17.2,517,-40,17.2,57.2
-func,miss_valid,output,core_clk,652,u_bank_4 slow miss_valid,57,u_bank_5 fast miss_valid,651.7,378.5,69.5,57.6,697,-38,45.3,95.6
-func,replay_post,output,core_clk,287,u_bank_3 slow replay_post,-55,u_bank_5 slow replay_post,286.2,196.3,-54.5,-28.5,325,-117,38.8,62.5
-func,req_out_data,output,core_clk,550,u_bank_4 slow req_out_data[6],27,u_bank_6 fast req_out_data[50],549.4,357.9,30.0,27.9,555,-43,5.6,70.9
-func,req_out_lane,output,core_clk,710,u_bank_4 slow req_out_lane[1],59,u_bank_3 fast req_out_lane[0],709.1,464.1,85.2,60.0,748,-1,38.9,61.0
-func,req_out_valid,output,core_clk,697,u_bank_1 slow req_out_valid,62,u_bank_7 fast req_out_valid,696.3,448.0,101.4,62.9,729,0,32.7,62.9
-func,req_out_wait,output,core_clk,636,u_bank_4 slow req_out_wait[0],91,u_bank_2 fast req_out_wait[0],635.0,429.9,159.0,91.1,681,0,46.0,91.1
-func,rsp_out_data,output,core_clk,568,u_bank_7 slow rsp_out_data[21],-20,u_bank_1 slow rsp_out_data[8],567.4,368.2,-19.6,-7.8,573,-80,5.6,60.4
-func,rsp_out_lane,output,core_clk,720,u_bank_6 slow rsp_out_lane[1],18,u_bank_1 fast rsp_out_lane[0],719.4,445.1,36.1,18.1,744,-21,24.6,39.1
-func,rsp_out_valid,output,core_clk,708,u_bank_7 slow rsp_out_valid,20,u_bank_1 fast rsp_out_valid,707.6,463.6,39.9,20.7,725,-19,17.4,39.7
-func,rsp_out_wait,output,core_clk,679,u_bank_3 slow rsp_out_wait[1],110,u_bank_1 fast rsp_out_wait[0],678.0,432.1,164.7,110.9,714,0,36.0,110.9
-func,scan_out,output,core_clk,469,u_bank_7 slow scan_out[3],74,u_bank_2 fast scan_out[0],468.6,372.4,112.0,74.4,421,0,-47.6,74.4
-shift,core_rst_n,input,core_clk,202,u_bank_2 slow core_rst_n,20,u_bank_0 fast core_rst_n,201.2,90.5,67.2,20.2,2500,0,2298.8,20.2
+func,scan_in,input,core_clk,516,u_bank_7 slow scan_in[0],72,u_bank_2 fast scan_in[2],515.5,381.8,117.2,72.1,606,0,90.5,72.1
+func,complete_post,output,core_clk,266,u_bank_0 slow complete_post,-56,u_bank_3 slow complete_post,265.7,196.0,-55.8,-29.5,281,-96,15.3,40.2
+func,cq_credit,output,core_clk,210,u_bank_6 slow cq_credit,-43,u_bank_0 slow cq_credit,209.3,144.6,-42.8,-22.7,225,-83,15.7,40.2
+func,ecc_double,output,core_clk,164,u_bank_4 slow ecc_double,-25,u_bank_1 slow ecc_double,163.9,126.5,-24.3,-6.0,179,-65,15.1,40.7
+func,ecc_set,output,core_clk,133,u_bank_3 slow ecc_set[1],-82,u_bank_2 slow ecc_set[3],132.2,95.0,-81.7,-41.1,150,-122,17.8,40.3
+func,ecc_valid,output,core_clk,172,u_bank_3 slow ecc_valid,-18,u_bank_6 slow ecc_valid,171.4,129.2,-17.9,-6.7,187,-58,15.6,40.1
+func,ecc_way,output,core_clk,132,u_bank_4 slow ecc_way[0],-82,u_bank_2 slow ecc_way[0],131.1,92.3,-81.4,-40.8,150,-122,18.9,40.6
+func,init_done,output,core_clk,319,u_bank_3 slow init_done,9,u_bank_5 fast init_done,318.2,214.6,11.2,9.2,334,-31,15.8,40.2
+func,maint_busy,output,core_clk,226,u_bank_3 slow maint_busy,8,u_bank_2 fast maint_busy,225.2,171.0,21.1,8.3,211,-5,-14.2,13.3
+func,miss_set,output,core_clk,430,u_bank_3 slow miss_set[7],26,u_bank_5 fast miss_set[6],429.9,275.0,45.6,27.0,405,-23,-24.9,50.0
+func,miss_tag,output,core_clk,500,u_bank_3 slow miss_tag[4],26,u_bank_5 fast miss_tag[8],499.8,298.2,38.8,26.5,515,-23,15.2,49.5
+func,miss_valid,output,core_clk,652,u_bank_4 slow miss_valid,50,u_bank_5 fast miss_valid,651.7,378.5,84.4,50.1,667,0,15.3,50.1
+func,replay_post,output,core_clk,287,u_bank_3 slow replay_post,-55,u_bank_5 slow replay_post,286.2,196.3,-54.5,-28.5,302,-95,15.8,40.5
+func,req_out_data,output,core_clk,550,u_bank_4 slow req_out_data[6],27,u_bank_6 fast req_out_data[50],549.4,357.9,30.0,27.9,565,-13,15.6,40.9
+func,req_out_lane,output,core_clk,710,u_bank_4 slow req_out_lane[1],59,u_bank_3 fast req_out_lane[0],709.1,464.1,85.2,60.0,725,0,15.9,60.0
+func,req_out_valid,output,core_clk,697,u_bank_1 slow req_out_valid,62,u_bank_7 fast req_out_valid,696.3,448.0,101.4,62.9,712,0,15.7,62.9
+func,req_out_wait,output,core_clk,636,u_bank_4 slow req_out_wait[0],85,u_bank_2 fast req_out_wait[0],635.0,429.9,149.1,85.7,651,0,16.0,85.7
+func,rsp_out_data,output,core_clk,568,u_bank_7 slow rsp_out_data[21],-20,u_bank_1 slow rsp_out_data[8],567.4,368.2,-19.6,-7.8,583,-60,15.6,40.4
+func,rsp_out_lane,output,core_clk,720,u_bank_6 slow rsp_out_lane[1],18,u_bank_1 fast rsp_out_lane[0],719.4,445.1,36.1,18.1,735,-22,15.6,40.1
+func,rsp_out_valid,output,core_clk,708,u_bank_7 slow rsp_out_valid,20,u_bank_1 fast rsp_out_valid,707.6,463.6,39.9,20.7,723,-20,15.4,40.7
+func,rsp_out_wait,output,core_clk,679,u_bank_3 slow rsp_out_wait[1],83,u_bank_1 fast rsp_out_wait[0],678.0,432.1,150.2,83.6,694,0,16.0,83.6
+func,scan_out,output,core_clk,454,u_bank_7 slow scan_out[3],83,u_bank_2 fast scan_out[0],453.7,363.1,126.9,83.8,544,0,90.3,83.8
+shift,core_rst_n,input,core_clk,202,u_bank_2 slow core_rst_n,20,u_bank_0 fast core_rst_n,201.2,90.5,64.3,20.2,2500,0,2298.8,20.2
 shift,maint_frame,input,core_clk,657,u_bank_0 slow maint_frame[14],41,u_bank_2 fast maint_frame[9],656.8,361.8,107.4,41.3,2500,0,1843.2,41.3
 shift,maint_inject_bit_a,input,core_clk,466,u_bank_3 slow maint_inject_bit_a[2],41,u_bank_6 fast maint_inject_bit_a[0],465.3,253.0,111.6,41.7,2500,0,2034.7,41.7
 shift,maint_inject_bit_b,input,core_clk,495,u_bank_0 slow maint_inject_bit_b[5],45,u_bank_6 fast maint_inject_bit_b[3],494.6,271.3,122.0,45.7,2500,0,2005.4,45.7
@@ -82,25 +82,25 @@ shift,rsp_in_user,input,core_clk,674,u_bank_4 slow rsp_in_user[2],67,u_bank_7 fa
 shift,rsp_in_valid,input,core_clk,688,u_bank_4 slow rsp_in_valid,127,u_bank_6 fast rsp_in_valid,687.0,360.2,285.0,127.4,2500,0,1813.0,127.4
 shift,rsp_in_wait,input,core_clk,684,u_bank_4 slow rsp_in_wait[1],68,u_bank_7 fast rsp_in_wait[1],683.1,359.8,152.8,68.9,2500,0,1816.9,68.9
 shift,scan_en,input,core_clk,none,no timed path,none,no timed path,none,none,none,none,2500,0,none,none
-shift,scan_in,input,core_clk,2923,u_bank_7 slow scan_in[0],54,u_bank_2 fast scan_in[2],2922.5,2781.8,94.3,54.3,2935,0,12.5,54.3
-shift,complete_post,output,core_clk,268,u_bank_0 slow complete_post,-54,u_bank_3 slow complete_post,267.0,199.0,-53.3,-26.5,2500,-104,2233.0,50.7
-shift,cq_credit,output,core_clk,211,u_bank_6 slow cq_credit,-41,u_bank_0 slow cq_credit,210.6,147.6,-40.2,-19.6,2500,-94,2289.4,53.8
-shift,ecc_double,output,core_clk,166,u_bank_4 slow ecc_double,-22,u_bank_1 slow ecc_double,165.2,129.5,-21.7,-3.0,2500,-108,2334.8,86.3
-shift,ecc_set,output,core_clk,134,u_bank_3 slow ecc_set[1],-80,u_bank_2 slow ecc_set[3],133.5,98.0,-79.2,-38.0,2500,-136,2366.5,56.8
-shift,ecc_valid,output,core_clk,173,u_bank_3 slow ecc_valid,-16,u_bank_6 slow ecc_valid,172.8,132.2,-15.3,-3.6,2500,-76,2327.2,60.7
-shift,ecc_way,output,core_clk,133,u_bank_4 slow ecc_way[0],-79,u_bank_2 slow ecc_way[0],132.4,95.3,-78.9,-37.8,2500,-130,2367.6,51.1
-shift,init_done,output,core_clk,320,u_bank_3 slow init_done,12,u_bank_5 fast init_done,319.6,217.6,13.8,12.3,2500,-74,2180.4,86.3
-shift,maint_busy,output,core_clk,242,u_bank_3 slow maint_busy,2,u_bank_2 fast maint_busy,241.3,183.3,8.7,2.0,2500,-44,2258.7,46.0
-shift,miss_set,output,core_clk,391,u_bank_3 slow miss_set[7],20,u_bank_5 fast miss_set[6],390.4,278.0,33.3,20.7,2500,-29,2109.6,49.7
-shift,miss_tag,output,core_clk,502,u_bank_3 slow miss_tag[4],20,u_bank_5 fast miss_tag[8],501.1,301.2,26.5,20.2,2500,-39,1998.9,59.2
-shift,miss_valid,output,core_clk,654,u_bank_4 slow miss_valid,60,u_bank_5 fast miss_valid,653.1,381.4,72.1,60.7,2500,-35,1846.9,95.7
-shift,replay_post,output,core_clk,288,u_bank_3 slow replay_post,-52,u_bank_5 slow replay_post,287.5,199.2,-51.9,-25.5,2500,-115,2212.5,63.1
-shift,req_out_data,output,core_clk,566,u_bank_4 slow req_out_data[6],60,u_bank_3 fast req_out_data[13],565.6,360.9,95.5,60.5,2500,0,1934.4,60.5
-shift,req_out_lane,output,core_clk,711,u_bank_4 slow req_out_lane[1],95,u_bank_6 fast req_out_lane[1],710.4,467.1,171.5,95.1,2500,0,1789.6,95.1
-shift,req_out_valid,output,core_clk,698,u_bank_1 slow req_out_valid,99,u_bank_6 fast req_out_valid,697.6,451.0,186.5,99.2,2500,0,1802.4,99.2
-shift,req_out_wait,output,core_clk,637,u_bank_4 slow req_out_wait[0],79,u_bank_2 fast req_out_wait[0],636.3,432.9,136.8,79.5,2500,0,1863.7,79.5
-shift,rsp_out_data,output,core_clk,569,u_bank_7 slow rsp_out_data[21],79,u_bank_1 fast rsp_out_data[9],568.7,371.2,131.6,79.6,2500,0,1931.3,79.6
-shift,rsp_out_lane,output,core_clk,721,u_bank_6 slow rsp_out_lane[1],118,u_bank_1 fast rsp_out_lane[0],720.7,448.1,200.1,118.5,2500,0,1779.3,118.5
-shift,rsp_out_valid,output,core_clk,709,u_bank_7 slow rsp_out_valid,121,u_bank_1 fast rsp_out_valid,708.9,466.6,203.8,121.1,2500,0,1791.1,121.1
-shift,rsp_out_wait,output,core_clk,680,u_bank_3 slow rsp_out_wait[1],99,u_bank_1 fast rsp_out_wait[0],679.4,435.1,144.1,99.6,2500,0,1820.6,99.6
-shift,scan_out,output,core_clk,2877,u_bank_7 slow scan_out[3],82,u_bank_2 fast scan_out[0],2876.4,2781.8,120.1,82.9,2821,0,-55.4,82.9
+shift,scan_in,input,core_clk,2908,u_bank_7 slow scan_in[0],63,u_bank_2 fast scan_in[2],2907.7,2772.4,109.2,63.6,2998,0,90.3,63.6
+shift,complete_post,output,core_clk,268,u_bank_0 slow complete_post,-54,u_bank_3 slow complete_post,267.0,199.0,-53.3,-26.5,2500,-94,2233.0,40.7
+shift,cq_credit,output,core_clk,211,u_bank_6 slow cq_credit,-41,u_bank_0 slow cq_credit,210.6,147.6,-40.2,-19.6,2500,-81,2289.4,40.8
+shift,ecc_double,output,core_clk,166,u_bank_4 slow ecc_double,-22,u_bank_1 slow ecc_double,165.2,129.5,-21.7,-3.0,2500,-62,2334.8,40.3
+shift,ecc_set,output,core_clk,134,u_bank_3 slow ecc_set[1],-80,u_bank_2 slow ecc_set[3],133.5,98.0,-79.2,-38.0,2500,-120,2366.5,40.8
+shift,ecc_valid,output,core_clk,173,u_bank_3 slow ecc_valid,-16,u_bank_6 slow ecc_valid,172.8,132.2,-15.3,-3.6,2500,-56,2327.2,40.7
+shift,ecc_way,output,core_clk,133,u_bank_4 slow ecc_way[0],-79,u_bank_2 slow ecc_way[0],132.4,95.3,-78.9,-37.8,2500,-119,2367.6,40.1
+shift,init_done,output,core_clk,320,u_bank_3 slow init_done,12,u_bank_5 fast init_done,319.6,217.6,13.8,12.3,2500,-28,2180.4,40.3
+shift,maint_busy,output,core_clk,227,u_bank_3 slow maint_busy,11,u_bank_2 fast maint_busy,226.5,174.0,23.6,11.4,2500,-38,2273.5,49.4
+shift,miss_set,output,core_clk,432,u_bank_3 slow miss_set[7],30,u_bank_5 fast miss_set[6],431.2,278.0,48.2,30.1,2500,-20,2068.8,50.1
+shift,miss_tag,output,core_clk,502,u_bank_3 slow miss_tag[4],29,u_bank_5 fast miss_tag[8],501.1,301.2,41.4,29.6,2500,-20,1998.9,49.6
+shift,miss_valid,output,core_clk,654,u_bank_4 slow miss_valid,53,u_bank_5 fast miss_valid,653.1,381.4,86.9,53.2,2500,0,1846.9,53.2
+shift,replay_post,output,core_clk,288,u_bank_3 slow replay_post,-52,u_bank_5 slow replay_post,287.5,199.2,-51.9,-25.5,2500,-92,2212.5,40.1
+shift,req_out_data,output,core_clk,551,u_bank_4 slow req_out_data[6],62,u_bank_6 fast req_out_data[58],550.7,360.9,95.5,62.7,2500,0,1949.3,62.7
+shift,req_out_lane,output,core_clk,711,u_bank_4 slow req_out_lane[1],101,u_bank_6 fast req_out_lane[1],710.4,467.1,171.5,101.4,2500,0,1789.6,101.4
+shift,req_out_valid,output,core_clk,698,u_bank_1 slow req_out_valid,102,u_bank_6 fast req_out_valid,697.6,451.0,187.7,102.2,2500,0,1802.4,102.2
+shift,req_out_wait,output,core_clk,637,u_bank_4 slow req_out_wait[0],88,u_bank_2 fast req_out_wait[0],636.3,432.9,151.6,88.8,2500,0,1863.7,88.8
+shift,rsp_out_data,output,core_clk,569,u_bank_7 slow rsp_out_data[21],88,u_bank_1 fast rsp_out_data[9],568.7,371.2,146.4,88.9,2500,0,1931.3,88.9
+shift,rsp_out_lane,output,core_clk,721,u_bank_6 slow rsp_out_lane[1],110,u_bank_1 fast rsp_out_lane[0],720.7,448.1,213.3,110.7,2500,0,1779.3,110.7
+shift,rsp_out_valid,output,core_clk,709,u_bank_7 slow rsp_out_valid,111,u_bank_1 fast rsp_out_valid,708.9,466.6,215.0,111.5,2500,0,1791.1,111.5
+shift,rsp_out_wait,output,core_clk,680,u_bank_3 slow rsp_out_wait[1],86,u_bank_1 fast rsp_out_wait[0],679.4,435.1,152.8,86.7,2500,0,1820.6,86.7
+shift,scan_out,output,core_clk,2862,u_bank_7 slow scan_out[3],92,u_bank_2 fast scan_out[0],2861.5,2772.5,134.9,92.3,2952,0,90.5,92.3

@@ -81,11 +81,10 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
   12.5 ps at the fast one (C15), and the routed layout read 24 ps and 12 ps from their common mean (D13).
 - The slow view's raised clock-to-output arcs hide hold at the slow corner out of the banks from the top's
   own sign-off; flat timing and the output hold budgets cover it (design review, row 20).
-- The bank's constraints state budgets published from F12, the flat check again on F11's databases with
-  an input's arrival taken less the credit for the clock path common to launch and capture. F12 keeps
-  every input budget that F11, without the credit, read short by 2.2 to 6.1 ps, and misses only `scan_out`
-  setup at `u_bank_7` (47.6 ps and 55.4 ps), which the new budgets take. Both levels have to be run
-  again on them.
+- The bank's constraints state budgets published from F13, the flat check again on F11's databases with
+  every delay taking the credit for the clock path common to the top and all banks. F11, without it, read
+  six input budgets short by 2.2 to 6.1 ps, and `scan_out` setup at `u_bank_7` short by 47.6 ps and
+  55.4 ps, which the new budgets take. Both levels have to be run again on them.
 - The bank is closed at 6 fF on its outputs. On T14's routed top (probe P34) no bank output drives more:
   at most 5.25 fF behind the pin buffers and 5.07 fF on the 250 outputs without one.
 - `make release`, `make handoff` and `make gates` ran on the third run's build (record *Release 1.1*), but
