@@ -7,7 +7,9 @@ when the revised plan was reviewed again. Rows 19 to 25 were found when the plan
 banks' clock matched by their port registers, budgets from the placements carried in the bank's views)
 was reviewed by a reviewer new to the design, with the requirements and the changed plan. Rows 26 to 31
 were found in the same way when the banks' feed was moved to branch off the top's tree in the spine and the
-scan enable tree was given a repair of its own at global route (release 1.1's third run). The faults
+scan enable tree was given a repair of its own at global route (release 1.1's third run). Rows 32 to 34
+were found in the same way in the buffers beside the bank outputs and the budgets' common-path credit,
+ahead of release 1.1's fourth run. The faults
 below are fixed in the design as the plan and the interface specification now describe it, or are listed
 as open in the README where the fix is partial.
 
@@ -252,3 +254,28 @@ ends with a credit audit.
      - The repair runs on the first route's estimate, before the last full route, which lays every net
        again.
      - Global route G17 and top sign-off T14 (slew on the remap table's scan enable pins, port registers).
+   * - 32
+     - The slow view raises each output arc by the bank's slack at 6 fF, evenly over the load table. The
+       buffers beside the bank outputs load most of them with about 1 fF, where R25's view read
+       ``rsp_out_data[21]`` 15.7 ps earlier than at 6 fF, so a top that meets the views could take that
+       much beyond the output budget and fail flat timing's budget check.
+     - major
+     - Below the closed load a raised arc keeps its value there, so the views never read an output
+       earlier than its budget.
+     - Probes P35 and P36 (the view stage on R25's layout, the top's timing on T14's); flat run F14.
+   * - 33
+     - The scan ports' 20 ps margin was taken from shift ``scan_in``'s move of 6.5 ps from F9 to F11,
+       while ``scan_out`` moved 62.6 ps in ``func`` and 70.4 ps in ``shift`` over the same runs. The
+       views do not carry the scan budgets, so nothing holds the top to them, and the same move again
+       misses them by 42 to 50 ps.
+     - major
+     - The scan ports' maximums take 75 ps, the largest move of a scan port between release runs. A scan
+       path inside the bank is a wire and a flop, so the bank keeps room.
+     - Flat run F14 (scan budgets in both modes).
+   * - 34
+     - The input margin assumes that the views hold inputs 2.5 ps tighter than flat timing (R14 against
+       F8). On R25 against F13 they are 1.6 ps looser (``u_bank_2/req_in_attr[8]``: +10.3 ps on the views,
+       +8.7 ps margin), and the margin lies inside the published budget, which the views hold to exactly.
+     - minor
+     - A carried input check is held 3 ps inside its budget.
+     - Flat run F14 (input margins).

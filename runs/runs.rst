@@ -1127,24 +1127,27 @@ n/r: not recorded by that run.
 - ``make handoff`` on the same build: 26 files with checksums, every view read back.
 - F12: ``make check-flat`` with the flat timing script of df0b9b1 (an input's arrival less the credit
   for the clock path common to launch and capture) on R25's and T14's sign-off extractions, against the
-  budgets from F9 that R25 was closed at: the same slacks as F11, every input budget kept (least margin +4.6 ps, ``scan_in``), ``scan_out`` setup at ``u_bank_7`` still -47.6 ps and
-  -55.4 ps. The bank's budgets were published from it. Its outputs' times came from each pin's own
-  slack, whose common-path credit can be another path's (``u_bank_3/miss_set[7]``: 372.9 ps at the pin,
-  332.1 ps on its worst path), so ``miss_set`` and ``maint_busy`` read 40 and 30 ps early.
-- R27: the bank of ``make -j3 signoff SIGNOFF_FLAGS=--record`` at b8746a1 (budgets from F12), stopped in
-  its route after a review of the budgets in the views; and again at 7ee2f4f (views held at the closed
-  load), stopped in its route when probe P35 (the view stage of 7ee2f4f on R25's layout, and the top's timing
-  on T14's layout with that slow view) read -26.7 ps
-  at ``fill_req_window[10]`` behind ``u_bank_3/miss_set[7]``, against F12's +15.9 ps margin there.
-- F13: ``make check-flat`` with the flat timing script of the next commit (pin slacks read without the
-  credit, every time taking the credit of the clock path common to the top and all banks, to
-  ``wire15485``: 14.9 ps slow, 9.3 ps fast) on the same extractions, against F12's budgets: the same
-  slacks as F11; inputs as F12, ``miss_set`` at 430 ps and ``maint_busy`` at 226 ps (F12: 390 and
-  196 ps), ``scan_in`` and ``scan_out`` 15 ps earlier than F12. The bank's budgets were published from it.
+  budgets from F9 that R25 was closed at: the same slacks as F11, every input budget kept (least margin
+  +4.6 ps, ``scan_in``), ``scan_out`` setup at ``u_bank_7`` still -47.6 ps and -55.4 ps. The bank's
+  budgets were published from it. Its outputs' times came from each pin's own slack, whose common-path
+  credit can be another path's (``u_bank_3/miss_set[7]``: 372.9 ps at the pin, 332.1 ps on its worst
+  path), so ``miss_set`` and ``maint_busy`` read 40 and 30 ps early.
 - P34: OpenSTA on T14's routed top with R25's slow view and the top's slow extraction, each bank output's
   net: the 1,158 buffered stubs load the bank with at most 5.25 fF (``u_bank_4/ecc_double``, median
   1.1 fF), the 250 unbuffered nets with at most 5.07 fF (``u_bank_3/miss_tag[12]``, median 2.1 fF), so no
   bank output drives more than the 6 fF at which the bank is closed.
+- R27: the bank of ``make -j3 signoff SIGNOFF_FLAGS=--record`` at b8746a1 (budgets from F12), stopped in
+  its route after a review of the budgets in the views; and again at 7ee2f4f (views held at the closed
+  load), stopped in its route when probe P35 (the view stage of 7ee2f4f on R25's layout, and the top's
+  timing on T14's layout with that slow view) read -26.7 ps at ``fill_req_window[10]`` behind
+  ``u_bank_3/miss_set[7]``, against F12's +15.9 ps margin there.
+- F13: ``make check-flat`` with the flat timing script of 0669463 (pin slacks read without the credit,
+  every time taking the credit of the clock path common to the top and all banks, to ``wire15485``:
+  14.9 ps slow, 9.3 ps fast) on the same extractions, against F12's budgets: the same slacks as F11,
+  inputs as F12, ``miss_set`` at 430 ps and ``maint_busy`` at 226 ps (F12: 390 and 196 ps), ``scan_in``
+  and ``scan_out`` 15 ps earlier than F12. The bank's budgets were published from it.
+- P36: the same as P35 with the budgets from F13: -2.5 ps at ``u_ingress.cq_credit_q[6]``, four
+  endpoints below zero (T14 on its own views: +10.0 ps).
 
 Bench runs are in the record *Bench bring-up*.
 
