@@ -344,13 +344,12 @@ extractions, derives for each bank pin group the worst arrival (inputs) and requ
 the eight placements at the slow and fast corners, relative to the bank's mean register clock arrival, and
 fails if any placement needs more than the budget. Pin slacks are read without the credit for the clock
 path that launch and capture share, and every time then takes the credit of the clock path common to the
-top and all banks. ``make doc-tables`` writes the tables below from that run (F13: the check again on the
-databases of F11, release 1.1's third run at 973438a). The column "Bank closed at" gives the budgets now
-published from F13, and each margin is the budget less what a placement needs, so these are the margins
-that F11's layout would keep, not those of the budgets that its banks were closed at. F11 itself, before
-the credit, read six input budgets short by 2.2 to 6.1 ps and ``scan_out`` short by 47.6 ps in ``func``
-and 55.4 ps in ``shift``, where flat timing still leaves 1,520 ps of setup slack (record *Release 1.1*,
-*Third release run*).
+top and all banks. ``make doc-tables`` writes the tables below from that run (F14, release 1.1's fourth run at 0669463,
+whose banks were closed at these budgets). The column "Bank closed at" gives the budgets, and each margin
+is the budget less what a placement needs. F14 keeps every setup budget, the least by +16.0 ps
+(``rsp_in_index``), and misses three output hold budgets at ``u_bank_5`` at the slow corner: ``ecc_set``
+by 5.0 ps in ``func`` and 5.1 ps in ``shift``, ``ecc_way`` by 2.2 and 3.3 ps, and ``replay_post`` by 1.6
+and 2.7 ps (record *Release 1.1*, *Fourth release run*).
 
 .. include:: tables/bank_budgets.rst
 
@@ -359,10 +358,10 @@ and 55.4 ps in ``shift``, where flat timing still leaves 1,520 ps of setup slack
 Eight placements
 ----------------
 
-The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F13, the
-same slacks as F11; release 1.0's F8 is in the record *Release 1.0*). F13 passes both modes at both corners. In ``func`` the
-least setup slack into a bank is +49.1 ps (``u_bank_7``, slow), out of one +62.8 ps (``u_bank_6``, slow),
-and the least hold slack into one +55.9 ps (``u_bank_0``, fast) and out of one +70.4 ps (``u_bank_1``,
+The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F14;
+release 1.0's F8 is in the record *Release 1.0*). F14 passes both modes at both corners. In ``func`` the
+least setup slack into a bank is +49.0 ps (``u_bank_0``, slow), out of one +104.0 ps (``u_bank_4``, slow),
+and the least hold slack into one +49.5 ps (``u_bank_7``, fast) and out of one +37.7 ps (``u_bank_1``,
 fast).
 
 .. include:: tables/eight_placements.rst

@@ -1118,4 +1118,14 @@ output with a long net. Both levels passed sign-off (R25, and T14 with setup +10
 and so did the scan flush, the four-state check, all 23 targets (port registers of both levels 24 ps slow
 and 12 ps fast from their common mean) and flat timing (F11). The budget check failed eight margins, six
 input setup budgets by 2.2 to 6.1 ps and ``scan_out`` setup at ``u_bank_7`` by up to 55.4 ps, so release
-1.1 is not declared after its third run. The next step is to publish the budgets again from F11.
+1.1 is not declared after its third run.
+
+Before the fourth run, flat timing's budget derivation was corrected to give every delay the credit of
+the clock path common to the top and the banks (F13 on F11's databases), the budgets were published from
+F13, and the views were held at the bank's closed load (section *Port budgets*). The fourth release run,
+at commit 0669463 in one invocation from an empty folder, kept every setup budget (F14, least margin
++16.0 ps) and passed the bank's sign-off (R28). The top failed two slew checks (T16: one data net over the
+320 ps limit, one gated clock leaf at 63.1 ps against 60 ps at the typical corner), 52 of its port
+registers came out late behind one branch of its tree (port registers of both levels 79 ps from their
+common mean), and three output hold budgets at ``u_bank_5`` missed by up to 5.1 ps. Release 1.1 is not
+declared, and these four misses stand in the sign-off configuration's pending list with their causes.

@@ -3,11 +3,14 @@ Release 1.1: budgets from the placements and the banks' clock matched at its cau
 
 Runs R16 to R19, P24 to P28, C12 (development), the release run at commit 29d8423 (R20, C13, G15,
 D11, T12, F9), R21 (stopped), the second release run at commit 5f79a7e (R22, C14, G16, D12, T13, F10),
-probes P29 to P33 with R23 and R24 (stopped), and the third release run at commit 973438a (R25, C15, G17,
-D13, T14, F11), with the release bars (R26, T15), the bench on its netlists (L13 to L16) and its hand-off.
-Release 1.1 is not declared. The first release run stopped in the top's ECO stage and its bank failed one
-sign-off check. In the second the bank passed and the top failed slack and slew. In the third both levels
-passed sign-off and every check but one passed: the budget check of flat timing found eight budgets short.
+probes P29 to P33 with R23 and R24 (stopped), the third release run at commit 973438a (R25, C15, G17,
+D13, T14, F11) with the release bars (R26, T15), the bench on its netlists (L13 to L16) and its hand-off,
+then F12, F13, probes P34 to P36 with R27 (stopped twice), and the fourth release run at commit 0669463
+(R28, C16, G18, D14, T16, F14). Release 1.1 is not declared. The first release run stopped in the top's
+ECO stage and its bank failed one sign-off check. In the second the bank passed and the top failed slack
+and slew. In the third both levels passed sign-off and every check but one passed: the budget check of
+flat timing found eight budgets short. In the fourth every setup budget was kept, but the top failed two
+slew checks, and the targets and the budget check failed on late port registers of the top.
 Release 1.0 (ff7328a) closed the bank at the interface specification's flat 700 ps while F8 showed the
 top spending more, and matched the banks' clock by their mean register latency, which an ECO step on the
 feed then made up for.
@@ -322,65 +325,177 @@ the new buffers beside the pin; in ``shift`` flat timing still leaves 1,520 ps o
 is one of the budget alone. The budgets were not republished from F11 in this round, since that changes
 the bank's constraints and needs a new run of both levels.
 
+Fourth release run
+------------------
+
+The budget misses of F11 were read path by path before the budgets were published again.
+
+- On the worst path into ``u_bank_2/req_in_attr[8]`` the top met its views with 10.3 ps, while F11 read the
+  budget 6.1 ps short. The views' check and the bank's budget agree within 1.6 ps; the rest is the
+  14.9 ps of credit for the clock path that the top's launch and the bank's capture share, from the clock
+  port to ``wire15485``. The top's sign-off takes it, and F11 took it for no input.
+- Outputs had taken it from each pin's own slack, which can carry another path's credit. The load of
+  ``u_bank_3/miss_set[7]`` read 372.9 ps of slack, where the worst path through it had 332.1 ps, so F11
+  read ``miss_set`` 40 ps early and ``maint_busy`` 30 ps early. A first correction from the pins' slacks
+  (F12) published budgets on that error, and the top's timing on T14's layout with the resulting view
+  read -26.7 ps behind ``u_bank_3/miss_set[7]`` (P35), against a margin of +15.9 ps in F12.
+- ``make check-flat`` now reads the bank pins with the credit switched off and gives every time the credit
+  of the clock path common to the top and all banks (14.9 ps slow, 9.3 ps fast). A path between two banks
+  shares more of the tree, so it is never credited too much. F13, the check again on F11's databases,
+  keeps every input budget. The budgets were published from F13.
+
+A fresh review of the buffers beside the bank outputs and of the credit found three faults (design
+review rows 32 to 34), and each got a fix:
+
+- The slow view raised each output arc by the bank's slack at 6 fF evenly over its load table, and the
+  pin buffers load most outputs with about 1 fF, where the view read ``rsp_out_data[21]`` 15.7 ps earlier
+  than at 6 fF. A top that met the views could then pass an output budget. Below the closed load a raised
+  arc now keeps its value there.
+- The scan ports' budgets are not carried by the views, and ``scan_out`` moved 70.4 ps from F9 to F11
+  with the pin buffers. Their maximums take 75 ps of margin.
+- The views and flat timing read the bank's register latency up to 2.5 ps apart either way, so a carried
+  input check is held 3 ps inside its budget.
+
+On T14's layout with R25's bank and views written for F13's budgets, the top read -2.5 ps of setup (P36),
+against +10.0 ps on T14's own views. P34 read every bank output's load on T14: at most 5.25 fF, below the
+6 fF that the bank is closed at. The release run of b8746a1 was stopped in the bank's route for the review,
+and that of 7ee2f4f for P35 (R27).
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` was then run once, on an empty build folder in a clean clone
+of commit 0669463, from 22:13 to 00:54 (9,648 s), with exit status 2. Its last lines were::
+
+    signoff: atg_bank exit status 0
+    signoff: atg_top exit status 1
+    signoff: checks exit status 2
+    signoff: flat exit status 2
+    make: *** [signoff/signoff.mk:22: signoff] Error 1
+
+.. list-table:: Release run at 0669463
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Result
+   * - R28 (bank)
+     - ``SIGNOFF PASS atg_bank``, 28 passed, ``lock`` among them. Setup +15.4 ps, hold +5.7 ps, 29.30 mW,
+       IR drop 0.60%. The slow view's 338 raised output tables keep their 6 fF value below it.
+   * - C16 (tree)
+     - 19.6 min. 1,168 bank outputs buffered. The feed branches from ``net15450`` behind ``wire15450``.
+       After matching the top's registers at the bank pins 505.2 ps against the banks' port registers
+       496.8 ps at the slow corner, 308.9 ps against 321.0 ps at the fast one. After repair setup
+       -37.4 ps at ``u_ingress.cq_credit_q[3]`` (from the banks' ``cq_credit``), hold +9.9 ps.
+   * - G18
+     - setup +0.1 ps and hold +9.3 ps at the end of global route; 19.2 min.
+   * - D14
+     - route 30.5 min, no violation. ECO before setup -37.7 ps and hold -0.2 ps at the fast corner; 827
+       swaps over two setup passes, two slew passes and three hold passes left setup +6.0 ps and hold
+       +2.8 ps. SLVT 8.01% before and 8.78% after, 32.50 mW and 32.70 mW at the timer's default activity.
+       The slew passes left 43 pins over their 288 ps mark. The ECO holds no clock step.
+   * - T16 (top)
+     - ``SIGNOFF FAIL atg_top``, 27 passed, failed ``electrical`` and ``clocks``. Setup +6.0 ps, hold
+       +2.8 ps at the fast corner, 254.3 mW, IR drop 1.62%. Ten pins over the 320 ps slew limit, all
+       loads of one net (an OR4x1 in SLVT driving 24.5 fF of wire, worst ``place11481/A`` at 336.9 ps).
+       Clock slew 63.1 ps at the typical corner on ten registers of one leaf of a lane queue's gated
+       clock, against 60 ps.
+   * - F14 (flat)
+     - ``func`` slow setup +7.9 ps, fast hold +2.8 ps; ``shift`` passes. Every setup budget is kept, the
+       least by +16.0 ps (``rsp_in_index``). Three output hold budgets miss at ``u_bank_5`` at the slow
+       corner: ``ecc_set`` by 5.0 ps (``func``) and 5.1 ps (``shift``), ``ecc_way`` by 2.2 and 3.3 ps,
+       ``replay_post`` by 1.6 and 2.7 ps.
+   * - Checks
+     - scan flush and four-state passed; targets 22 of 23: the port registers of both levels 79 ps slow
+       and 38 ps fast from their common mean.
+
+The budget fixes held on the setup side: no input or output setup budget was missed, where F11 had
+missed eight. The misses moved elsewhere. The top's view of the bank outputs is now up to 16 ps later,
+and the top's repairs at the tree, global route and ECO made up for it (-37.4 ps after the tree, +6.0 ps
+after the ECO), but the layout came out with three faults that T14 did not have:
+
+- One data net breaks the slew limit. Its driver is an OR4x1 already in SLVT, and the ECO's slew pass
+  only swaps threshold flavours, so it could not mend it. A size step in that pass, or a wider slew
+  margin in the global route's repair, is the fix to try.
+- One leaf of a gated clock in the ingress lane queues reads 63.1 ps of slew at the typical corner. The
+  tree stage's far-sink step moves registers of the ungated trees only.
+- 52 of the top's port registers, the ECC event capture in ``u_control``, ``miss_ready`` and the bank
+  maintenance outputs, read up to 590 ps at the slow corner, against a mean of 512 ps. Their clock passes
+  ``clkbuf_3_3_1`` and ``clkbuf_5_14_0`` of the top's tree, which drive 25.7 fF and 28.3 fF on the routed
+  layout. The same late capture explains the three output hold misses at ``u_bank_5``. This was not
+  diagnosed further.
+
+This was the fourth release run, so the run was not followed by ``make release``, ``make gates`` or
+``make handoff``, and release 1.1 is not declared. The four misses stand in ``signoff/pending`` with their
+figures.
+
 Before and after
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 16 16 16 16 16
 
    * - Figure
      - Release 1.0 (R14, T10, F8, D10)
      - First run (R20, T12, F9, D11)
      - Second run (R22, T13, F10, D12)
      - Third run (R25, T14, F11, D13)
+     - Fourth run (R28, T16, F14, D14)
    * - Bank setup and hold
      - +15.1 ps, +5.0 ps
      - +4.9 ps, +4.1 ps
      - +12.3 ps, +4.2 ps
      - +12.3 ps, +4.2 ps
+     - +15.4 ps, +5.7 ps
    * - Top setup and hold
      - +8.4 ps, +3.3 ps
      - +4.0 ps, +2.1 ps
      - -138.0 ps, -53.3 ps
      - +10.0 ps, +1.3 ps
+     - +6.0 ps, +2.8 ps (sign-off failed on data and clock slew)
    * - Flat, func slow setup and fast hold
      - +8.4 ps, +3.3 ps
      - +14.2 ps, +3.0 ps
      - +11.3 ps, -28.3 ps
      - +11.2 ps, +1.3 ps
+     - +7.9 ps, +2.8 ps
    * - Flat, least setup into and out of a bank (func, slow)
      - +41.7 ps, +22.0 ps
      - +38.3 ps, +68.1 ps
      - +120.7 ps, +13.9 ps
      - +49.1 ps, +62.8 ps
+     - +49.0 ps, +104.0 ps
    * - Worst budget margin
      - not compared (bank closed at 700 ps)
      - -15.0 ps (output minimum, ``complete_post``)
      - -128.3 ps (``scan_out`` setup), 241 margins below zero
      - -55.4 ps (``scan_out`` setup, ``shift``), 8 margins below zero, the worst input -6.1 ps
+     - -5.1 ps (output hold, ``ecc_set``, ``shift``), 6 margins below zero, every setup budget kept
    * - Port registers across both levels
      - 33 ps slow, 48 ps fast
      - 42 ps slow, 11 ps fast
      - 93 ps slow, 96 ps fast
      - 24 ps slow, 12 ps fast
+     - 79 ps slow, 38 ps fast
    * - SLVT share, bank, top, gateway
      - 18.2%, 8.7%, 16.6%
      - 18.4%, 9.1%, 16.8%
      - 18.0%, 11.4%, 16.9%
      - 18.0%, 8.9%, 16.5%
+     - 18.1%, 9.3%, 16.6%
    * - Power, top
      - 253.6 mW
      - 254.0 mW
      - 253.6 mW
      - 254.2 mW
+     - 254.3 mW
    * - IR drop, top
      - 1.61%
      - 1.62%
      - 1.61%
      - 1.61%
+     - 1.62%
    * - ECO clock step
      - feed trunk to SLVT
+     - none
      - none
      - none
      - none
@@ -393,17 +508,21 @@ What failed or went unchecked
   ran through in one invocation: the bank passed sign-off, the top failed ``slack`` and ``electrical``,
   flat timing failed hold, the budget check failed 241 margins and the targets failed the port registers.
   The third passed sign-off at both levels and every project check but the budget check, which failed
-  eight margins. That was the third release run, so the budgets stay open with their figures and cause
-  above, in the README's open list. The sign-off command's pending list holds only its own checks, and
-  both levels passed them, so it stays empty.
-- The budgets were not republished from F11. Doing so changes the bank's constraints, so the bank and the
-  top would have to be built and signed off again.
-- The bank is still closed at 6 fF on its outputs. The top's buffers beside the pins keep the 1,158
-  outputs with nets longer than 20 um under that load. The loads of the other 250 were not read.
+  eight margins. The fourth kept every setup budget and failed the top's ``electrical`` and ``clocks``,
+  the port-register target (79 ps) and three output hold budgets (up to 5.1 ps). These four stand in
+  ``signoff/pending`` with their figures and causes, and release 1.0 stays the signed-off design.
+- The three faults of T16 were read only as far as the table above says. The late branch of the top's
+  tree behind ``clkbuf_3_3_1`` was not traced to its cause, and none of the fixes named there has been
+  tried.
+- ``make release``, ``make gates`` and ``make handoff`` were not run on the fourth run's build, since it
+  can declare no release. The figures of L13 to L16 and the hand-off are the third run's.
+- The common-path step of ``make check-flat`` stops with a failure when it finds no clock path common to
+  the top and the banks, but that branch was not seen to fail on a planted input. The check as a whole
+  is seen to fail on its planted faults (``make check-flat-fault``).
+- F13 and F14 give every delay the credit of the trunk that the top's ``core_clk`` registers and the
+  banks share. A path from or to ``cfg_clk`` would be credited too much. On T16's layout no timed path
+  of ``cfg_clk`` passes a bank pin (probe P37), but the script does not check this itself.
 - R25's ``lock`` check read "not applicable", since the clean clone had no locked limits beside it when
-  the bank's sign-off started. T14 and the release bars compared them and passed.
-- The fresh review of the changed plan (rows 26 to 31) did not cover the buffers beside the bank outputs,
-  which came after it.
-- The far-sink step of the tree moved no register in C14 or C15, so the clock-slew fix is seen to pass at
-  the typical corner on T13 and T14 without having been exercised there. On T12's tree (P28) it moved the
-  register that missed.
+  the bank's sign-off started. T14, the release bars and R28 compared them and passed.
+- The far-sink step of the tree moved three registers in C16 and none in C14 or C15. It does not cover
+  gated trees, where T16's clock slew miss lies.

@@ -1148,6 +1148,17 @@ n/r: not recorded by that run.
   and ``scan_out`` 15 ps earlier than F12. The bank's budgets were published from it.
 - P36: the same as P35 with the budgets from F13: -2.5 ps at ``u_ingress.cq_credit_q[6]``, four
   endpoints below zero (T14 on its own views: +10.0 ps).
+- R28, C16, G18, D14, T16 and F14: ``make -j3 signoff SIGNOFF_FLAGS=--record`` at 0669463 (budgets from
+  F13, views held at the closed load) on an empty build folder in a clean clone, in one invocation
+  (9,648 s, exit status 2). R28 ``SIGNOFF PASS atg_bank`` (setup +15.4 ps, hold +5.7 ps); C16 matched the
+  port registers to -8.4 ps slow and 12.1 ps fast and read -37.4 ps after its repair; G18 +0.1 ps; D14's
+  ECO took setup from -37.7 to +6.0 ps and hold from -0.2 to +2.8 ps (827 swaps); T16 ``SIGNOFF FAIL
+  atg_top`` on ``electrical`` (10 pins of one net over the slew limit, 336.9 ps) and ``clocks`` (clock
+  slew 63.1 ps at the typical corner on one gated leaf), setup +6.0 ps, hold +2.8 ps, 254.3 mW; F14
+  passes both modes, keeps every setup budget and misses three output hold budgets at ``u_bank_5`` by up
+  to 5.1 ps; targets 22 of 23 (port registers 79 ps slow, 38 ps fast); record *Release 1.1*.
+- P37: OpenSTA on T16's routed top with R28's slow view: no timed path from ``cfg_clk`` through a bank
+  input, and none through a bank output to ``cfg_clk``.
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -1163,5 +1174,5 @@ Records
 - *Bank views, clock feed and crossings* (P18 to P21, G11, D7, T5, C10, G12, F4)
 - *Top on the derated bank views* (G13, D8, T6, F5, D9, T7, T8, F6)
 - *Release 1.0* (R11, R12, C11, P23, G14, D10, T9, F7, R14, T10, F8, R15, T11, L9 to L12)
-- *Release 1.1* (R16 to R26, P24 to P34, C12 to C15, G15 to G17, D11 to D13, T12 to T15, F9 to F13,
+- *Release 1.1* (R16 to R28, P24 to P37, C12 to C16, G15 to G18, D11 to D14, T12 to T16, F9 to F14,
   L13 to L16; not declared)

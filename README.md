@@ -22,17 +22,17 @@ commit builds as before. The targets script now reads the port registers of both
 and D10 reads 48 ps at the fast corner against 47 ps (33 ps at the slow one).
 
 Release 1.1 (bank budgets from the eight placements, carried in the bank's views, and the banks' clock
-matched by their port registers' latency) is not declared. Its third release run, one invocation of
-`make -j3 signoff SIGNOFF_FLAGS=--record` on an empty build folder at commit 973438a, gave
-`SIGNOFF PASS atg_bank` (R25: setup +12.3 ps, hold +4.2 ps) and `SIGNOFF PASS atg_top` (T14 on the layout
-D13: setup +10.0 ps, hold +1.3 ps, 254.2 mW), with the scan flush, the four-state check and all 23 targets
-passing (port registers of both levels 24 ps slow and 12 ps fast from their common mean). Flat timing (F11)
-passes both modes at both corners. The budget check of `make check-flat` fails eight margins, so the make
-target ended with exit status 2: six input setup budgets are 2.2 to 6.1 ps short at the slow corner, and
-`scan_out` setup at `u_bank_7` is 47.6 ps short in `func` and 55.4 ps in `shift`. This was the third
-release run, so release 1.1 is not declared, and the README keeps release 1.0 as the signed-off design.
-The record *Release 1.1* gives the three runs, their causes and the fixes between them. The tables in the
-integration notes are from F11.
+matched by their port registers' latency) is not declared. Its fourth release run, one invocation of
+`make -j3 signoff SIGNOFF_FLAGS=--record` on an empty build folder at commit 0669463, gave
+`SIGNOFF PASS atg_bank` (R28: setup +15.4 ps, hold +5.7 ps) and `SIGNOFF FAIL atg_top` (T16 on the layout
+D14: setup +6.0 ps, hold +2.8 ps, 254.3 mW, but ten pins of one net over the slew limit and one gated clock
+leaf at 63.1 ps of clock slew at the typical corner). Flat timing (F14) passes both modes at both corners
+and keeps every setup budget, which the third run's F11 had missed eight times; it misses three output hold
+budgets at `u_bank_5` by up to 5.1 ps. The targets fail on the port registers of both levels, 79 ps from
+their common mean at the slow corner, because 52 of the top's port registers came out late behind one branch
+of its tree. The four misses stand in `signoff/pending`, and the README keeps release 1.0 as the signed-off
+design. The record *Release 1.1* gives the four runs, their causes and the fixes between them. The tables in
+the integration notes are from F14.
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -77,18 +77,23 @@ sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and t
 - Release 1.0's layout D10 reads the port registers of both levels 48 ps from their common mean at the
   fast corner, against 47 ps. The targets script read only the slow corner then (33 ps); it now reads both.
 - The banks' clock is matched on the tree's placement estimate, and nothing after the tree corrects it.
-  On release 1.1's third run the tree left the port registers -0.3 ps apart at the slow corner and
-  12.5 ps at the fast one (C15), and the routed layout read 24 ps and 12 ps from their common mean (D13).
+  On release 1.1's fourth run the tree left the port registers -8.4 ps apart at the slow corner and
+  12.1 ps at the fast one (C16), and the routed layout read 79 ps and 38 ps from their common mean (D14),
+  with 52 of the top's port registers late behind the branch `clkbuf_3_3_1`, `clkbuf_5_14_0`; the cause
+  was not traced further. The third run's layout D13 read 24 ps and 12 ps.
+- T16 fails `electrical` on one OR4x1 net (already SLVT, so the ECO's flavour swaps cannot mend it) and
+  `clocks` on one leaf of a lane queue's gated clock, which the tree's far-sink step does not cover.
+  F14 misses three output hold budgets at `u_bank_5` by up to 5.1 ps, behind the same late port
+  registers. Each stands in `signoff/pending` with its cause.
 - The slow view's raised clock-to-output arcs hide hold at the slow corner out of the banks from the top's
   own sign-off; flat timing and the output hold budgets cover it (design review, row 20).
 - The bank's constraints state budgets published from F13, the flat check again on F11's databases with
-  every delay taking the credit for the clock path common to the top and all banks. F11, without it, read
-  six input budgets short by 2.2 to 6.1 ps, and `scan_out` setup at `u_bank_7` short by 47.6 ps and
-  55.4 ps, which the new budgets take. Both levels have to be run again on them.
+  every delay taking the credit for the clock path common to the top and all banks. F14 keeps every setup
+  budget on them.
 - The bank is closed at 6 fF on its outputs. On T14's routed top (probe P34) no bank output drives more:
   at most 5.25 fF behind the pin buffers and 5.07 fF on the 250 outputs without one.
-- `make release`, `make handoff` and `make gates` ran on the third run's build (record *Release 1.1*), but
-  they count for no release, since release 1.1 is not declared.
+- `make release`, `make handoff` and `make gates` ran on the third run's build (record *Release 1.1*) and
+  not on the fourth's; they count for no release, since release 1.1 is not declared.
 - The hand-off's three SPEF corners are one extraction (the command extracts once). Its resolved SDCs name
   one register's clock pin as each budget's reference, so they serve with the netlists, not with the
   abstract.
