@@ -419,8 +419,12 @@ after the ECO), but the layout came out with three faults that T14 did not have:
 - 52 of the top's port registers, the ECC event capture in ``u_control``, ``miss_ready`` and the bank
   maintenance outputs, read up to 590 ps at the slow corner, against a mean of 512 ps. Their clock passes
   ``clkbuf_3_3_1`` and ``clkbuf_5_14_0`` of the top's tree, which drive 25.7 fF and 28.3 fF on the routed
-  layout. The same late capture explains the three output hold misses at ``u_bank_5``. This was not
-  diagnosed further.
+  layout. On T14 the nets of ``clkbuf_3_3_0`` and ``clkbuf_3_3_1`` carried 5.5 fF and 10.1 fF of wire,
+  on T16 14.8 fF and 22.3 fF, and ``clkbuf_5_14_0`` (23.6 fF) is a buffer that T14's tree did not have:
+  the tree builder laid this branch out differently on the new placement, with long wires that its
+  estimate at C16 did not show (the top's registers at the bank pins read at most 513.0 ps there). The
+  same late capture explains the three output hold misses at ``u_bank_5``. Why the branch came out so
+  was not traced further.
 
 This was the fourth release run, so the run was not followed by ``make release``, ``make gates`` or
 ``make handoff``, and release 1.1 is not declared. The four misses stand in ``signoff/pending`` with their
@@ -511,9 +515,9 @@ What failed or went unchecked
   eight margins. The fourth kept every setup budget and failed the top's ``electrical`` and ``clocks``,
   the port-register target (79 ps) and three output hold budgets (up to 5.1 ps). These four stand in
   ``signoff/pending`` with their figures and causes, and release 1.0 stays the signed-off design.
-- The three faults of T16 were read only as far as the table above says. The late branch of the top's
-  tree behind ``clkbuf_3_3_1`` was not traced to its cause, and none of the fixes named there has been
-  tried.
+- The three faults of T16 were read only as far as the table above says. Why the tree builder laid out
+  the branch behind ``clkbuf_3_3_1`` with long wires was not traced, and none of the fixes named there
+  has been tried.
 - ``make release``, ``make gates`` and ``make handoff`` were not run on the fourth run's build, since it
   can declare no release. The figures of L13 to L16 and the hand-off are the third run's.
 - The common-path step of ``make check-flat`` stops with a failure when it finds no clock path common to

@@ -1159,6 +1159,9 @@ n/r: not recorded by that run.
   to 5.1 ps; targets 22 of 23 (port registers 79 ps slow, 38 ps fast); record *Release 1.1*.
 - P37: OpenSTA on T16's routed top with R28's slow view: no timed path from ``cfg_clk`` through a bank
   input, and none through a bank output to ``cfg_clk``.
+- P38: OpenSTA on T14's and T16's routed tops, the branch of the top's tree behind ``clkbuf_1_0_1``:
+  ``clkbuf_3_3_0`` and ``clkbuf_3_3_1`` drive 5.5 fF and 10.1 fF of wire on T14, 14.8 fF and 22.3 fF on
+  T16, where ``clkbuf_5_14_0`` (not in T14's tree) drives 23.6 fF.
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -1174,5 +1177,5 @@ Records
 - *Bank views, clock feed and crossings* (P18 to P21, G11, D7, T5, C10, G12, F4)
 - *Top on the derated bank views* (G13, D8, T6, F5, D9, T7, T8, F6)
 - *Release 1.0* (R11, R12, C11, P23, G14, D10, T9, F7, R14, T10, F8, R15, T11, L9 to L12)
-- *Release 1.1* (R16 to R28, P24 to P37, C12 to C16, G15 to G18, D11 to D14, T12 to T16, F9 to F14,
+- *Release 1.1* (R16 to R28, P24 to P38, C12 to C16, G15 to G18, D11 to D14, T12 to T16, F9 to F14,
   L13 to L16; not declared)
