@@ -407,7 +407,8 @@ of commit 0669463, from 22:13 to 00:54 (9,648 s), with exit status 2. Its last l
        and 38 ps fast from their common mean.
 
 The budget fixes held on the setup side: no input or output setup budget was missed, where F11 had
-missed eight. The misses moved elsewhere. The top's view of the bank outputs is now up to 16 ps later,
+missed eight. The scan ports moved again against F13 (``scan_in`` from 516 to 548 ps, ``scan_out`` from
+454 to 381 ps in ``func``) and kept their budgets by 43.2 ps at the least. The misses moved elsewhere. The top's view of the bank outputs is now up to 16 ps later,
 and the top's repairs at the tree, global route and ECO made up for it (-37.4 ps after the tree, +6.0 ps
 after the ECO), but the layout came out with three faults that T14 did not have:
 
