@@ -431,7 +431,7 @@ Handshakes
   for that lane and does not stall a header. Each credit pulse returns one credit.
 * ``fill_req`` and ``fill_rsp`` use valid and ready. The gateway keeps ``fill_req_valid`` and the window stable
   until the walker takes it. ``fill_rsp_ready`` is registered and is high when the 4-entry fill FIFO has
-  room and the port is open.
+  room and the port is open. The walker may change or withdraw a fill that has not been accepted.
 
 Fixed latency
 ~~~~~~~~~~~~~
@@ -528,7 +528,8 @@ First lookup
 
 The bank checks these cases in order. "Parked" means that an older request of the same window is still
 waiting in the bank, or that a fill or invalidate of the set is in flight. A parked request is treated as
-a miss even when its window is in the table.
+a miss even when its window is in the table. A rejected request no longer parks later requests of its
+window, though its entry stays until its rejected header and its completion have been sent.
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +568,9 @@ a miss even when its window is in the table.
      - none yet
      - taken, kept until the end
 
-A deferred request sends a miss request for its window unless an older waiting request of the same bank
-already has one outstanding for that window.
+A deferred request that misses and does not park sends a miss request for its window unless it or an older waiting
+request of the same bank already has one outstanding for that window. A parked request sends none until a
+replay of it misses.
 
 Deferred requests
 ~~~~~~~~~~~~~~~~~
@@ -625,11 +627,20 @@ request with one fill for the same window, found or not, in any order and after 
 window that nobody waits for is written into the table like any other. A fill for a window already in the
 table overwrites that way.
 
-A negative fill writes no entry, but its row is read and written back corrected like that of a fill.
+A fill accepted outside an invalidate is written into its row within 74 core cycles of its acceptance. A
+request accepted 74 or more cycles after the fill sees the new row.
 
-An ECC injection setting (register ECC_INJECT) is applied to the next fill with ``fill_rsp_found = 1``. Mode
-1 flips bit A and mode 2 flips bits A and B of the 64-bit codeword written for that window. The setting then
-returns to mode 0. Negative fills and invalidates leave it in place.
+A negative fill writes no entry. A fill, negative fill or invalidate writes all four ways of its set back,
+corrected, and a way with a double error, other than the one the fill writes, is written back invalid.
+
+A request racing a negative fill of its window is either ended by it or deferred again and asked for again.
+Which happens is free.
+
+ECC_INJECT is applied to the first fill with ``fill_rsp_found = 1`` that leaves the fill FIFO for its bank
+after the core cycle in which the write's ``axi_bvalid`` rises, which can be a fill accepted before the
+write. A found fill leaving earlier may or may not take it. Mode 1 flips bit A and mode 2 flips bits A and B
+of the 64-bit codeword written for that window. With bit A equal to bit B, mode 2 leaves the word unchanged.
+The setting then returns to mode 0. Negative fills and invalidates leave it in place.
 
 Register map
 ------------
@@ -680,8 +691,8 @@ Access rules
 * Bits not listed read 0 and are ignored on write. The registers reset to 0.
 * An address not in the table, including any address with bits [1:0] not 0, gives SLVERR with read data
   0, and a write to it has no effect. A write to STATUS and a read of INVALIDATE also give SLVERR.
-* A write with ``wstrb`` 0 to a writable register has no effect and gives OKAY. Any other ``wstrb`` writes
-  the whole register.
+* A write with ``wstrb`` 0 to a writable register, INVALIDATE while busy included, has no effect and gives
+  OKAY. Any other ``wstrb`` writes the whole register.
 * The slave holds one write and one read. It takes the write address and data in either order or
   together, answers after both, and takes no further write until BVALID has been accepted. It takes no
   further read until RVALID has been accepted. A read and a write of one register at the same time
@@ -760,7 +771,8 @@ own clock from its pin, with ``test_mode`` at 0.
      - Low from at most 4 cfg cycles after ``cfg_rst_n`` falls until at most 4 cfg cycles after it rises.
    * - ``axi_bvalid``, ``axi_bresp``, ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``
      - A transfer in flight is completed with its response.
-     - A transfer in flight is abandoned, and no response is given for it.
+     - Low from at most 4 cfg cycles after ``cfg_rst_n`` falls. A transfer in flight is abandoned, and no
+       response is given for it.
    * - AXI inputs
      - An access waiting for a ready is accepted once the readies rise. The first access after the
        reset is handled like any other.
@@ -788,7 +800,7 @@ With ``test_mode`` at 1 both synchronisers are bypassed and each reset acts from
      - Cleared (table by the walk).
      - Kept.
    * - STATUS [3:1]
-     - An invalidate cut short reads busy 0, done 1, error 1.
+     - An invalidate cut short reads busy 0, done 1, error 1. Otherwise done and error are kept.
      - Done and error cleared. Busy follows a walk that is still running, and done is set when it ends.
 
 The link layer and the fabric station reset their port state (credits and outstanding transfers)

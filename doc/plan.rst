@@ -258,11 +258,12 @@ A miss parks in the pending queue and sends a miss request (tag and set) unless 
 one outstanding for the same window. Each entry keeps one bit for that.
 
 A fill or invalidate reads the row in its read slot ``s`` and writes it in ``s + 3``. It is in flight from
-``s`` until every lookup issued before ``s + 3`` has resolved. Its replay scan of the set runs after that,
-so a lookup that read the old row and parked late is still replayed. After a fill's write, the entries of
-its set become ready and are replayed in age order. A replay that misses keeps its entry and its age, and
-sends a new miss request under the same rule, so an eviction cannot strand it. An entry parked behind
-others becomes ready when no older entry of its set and window is left and no fill of its set is in flight.
+``s + 1`` to ``s + 5``. A lookup of its set issued then is deferred, and one issued from ``s + 6`` on sees the
+new row. Its replay scan of the set runs in ``s + 6``, so a lookup that read the old row and parked late is
+still replayed. After a fill's write, the entries of its set become ready and are replayed in age order. A
+replay that misses keeps its entry and its age, and sends a new miss request under the same rule, so an
+eviction cannot strand it. An entry parked behind others becomes ready when no older entry of its set and
+window is left and no fill of its set is in flight.
 
 Replays issue in the bank in age order, but the east slot of a replay is that of its token, and tokens on
 different lanes wait for the bank for different times. Two replays of one bank can therefore leave east up
@@ -271,8 +272,9 @@ core_reset, one cycle apart). The order of replayed headers across lanes is free
 rely on it.
 
 A fill reads all four ways, reuses the way that holds the same window, else the lowest invalid way, else the
-pseudo-LRU victim. The macros have no write mask, so the whole row is written back, with the other way of
-the row corrected. A way with a double error is written back invalid.
+pseudo-LRU victim. The macros have no write mask. A fill, negative fill or invalidate writes all four ways of
+its set back, corrected, and a way with a double error, other than the one the fill writes, is written back
+invalid.
 
 A negative fill (window unmapped) ends every entry parked on its window. Each gets a replay-like east slot
 carrying a rejected header with the held flag and its tag, so the link drops the payload it holds, and a
@@ -393,6 +395,39 @@ the tag and the index (``w[10:0] = index ^ fold(tag)``). Fills from the walker e
 registered ready is "not full", are hashed to their bank and set, and are handed to the ingress as
 maintenance ops. The fill unit attaches the pending ECC injection setting to the next fill that writes an
 entry, once.
+
+The FIFO is shared by the eight banks and hands fills over in order, so a fill waits for every fill ahead of
+it, whatever their banks. Its ready is registered and admits a fill in cycle ``a`` only when the FIFO held
+at most three at the end of ``a - 1``. The worst case is three fills ahead, all for the new fill's bank,
+whose previous op was booked in ``a - 1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycle
+   * - Previous op of the bank booked
+     - ``a - 1``
+   * - The three fills ahead booked, one op per bank every 16 cycles
+     - ``a + 15``, ``a + 31``, ``a + 47``
+   * - The fill booked
+     - ``a + 63``
+   * - Its write slot, 9 cycles after booking
+     - ``a + 72``
+   * - Row written in the bank, after the spine crossing and the bank's input register
+     - ``a + 74``
+
+Fills for other banks ahead in the FIFO hold it up no longer. Each booking comes at most 16 cycles after the
+one before it, because the bank it waits for was last booked no later than that one, and the maintenance
+queue's limit of four ops in any five cycles delays a booking by far less. A fill is therefore written into
+its row within ``N = 74`` cycles of its acceptance. With an empty FIFO and an idle bank it is booked in
+``a + 1`` from the FIFO's head register and written in ``a + 12``. A request accepted in ``a + 74`` or later
+is looked up in ``a + 77`` or later, after the fill's in-flight period, so it sees the new row.
+
+Nothing else enters the bound. ``fill_rsp_ready`` is low while an invalidate walk runs, and a walk starts
+only once the FIFO is empty and every bank is idle, so no fill waits for one. Lookups never write the table,
+so there are no ECC write-backs to wait for. A core reset drops the fill with the rest of the FIFO.
 
 Invalidate by node
 ~~~~~~~~~~~~~~~~~~
