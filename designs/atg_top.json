@@ -78,7 +78,10 @@
       "+test=credits",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=completion_wait",
+      "+test=reset_write",
+      "+test=status_cfg_reset"
     ]
   },
   "spec": "doc/plan.rst",

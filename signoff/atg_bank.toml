@@ -39,6 +39,13 @@ top = "atg_bank_tb"
 files = ["tb/atg_bank_tb.sv"]
 plusargs = ["+test=reset_in_flight"]
 
+# Local completions leave in the order in which they became ready (interface specification, *Bank port
+# timing*), whichever of the completion queue and the pending entries holds them
+[[extra_bench]]
+top = "atg_bank_tb"
+files = ["tb/atg_bank_tb.sv"]
+plusargs = ["+test=completion_order"]
+
 # CONSTANT OUTPUTS
 [[allow]]
 what = "constant_output"

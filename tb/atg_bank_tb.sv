@@ -163,12 +163,66 @@ module atg_bank_tb;
     end
   end
 
+  // COMPLETION ORDER STATE
+  typedef struct {
+    logic [5:0]  agent;
+    logic [7:0]  txn;
+    logic [1:0]  status;
+    logic [5:0]  opcode;
+    logic [11:0] attr;
+    string       what;
+    bit          kept;                    // kept in a pending entry, not queued
+    int          age;                     // first lookup order of a kept one
+    int          waits;                   // first cycle it can be posted, -1 until its fill is over
+    int          posted;                  // cycle of its post, a pulse one cycle later
+  } completion_t;
+
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [7:0]  set;
+    logic [5:0]  opcode;
+    logic [5:0]  agent;
+    logic [7:0]  txn;
+    logic [11:0] attr;
+    logic [9:0]  requester;
+    logic [20:0] offset;
+    logic [6:0]  tag_index;
+    logic [15:0] age;
+  } parked_t;
+
+  bit          order_checks;              // completion_order run past its reset
+  completion_t completions_due [$];       // not yet waiting for their post
+  completion_t queue_waiting [$];         // in queue order
+  completion_t entries_waiting [$];
+  completion_t completions_ready [$];     // in the order of their complete_post pulses
+  completion_t post_next;
+  bit          post_due;                  // post_next pulses complete_post this cycle
+  bit          entry_first;               // the queue had the last post while an entry waited
+  bit          maint_busy_seen;
+  logic [79:0] headers_out [$];
+  logic [23:0] misses_taken [$];          // tag, set
+  logic [23:0] windows_used [$];
+  int          miss_pause;
+  int          replay_posts_free;
+  int          complete_posts_free;
+  int          reservations;
+  int          completions_sent;
+  int          completions_in_order;
+  int          queue_first_ties;          // posts with the queue and an entry both waiting
+  int          entry_first_ties;
+  int          rounds;
+  logic [7:0]  next_txn;
+  logic [15:0] lookups_sent;
+  bit          tag_busy [128];
+
+  assign miss_ready = !order_checks || miss_pause == 0;
+
   // OUTPUT CHECKS
   // Every output but scan_out (a chain end in the netlist) reads zero after a reset edge, and the request
   // and response fields read zero while their valid is low. The miss and ECC fields instead hold the last
   // request or event while miss_valid or ecc_valid is low, and zero if there was none since the last reset
-  // edge. Each lookup leaves one header five cycles after it reached the pins, with its lane and wait,
-  // unless a reset edge comes first.
+  // edge. Each lookup or replay token leaves one header five cycles after it reached the pins, with its
+  // lane and wait, unless a reset edge comes first.
   typedef struct packed {
     int         due;
     logic [1:0] lane;
@@ -245,23 +299,25 @@ module atg_bank_tb;
     if (armed && req_out_valid) begin
       headers_seen++;
       if (headers_due.size() == 0 || headers_due[0].due != cycle) begin
-        fail($sformatf("header on lane %0d with no lookup five cycles before", req_out_lane));
+        fail($sformatf("header on lane %0d with no lookup or replay token five cycles before", req_out_lane));
       end else begin
         header = headers_due.pop_front();
         if (req_out_lane != header.lane || req_out_wait != header.wait_cycles)
           fail($sformatf("header lane %0d wait %0d, expected lane %0d wait %0d", req_out_lane, req_out_wait,
                          header.lane, header.wait_cycles));
+        if (order_checks)
+          headers_out.push_back(req_out_data);
       end
     end
     if (headers_due.size() > 0 && headers_due[0].due <= cycle)
-      fail($sformatf("no header for the lookup on lane %0d five cycles after it reached the pins",
+      fail($sformatf("no header for the lookup or replay token on lane %0d five cycles after it reached the pins",
                      headers_due[0].lane));
 
     if (!core_rst_n) begin
       if (headers_due.size() > 0 && headers_due[0].due == cycle + 1)
         resets_in_flight++;
       headers_due.delete();
-    end else if (req_in_valid && req_in_kind == 2'd0) begin
+    end else if (req_in_valid && (req_in_kind == 2'd0 || req_in_kind == 2'd1)) begin
       header.due = cycle + HEADER_DELAY;
       header.lane = req_in_lane;
       header.wait_cycles = req_in_wait;
@@ -272,6 +328,167 @@ module atg_bank_tb;
     reset_edge = !core_rst_n;
     if (!core_rst_n)
       armed = 1;
+  end
+
+  // COMPLETION ORDER CHECKS
+  // The bench keeps its own schedule of posts by the turn rule and expects each complete_post pulse one
+  // cycle after the post. A queued completion, or that of a replay that faults, waits from the cycle its rejected
+  // header is on the pins. A negative fill ends the entries of its window in the replay scan after its
+  // in-flight period, so their completions wait from the first cycle maint_busy is low again. A token
+  // must send the oldest posted completion three cycles after it reached the pins, on its own lane with
+  // its own wait.
+  localparam int RESPONSE_DELAY = 3;      // token at the input pins to its response at the output pins
+  localparam int RESERVATIONS = 16;       // completion queue entries per bank
+  localparam int POST_LIMIT = 32;
+  localparam int TOKEN_LEAD = 4;          // least gap from a post to a token, as through the top's scheduler
+
+  header_due_t responses_due [$];
+  int          last_complete_post;
+  int          last_replay_post;
+
+  function automatic string completion_text(completion_t completion);
+    return $sformatf("%s completion of agent %0d txn %0d", completion.what, completion.agent, completion.txn);
+  endfunction
+
+  function automatic string post_text(completion_t completion);
+    return $sformatf("%s (waiting from cycle %0d, posted in cycle %0d)", completion_text(completion),
+                     completion.waits, completion.posted);
+  endfunction
+
+  function automatic void check_completion(logic [1:0] lane, logic [39:0] data);
+    int          found;
+    completion_t expected;
+    found = -1;
+    for (int i = 0; i < completions_ready.size(); i++)
+      if (found < 0 && completions_ready[i].agent == data[39:34] && completions_ready[i].txn == data[33:26])
+        found = i;
+    completions_sent++;
+    if (found < 0) begin
+      fail($sformatf("completion token on lane %0d sent agent %0d txn %0d status %0d, which is no posted completion",
+                     lane, data[39:34], data[33:26], data[25:24]));
+      return;
+    end
+    expected = completions_ready[found];
+    if (found > 0)
+      fail($sformatf("completion token on lane %0d sent the %s, post %0d of %0d unsent, expected the %s",
+                     lane, post_text(expected), found + 1, completions_ready.size(),
+                     post_text(completions_ready[0])));
+    else
+      completions_in_order++;
+    if (data != {expected.agent, expected.txn, expected.status, expected.opcode, expected.attr, 6'd0})
+      fail($sformatf("%s sent as %010x, expected status %0d opcode %02x attributes %03x user 0",
+                     completion_text(expected), data, expected.status, expected.opcode, expected.attr));
+    completions_ready.delete(found);
+  endfunction
+
+  always @(posedge core_clk) begin
+    header_due_t response;
+    int          index;
+    bit          take_entry;
+    if (armed && order_checks) begin
+      // posts made a cycle ago
+      if (complete_post && !post_due)
+        fail("complete_post with no local completion posted a cycle before");
+      if (post_due && !complete_post)
+        fail($sformatf("no complete_post for the %s", post_text(post_next)));
+      if (complete_post && post_due)
+        completions_ready.push_back(post_next);
+      if (complete_post) begin
+        complete_posts_free++;
+        last_complete_post = cycle;
+      end
+      post_due = 0;
+
+      // completions that start to wait
+      if (maint_busy_seen && !maint_busy)
+        foreach (completions_due[i])
+          if (completions_due[i].waits < 0)
+            completions_due[i].waits = cycle;
+      index = 0;
+      while (index < completions_due.size()) begin
+        if (completions_due[index].waits == cycle) begin
+          if (completions_due[index].kept)
+            entries_waiting.push_back(completions_due[index]);
+          else
+            queue_waiting.push_back(completions_due[index]);
+          completions_due.delete(index);
+        end else begin
+          index++;
+        end
+      end
+      maint_busy_seen = maint_busy;
+
+      // One post a cycle. The queue goes first unless it had the last post while an entry was waiting,
+      // and entries go oldest request first.
+      if (queue_waiting.size() != 0 || entries_waiting.size() != 0) begin
+        take_entry = entries_waiting.size() != 0 && (queue_waiting.size() == 0 || entry_first);
+        entry_first = !take_entry && entries_waiting.size() != 0;
+        if (queue_waiting.size() != 0 && entries_waiting.size() != 0) begin
+          if (take_entry)
+            entry_first_ties++;
+          else
+            queue_first_ties++;
+        end
+        if (take_entry) begin
+          index = 0;
+          foreach (entries_waiting[i])
+            if (entries_waiting[i].age < entries_waiting[index].age)
+              index = i;
+          post_next = entries_waiting[index];
+          entries_waiting.delete(index);
+        end else begin
+          post_next = queue_waiting.pop_front();
+        end
+        post_next.posted = cycle;
+        post_due = 1;
+      end else begin
+        entry_first = 0;
+      end
+
+      // replay posts and credits
+      if (replay_post) begin
+        replay_posts_free++;
+        last_replay_post = cycle;
+      end
+      if (cq_credit) begin
+        if (reservations >= RESERVATIONS)
+          fail("cq_credit with every completion queue reservation returned");
+        else
+          reservations++;
+      end
+
+      // The bank sees miss_ready through a register, so two cycles pass after a taken request.
+      if (miss_valid && miss_ready) begin
+        misses_taken.push_back({miss_tag, miss_set});
+        miss_pause <= 2;
+      end else if (miss_pause > 0) begin
+        miss_pause <= miss_pause - 1;
+      end
+
+      // responses to completion tokens
+      if (rsp_out_valid) begin
+        if (responses_due.size() == 0 || responses_due[0].due != cycle) begin
+          fail($sformatf("response on lane %0d with no completion token three cycles before", rsp_out_lane));
+        end else begin
+          response = responses_due.pop_front();
+          if (rsp_out_lane != response.lane || rsp_out_wait != response.wait_cycles)
+            fail($sformatf("response lane %0d wait %0d, expected lane %0d wait %0d", rsp_out_lane, rsp_out_wait,
+                           response.lane, response.wait_cycles));
+          check_completion(rsp_out_lane, rsp_out_data);
+        end
+      end
+      if (responses_due.size() > 0 && responses_due[0].due <= cycle) begin
+        fail($sformatf("no response for the completion token on lane %0d three cycles after it reached the pins",
+                       responses_due[0].lane));
+        void'(responses_due.pop_front());
+      end
+      if (rsp_in_valid) begin
+        response.due = cycle + RESPONSE_DELAY;
+        response.lane = rsp_in_lane;
+        response.wait_cycles = rsp_in_wait;
+        responses_due.push_back(response);
+      end
+    end
   end
 
   // STIMULUS
@@ -346,8 +563,8 @@ module atg_bank_tb;
   endtask
 
   // Fill one entry and wait for the op to end, as the ingress does before the bank's next op.
-  task automatic fill_entry(logic [15:0] tag, logic [7:0] set, logic [1:0] inject_mode, logic [5:0] bit_a,
-                            logic [5:0] bit_b);
+  task automatic fill_window(logic [15:0] tag, logic [7:0] set, logic [3:0] perm, logic [1:0] inject_mode,
+                             logic [5:0] bit_a, logic [5:0] bit_b);
     int waited;
     idle_inputs();
     req_in_valid = 1'b1;
@@ -357,7 +574,7 @@ module atg_bank_tb;
     maint_op = 2'd0;
     maint_node = 10'(random_below(1024));
     maint_frame = 21'(random_below(32'h0020_0000));
-    maint_perm = 4'b0111;
+    maint_perm = perm;
     maint_inject_mode = inject_mode;
     maint_inject_bit_a = bit_a;
     maint_inject_bit_b = bit_b;
@@ -385,6 +602,11 @@ module atg_bank_tb;
     end
     if (maint_busy)
       fail($sformatf("maint_busy still high 64 cycles into the fill of set %02x", set));
+  endtask
+
+  task automatic fill_entry(logic [15:0] tag, logic [7:0] set, logic [1:0] inject_mode, logic [5:0] bit_a,
+                            logic [5:0] bit_b);
+    fill_window(tag, set, 4'b0111, inject_mode, bit_a, bit_b);
   endtask
 
   // A mapped read of one window
@@ -450,27 +672,10 @@ module atg_bank_tb;
     tick(8);
   endtask
 
-  // MAIN
-  initial begin
-    errors = 0;
-    headers_seen = 0;
-    resets_in_flight = 0;
-    ecc_single_events = 0;
-    ecc_double_events = 0;
-    ecc_held_cycles = 0;
-    miss_cycles = 0;
-    miss_held_cycles = 0;
-    random_state = 32'h6b8b_4567;
-    core_rst_n = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    maint_op = '0;
-    maint_node = '0;
-    maint_frame = '0;
-    maint_perm = '0;
-    maint_inject_mode = '0;
-    maint_inject_bit_a = '0;
-    maint_inject_bit_b = '0;
+  // COMPLETION ORDER STIMULUS
+  int completions_expected;
+
+  task automatic idle_responses();
     rsp_in_valid = 1'b0;
     rsp_in_kind = 1'b0;
     rsp_in_lane = '0;
@@ -478,11 +683,508 @@ module atg_bank_tb;
     rsp_in_index = '0;
     rsp_in_status = '0;
     rsp_in_user = '0;
-    miss_ready = 1'b1;
-    idle_inputs();
-    if (!$value$plusargs("test=%s", test))
-      test = "reset_in_flight";
+  endtask
 
+  function automatic void expect_completion(logic [5:0] agent, logic [7:0] txn, logic [1:0] status,
+                                            logic [5:0] opcode, logic [11:0] attr, string what, int waits,
+                                            bit kept = 0, int age = 0);
+    completion_t completion;
+    completion.agent = agent;
+    completion.txn = txn;
+    completion.status = status;
+    completion.opcode = opcode;
+    completion.attr = attr;
+    completion.what = what;
+    completion.kept = kept;
+    completion.age = age;
+    completion.waits = waits;
+    completion.posted = -1;
+    completions_due.push_back(completion);
+    completions_expected++;
+  endfunction
+
+  function automatic void expect_kept(parked_t parked, logic [1:0] status, string what, int waits);
+    expect_completion(parked.agent, parked.txn, status, parked.opcode, parked.attr, what, waits, 1,
+                      int'(parked.age));
+  endfunction
+
+  function automatic int posts_left();
+    return completions_due.size() + queue_waiting.size() + entries_waiting.size() + int'(post_due);
+  endfunction
+
+  task automatic wait_posts();
+    int          waited;
+    completion_t oldest;
+    waited = 0;
+    while (posts_left() != 0 && waited < POST_LIMIT) begin
+      tick(1);
+      waited++;
+    end
+    if (posts_left() != 0) begin
+      if (queue_waiting.size() != 0)
+        oldest = queue_waiting[0];
+      else if (entries_waiting.size() != 0)
+        oldest = entries_waiting[0];
+      else
+        oldest = completions_due[0];
+      fail($sformatf("%0d local completions not posted within %0d cycles, among them the %s", posts_left(),
+                     POST_LIMIT, completion_text(oldest)));
+      completions_due.delete();
+      queue_waiting.delete();
+      entries_waiting.delete();
+    end
+  endtask
+
+  task automatic take_header(output logic [79:0] header, input string what);
+    int waited;
+    waited = 0;
+    while (headers_out.size() == 0 && waited < HEADER_DELAY + 2) begin
+      tick(1);
+      waited++;
+    end
+    if (headers_out.size() == 0) begin
+      fail($sformatf("no header for the %s", what));
+      header = '0;
+      return;
+    end
+    header = headers_out.pop_front();
+  endtask
+
+  function automatic void check_header(logic [79:0] header, logic [79:0] expected, string what);
+    if (header != expected)
+      fail($sformatf("%s header %020x, expected %020x", what, header, expected));
+  endfunction
+
+  // Every window gets a set of its own, so no fill evicts another.
+  task automatic fresh_window(output logic [15:0] tag, output logic [7:0] set);
+    bit used;
+    do begin
+      tag = 16'(random_below(65536));
+      set = 8'(random_below(256));
+      used = 0;
+      foreach (windows_used[i])
+        if (windows_used[i][7:0] == set)
+          used = 1;
+    end while (used);
+    windows_used.push_back({tag, set});
+  endtask
+
+  task automatic send_lookup(logic [5:0] opcode, logic [5:0] agent, logic [7:0] txn, logic [11:0] attr,
+                             logic [9:0] requester, logic requester_valid, logic [15:0] tag, logic [7:0] set,
+                             logic [20:0] offset);
+    if (reservations == 0)
+      fail("lookup sent with no completion queue reservation left");
+    reservations--;
+    lookups_sent++;
+    idle_inputs();
+    req_in_valid = 1'b1;
+    req_in_lane = 2'(random_below(4));
+    req_in_wait = 2'(random_below(4));
+    req_in_opcode = opcode;
+    req_in_agent = agent;
+    req_in_txn = txn;
+    req_in_attr = attr;
+    req_in_requester = requester;
+    req_in_requester_valid = requester_valid;
+    req_in_tag = tag;
+    req_in_set = set;
+    req_in_offset = offset;
+    tick(1);
+    idle_inputs();
+  endtask
+
+  task automatic wait_miss(logic [15:0] tag, logic [7:0] set);
+    int waited;
+    int found;
+    waited = 0;
+    found = -1;
+    while (found < 0 && waited < POST_LIMIT) begin
+      foreach (misses_taken[i])
+        if (found < 0 && misses_taken[i] == {tag, set})
+          found = i;
+      if (found < 0) begin
+        tick(1);
+        waited++;
+      end
+    end
+    if (found < 0)
+      fail($sformatf("no miss request for tag %04x set %02x within %0d cycles of its deferral", tag, set, POST_LIMIT));
+    else
+      misses_taken.delete(found);
+  endtask
+
+  // A write of a window not in the table is deferred.
+  task automatic defer_write(inout parked_t parked);
+    logic [79:0] header;
+    parked.opcode = {3'd1, 3'(random_below(4))};
+    parked.agent = 6'(random_below(64));
+    parked.txn = next_txn;
+    next_txn++;
+    parked.attr = 12'(random_below(4096));
+    parked.requester = 10'(random_below(1024));
+    parked.offset = 21'(random_below(32'h0020_0000));
+    parked.age = lookups_sent;
+    send_lookup(parked.opcode, parked.agent, parked.txn, parked.attr, parked.requester, 1'b1, parked.tag,
+                parked.set, parked.offset);
+    take_header(header, "deferred write");
+    parked.tag_index = header[58:52];
+    check_header(header, {parked.opcode, 2'd1, parked.requester, 3'd0, parked.tag_index, 31'd0, parked.offset},
+                 "deferred write");
+    if (tag_busy[parked.tag_index])
+      fail($sformatf("deferred write took tag %0d, still in use", parked.tag_index));
+    tag_busy[parked.tag_index] = 1;
+  endtask
+
+  // The first write parked on a window asks for it.
+  task automatic park_write(output parked_t parked);
+    fresh_window(parked.tag, parked.set);
+    defer_write(parked);
+    wait_miss(parked.tag, parked.set);
+  endtask
+
+  // A later write of the same window parks behind it and asks for nothing.
+  task automatic park_behind(output parked_t parked, input parked_t first);
+    parked.tag = first.tag;
+    parked.set = first.set;
+    defer_write(parked);
+  endtask
+
+  // Spend a replay post on a token no sooner than the top's scheduler would.
+  task automatic take_replay_post(string what);
+    int waited;
+    waited = 0;
+    while (replay_posts_free == 0 && waited < POST_LIMIT) begin
+      tick(1);
+      waited++;
+    end
+    if (replay_posts_free == 0)
+      fail($sformatf("no replay_post for the %s within %0d cycles", what, POST_LIMIT));
+    else
+      replay_posts_free--;
+    while (cycle < last_replay_post + TOKEN_LEAD)
+      tick(1);
+  endtask
+
+  // A replay token carries no request fields, so the fields hold whatever the lane had.
+  task automatic replay_token();
+    idle_inputs();
+    req_in_valid = 1'b1;
+    req_in_kind = 2'd1;
+    req_in_lane = 2'(random_below(4));
+    req_in_wait = 2'(random_below(4));
+    req_in_opcode = 6'(random_below(64));
+    req_in_agent = 6'(random_below(64));
+    req_in_txn = 8'(random_below(256));
+    req_in_attr = 12'(random_below(4096));
+    req_in_requester = 10'(random_below(1024));
+    req_in_requester_valid = random_below(2) == 1;
+    req_in_tag = 16'(random_below(65536));
+    req_in_set = 8'(random_below(256));
+    req_in_offset = 21'(random_below(32'h0020_0000));
+    tick(1);
+    idle_inputs();
+  endtask
+
+  function automatic logic [79:0] held_header(parked_t parked);
+    return {parked.opcode, 2'd3, parked.requester, 3'd0, parked.tag_index, 51'd0, 1'b1};
+  endfunction
+
+  // A read-only fill of the window makes the parked write's replay fault, with a held rejection.
+  task automatic fault_replay(parked_t parked);
+    logic [79:0] header;
+    fill_window(parked.tag, parked.set, 4'b0001, 2'd0, '0, '0);
+    take_replay_post("replay fault");
+    expect_kept(parked, 2'd2, "replay fault", cycle + HEADER_DELAY);
+    replay_token();
+    take_header(header, "replay fault");
+    check_header(header, held_header(parked), "replay fault");
+    tag_busy[parked.tag_index] = 0;
+    wait_posts();
+  endtask
+
+  // The replay of an entry ended by a negative fill only sends its held rejection.
+  task automatic drop_replay(parked_t parked);
+    logic [79:0] header;
+    take_replay_post("negative fill");
+    replay_token();
+    take_header(header, "negative fill");
+    check_header(header, held_header(parked), "negative fill");
+    tag_busy[parked.tag_index] = 0;
+  endtask
+
+  // The remap entry of the agent is not valid, so the first lookup is rejected with a fault.
+  task automatic unmapped_item(output logic [79:0] header);
+    logic [5:0]  opcode;
+    logic [5:0]  agent;
+    logic [7:0]  txn;
+    logic [11:0] attr;
+    opcode = 6'(random_below(64));
+    agent = 6'(random_below(64));
+    txn = next_txn;
+    next_txn++;
+    attr = 12'(random_below(4096));
+    expect_completion(agent, txn, 2'd2, opcode, attr, "unmapped agent", cycle + HEADER_DELAY);
+    header = {opcode, 2'd3, 72'd0};
+    send_lookup(opcode, agent, txn, attr, 10'(random_below(1024)), 1'b0, 16'(random_below(65536)),
+                8'(random_below(256)), 21'(random_below(32'h0020_0000)));
+  endtask
+
+  task automatic unmapped_lookup();
+    logic [79:0] header;
+    logic [79:0] expected;
+    unmapped_item(expected);
+    take_header(header, "unmapped agent");
+    check_header(header, expected, "unmapped agent");
+    wait_posts();
+  endtask
+
+  // A write to a read-only window in the table is rejected with a fault on its first lookup.
+  task automatic denied_item(logic [23:0] window, output logic [79:0] header);
+    logic [5:0]  opcode;
+    logic [5:0]  agent;
+    logic [7:0]  txn;
+    logic [11:0] attr;
+    logic [9:0]  requester;
+    opcode = {3'd1, 3'(random_below(4))};
+    agent = 6'(random_below(64));
+    txn = next_txn;
+    next_txn++;
+    attr = 12'(random_below(4096));
+    requester = 10'(random_below(1024));
+    expect_completion(agent, txn, 2'd2, opcode, attr, "denied write", cycle + HEADER_DELAY);
+    header = {opcode, 2'd3, requester, 62'd0};
+    send_lookup(opcode, agent, txn, attr, requester, 1'b1, window[23:8], window[7:0],
+                21'(random_below(32'h0020_0000)));
+  endtask
+
+  task automatic negative_fill(logic [15:0] tag, logic [7:0] set);
+    idle_inputs();
+    req_in_valid = 1'b1;
+    req_in_kind = 2'd2;
+    req_in_tag = tag;
+    req_in_set = set;
+    maint_op = 2'd1;
+    maint_node = 10'(random_below(1024));
+    maint_frame = 21'(random_below(32'h0020_0000));
+    maint_perm = 4'(random_below(16));
+    tick(1);
+    idle_inputs();
+    maint_op = '0;
+    maint_node = '0;
+    maint_frame = '0;
+    maint_perm = '0;
+  endtask
+
+  // One item a cycle on the pins, from a schedule: n negative fill of the window parked in ended, u
+  // unmapped first lookup, d write to the read-only window denied, r replay token of the next entry in
+  // faulted, . nothing. A fill's write slot comes three cycles after it reaches the pins and must be
+  // left empty.
+  task automatic burst(string schedule, parked_t ended [$], parked_t faulted [$], logic [23:0] denied);
+    logic [79:0] expected [$];
+    string       what [$];
+    logic [79:0] header;
+    parked_t     parked;
+    for (int i = 0; i < schedule.len(); i++) begin
+      case (schedule[i])
+        "n": begin
+          foreach (ended[k])
+            expect_kept(ended[k], 2'd3, "negative fill", -1);
+          negative_fill(ended[0].tag, ended[0].set);
+        end
+        "u": begin
+          unmapped_item(header);
+          expected.push_back(header);
+          what.push_back("unmapped agent");
+        end
+        "d": begin
+          denied_item(denied, header);
+          expected.push_back(header);
+          what.push_back("denied write");
+        end
+        "r": begin
+          parked = faulted.pop_front();
+          if (replay_posts_free == 0)
+            fail("replay token in a burst with no replay_post to spend");
+          else if (cycle < last_replay_post + TOKEN_LEAD)
+            fail("replay token in a burst too soon after its replay_post");
+          else
+            replay_posts_free--;
+          expect_kept(parked, 2'd2, "replay fault", cycle + HEADER_DELAY);
+          replay_token();
+          expected.push_back(held_header(parked));
+          what.push_back("replay fault");
+          tag_busy[parked.tag_index] = 0;
+        end
+        default:
+          tick(1);
+      endcase
+    end
+
+    foreach (expected[k]) begin
+      take_header(header, what[k]);
+      check_header(header, expected[k], what[k]);
+    end
+    wait_posts();
+    foreach (ended[k])
+      drop_replay(ended[k]);
+    send_tokens(complete_posts_free, 1);
+  endtask
+
+  // Tokens one cycle apart or up to spread idle cycles between them
+  task automatic send_tokens(int count, int spread);
+    for (int i = 0; i < count; i++) begin
+      if (complete_posts_free == 0) begin
+        fail("completion token with no complete_post left to spend");
+        return;
+      end
+      complete_posts_free--;
+      while (cycle < last_complete_post + TOKEN_LEAD)
+        tick(1);
+      rsp_in_valid = 1'b1;
+      rsp_in_kind = 1'b1;
+      rsp_in_lane = 2'(random_below(4));
+      rsp_in_wait = 2'(random_below(4));
+      rsp_in_index = 7'(random_below(128));
+      rsp_in_status = 2'(random_below(4));
+      rsp_in_user = 6'(random_below(64));
+      tick(1);
+      idle_responses();
+      tick(random_below(spread + 1));
+    end
+    tick(RESPONSE_DELAY + 1);
+  endtask
+
+  task automatic end_round();
+    int waited;
+    waited = 0;
+    while ((responses_due.size() != 0 || reservations != RESERVATIONS) && waited < POST_LIMIT) begin
+      tick(1);
+      waited++;
+    end
+    rounds++;
+    if (completions_ready.size() != 0)
+      fail($sformatf("round %0d: %0d ready completions never sent, the oldest the %s", rounds,
+                     completions_ready.size(), completion_text(completions_ready[0])));
+    if (replay_posts_free != 0)
+      fail($sformatf("round %0d: %0d replay_post pulses with no entry left to replay", rounds, replay_posts_free));
+    if (misses_taken.size() != 0)
+      fail($sformatf("round %0d: %0d miss requests for windows nobody waits for", rounds, misses_taken.size()));
+    if (reservations != RESERVATIONS)
+      fail($sformatf("round %0d: %0d completion queue reservations never came back", rounds,
+                     RESERVATIONS - reservations));
+    completions_ready.delete();
+    replay_posts_free = 0;
+    misses_taken.delete();
+    reservations = RESERVATIONS;
+  endtask
+
+  task automatic completion_order_run();
+    parked_t     older;
+    parked_t     younger;
+    parked_t     first;
+    parked_t     second;
+    parked_t     third;
+    parked_t     faulted;
+    parked_t     ended [$];
+    parked_t     replayed [$];
+    logic [15:0] denied_tag;
+    logic [7:0]  denied_set;
+    completions_expected = 0;
+    completions_sent = 0;
+    completions_in_order = 0;
+    queue_first_ties = 0;
+    entry_first_ties = 0;
+    rounds = 0;
+    next_txn = 8'(random_below(256));
+    lookups_sent = 0;
+    reset_bank(8);
+    wait_init();
+    reservations = RESERVATIONS;
+    replay_posts_free = 0;
+    complete_posts_free = 0;
+    last_complete_post = 0;
+    last_replay_post = 0;
+    post_due = 0;
+    entry_first = 0;
+    maint_busy_seen = 0;
+    order_checks = 1;
+
+    // a replay fault ready ahead of three unmapped first lookups
+    for (int round = 0; round < 3; round++) begin
+      park_write(older);
+      fault_replay(older);
+      repeat (3)
+        unmapped_lookup();
+      send_tokens(1, 0);
+      send_tokens(3, round);
+      end_round();
+    end
+
+    // Two parked writes fault in the reverse of their parking order, so the younger entry's completion
+    // is ready first, with unmapped first lookups around them. The second round sends tokens early.
+    for (int round = 0; round < 2; round++) begin
+      park_write(older);
+      park_write(younger);
+      unmapped_lookup();
+      fault_replay(younger);
+      if (round == 1)
+        send_tokens(1, 0);
+      unmapped_lookup();
+      fault_replay(older);
+      if (round == 1)
+        send_tokens(2, 1);
+      unmapped_lookup();
+      send_tokens((round == 1) ? 2 : 5, 2);
+      end_round();
+    end
+
+    // A negative fill ends three writes parked on one window while unmapped first lookups stream in,
+    // so the queue and the entries take turns.
+    park_write(first);
+    park_behind(second, first);
+    park_behind(third, first);
+    ended = {first, second, third};
+    replayed = {};
+    burst("nuu.uuuuuuu", ended, replayed, '0);
+    end_round();
+
+    // The same with the replay fault of an older write joining the stream. It waits less than the last
+    // entry of the negative fill and goes ahead of it, being older.
+    park_write(faulted);
+    fill_window(faulted.tag, faulted.set, 4'b0001, 2'd0, '0, '0);
+    park_write(first);
+    park_behind(second, first);
+    park_behind(third, first);
+    ended = {first, second, third};
+    replayed = {faulted};
+    burst("nuu.uuruuuu", ended, replayed, '0);
+    end_round();
+
+    // Two entries end among writes denied by a read-only window. A replay fault then comes while the
+    // queue still has a backlog and no entry waits, so the queue goes first once more.
+    fresh_window(denied_tag, denied_set);
+    fill_window(denied_tag, denied_set, 4'b0001, 2'd0, '0, '0);
+    park_write(faulted);
+    fill_window(faulted.tag, faulted.set, 4'b0001, 2'd0, '0, '0);
+    park_write(first);
+    park_behind(second, first);
+    ended = {first, second};
+    replayed = {faulted};
+    burst("nud.duuurdu", ended, replayed, {denied_tag, denied_set});
+    end_round();
+
+    if (completions_sent != completions_expected)
+      fail($sformatf("%0d local completions sent, expected %0d", completions_sent, completions_expected));
+    if (queue_first_ties == 0 || entry_first_ties == 0)
+      fail($sformatf("turns not covered: %0d posts to the queue and %0d to an entry with both waiting",
+                     queue_first_ties, entry_first_ties));
+    $display("run %s: %0d rounds, %0d local completions sent, %0d of them the oldest posted one", test, rounds,
+             completions_sent, completions_in_order);
+    $display("run %s: %0d posts to the queue and %0d to an entry with both waiting", test, queue_first_ties,
+             entry_first_ties);
+  endtask
+
+  task automatic reset_in_flight_run();
     reset_bank(8);
     wait_init();
     ecc_and_misses(8'ha5, 8'h3c);
@@ -511,6 +1213,42 @@ module atg_bank_tb;
              resets_in_flight);
     $display("run %s: ECC event cycles %0d single and %0d double (nonzero set and way), %0d cycles held; miss cycles %0d, %0d held",
              test, ecc_single_events, ecc_double_events, ecc_held_cycles, miss_cycles, miss_held_cycles);
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    headers_seen = 0;
+    resets_in_flight = 0;
+    ecc_single_events = 0;
+    ecc_double_events = 0;
+    ecc_held_cycles = 0;
+    miss_cycles = 0;
+    miss_held_cycles = 0;
+    random_state = 32'h6b8b_4567;
+    core_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    maint_op = '0;
+    maint_node = '0;
+    maint_frame = '0;
+    maint_perm = '0;
+    maint_inject_mode = '0;
+    maint_inject_bit_a = '0;
+    maint_inject_bit_b = '0;
+    idle_responses();
+    order_checks = 0;
+    miss_pause = 0;
+    idle_inputs();
+    if (!$value$plusargs("test=%s", test))
+      test = "reset_in_flight";
+
+    if (test == "reset_in_flight")
+      reset_in_flight_run();
+    else if (test == "completion_order")
+      completion_order_run();
+    else
+      fail($sformatf("no run named %s", test));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

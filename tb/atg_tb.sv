@@ -280,6 +280,22 @@ module atg_tb;
     end
   end
 
+  // AXI HANDSHAKE TIMES
+  int   write_taken;                      // core cycle of the last write address handshake
+  int   bvalid_rise;                      // core cycle in which BVALID was last seen rising
+  logic bvalid_before;
+
+  always @(posedge cfg_clk) begin
+    if (axi_awvalid && axi_awready)
+      write_taken = cycle;
+  end
+
+  always @(posedge core_clk) begin
+    if (axi_bvalid && !bvalid_before)
+      bvalid_rise = cycle;
+    bvalid_before = axi_bvalid;
+  end
+
   // ERRORS AND WATCHDOG
   function automatic void fail(string text);
     errors++;
@@ -572,6 +588,13 @@ module atg_tb;
   int          seen_responses;
   int          seen_completions [4];
   int          seen_fills;
+
+  // one parked request's completion against newer ones of its bank
+  int          wait_id;
+  int          wait_bank;
+  int          wait_fill;                 // cycle its negative fill was taken
+  int          wait_seen;                 // cycle its completion left west
+  int          wait_overtaken;            // completions sent ahead of it for requests accepted after the fill
 
   // agent and transaction pairs of the bench's own requests, unique while open
   bit          pair_busy [64][256];
@@ -1015,6 +1038,10 @@ module atg_tb;
       return;
     end
     request = t_request[found];
+    if (found == wait_id)
+      wait_seen = now;
+    else if (wait_id >= 0 && wait_seen < 0 && bank_of(request[59:33]) == wait_bank && t_accept[found] > wait_fill)
+      wait_overtaken++;
     if (t_state[found] == S_HELD) begin
       t_state[found] = S_EARLY;
       t_early_status[found] = status;
@@ -3002,12 +3029,266 @@ module atg_tb;
     finish_run();
   endtask
 
+  // PARKED REJECTION AGAINST A STREAM OF LOCAL COMPLETIONS
+  // A request parks on a window whose negative fill the walker holds back. Requests with no remap entry
+  // then arrive on every lane in every cycle for windows of the same bank that are in the table, so the
+  // bank always has first-lookup completions waiting. Once the negative fill is taken, the parked request's
+  // completion must leave ahead of nearly all completions that became ready after it.
+  task automatic run_completion_wait();
+    logic [26:0] window;
+    int          base;
+    int          waited;
+    default_models();
+    start_run();
+    wait_bank = 3;
+    base = cycle;
+    for (int i = 0; i < 8; i++)
+      send(i % 4, work_windows[wait_bank][i], 0, 0, META_REISSUE, base + i);
+    wait_drain(2000, "completion wait warm-up");
+
+    // the parked request
+    window = negative_window[wait_bank];
+    u_walker.hold_window(window);
+    wait_id = txn_count;
+    send(1, window, 0, 0, META_MUST_DEFER, cycle);
+    waited = 0;
+    while (!(txn_count > wait_id && t_state[wait_id] == S_HELD && u_walker.outstanding() > 0) && waited < 500
+           && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    if (!(txn_count > wait_id && t_state[wait_id] == S_HELD && u_walker.outstanding() > 0))
+      fail($sformatf("window %07x: no request parked with its miss request taken after %0d cycles", window, waited));
+
+    // unmapped stream on every lane
+    pool.delete();
+    pool_work(wait_bank, 0, 8);
+    traffic_lanes = 4'hf;
+    traffic_percent = 100;
+    traffic_depth = 2;
+    traffic_fault_percent = 0;
+    traffic_unmapped_percent = 100;
+    traffic_on = 1;
+    tick(200);
+
+    // negative fill
+    u_walker.release_window(window);
+    waited = 0;
+    while (last_fill_window != window && waited < 500 && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    if (last_fill_window != window)
+      fail($sformatf("the negative fill of window %07x was never taken", window));
+    wait_fill = last_fill_cycle;
+
+    // The stream runs on until the completion leaves, so that it always has newer ones to compete with.
+    while (wait_seen < 0 && cycle < wait_fill + 2000 && !stopping)
+      tick(1);
+    if (wait_seen < 0)
+      fail($sformatf("%s: no local completion 2000 cycles after the negative fill taken in %0d, while %0d completions of bank %0d for requests accepted after the fill left",
+                     describe(wait_id), wait_fill, wait_overtaken, wait_bank));
+    else if (wait_overtaken > 40)
+      fail($sformatf("%s: local completion left in %0d, %0d cycles after the negative fill, behind %0d completions of bank %0d for requests accepted after the fill (at most 40)",
+                     describe(wait_id), wait_seen, wait_seen - wait_fill, wait_overtaken, wait_bank));
+    else
+      $display("run %s: completion %0d cycles after the negative fill, %0d newer completions of bank %0d ahead of it",
+               test, wait_seen - wait_fill, wait_overtaken, wait_bank);
+    traffic_on = 0;
+    wait_id = -1;
+    wait_drain(3000, "unmapped stream after the parked completion");
+    finish_run();
+  endtask
+
+  // REGISTER WRITES AGAINST A SHORT CORE RESET
+  // core_rst_n is low at core edges P0 to P3, and cfg_clk rises at P1, P3 and P5. With offer 0 the write
+  // goes to the master before P0, shows from P1 and can be taken at P3. Each step of offer moves it by one
+  // cfg cycle. A write taken before the ports close is in flight and must be gone after the reset, and one
+  // that waits for the ports acts after the walk like any other.
+  task automatic write_across_reset(int target, int offer, logic [9:0] node);
+    localparam int AGENT = 11;
+    localparam int PROBE_AGENT = 12;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [1:0]  response;
+    bit          ok;
+    bit          waited_out;
+    int          done_cycle;
+    int          tries;
+    string       what;
+    case (target)
+      0: begin
+        address = REG_REMAP + 12'(4 * AGENT);
+        value = 32'h8000_02c8;
+        what = "REMAP[11]";
+      end
+      1: begin
+        address = REG_ECC_INJECT;
+        value = 32'h0000_3101;
+        what = "ECC_INJECT";
+      end
+      default: begin
+        address = REG_INVALIDATE;
+        value = {22'd0, node};
+        what = "INVALIDATE";
+      end
+    endcase
+    what = $sformatf("%s written with offer %0d", what, offer);
+
+    // line up so that cfg_clk falls at P0, 8 cycles on
+    while (!cfg_clk)
+      tick(1);
+    fork
+      begin
+        tick(8 + 2 * offer);
+        u_axi.write(address, value, 4'hf, response, ok);
+      end
+      begin
+        tick(8);
+        reset_core(4);
+      end
+    join
+    @(negedge core_clk);
+    if (!ok)
+      fail($sformatf("%s: the write never completed", what));
+    else if (response != OKAY)
+      fail($sformatf("%s: the write answered %0d", what, response));
+    waited_out = write_taken >= core_release_cycle + INIT_CYCLES;
+    if (waited_out)
+      $display("run %s: %s taken in %0d after the walk, core reset released in %0d", test, what, write_taken,
+               core_release_cycle);
+    else
+      $display("run %s: %s taken in %0d in flight at the reset, released in %0d", test, what, write_taken,
+               core_release_cycle);
+
+    // first read after the walk
+    first = '0;
+    tries = 0;
+    while (!first[0] && tries < 40) begin
+      reg_read(REG_STATUS, first, OKAY);
+      tries++;
+    end
+    if (!first[0])
+      fail($sformatf("%s: STATUS never showed the initialisation done", what));
+    if (cycle < core_release_cycle + INIT_CYCLES)
+      fail($sformatf("%s: STATUS showed the initialisation done %0d cycles after reset", what,
+                     cycle - core_release_cycle));
+
+    case (target)
+      0: begin
+        if (waited_out) begin
+          remap_before[AGENT] = '0;
+          remap_now[AGENT] = {value[31], value[9:0]};
+          remap_written[AGENT] = u_axi.last_cycle;
+        end
+        reg_expect(address, 32'hffff_ffff, waited_out ? (value & 32'h8000_03ff) : 32'h0,
+                   $sformatf("%s after the core reset", what));
+        send(0, work_windows[1][0], 0, 0, 0, cycle, AGENT);
+        wait_drain(2000, $sformatf("request of agent %0d after %s", AGENT, what));
+      end
+      1: begin
+        reg_expect(address, 32'h003f_3f03, waited_out ? value : 32'h0, $sformatf("%s after the core reset", what));
+        if (waited_out)
+          reg_write(REG_ECC_INJECT, 32'h0, OKAY);
+
+        // a found fill must carry no injection
+        remap_write(PROBE_AGENT, remap_lines[PROBE_AGENT]);
+        send(2, work_windows[5][0], 0, 0, META_MUST_DEFER, cycle, PROBE_AGENT);
+        wait_drain(2000, $sformatf("fill after %s", what));
+        tick(20);
+        reg_expect(REG_ECC_SINGLE, 32'h0000_ffff, 32'h0, $sformatf("ECC_SINGLE_COUNT after a fill following %s", what));
+        reg_expect(REG_ECC_DOUBLE, 32'h0000_ffff, 32'h0, $sformatf("ECC_DOUBLE_COUNT after a fill following %s", what));
+        reg_expect(REG_ECC_INJECT, 32'h003f_3f03, 32'h0, $sformatf("ECC_INJECT after a fill following %s", what));
+      end
+      default: begin
+        if (waited_out) begin
+          wait_invalidate(done_cycle);
+        end else begin
+          // no walk after the reset: idle with no invalidate, or cut short
+          if (first[3:0] != 4'h1 && first[3:0] != 4'hd)
+            fail($sformatf("%s: first STATUS after the walk reads %08x, expected 00000001 or 0000000d", what, first));
+          $display("run %s: %s, STATUS %08x after the walk", test, what, first);
+          for (int i = 0; i < 24 && !stopping; i++) begin
+            tick(16);
+            reg_read(REG_STATUS, data, OKAY);
+            if (data != first)
+              fail($sformatf("%s: STATUS reads %08x %0d cycles after the reset, after %08x", what, data,
+                             cycle - core_release_cycle, first));
+          end
+        end
+      end
+    endcase
+  endtask
+
+  task automatic run_reset_write();
+    logic [9:0] node;
+    default_models();
+    start_run();
+    node = fresh_node();
+    for (int target = 0; target < 3; target++) begin
+      for (int offer = -2; offer <= 2; offer++)
+        write_across_reset(target, offer, node);
+    end
+    program_remap();
+    finish_run();
+  endtask
+
+  // STATUS AT THE END OF A WALK THAT OUTLIVED A CFG RESET
+  // An invalidate walks with a cfg reset 60 cycles after its BVALID. STATUS is then read back to back from
+  // WALK_READS_FROM core cycles after BVALID, plus 0 to 11, so that the 12 read loops meet the end of the
+  // walk on every phase. With the fill port idle the walk ends about 4,370 cycles after BVALID, so the first
+  // reads still see it busy.
+  localparam int WALK_READS_FROM = 4320;
+
+  task automatic run_status_cfg_reset();
+    logic [31:0] data;
+    logic [9:0]  node;
+    int          written;
+    int          reads;
+    default_models();
+    start_run();
+    node = fresh_node();
+    for (int start = 0; start < 12 && !stopping; start++) begin
+      reg_write(REG_INVALIDATE, {22'd0, node}, OKAY);
+      written = bvalid_rise;
+      while (cycle < written + 60)
+        tick(1);
+      reset_cfg(10);
+      while (cycle < written + WALK_READS_FROM + start)
+        tick(1);
+
+      reads = 0;
+      data = 32'h2;
+      while (data[1] && reads < 400 && !stopping) begin
+        reg_read(REG_STATUS, data, OKAY);
+        reads++;
+        if (reads == 1 && !data[1])
+          fail($sformatf("invalidate %0d: the first STATUS read, %0d cycles after BVALID, found the walk over (%08x)",
+                         start, cycle - written, data));
+        else if (data[1] && data[3:0] != 4'h3)
+          fail($sformatf("invalidate %0d: STATUS reads %08x %0d cycles after BVALID, expected 00000003 while busy",
+                         start, data, cycle - written));
+        else if (!data[1] && data[3:0] != 4'h5)
+          fail($sformatf("invalidate %0d: STATUS reads %08x %0d cycles after BVALID, busy 0 without done 1 (expected 00000005)",
+                         start, data, cycle - written));
+      end
+      if (data[1])
+        fail($sformatf("invalidate %0d: still busy after %0d STATUS reads", start, reads));
+      else
+        $display("run %s: invalidate %0d idle at read %0d, %0d cycles after BVALID", test, start, reads,
+                 cycle - written);
+    end
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
     stopping = 0;
     stop_cycle = 0;
-    max_cycles = (test == "thrash") ? 120000 : (test == "ecc") ? 60000 : 40000;
+    max_cycles = 40000;
     monitor_on = 0;
     measuring = 0;
     traffic_on = 0;
@@ -3074,6 +3355,14 @@ module atg_tb;
     end
     replays_behind_request = 0;
     completions_behind_response = 0;
+    wait_id = -1;
+    wait_bank = 0;
+    wait_fill = 32'h7fff_ffff;
+    wait_seen = -1;
+    wait_overtaken = 0;
+    write_taken = 0;
+    bvalid_rise = 0;
+    bvalid_before = 1'b0;
     clear_scoreboard();
     clear_remap_shadow();
     clear_measurement();
@@ -3081,6 +3370,12 @@ module atg_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     trace = $test$plusargs("trace");
+    case (test)
+      "thrash":           max_cycles = 120000;
+      "ecc":              max_cycles = 60000;
+      "status_cfg_reset": max_cycles = 80000;
+      default:            max_cycles = 40000;
+    endcase
     load_cases();
     if (error_total() > 0) begin
       $display("BENCH FAIL run %s: case files unusable", test);
@@ -3100,6 +3395,9 @@ module atg_tb;
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "collisions":   run_collisions();
+      "completion_wait":  run_completion_wait();
+      "reset_write":      run_reset_write();
+      "status_cfg_reset": run_status_cfg_reset();
       default: begin
         $display("BENCH FAIL unknown run %s", test);
         $finish;

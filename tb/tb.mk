@@ -3,7 +3,8 @@ TB_BUILD := $(BUILD)/tb
 TB_TOP := atg_tb
 TB_PERIOD_NS ?= 0.941
 TB_THREADS ?= 2
-TB_TESTS := workload random_banks one_bank cold thrash faults races ecc credits core_reset cfg_reset collisions
+TB_TESTS := workload random_banks one_bank cold thrash faults races ecc credits core_reset cfg_reset collisions \
+  completion_wait reset_write status_cfg_reset
 
 # packages first, then the rest of the RTL
 TB_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv)))
@@ -14,7 +15,7 @@ TB_BINARY := $(TB_BUILD)/obj/V$(TB_TOP)
 
 # The bank's own bench, on the bank's ports alone
 BANK_TB_TOP := atg_bank_tb
-BANK_TB_TEST := reset_in_flight
+BANK_TB_TESTS := reset_in_flight completion_order
 BANK_TB_BINARY := $(TB_BUILD)/bank_obj/V$(BANK_TB_TOP)
 
 .PHONY: bench bench-build bench-bank $(addprefix bench-,$(TB_TESTS))
@@ -43,12 +44,16 @@ $(BANK_TB_BINARY): $(TB_RTL) $(TB_MACROS) $(TB_FAKERAM) tb/atg_bank_tb.sv
 	  $(TB_RTL) $(TB_MACROS) $(TB_FAKERAM) tb/atg_bank_tb.sv > $(TB_BUILD)/bank_build.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/bank_build.log; exit 1; }
 
+# Every run of the bank's bench; the logs go to build/tb/bank_NAME.log.
 bench-bank: $(BANK_TB_BINARY)
-	@start=$$(date +%s.%N); \
-	$(BANK_TB_BINARY) +test=$(BANK_TB_TEST) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/bank_$(BANK_TB_TEST).log 2>&1; \
-	end=$$(date +%s.%N); \
-	verdict=$$(grep -m1 "BENCH FAIL" $(TB_BUILD)/bank_$(BANK_TB_TEST).log || sed -n '/^- .*Verilog \$$finish/q;p' $(TB_BUILD)/bank_$(BANK_TB_TEST).log | tail -1); \
-	printf "%-13s %6.2f s  %s\n" bank $$(echo "$$end - $$start" | bc) "$$verdict"
+	@for test in $(BANK_TB_TESTS); do \
+	  log=$(TB_BUILD)/bank_$$test.log; \
+	  start=$$(date +%s.%N); \
+	  $(BANK_TB_BINARY) +test=$$test +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -m1 "BENCH FAIL" $$log || sed -n '/^- .*Verilog \$$finish/q;p' $$log | tail -1); \
+	  printf "%-13s %6.2f s  %s\n" bank_$$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	done
 
 bench: $(TB_BINARY) $(BANK_TB_BINARY)
 	@for test in $(TB_TESTS); do $(MAKE) --no-print-directory bench-$$test; done
