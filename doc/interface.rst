@@ -1045,8 +1045,14 @@ With acceptance in cycle 0 and a wait of ``w`` cycles:
      -
 
 A replay token brings no request fields. The bank issues its oldest posted entry in its slot. A completion
-token brings no response fields, and the bank sends its oldest ready local completion in its response slot.
-Each post pulse stands for one token.
+token brings no response fields, and the bank sends the local completion that it posted first of those not
+yet sent. Each post pulse stands for one token.
+
+The bank posts at most one local completion a cycle. Completions of first lookups are posted in the order
+of their lookups, and those of pending entries oldest request first. When both kinds wait, they are posted
+in turn. The first lookups go first, unless the previous post was theirs while a pending entry's completion
+was already waiting. A ready completion is therefore posted within 32 cycles, and at most 27 posted
+completions of its bank are sent ahead of it.
 
 A miss request is taken in a cycle in which ``miss_valid`` and ``miss_ready`` are both high at the pins.
 The bank sees ``miss_ready`` through its input register, so its miss outputs may still show the taken

@@ -312,6 +312,13 @@ reset to 16. Acceptance of a request for bank ``b`` takes one. The bank pulses `
 when the request resolves without a queue entry (translated or deferred), or when its queued completion
 has been sent. The queue cannot overflow, because each entry holds one of the 16 reservations.
 
+The queue and the pending entries post their completions one a cycle, taking turns when both have one
+waiting, and a completion token sends the completion posted first. A 28-place list of one bit per post
+(queue or pending entry) keeps that order, and the pending queue keeps its posted entries in a list of its
+own. A queued completion has at most 15 others ahead of it and an entry's at most 11, so with turns it is
+posted within 32 cycles. The 16 queue places and 12 entries hold every posted completion not yet sent, so
+at most 27 stand ahead of it.
+
 Pseudo-LRU
 ~~~~~~~~~~
 
@@ -844,7 +851,7 @@ Verification
 
 A reference model in Python follows the gateway in acceptance order without pipeline timing and writes
 the generated test inputs. The self-checking top-level testbench, written from the interface
-specification, has the twelve bench runs below. Every run checks each header and response at its exact
+specification, has the fifteen bench runs below. Every run checks each header and response at its exact
 cycle against a scoreboard, checks that no header takes a tag still in use, and ends with a credit audit
 in which the gateway must spend every credit it was granted. A floorplan check in CI holds the placed
 design to the outline, utilisation, pin sides, macro orientation, chains and routing layers.
@@ -890,8 +897,22 @@ design to the outline, utilisation, pin sides, macro orientation, chains and rou
    * - collisions
      - Replay bubbles against delayed requests on one lane and local completions against delayed
        responses, on one bank.
+   * - completion_wait
+     - A parked request ended by a negative fill while all four lanes offer unmapped requests to its bank
+       every cycle. Its completion must leave within 2,000 cycles of the fill, behind at most 40
+       completions of requests accepted after the fill.
+   * - reset_write
+     - A write to REMAP, ECC_INJECT or INVALIDATE offered into a core reset of four cycles, at five
+       offsets one cfg cycle apart. A write taken during the reset leaves the register at 0 after it and
+       the invalidate with no walk or cut short. A later write acts as usual.
+   * - status_cfg_reset
+     - A cfg reset during an invalidate walk, then STATUS read back to back across the walk's end from 12
+       starting cycles in turn. Busy must not read 0 before done reads 1.
 
-All twelve runs pass in the sign-off bench, both at the top and with the bank tested in place. The
+All fifteen runs pass in the sign-off bench, both at the top and with the bank tested in place. The bank
+also has a bench of its own at its ports, with two runs: reset_in_flight (idle outputs after a reset in
+mid-traffic) and completion_order (the order of local completions under the rule in the interface
+specification's *Bank partition ports*, with queued and entry completions waiting together). The
 measured figures:
 
 .. list-table::
@@ -1117,6 +1138,17 @@ Changes after the freeze:
   without the pointer equal at its outputs to the last one with it, under the slot scheduler's contract,
   and the scheduler keeping that contract. The queue now asserts that at most one held entry is due. Each of
   the eight queues lost three flops.
+- ``atg_bank_tags`` and ``atg_bank_pending``: local completions are posted in turns and sent in the order of
+  their posts. A completion token took the completion queue whenever it held a posted completion, and
+  pending entries posted and served the lowest entry number, so a parked request's completion waited
+  while first lookups kept being rejected (over 2,000 cycles in bench run completion_wait). The runs
+  completion_wait and completion_order fail on the earlier RTL. Each bank gained 80 flops (250 cells at
+  synthesis, 22,387 in all).
+- ``atg_control``: a write strobe that reaches the core while the core reset's event is still held is
+  dropped. A write taken at the first cfg edge of a core reset acted after the release, so REMAP and
+  ECC_INJECT kept the written value and an invalidate walked (bench run reset_write).
+- ``atg_control``: STATUS reads busy while the walk's done event waits for the cfg edge. After a cfg reset had
+  cleared the pending bit, one read could see busy 0 with done 0 (bench run status_cfg_reset).
 
 Release 1.0
 -----------

@@ -386,7 +386,9 @@ module atg_bank #(
   );
 
   // TAGS, REVERSE MAP AND RESPONSES
-  atg_bank_tags u_tags (
+  atg_bank_tags #(
+    .PENDING_DEPTH (PENDING_DEPTH)
+  ) u_tags (
     .clk                      (core_clk),
     .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),

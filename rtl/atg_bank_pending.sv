@@ -255,24 +255,83 @@ module atg_bank_pending #(
   end
 
   // COMPLETION POST AND HEAD
-  logic [DEPTH-1:0] completion_post_pick;
-  logic [DEPTH-1:0] completion_candidates;
-  logic [DEPTH-1:0] completion_pick;
-  logic [DEPTH-1:0] completion_head_entry;
-  logic [DEPTH-1:0] serve_entry;
+  // Entries post their completions oldest request first and are served in the order of their posts,
+  // which the post order list keeps.
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0]      completion_post_pick;
+  logic [DEPTH-1:0]      completion_pick;
+  logic [DEPTH-1:0]      completion_head_entry;
+  logic [DEPTH-1:0]      serve_entry;
+  logic [INDEX_BITS-1:0] post_index;
+  logic [INDEX_BITS-1:0] order_index [DEPTH];
+  logic [COUNT_BITS-1:0] order_count;
+  logic [COUNT_BITS-1:0] order_count_next;
+  logic [INDEX_BITS-1:0] order_head_next;
 
   assign completion_waiting = |completion_wait;
-  assign completion_post_pick = completion_post ? lowest_of(completion_wait) : '0;
+  assign completion_post_pick = completion_post ? oldest_of(completion_wait, older) : '0;
   assign serve_entry = completion_serve ? completion_head_entry : '0;
-  assign completion_candidates = completion_posted & ~serve_entry;
-  assign completion_pick = lowest_of(completion_candidates);
+
+  always_comb begin
+    post_index = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (completion_post_pick[entry]) begin
+        post_index = post_index | INDEX_BITS'(entry);
+      end
+    end
+  end
+
+  // post order list
+  assign order_count_next = order_count + COUNT_BITS'(completion_post) - COUNT_BITS'(completion_serve);
+
+  always_comb begin
+    if (completion_serve) begin
+      order_head_next = (order_count > COUNT_BITS'(1)) ? order_index[1] : post_index;
+    end else begin
+      order_head_next = (order_count != '0) ? order_index[0] : post_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_count <= '0;
+    end else begin
+      order_count <= order_count_next;
+    end
+  end
+
+  for (genvar place = 0; place < DEPTH; place++) begin : g_order
+    logic [INDEX_BITS-1:0] shifted;
+    logic [COUNT_BITS-1:0] tail;
+
+    assign shifted = (completion_serve && place < DEPTH - 1) ? order_index[(place + 1) % DEPTH]
+                                                               : order_index[place];
+    assign tail = order_count - COUNT_BITS'(completion_serve);
+
+    always_ff @(posedge clk) begin
+      if (completion_post && tail == COUNT_BITS'(place)) begin
+        order_index[place] <= post_index;
+      end else begin
+        order_index[place] <= shifted;
+      end
+    end
+  end
+
+  always_comb begin
+    completion_pick = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      completion_pick[entry] = (order_count_next != '0) && (order_head_next == INDEX_BITS'(entry));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion_head_valid <= 1'b0;
       completion_head_entry <= '0;
     end else begin
-      completion_head_valid <= |completion_candidates;
+      completion_head_valid <= order_count_next != '0;
       completion_head_entry <= completion_pick;
     end
   end

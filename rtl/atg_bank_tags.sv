@@ -1,5 +1,7 @@
 // Global tags of a bank: free list, reverse map, response rewrite and local completions.
-module atg_bank_tags (
+module atg_bank_tags #(
+  parameter int PENDING_DEPTH = 12
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -102,19 +104,19 @@ module atg_bank_tags (
 
   // COMPLETION QUEUE
   // Entries are reserved at acceptance by the ingress credits, so the queue never overflows.
+  localparam int ORDER_DEPTH = QUEUE_DEPTH + PENDING_DEPTH;
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH + 1);
+
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic [4:0]  queue_unposted;
-  logic [4:0]  queue_posted;
   logic [33:0] queue_data [QUEUE_DEPTH];
   logic        queue_post;
+  logic        entry_turn;
   logic        serve_token;
   logic        serve_queue;
   logic [33:0] queue_head;
 
-  assign serve_token = s3_valid & (s3_kind == RESPONSE_COMPLETION);
-  assign serve_queue = serve_token & (queue_posted != 5'd0);
-  assign entry_completion_serve = serve_token & (queue_posted == 5'd0) & entry_completion_valid;
   assign queue_head = queue_data[queue_read];
 
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
@@ -136,16 +138,18 @@ module atg_bank_tags (
     assign queue_data[slot] = slot_data;
   end
 
-  // queued completions are posted ahead of those kept in pending entries
-  assign queue_post = queue_unposted != 5'd0;
-  assign entry_completion_post = ~queue_post & entry_completion_waiting;
+  // POSTS
+  // One completion is posted a cycle. When the queue and the pending entries both have one waiting,
+  // they take turns, so neither waits on the other for more than a cycle.
+  assign queue_post = (queue_unposted != 5'd0) & ~(entry_completion_waiting & entry_turn);
+  assign entry_completion_post = entry_completion_waiting & ~queue_post;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_unposted <= '0;
-      queue_posted <= '0;
+      entry_turn <= 1'b0;
       complete_post <= 1'b0;
     end else begin
       if (completion_push) begin
@@ -155,8 +159,45 @@ module atg_bank_tags (
         queue_read <= queue_read + 4'd1;
       end
       queue_unposted <= queue_unposted + 5'(completion_push) - 5'(queue_post);
-      queue_posted <= queue_posted + 5'(queue_post) - 5'(serve_queue);
-      complete_post <= queue_post | entry_completion_waiting;
+      entry_turn <= queue_post & entry_completion_waiting;
+      complete_post <= queue_post | entry_completion_post;
+    end
+  end
+
+  // SERVE ORDER
+  // Completion tokens serve the posts in the order in which they were made. Each place holds the
+  // source of one post that is not yet served, 1 for a pending entry.
+  logic [ORDER_DEPTH-1:0] order_source;
+  logic [ORDER_BITS-1:0]  order_count;
+  logic [ORDER_BITS-1:0]  order_tail;
+  logic                   order_push;
+
+  assign serve_token = s3_valid & (s3_kind == RESPONSE_COMPLETION) & (order_count != '0);
+  assign serve_queue = serve_token & ~order_source[0];
+  assign entry_completion_serve = serve_token & order_source[0];
+  assign order_push = queue_post | entry_completion_post;
+  assign order_tail = order_count - ORDER_BITS'(serve_token);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_count <= '0;
+    end else begin
+      order_count <= order_count + ORDER_BITS'(order_push) - ORDER_BITS'(serve_token);
+    end
+  end
+
+  for (genvar place = 0; place < ORDER_DEPTH; place++) begin : g_order
+    logic shifted;
+
+    assign shifted = (serve_token && place < ORDER_DEPTH - 1) ? order_source[(place + 1) % ORDER_DEPTH]
+                                                              : order_source[place];
+
+    always_ff @(posedge clk) begin
+      if (order_push && order_tail == ORDER_BITS'(place)) begin
+        order_source[place] <= entry_completion_post;
+      end else begin
+        order_source[place] <= shifted;
+      end
     end
   end
 

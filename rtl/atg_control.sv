@@ -84,6 +84,14 @@ module atg_control (
   assign first_half = cfg_phase ^ core_phase;
   assign second_half = ~first_half;
 
+  // STROBE ACTION
+  // A write taken in the first cfg cycle of a core reset acts after the core logic has come out of it,
+  // so every strobe is dropped while the reset event is still held.
+  logic reset_hold;
+  logic strobe_act;
+
+  assign strobe_act = first_half & ~reset_hold;
+
   // READY
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -94,7 +102,7 @@ module atg_control (
   end
 
   // REMAP WRITE
-  assign remap_write_enable = strobe_remap & first_half;
+  assign remap_write_enable = strobe_remap & strobe_act;
   assign remap_write_agent = write_address[7:2];
   assign remap_write_requester = write_data[9:0];
   assign remap_write_valid = write_data[31];
@@ -105,7 +113,7 @@ module atg_control (
       inject_mode <= '0;
       inject_bit_a <= '0;
       inject_bit_b <= '0;
-    end else if (strobe_inject & first_half) begin
+    end else if (strobe_inject & strobe_act) begin
       inject_mode <= write_data[1:0];
       inject_bit_a <= write_data[13:8];
       inject_bit_b <= write_data[21:16];
@@ -118,9 +126,8 @@ module atg_control (
   // A core event is held until the end of a second-half core cycle, which is a cfg edge, so the cfg
   // side samples it exactly once. The reset event starts set, so a core reset of any length is seen.
   logic done_hold;
-  logic reset_hold;
 
-  assign invalidate_start = strobe_invalidate & first_half;
+  assign invalidate_start = strobe_invalidate & strobe_act;
   assign invalidate_node = write_data[9:0];
 
   always_ff @(posedge core_clk) begin
@@ -176,8 +183,8 @@ module atg_control (
   end
 
   // a clear in the same cycle as events leaves just those events counted
-  assign single_sum = (strobe_clear_single & first_half ? 17'd0 : {1'b0, single_count}) + 17'(single_number);
-  assign double_sum = (strobe_clear_double & first_half ? 17'd0 : {1'b0, double_count}) + 17'(double_number);
+  assign single_sum = (strobe_clear_single & strobe_act ? 17'd0 : {1'b0, single_count}) + 17'(single_number);
+  assign double_sum = (strobe_clear_double & strobe_act ? 17'd0 : {1'b0, double_count}) + 17'(double_number);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -205,7 +212,7 @@ module atg_control (
 
   assign log_candidates = (|double_events) ? double_events : event_valid;
   assign event_more = (single_number + double_number) > 4'd1;
-  assign log_clear = strobe_clear_log & first_half;
+  assign log_clear = strobe_clear_log & strobe_act;
 
   always_comb begin
     event_bank = '0;
@@ -278,7 +285,9 @@ module atg_control (
   logic invalidate_pending;
   logic start_invalidate;
 
-  assign status_busy = invalidate_pending | invalidate_busy;
+  // done_hold bridges the core edge at which the walk ends and the cfg edge that sets done, which
+  // invalidate_pending no longer covers after a cfg reset
+  assign status_busy = invalidate_pending | invalidate_busy | done_hold;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
