@@ -8,6 +8,13 @@ create_clock -name cfg_clk -period 1882 -waveform {0 941} [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The crossing's handoffs are single-cycle at the shared edge. The chip may leave up to 50 ps of skew between
+# the two clock pins either way (integration notes, Clocks), which is added to the uncertainty across it.
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -setup 78
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -hold 58
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -setup 78
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -hold 58
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -101,9 +101,9 @@ report_stage_timing $out/reports/groute_full.rpt "global route, full again"
 # DESIGN REPAIR ON THE FULL ROUTE
 # The full route lays some nets longer than the estimate that the first repair saw (T4: 36 pins over the slew
 # limit, up to 423 ps on a BUFx10 with 32 loads), so slew and capacitance are repaired once more. Its
-# margin covers sign-off's extraction, which read up to 22 ps more slew than this stage's estimate on 14
-# pins that it had left within the limit (run T5).
-repair_design -slew_margin 10
+# margin covers sign-off's extraction. In T16 an OR4x1 in SLVT with 9 loads, which this repair left at a 10%
+# margin (288 ps), read 336.9 ps in sign-off, and the ECO's threshold swaps can do no more for it.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_full_design.rpt

@@ -360,6 +360,25 @@ foreach row $rows {
 puts $handle "end of bank boundaries"
 close $handle
 
+# CLOCK PIN CROSSING
+# The worst slack between the two clocks, each way. The functional constraints add the clock pins' skew
+# to the uncertainty across the crossing, so the skew that the gateway tolerates is that skew plus these.
+set handle [open $report a]
+foreach {launch capture} [expr {$mode eq "func" ? {core_clk cfg_clk cfg_clk core_clk} : {}}] {
+  foreach {check min_max} {setup max hold min} {
+    set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $min_max \
+      -group_path_count 1]
+    if {![llength $paths]} {
+      lappend failures "no $check path from $launch to $capture"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $handle [format "crossing %s to %s: %s slack %.1f ps at %s" $launch $capture $check \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $handle
+
 foreach {name value} [list setup $setup_wns hold $hold_wns] {
   if {![string is double -strict $value]} {
     lappend failures "$name slack not found"
