@@ -23,8 +23,8 @@ Clocks, resets and modes
    * - ``core_clk``
      - 941 ps (1.0625 GHz) in functional mode, 5,000 ps in shift mode.
    * - ``cfg_clk``
-     - 1,882 ps in functional mode, rising edges aligned with rising edges of ``core_clk``. 5,000 ps in
-       shift mode.
+     - 1,882 ps in functional mode, rising edges aligned with rising edges of ``core_clk``, with at most
+       50 ps of skew between the two clock pins either way. 5,000 ps in shift mode.
    * - ``core_rst_n``
      - Active low, may be asserted at any time. Synchronised at the top (two ``core_clk`` edges).
    * - ``cfg_rst_n``
@@ -707,7 +707,7 @@ Register behaviour
   rises. A request accepted earlier may see either value.
 * INVALIDATE: a write when no invalidate is busy starts one for that node and gives OKAY. From the write's
   BVALID on, STATUS reads busy 1, done 0 and error 0 until the walk ends, then busy 0 and done 1. A write
-  while busy gives SLVERR and has no effect.
+  with a nonzero ``wstrb`` while busy gives SLVERR and has no effect.
 * ECC_INJECT: mode 3 must not be written. Reads return the setting, with mode 0 once a fill has taken it.
 * ECC_LOG: the first event after a clear is logged with valid 1. Of several events in one cycle, a double
   error is logged ahead of single errors, then the lowest bank, and overflow is set. An event while valid
@@ -718,8 +718,8 @@ Register behaviour
 
 An event is one lookup, replay or maintenance read of a row that finds an error. It reports the worst way
 of the row (a double error before a single error, then the lowest way). A lookup does not correct the
-stored row, so repeated lookups of one row report the error again until a fill or invalidate of the row
-writes it back.
+stored row, so repeated lookups of one row report the error again until a fill, negative fill or invalidate
+of the row writes it back.
 
 Invalidate by node
 ~~~~~~~~~~~~~~~~~~

@@ -261,8 +261,9 @@ A fill or invalidate reads the row in its read slot ``s`` and writes it in ``s +
 ``s + 1`` to ``s + 5``. A lookup of its set issued then is deferred, and one issued from ``s + 6`` on sees the
 new row. Its replay scan of the set runs in ``s + 6``, so a lookup that read the old row and parked late is
 still replayed. After a fill's write, the entries of its set become ready and are replayed in age order. A
-replay that misses keeps its entry and its age, and sends a new miss request under the same rule, so an
-eviction cannot strand it. An entry parked behind others becomes ready when no older entry of its set and
+replay that misses keeps its entry and its age, and sends a new miss request under the same rule (none
+while its own earlier one or an older request's for the window is unanswered), so an eviction cannot
+strand it. An entry parked behind others becomes ready when no older entry of its set and
 window is left and no fill of its set is in flight.
 
 Replays issue in the bank in age order, but the east slot of a replay is that of its token, and tokens on
