@@ -78,10 +78,7 @@
       "+test=credits",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=collisions",
-      "+test=completion_wait",
-      "+test=reset_write",
-      "+test=status_cfg_reset"
+      "+test=collisions"
     ]
   },
   "spec": "doc/plan.rst",

@@ -852,7 +852,7 @@ Verification
 
 A reference model in Python follows the gateway in acceptance order without pipeline timing and writes
 the generated test inputs. The self-checking top-level testbench, written from the interface
-specification, has the fifteen bench runs below. Every run checks each header and response at its exact
+specification, has the twelve bench runs below. Every run checks each header and response at its exact
 cycle against a scoreboard, checks that no header takes a tag still in use, and ends with a credit audit
 in which the gateway must spend every credit it was granted. A floorplan check in CI holds the placed
 design to the outline, utilisation, pin sides, macro orientation, chains and routing layers.
@@ -871,6 +871,9 @@ design to the outline, utilisation, pin sides, macro orientation, chains and rou
      - Banks drawn at random. Reports the translation rate.
    * - one_bank
      - Four lanes on one bank, so waits of 0 to 3 cycles, replays and local completions all meet there.
+       Then a parked request ended by a negative fill while all four lanes offer unmapped requests to its
+       bank every cycle. Its completion must leave within 2,000 cycles of the fill, behind at most 40
+       completions of requests accepted after the fill.
    * - cold
      - Cold table with a link that grants two credits a lane, misses, permission faults on replay and
        unmapped agents on every lane right after reset, then traffic with negative fills.
@@ -892,25 +895,18 @@ design to the outline, utilisation, pin sides, macro orientation, chains and rou
    * - core_reset
      - Core reset alone in mid-traffic, cutting an invalidate short, with the port models reset too, and
        an access in the first cycle the ports open again. The reset is applied with ``test_mode``
-       bypassing the synchronisers.
+       bypassing the synchronisers. Then a write to REMAP, ECC_INJECT or INVALIDATE offered into a core
+       reset of four cycles, at five offsets one cfg cycle apart. A write taken during the reset leaves the
+       register at 0 after it and the invalidate with no walk or cut short. A later write acts as usual.
    * - cfg_reset
-     - Cfg reset alone in mid-AXI transfer, and an AXI access in the first cycle after it.
+     - Cfg reset alone in mid-AXI transfer, and an AXI access in the first cycle after it. Then a cfg reset
+       during each of 12 invalidate walks, with STATUS read back to back across the walk's end from 12
+       starting cycles in turn. Busy must not read 0 before done reads 1.
    * - collisions
      - Replay bubbles against delayed requests on one lane and local completions against delayed
        responses, on one bank.
-   * - completion_wait
-     - A parked request ended by a negative fill while all four lanes offer unmapped requests to its bank
-       every cycle. Its completion must leave within 2,000 cycles of the fill, behind at most 40
-       completions of requests accepted after the fill.
-   * - reset_write
-     - A write to REMAP, ECC_INJECT or INVALIDATE offered into a core reset of four cycles, at five
-       offsets one cfg cycle apart. A write taken during the reset leaves the register at 0 after it and
-       the invalidate with no walk or cut short. A later write acts as usual.
-   * - status_cfg_reset
-     - A cfg reset during an invalidate walk, then STATUS read back to back across the walk's end from 12
-       starting cycles in turn. Busy must not read 0 before done reads 1.
 
-All fifteen runs pass in the sign-off bench, both at the top and with the bank tested in place. The bank
+All twelve runs pass in the sign-off bench, both at the top and with the bank tested in place. The bank
 also has a bench of its own at its ports, with two runs: reset_in_flight (idle outputs after a reset in
 mid-traffic) and completion_order (the order of local completions under the rule in the interface
 specification's *Bank partition ports*, with queued and entry completions waiting together). The
@@ -1142,14 +1138,14 @@ Changes after the freeze:
 - ``atg_bank_tags`` and ``atg_bank_pending``: local completions are posted in turns and sent in the order of
   their posts. A completion token took the completion queue whenever it held a posted completion, and
   pending entries posted and served the lowest entry number, so a parked request's completion waited
-  while first lookups kept being rejected (over 2,000 cycles in bench run completion_wait). The runs
-  completion_wait and completion_order fail on the earlier RTL. Each bank gained 80 flops (250 cells at
+  while first lookups kept being rejected (over 2,000 cycles in bench run one_bank). The runs one_bank
+  and completion_order fail on the earlier RTL. Each bank gained 80 flops (250 cells at
   synthesis, 22,387 in all).
 - ``atg_control``: a write strobe that reaches the core while the core reset's event is still held is
   dropped. A write taken at the first cfg edge of a core reset acted after the release, so REMAP and
-  ECC_INJECT kept the written value and an invalidate walked (bench run reset_write).
+  ECC_INJECT kept the written value and an invalidate walked (bench run core_reset).
 - ``atg_control``: STATUS reads busy while the walk's done event waits for the cfg edge. After a cfg reset had
-  cleared the pending bit, one read could see busy 0 with done 0 (bench run status_cfg_reset).
+  cleared the pending bit, one read could see busy 0 with done 0 (bench run cfg_reset).
 
 Release 1.0
 -----------

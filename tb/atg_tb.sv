@@ -1959,6 +1959,7 @@ module atg_tb;
     traffic_depth = 3;
     run_traffic(700, 100, 5, 3);
     wait_drain(3000, "one bank");
+    parked_completion_wait();
     finish_run();
   endtask
 
@@ -2948,6 +2949,7 @@ module atg_tb;
     tick(300);
     traffic_on = 0;
     wait_drain(3000, "traffic after the core reset");
+    writes_across_reset();
     finish_run();
   endtask
 
@@ -3004,6 +3006,7 @@ module atg_tb;
     tick(200);
     traffic_on = 0;
     wait_drain(3000, "traffic across the cfg reset");
+    status_across_cfg_reset();
     finish_run();
   endtask
 
@@ -3034,12 +3037,10 @@ module atg_tb;
   // then arrive on every lane in every cycle for windows of the same bank that are in the table, so the
   // bank always has first-lookup completions waiting. Once the negative fill is taken, the parked request's
   // completion must leave ahead of nearly all completions that became ready after it.
-  task automatic run_completion_wait();
+  task automatic parked_completion_wait();
     logic [26:0] window;
     int          base;
     int          waited;
-    default_models();
-    start_run();
     wait_bank = 3;
     base = cycle;
     for (int i = 0; i < 8; i++)
@@ -3097,7 +3098,6 @@ module atg_tb;
     traffic_on = 0;
     wait_id = -1;
     wait_drain(3000, "unmapped stream after the parked completion");
-    finish_run();
   endtask
 
   // REGISTER WRITES AGAINST A SHORT CORE RESET
@@ -3222,17 +3222,14 @@ module atg_tb;
     endcase
   endtask
 
-  task automatic run_reset_write();
+  task automatic writes_across_reset();
     logic [9:0] node;
-    default_models();
-    start_run();
     node = fresh_node();
     for (int target = 0; target < 3; target++) begin
       for (int offer = -2; offer <= 2; offer++)
         write_across_reset(target, offer, node);
     end
     program_remap();
-    finish_run();
   endtask
 
   // STATUS AT THE END OF A WALK THAT OUTLIVED A CFG RESET
@@ -3242,13 +3239,11 @@ module atg_tb;
   // reads still see it busy.
   localparam int WALK_READS_FROM = 4320;
 
-  task automatic run_status_cfg_reset();
+  task automatic status_across_cfg_reset();
     logic [31:0] data;
     logic [9:0]  node;
     int          written;
     int          reads;
-    default_models();
-    start_run();
     node = fresh_node();
     for (int start = 0; start < 12 && !stopping; start++) begin
       reg_write(REG_INVALIDATE, {22'd0, node}, OKAY);
@@ -3280,7 +3275,6 @@ module atg_tb;
         $display("run %s: invalidate %0d idle at read %0d, %0d cycles after BVALID", test, start, reads,
                  cycle - written);
     end
-    finish_run();
   endtask
 
   // MAIN
@@ -3373,7 +3367,7 @@ module atg_tb;
     case (test)
       "thrash":           max_cycles = 120000;
       "ecc":              max_cycles = 60000;
-      "status_cfg_reset": max_cycles = 80000;
+      "cfg_reset":        max_cycles = 100000;
       default:            max_cycles = 40000;
     endcase
     load_cases();
@@ -3395,9 +3389,6 @@ module atg_tb;
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "collisions":   run_collisions();
-      "completion_wait":  run_completion_wait();
-      "reset_write":      run_reset_write();
-      "status_cfg_reset": run_status_cfg_reset();
       default: begin
         $display("BENCH FAIL unknown run %s", test);
         $finish;

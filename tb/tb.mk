@@ -3,8 +3,7 @@ TB_BUILD := $(BUILD)/tb
 TB_TOP := atg_tb
 TB_PERIOD_NS ?= 0.941
 TB_THREADS ?= 2
-TB_TESTS := workload random_banks one_bank cold thrash faults races ecc credits core_reset cfg_reset collisions \
-  completion_wait reset_write status_cfg_reset
+TB_TESTS := workload random_banks one_bank cold thrash faults races ecc credits core_reset cfg_reset collisions
 
 # packages first, then the rest of the RTL
 TB_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv)))
