@@ -208,6 +208,9 @@ module atg_bank_tb;
   int          reservations;
   int          completions_sent;
   int          completions_in_order;
+  int          most_unsent;               // posted completions not yet sent, seen at a response
+  int          most_kept_unsent;          // the same for pending entries alone
+  int          tokens_while_posting;
   int          queue_first_ties;          // posts with the queue and an entry both waiting
   int          entry_first_ties;
   int          rounds;
@@ -339,11 +342,12 @@ module atg_bank_tb;
   // its own wait.
   localparam int RESPONSE_DELAY = 3;      // token at the input pins to its response at the output pins
   localparam int RESERVATIONS = 16;       // completion queue entries per bank
+  localparam int PENDING_ENTRIES = 12;
   localparam int POST_LIMIT = 32;
   localparam int TOKEN_LEAD = 4;          // least gap from a post to a token, as through the top's scheduler
 
   header_due_t responses_due [$];
-  int          last_complete_post;
+  int          post_cycles [$];           // complete_post pulses not yet spent on a token
   int          last_replay_post;
 
   function automatic string completion_text(completion_t completion);
@@ -357,6 +361,7 @@ module atg_bank_tb;
 
   function automatic void check_completion(logic [1:0] lane, logic [39:0] data);
     int          found;
+    int          kept;
     completion_t expected;
     found = -1;
     for (int i = 0; i < completions_ready.size(); i++)
@@ -369,6 +374,12 @@ module atg_bank_tb;
       return;
     end
     expected = completions_ready[found];
+    kept = 0;
+    foreach (completions_ready[i])
+      if (completions_ready[i].kept)
+        kept++;
+    most_unsent = (completions_ready.size() > most_unsent) ? completions_ready.size() : most_unsent;
+    most_kept_unsent = (kept > most_kept_unsent) ? kept : most_kept_unsent;
     if (found > 0)
       fail($sformatf("completion token on lane %0d sent the %s, post %0d of %0d unsent, expected the %s",
                      lane, post_text(expected), found + 1, completions_ready.size(),
@@ -395,7 +406,7 @@ module atg_bank_tb;
         completions_ready.push_back(post_next);
       if (complete_post) begin
         complete_posts_free++;
-        last_complete_post = cycle;
+        post_cycles.push_back(cycle);
       end
       post_due = 0;
 
@@ -975,28 +986,40 @@ module atg_bank_tb;
     maint_perm = '0;
   endtask
 
-  // One item a cycle on the pins, from a schedule: n negative fill of the window parked in ended, u
-  // unmapped first lookup, d write to the read-only window denied, r replay token of the next entry in
-  // faulted, . nothing. A fill's write slot comes three cycles after it reaches the pins and must be
-  // left empty.
-  task automatic burst(string schedule, parked_t ended [$], parked_t faulted [$], logic [23:0] denied);
+  // One item a cycle on the pins, from a schedule: n negative fill of the next window parked in ended,
+  // u unmapped first lookup, d write to the read-only window denied, r replay token of the next entry in
+  // faulted, . nothing. Entries of one window stand together in ended. A fill's write slot comes three
+  // cycles after it reaches the pins and must be left empty. A first lookup waits for a reservation and
+  // a negative fill for the last op to end, which only adds idle cycles. With hold_tokens set the caller
+  // sends the tokens.
+  task automatic burst(string schedule, parked_t ended [$], parked_t faulted [$], logic [23:0] denied,
+                       bit hold_tokens = 0);
     logic [79:0] expected [$];
     string       what [$];
     logic [79:0] header;
+    logic [23:0] window;
     parked_t     parked;
+    int          next_end;
+    next_end = 0;
     for (int i = 0; i < schedule.len(); i++) begin
       case (schedule[i])
         "n": begin
-          foreach (ended[k])
-            expect_kept(ended[k], 2'd3, "negative fill", -1);
-          negative_fill(ended[0].tag, ended[0].set);
+          wait_maintenance();
+          window = {ended[next_end].tag, ended[next_end].set};
+          while (next_end < ended.size() && {ended[next_end].tag, ended[next_end].set} == window) begin
+            expect_kept(ended[next_end], 2'd3, "negative fill", -1);
+            next_end++;
+          end
+          negative_fill(window[23:8], window[7:0]);
         end
         "u": begin
+          wait_reservation();
           unmapped_item(header);
           expected.push_back(header);
           what.push_back("unmapped agent");
         end
         "d": begin
+          wait_reservation();
           denied_item(denied, header);
           expected.push_back(header);
           what.push_back("denied write");
@@ -1027,29 +1050,61 @@ module atg_bank_tb;
     wait_posts();
     foreach (ended[k])
       drop_replay(ended[k]);
-    send_tokens(complete_posts_free, 1);
+    if (!hold_tokens)
+      send_tokens(complete_posts_free, 1);
   endtask
 
-  // Tokens one cycle apart or up to spread idle cycles between them
+  task automatic wait_reservation();
+    int waited;
+    waited = 0;
+    while (reservations == 0 && waited < POST_LIMIT) begin
+      tick(1);
+      waited++;
+    end
+  endtask
+
+  // The model must have seen the last op's maint_busy fall before the next negative fill's entries are
+  // expected, or it would start them waiting at that fall.
+  task automatic wait_maintenance();
+    int waited;
+    waited = 0;
+    while ((maint_busy || maint_busy_seen) && waited < 64) begin
+      tick(1);
+      waited++;
+    end
+    if (maint_busy || maint_busy_seen)
+      fail("negative fill held 64 cycles waiting for maint_busy to fall");
+  endtask
+
+  // Each token spends the oldest unspent post and comes no sooner after it than the top's scheduler
+  // allows, so tokens may go while newer completions are still being posted. Up to spread idle cycles
+  // follow a token.
+  task automatic send_token(int spread);
+    complete_posts_free--;
+    while (cycle < post_cycles[0] + TOKEN_LEAD)
+      tick(1);
+    void'(post_cycles.pop_front());
+    if (posts_left() != 0)
+      tokens_while_posting++;
+    rsp_in_valid = 1'b1;
+    rsp_in_kind = 1'b1;
+    rsp_in_lane = 2'(random_below(4));
+    rsp_in_wait = 2'(random_below(4));
+    rsp_in_index = 7'(random_below(128));
+    rsp_in_status = 2'(random_below(4));
+    rsp_in_user = 6'(random_below(64));
+    tick(1);
+    idle_responses();
+    tick(random_below(spread + 1));
+  endtask
+
   task automatic send_tokens(int count, int spread);
     for (int i = 0; i < count; i++) begin
       if (complete_posts_free == 0) begin
         fail("completion token with no complete_post left to spend");
         return;
       end
-      complete_posts_free--;
-      while (cycle < last_complete_post + TOKEN_LEAD)
-        tick(1);
-      rsp_in_valid = 1'b1;
-      rsp_in_kind = 1'b1;
-      rsp_in_lane = 2'(random_below(4));
-      rsp_in_wait = 2'(random_below(4));
-      rsp_in_index = 7'(random_below(128));
-      rsp_in_status = 2'(random_below(4));
-      rsp_in_user = 6'(random_below(64));
-      tick(1);
-      idle_responses();
-      tick(random_below(spread + 1));
+      send_token(spread);
     end
     tick(RESPONSE_DELAY + 1);
   endtask
@@ -1089,9 +1144,13 @@ module atg_bank_tb;
     parked_t     replayed [$];
     logic [15:0] denied_tag;
     logic [7:0]  denied_set;
+    bit          stream_done;
     completions_expected = 0;
     completions_sent = 0;
     completions_in_order = 0;
+    most_unsent = 0;
+    most_kept_unsent = 0;
+    tokens_while_posting = 0;
     queue_first_ties = 0;
     entry_first_ties = 0;
     rounds = 0;
@@ -1102,7 +1161,7 @@ module atg_bank_tb;
     reservations = RESERVATIONS;
     replay_posts_free = 0;
     complete_posts_free = 0;
-    last_complete_post = 0;
+    post_cycles.delete();
     last_replay_post = 0;
     post_due = 0;
     entry_first = 0;
@@ -1173,15 +1232,80 @@ module atg_bank_tb;
     burst("nud.duuurdu", ended, replayed, {denied_tag, denied_set});
     end_round();
 
+    // Five replay faults and a negative fill ending seven writes on one window fill every pending entry,
+    // and sixteen rejected first lookups take every reservation. All 28 completions are posted before
+    // the first token, so both post order lists reach their last places.
+    fresh_window(denied_tag, denied_set);
+    fill_window(denied_tag, denied_set, 4'b0001, 2'd0, '0, '0);
+    repeat (5) begin
+      park_write(faulted);
+      fault_replay(faulted);
+    end
+    park_write(first);
+    ended = {first};
+    replayed = {};
+    repeat (6) begin
+      park_behind(second, first);
+      ended.push_back(second);
+    end
+    burst("nuu.duuuduuuuduuuu", ended, replayed, {denied_tag, denied_set}, 1);
+    send_tokens(12, 0);
+    send_tokens(complete_posts_free, 3);
+    end_round();
+
+    // Twelve entries again, ended by four replay faults and the negative fills of two windows. Tokens
+    // start once 20 completions stand posted and go on while first lookups are still being rejected,
+    // each lookup past the sixteenth taking a reservation that a sent queued completion gave back.
+    replayed = {};
+    repeat (4) begin
+      park_write(faulted);
+      fill_window(faulted.tag, faulted.set, 4'b0001, 2'd0, '0, '0);
+      replayed.push_back(faulted);
+    end
+    ended = {};
+    repeat (2) begin
+      park_write(first);
+      ended.push_back(first);
+      repeat (3) begin
+        park_behind(second, first);
+        ended.push_back(second);
+      end
+    end
+    stream_done = 0;
+    fork
+      begin
+        burst("rurudrurudunuu.uuduuuuudunuu.uuduuuu", ended, replayed, {denied_tag, denied_set}, 1);
+        stream_done = 1;
+      end
+      begin
+        while (!stream_done && completions_ready.size() < 20)
+          tick(1);
+        while (!stream_done)
+          if (complete_posts_free != 0)
+            send_token(2);
+          else
+            tick(1);
+      end
+    join
+    send_tokens(complete_posts_free, 1);
+    end_round();
+
     if (completions_sent != completions_expected)
       fail($sformatf("%0d local completions sent, expected %0d", completions_sent, completions_expected));
     if (queue_first_ties == 0 || entry_first_ties == 0)
       fail($sformatf("turns not covered: %0d posts to the queue and %0d to an entry with both waiting",
                      queue_first_ties, entry_first_ties));
+    if (most_unsent < RESERVATIONS + PENDING_ENTRIES || most_kept_unsent < PENDING_ENTRIES)
+      fail($sformatf("deep lists not covered: at most %0d completions posted and unsent, %0d of them from entries",
+                     most_unsent, most_kept_unsent));
+    if (tokens_while_posting == 0)
+      fail("no completion token sent while completions were still to be posted");
     $display("run %s: %0d rounds, %0d local completions sent, %0d of them the oldest posted one", test, rounds,
              completions_sent, completions_in_order);
     $display("run %s: %0d posts to the queue and %0d to an entry with both waiting", test, queue_first_ties,
              entry_first_ties);
+    $display("run %s: at most %0d completions posted and unsent at a token, %0d of them from entries; %0d tokens sent with posts still to come",
+             test, most_unsent, most_kept_unsent, tokens_while_posting);
   endtask
 
   task automatic reset_in_flight_run();
