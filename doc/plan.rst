@@ -539,6 +539,9 @@ Bank outline
 
 The target is 54% utilisation, counting standard cells, taps and macros over the core at placement with
 scan in. The flow sizes the core from the synthesised netlist once its flops are swapped for scan flops,
+less 1.6% of the cells' area, since placement repair takes out more synthesis buffers than it adds
+(3,445.8 um2 of cells fell to 3,390.9 um2 at placement for the netlist at RTL freeze, which left that core
+at 53.4%),
 at a height of 1.8 times the width, rounded up to four sites across and to row pairs (0.54 um) in height,
 with a 1.08 um margin around it. The outline therefore moves a little with each synthesis, and the top is
 rebuilt from it. For the current netlist:

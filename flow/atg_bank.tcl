@@ -5,7 +5,7 @@ set views_carry_budgets 1            ;# the views hold the top to the published 
 # FLOORPLAN
 set utilisation 0.54               ;# cells, taps and macros over the core, at placement
 set utilisation_tolerance 0.03
-set placement_growth 0.0           ;# placement repair adds about what it takes out of the synthesis buffers
+set placement_growth -0.016        ;# placement repair takes out more synthesis buffers than it adds (plan, Bank outline)
 set aspect 1.8                     ;# core height over width
 set core_margin 1.08
 set macro_halo 2.16
