@@ -894,7 +894,10 @@ design to the outline, utilisation, pin sides, macro orientation, chains and rou
      - Single and double errors injected, lookups on both core phases, log and counters, invalidates back
        to back, one invalidate write walking once.
    * - credits
-     - Credit starvation on east request and west response lanes.
+     - Credit starvation on east request and west response lanes. Then, with the west credits withheld and
+       spent, every bank holds 24 posted local completions (12 of parked requests ended by negative fills,
+       then 12 of unmapped agents). Once the credits return, no completion may leave west more than three
+       cycles after one that its bank posted later.
    * - core_reset
      - Core reset alone in mid-traffic, cutting an invalidate short, with the port models reset too, and
        an access in the first cycle the ports open again. The reset is applied with ``test_mode``

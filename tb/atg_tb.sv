@@ -596,6 +596,12 @@ module atg_tb;
   int          wait_seen;                 // cycle its completion left west
   int          wait_overtaken;            // completions sent ahead of it for requests accepted after the fill
 
+  // Requests whose completions each bank posted, first post first, checked while not empty. A bank serves
+  // its posts in order, but its tokens reach it after lane-queue waits of their own, so a completion may
+  // leave west up to ORDER_SLACK cycles after one posted later.
+  int          order_expected [8][$];
+  int          post_deadline [int];      // by request: last cycle for a completion that was overtaken
+
   // agent and transaction pairs of the bench's own requests, unique while open
   bit          pair_busy [64][256];
   int          pair_next [64];
@@ -644,7 +650,9 @@ module atg_tb;
     for (int bank = 0; bank < 8; bank++) begin
       bank_tags[bank] = 0;
       bank_parked[bank] = 0;
+      order_expected[bank].delete();
     end
+    post_deadline.delete();
     window_order.delete();
     window_parked.delete();
     turn_doubts.delete();
@@ -1010,6 +1018,8 @@ module atg_tb;
     logic [79:0] request;
     logic [3:0]  faults;
     int          found;
+    int          bank;
+    int          place;
     status = data[25:24];
     if (east_ready_history[(now - WEST_LATENCY) & 31][lane])
       fail($sformatf("west transfer on lane %0d with no response accepted and no bubble 9 cycles before", lane));
@@ -1038,6 +1048,24 @@ module atg_tb;
       return;
     end
     request = t_request[found];
+    bank = bank_of(request[59:33]);
+    if (order_expected[bank].size() > 0) begin
+      place = -1;
+      foreach (order_expected[bank][i]) begin
+        if (place < 0 && order_expected[bank][i] == found)
+          place = i;
+      end
+      if (place < 0) begin
+        fail($sformatf("%s: local completion that bank %0d did not post", describe(found), bank));
+      end else begin
+        for (int i = 0; i < place; i++) begin
+          if (!post_deadline.exists(order_expected[bank][i]))
+            post_deadline[order_expected[bank][i]] = now + ORDER_SLACK;
+        end
+        order_expected[bank].delete(place);
+        post_deadline.delete(found);
+      end
+    end
     if (found == wait_id)
       wait_seen = now;
     else if (wait_id >= 0 && wait_seen < 0 && bank_of(request[59:33]) == wait_bank && t_accept[found] > wait_fill)
@@ -1056,6 +1084,19 @@ module atg_tb;
       if (t_meta[found] & META_OWN_PAIR)
         pair_busy[request[73:68]][request[67:60]] = 1;
       u_fabric.push(t_lane[found], request, now + 4, t_meta[found]);
+    end
+  endfunction
+
+  function automatic void audit_posts(int now);
+    int late [$];
+    foreach (post_deadline[id]) begin
+      if (post_deadline[id] < now)
+        late.push_back(id);
+    end
+    foreach (late[i]) begin
+      fail($sformatf("%s: no local completion %0d cycles after one that its bank posted later", describe(late[i]),
+                     ORDER_SLACK + 1));
+      post_deadline.delete(late[i]);
     end
   endfunction
 
@@ -1099,6 +1140,8 @@ module atg_tb;
     if (core_in_reset)
       return;
     audit_turns(now);
+    if (post_deadline.size() > 0)
+      audit_posts(now);
 
     // acceptances
     for (int lane = 0; lane < 4; lane++) begin
@@ -2897,6 +2940,7 @@ module atg_tb;
     u_link.withhold = '0;
     u_fabric.withhold = '0;
     wait_drain(3000, "credit starvation");
+    completions_held_back();
     finish_run();
   endtask
 
@@ -3098,6 +3142,139 @@ module atg_tb;
     traffic_on = 0;
     wait_id = -1;
     wait_drain(3000, "unmapped stream after the parked completion");
+  endtask
+
+  // LOCAL COMPLETIONS KEPT WHILE THE WEST CREDITS ARE WITHHELD
+  // A completion token needs a west credit, so once the gateway has spent every credit each bank keeps
+  // all that it posts. Negative fills end twelve parked requests in every bank, and twelve requests with
+  // no remap entry follow once those have been posted, so every bank holds 24 posts when the credits come
+  // back. Each bank must then send its completions in the order of its posts.
+  localparam int HELD_PARKED = 12;         // the whole pending queue
+  localparam int HELD_UNMAPPED = 12;
+  localparam int POST_BOUND = 32;          // cycles from a completion being ready to its post
+
+  function automatic int held_in_state(int first, int state);
+    int count;
+    count = 0;
+    for (int id = first; id < txn_count; id++) begin
+      if (t_state[id] == state)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void expect_posts(int first);
+    for (int id = first; id < txn_count; id++)
+      order_expected[bank_of(t_request[id][59:33])].push_back(id);
+  endfunction
+
+  task automatic completions_held_back();
+    int first;
+    int waited;
+    int left;
+    int unmapped [$];
+    int first_parked;
+
+    // spend every west credit
+    u_fabric.withhold = 4'hf;
+    u_link.lane_mode = 2;
+    waited = 0;
+    while (!west_credits_spent() && waited < 1200 && !stopping) begin
+      feed_audit(waited);
+      tick(1);
+      waited++;
+    end
+    if (!west_credits_spent())
+      fail($sformatf("held completions: west credits left unspent (granted %0d/%0d/%0d/%0d, used %0d/%0d/%0d/%0d)",
+                     u_fabric.granted[0], u_fabric.granted[1], u_fabric.granted[2], u_fabric.granted[3],
+                     u_fabric.received[0], u_fabric.received[1], u_fabric.received[2], u_fabric.received[3]));
+    u_link.lane_mode = 1;
+    waited = 0;
+    while ((orders.size() > 0 || u_fabric.waiting() > 0 || held_in_state(0, S_EAST) > 0
+            || held_in_state(0, S_HELD) > 0) && waited < 200 && !stopping) begin
+      tick(1);
+      waited++;
+    end
+
+    // parked requests, one lane per bank so that acceptance order is lookup order
+    first = txn_count;
+    first_parked = first;
+    for (int bank = 0; bank < 8; bank++)
+      u_walker.hold_window(negative_window[bank]);
+    for (int i = 0; i < HELD_PARKED; i++) begin
+      for (int bank = 0; bank < 8; bank++)
+        send(bank % 4, negative_window[bank], 0, 0, META_MUST_DEFER, cycle);
+    end
+    waited = 0;
+    while (!(held_in_state(first, S_HELD) == 8 * HELD_PARKED && u_walker.outstanding() >= 8) && waited < 500
+           && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    if (held_in_state(first, S_HELD) != 8 * HELD_PARKED)
+      fail($sformatf("held completions: %0d of %0d requests parked after %0d cycles", held_in_state(first, S_HELD),
+                     8 * HELD_PARKED, waited));
+    expect_posts(first);
+
+    // negative fills
+    for (int bank = 0; bank < 8; bank++)
+      u_walker.release_window(negative_window[bank]);
+    waited = 0;
+    while (held_in_state(first, S_COMPLETE) != 8 * HELD_PARKED && waited < 500 && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    if (held_in_state(first, S_COMPLETE) != 8 * HELD_PARKED)
+      fail($sformatf("held completions: %0d of %0d parked requests rejected after the negative fills",
+                     held_in_state(first, S_COMPLETE), 8 * HELD_PARKED));
+    tick(POST_BOUND);
+
+    // Unmapped agents are named here, since a random search for one of the few can miss.
+    for (int agent = 0; agent < 64; agent++) begin
+      if (!remap_now[agent][10])
+        unmapped.push_back(agent);
+    end
+    if (unmapped.size() == 0)
+      fail("held completions: every agent is mapped");
+    first = txn_count;
+    for (int i = 0; i < HELD_UNMAPPED && unmapped.size() > 0; i++) begin
+      for (int bank = 0; bank < 8; bank++)
+        send(bank % 4, work_windows[bank][i], 0, 1, 0, cycle, unmapped[(8 * i + bank) % unmapped.size()]);
+    end
+    waited = 0;
+    while (held_in_state(first, S_COMPLETE) != 8 * HELD_UNMAPPED && waited < 500 && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    if (held_in_state(first, S_COMPLETE) != 8 * HELD_UNMAPPED)
+      fail($sformatf("held completions: %0d of %0d unmapped requests rejected", held_in_state(first, S_COMPLETE),
+                     8 * HELD_UNMAPPED));
+    expect_posts(first);
+    tick(POST_BOUND);
+
+    // credits back
+    if (held_in_state(first_parked, S_COMPLETE) != 8 * (HELD_PARKED + HELD_UNMAPPED))
+      fail($sformatf("held completions: %0d of %0d completions still owed before the west credits came back",
+                     held_in_state(first_parked, S_COMPLETE), 8 * (HELD_PARKED + HELD_UNMAPPED)));
+    u_fabric.withhold = '0;
+    waited = 0;
+    left = 1;
+    while (left > 0 && waited < 2000 && !stopping) begin
+      tick(1);
+      waited++;
+      left = 0;
+      for (int bank = 0; bank < 8; bank++)
+        left += order_expected[bank].size();
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      if (order_expected[bank].size() > 0 && !stopping)
+        fail($sformatf("held completions: bank %0d still owes %0d of its posts, the next of %s", bank,
+                       order_expected[bank].size(), describe(order_expected[bank][0])));
+    end
+    if (left == 0)
+      $display("run %s: %0d local completions held in each bank, sent in the order of their posts in %0d cycles",
+               test, HELD_PARKED + HELD_UNMAPPED, waited);
+    wait_drain(3000, "held completions");
   endtask
 
   // REGISTER WRITES AGAINST A SHORT CORE RESET
