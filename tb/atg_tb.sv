@@ -1834,6 +1834,15 @@ module atg_tb;
     u_link.withhold = '0;
     u_link.lane_mode = 2;
     u_link.hold_banks = '0;
+    spend_west_credits("credit audit");
+    u_fabric.withhold = '0;
+    wait_drain(4000, "drain after the credit audit");
+  endtask
+
+  // With the fabric holding its returns back and the link sending responses, the gateway must spend every
+  // west credit it was given.
+  task automatic spend_west_credits(string what);
+    int waited;
     waited = 0;
     while (!west_credits_spent() && waited < 1200 && !stopping) begin
       feed_audit(waited);
@@ -1841,11 +1850,9 @@ module atg_tb;
       waited++;
     end
     if (!west_credits_spent())
-      fail($sformatf("credit audit: west credits left unspent (granted %0d/%0d/%0d/%0d, used %0d/%0d/%0d/%0d)",
+      fail($sformatf("%s: west credits left unspent (granted %0d/%0d/%0d/%0d, used %0d/%0d/%0d/%0d)", what,
                      u_fabric.granted[0], u_fabric.granted[1], u_fabric.granted[2], u_fabric.granted[3],
                      u_fabric.received[0], u_fabric.received[1], u_fabric.received[2], u_fabric.received[3]));
-    u_fabric.withhold = '0;
-    wait_drain(4000, "drain after the credit audit");
   endtask
 
   task automatic finish_run();
@@ -3178,16 +3185,7 @@ module atg_tb;
     // spend every west credit
     u_fabric.withhold = 4'hf;
     u_link.lane_mode = 2;
-    waited = 0;
-    while (!west_credits_spent() && waited < 1200 && !stopping) begin
-      feed_audit(waited);
-      tick(1);
-      waited++;
-    end
-    if (!west_credits_spent())
-      fail($sformatf("held completions: west credits left unspent (granted %0d/%0d/%0d/%0d, used %0d/%0d/%0d/%0d)",
-                     u_fabric.granted[0], u_fabric.granted[1], u_fabric.granted[2], u_fabric.granted[3],
-                     u_fabric.received[0], u_fabric.received[1], u_fabric.received[2], u_fabric.received[3]));
+    spend_west_credits("held completions");
     u_link.lane_mode = 1;
     waited = 0;
     while ((orders.size() > 0 || u_fabric.waiting() > 0 || held_in_state(0, S_EAST) > 0
