@@ -28,7 +28,9 @@ signoff-bank-step: bank-back-end
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/atg_bank
 	@signoff run signoff/atg_bank.toml -j $(SIGNOFF_BANK_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/atg_bank
 
-signoff-top-step: top-back-end top-bumps
+# The top's check of its levels reads the bank's own sign-off run, so the top waits for it even when every
+# layout stage is kept.
+signoff-top-step: top-back-end top-bumps signoff-bank-step
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/atg_top
 	@signoff run signoff/atg_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/atg_top
 
