@@ -204,7 +204,7 @@ if {![regexp {set_timing_derate -late ([0-9.]+) -cell_delay\n} $constraints_text
 # A raised arc meets its budget at the load that the bank is closed at. The top's buffers beside the bank
 # outputs load most of them with about 1 fF, where R25's slow view read rsp_out_data[21] 15.7 ps earlier
 # than at 6 fF, so below that load a raised arc keeps its value there.
-if {![regexp {set_load ([0-9.]+) \[all_outputs\]} $constraints_text -> closed_load]} {
+if {$views_carry_budgets && ![regexp {set_load ([0-9.]+) \[all_outputs\]} $constraints_text -> closed_load]} {
   error "views: no output load in constraints/$level.func.sdc"
 }
 proc value_at {loads values load} {
