@@ -12,9 +12,8 @@ Clocks
 
 * ``core_clk`` runs at 941 ps (1.0625 GHz). All ports except AXI are timed to it.
 * ``cfg_clk`` runs at 1,882 ps. The chip's clock controller divides it by 2 from the core clock source and
-  delivers it with its rising edges aligned to rising edges of ``core_clk`` at the gateway pins. The gateway
-  times the 2:1 crossing as synchronous, so any skew between the two clock pins counts against its
-  core-to-cfg paths and must be part of the chip's timing of the gateway.
+  delivers it with its rising edges aligned to rising edges of ``core_clk`` at the gateway pins, within
+  50 ps either way (see below).
 * Either phase of the divider is accepted. A cfg phase register inside the gateway finds which core edges
   are cfg edges.
 * In shift mode both clocks run at 5,000 ps (200 MHz).
@@ -24,27 +23,47 @@ central channel to the spine and is balanced to the banks' internal flops, so th
 insertion delay per clock. The cfg tree serves only the control block with the AXI slave, and is matched to the core tree. Both
 clock pins are on the south edge at the central channel (Pins by edge).
 
-.. list-table:: Mean register clock arrival behind ``core_clk`` (views of D10's layout)
+.. list-table:: Mean register clock arrival behind ``core_clk`` (views of D15's layout)
    :header-rows: 1
 
    * - Corner
      - Arrival (ps)
    * - fast
-     - 278.3
+     - 304.5
    * - typical
-     - 336.1
+     - 369.9
    * - slow
-     - 437.2
+     - 484.7
 
 The banks' clock pins are fed by a tree of their own (a root, one buffer for each side and one beside each
 pin). In release 1.0 the ECO moves its root and sides to SLVT so that the banks' port registers and the
 top's lie within the specification's 47 ps of their common mean at the slow corner (33 ps on D10); the
 fast corner reads 48 ps. The flow at the head of this repository matches the feed by the bank's
-port-register latency instead, without an ECO step (record *Release 1.1*, 42 ps slow and 11 ps fast, not
-signed off).
+port-register latency instead, without an ECO step. Its layout D15 reads 47 ps slow and 15 ps fast (record
+*Repair: local completion order, register writes around resets, clock-pin skew*).
 
-The interface specification gives no limit for the skew between the two clock pins. The chip's timing of
-the gateway must therefore include the skew that its own clock network delivers.
+The gateway times the 2:1 crossing as synchronous, and its handoffs (the cfg phase copy, the event and
+reset holds, the write strobes and the register reads) are single-cycle at the shared edge, so skew between
+the two clock pins counts fully against them. The block's Liberty view has no arcs for these paths, so the
+chip cannot time them from the hand-off. The functional constraints add 50 ps to the uncertainty between
+the two clocks in both directions, for setup and for hold, and sign-off checks every crossing path with it.
+The chip must therefore keep the skew between ``core_clk`` and ``cfg_clk`` at the pins within 50 ps either
+way, at every corner. The layout tolerates more, by the least slack of the checks that each direction
+shortens (flat timing, run F15):
+
+.. list-table:: Skew between the clock pins that the layout D15 tolerates
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Corner
+     - ``cfg_clk`` later than ``core_clk``
+     - ``core_clk`` later than ``cfg_clk``
+   * - slow
+     - 90.5 ps (setup from ``cfg_clk`` into ``u_control.single_count[2]``)
+     - 131.2 ps (hold from ``cfg_clk`` into ``inject_bit_a[4]``)
+   * - fast
+     - 65.5 ps (hold from ``core_clk`` into ``u_control.status_error``)
+     - 53.4 ps (hold from ``cfg_clk`` into ``inject_bit_a[4]``)
 
 Resets
 ------
@@ -75,7 +94,7 @@ What each reset alone does at every port is tabled in the interface specificatio
 A request or an AXI access offered in the first cycle after either reset waits for its ready and is then
 handled like any other. The testbench checks this with a reset of one domain in the middle of traffic
 (runs ``core_reset`` and ``cfg_reset``), which pass on the RTL (the bench check of the sign-off runs) and
-on the final netlists of both levels (L11 and L12, D10's top and the rebuilt bank of R14).
+on the final netlists of both levels (L19 and L20, D15's top and R30's bank).
 
 Credits
 -------
@@ -183,7 +202,7 @@ Partition placements
 
 One abstract of ``atg_bank``, with all signal pins on its north edge, is placed eight times in four
 columns with 12 um channels between them. The south row is placed R0 with the pin edge facing up to the
-spine, and the north row MX so that the same edge faces down to it. The block outline is 385.8 x 389.3 um,
+spine, and the north row MX so that the same edge faces down to it. The block outline is 387.6 x 389.3 um,
 derived in the *Gatineau-ATG design plan* (Top outline).
 
 .. list-table::
@@ -270,7 +289,7 @@ which it feeds at three points under the pad, 6 um apart.
      - 49
      - 147
 
-The feed points are written from the routed top by ``flow/bumps.tcl`` and are the sources of T10's IR-drop
+The feed points are written from the routed top by ``flow/bumps.tcl`` and are the sources of T19's IR-drop
 analysis. They model bumps with ideal supplies, and the package is not part of the analysis.
 
 Power figures
@@ -288,20 +307,20 @@ workload run (``workload``) in zero-delay simulation, so glitch power is left ou
      - Run
      - Note
    * - One bank
-     - 29.3
-     - R14
-     - of which 19.3 mW in the SRAM and register file models (R8)
+     - 29.5
+     - R31
+     - of which 19.3 mW in the SRAM and register file models
    * - Eight banks
-     - 234.4
-     - T10
+     - 236.1
+     - T19
      - each bank at the figure of its own run
    * - Top level's own cells
-     - 19.2
-     - T10
+     - 19.7
+     - T19
      - the block's total less the eight banks
    * - Block
-     - 253.6
-     - T10
+     - 255.8
+     - T19
      -
 
 IR drop
@@ -321,16 +340,16 @@ bank cell.
    * - Bank
      - 0.75%
      - 0.59%
-     - 0.60%
-     - R14
+     - 0.59%
+     - R31
    * - Top, bumps to bank pins
      - 2.25%
-     - 1.61%
-     - 1.49%
-     - T10
+     - 1.64%
+     - 1.50%
+     - T19
 
-The top's worst point is a bank, read at one node (11.3 mV on VDD and 10.5 mV on VSS at ``u_bank_0``, T10).
-The bank's own worst point is its register file (4.15 mV and 4.17 mV, R14). The sum stays within 3%.
+The top's worst point is a bank, read at one node (11.5 mV on VDD and 10.5 mV on VSS at ``u_bank_0``, T19).
+The bank's own worst point is its register file (4.11 mV and 4.12 mV, R31). The sum stays within 3%.
 
 Partition budgets
 -----------------
@@ -344,12 +363,11 @@ extractions, derives for each bank pin group the worst arrival (inputs) and requ
 the eight placements at the slow and fast corners, relative to the bank's mean register clock arrival, and
 fails if any placement needs more than the budget. Pin slacks are read without the credit for the clock
 path that launch and capture share, and every time then takes the credit of the clock path common to the
-top and all banks. ``make doc-tables`` writes the tables below from that run (F14, release 1.1's fourth run at 0669463,
-whose banks were closed at these budgets). The column "Bank closed at" gives the budgets, and each margin
-is the budget less what a placement needs. F14 keeps every setup budget, the least by +16.0 ps
-(``rsp_in_index``), and misses three output hold budgets at ``u_bank_5`` at the slow corner: ``ecc_set``
-by 5.0 ps in ``func`` and 5.1 ps in ``shift``, ``ecc_way`` by 2.2 and 3.3 ps, and ``replay_post`` by 1.6
-and 2.7 ps (record *Release 1.1*, *Fourth release run*).
+top and all banks. ``make doc-tables`` writes the tables below from that run (F15, on the layout D15 at
+1bb29e8, whose banks were closed at these budgets). The column "Bank closed at" gives the budgets, and each
+margin is the budget less what a placement needs. F15 keeps every budget at both corners in both modes, the
+least setup margin +10.9 ps (``ecc_valid`` at ``u_bank_3``, ``func``, slow) and the least hold margin
++16.5 ps (``ecc_set`` at ``u_bank_2``, ``func``, slow).
 
 .. include:: tables/bank_budgets.rst
 
@@ -358,10 +376,10 @@ and 2.7 ps (record *Release 1.1*, *Fourth release run*).
 Eight placements
 ----------------
 
-The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F14;
-release 1.0's F8 is in the record *Release 1.0*). F14 passes both modes at both corners. In ``func`` the
-least setup slack into a bank is +49.0 ps (``u_bank_0``, slow), out of one +104.0 ps (``u_bank_4``, slow),
-and the least hold slack into one +49.5 ps (``u_bank_7``, fast) and out of one +37.7 ps (``u_bank_1``,
+The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F15;
+release 1.0's F8 is in the record *Release 1.0*). F15 passes both modes at both corners. In ``func`` the
+least setup slack into a bank is +58.3 ps (``u_bank_4``, slow), out of one +71.6 ps (``u_bank_4``, slow),
+and the least hold slack into one +70.7 ps (``u_bank_6``, fast) and out of one +52.4 ps (``u_bank_1``,
 fast).
 
 .. include:: tables/eight_placements.rst
@@ -369,8 +387,8 @@ fast).
 Latency and throughput
 ----------------------
 
-The figures come from the testbench run on the final netlists of both levels (``make gates``, D10's top and
-the rebuilt bank of R14), with every cell at zero delay. Latency is counted in core cycles from acceptance on the input port to the transfer on
+The figures come from the testbench run on the final netlists of both levels (``make gates``, D15's top and
+R30's bank), with every cell at zero delay. Latency is counted in core cycles from acceptance on the input port to the transfer on
 the output port.
 
 .. list-table::
@@ -382,19 +400,19 @@ the output port.
      - Run
    * - Hit latency, west request to east header, least and greatest over the eight banks
      - 11 and 11 in each bank
-     - L9
+     - L17
    * - Response latency, east response to west response, least and greatest over the eight banks
      - 9 and 9 in each bank
-     - L9
+     - L17
    * - Translations per cycle, four different banks each cycle
      - 4.000
-     - L9
+     - L17
    * - Responses per cycle, four different banks each cycle
      - 4.000
-     - L9
+     - L17
    * - Translations per cycle, uniformly random banks
      - 2.694
-     - L10
+     - L18
 
 Estimates
 ---------
@@ -409,7 +427,7 @@ The following figures are estimates and must be treated as such in chip sign-off
   estimates.
 * Power leaves out glitches, because its activity comes from a zero-delay run.
 * The latency and throughput figures are cycle counts of a zero-delay simulation. Timing at speed rests on
-  static timing (README, T10 and F8).
+  static timing (README, T19 and F15).
 
 Hand-off views
 --------------

@@ -541,27 +541,27 @@ The target is 54% utilisation, counting standard cells, taps and macros over the
 scan in. The flow sizes the core from the synthesised netlist once its flops are swapped for scan flops,
 less 1.6% of the cells' area, since placement repair takes out more synthesis buffers than it adds
 (3,445.8 um2 of cells fell to 3,390.9 um2 at placement for the netlist at RTL freeze, which left that core
-at 53.4%),
-at a height of 1.8 times the width, rounded up to four sites across and to row pairs (0.54 um) in height,
+at 53.4%), at a height of 1.8 times the width, rounded up to four sites across and to row pairs (0.54 um) in height,
 with a 1.08 um margin around it. The outline therefore moves a little with each synthesis, and the top is
-rebuilt from it. For the current netlist:
+rebuilt from it. For the netlist of R30:
 
 .. code-block:: text
 
    fakeram_256x128      16.72 x 84.0 = 1,404.5 um2, two per bank = 2,809.0 um2
    fakeregfile_128x64    8.36 x 33.6 =   280.9 um2
    macros                             = 3,089.9 um2
-   cells with scan flops              = 3,445.8 um2
-   taps (estimate)                    ~    58.5 um2
-   total                              ~ 6,594 um2
-   core at 54%                        ~ 6,594 / 0.54 = 12,211 um2
-   core as built    82.296 x 148.500  = 12,221 um2
-   outline          84.456 x 150.660 um
+   cells with scan flops              = 3,538.7 um2
+   less 1.6%                          = 3,482.1 um2
+   taps (estimate)                    ~    58.7 um2
+   total                              ~ 6,631 um2
+   core at 54%                        ~ 6,631 / 0.54 = 12,279 um2
+   core as built    82.728 x 148.500  = 12,285 um2
+   outline          84.888 x 150.660 um (12,789 um2)
 
-At placement the cells take 3,390.9 um2 after repair and the taps 44.9 um2, which puts the core at 53.4%.
+At placement the cells take 3,495.8 um2 after repair and the taps 44.9 um2, which puts the core at 54.0%.
 
 The bank is tall and narrow so that the top comes out near square. The 84 um SRAMs do not fit across the
-82.5 um core, so they stand upright in the south corners, flush with the core edge so that no short row is
+82.7 um core, so they stand upright in the south corners, flush with the core edge so that no short row is
 left beside them. Ways 0-1 are placed MY on the west side and ways 2-3 R0 on the east side, so both pin
 edges face the 49.1 um of logic between them. The reverse-map register file stands at the east edge beside
 the response pins, its pins facing west, with its top 10.9 um below the north core edge to leave room for
@@ -660,10 +660,10 @@ Top outline
 
 .. code-block:: text
 
-   width  = 2 x 6 + 4 x 84.456 + 3 x 12 = 385.824 um   (6 um edge margins, 4 columns, 12 um channels)
+   width  = 2 x 6 + 4 x 84.888 + 3 x 12 = 387.552 um   (6 um edge margins, 4 columns, 12 um channels)
    height = 2 x 6 + 2 x 150.660 + 76   = 389.320 um   (6 um edge margins, two bank rows, the spine)
-   aspect = 389.320 / 385.824          = 1.009         (limit 1.0 to 1.3)
-   core   = 383.616 x 386.910 um                        (1.08 um margin, snapped to sites and rows)
+   aspect = 389.320 / 387.552          = 1.005         (limit 1.0 to 1.3)
+   core   = 385.344 x 386.910 um                        (1.08 um margin, snapped to sites and rows)
 
 Bank ``b`` stands in column ``b`` mod 4 from the west. The south row (``u_bank_0`` to ``u_bank_3``) is placed
 R0 with its pin edge up against the spine. The north row (``u_bank_4`` to ``u_bank_7``) is placed MX, which
@@ -1145,8 +1145,8 @@ Changes after the freeze:
   their posts. A completion token took the completion queue whenever it held a posted completion, and
   pending entries posted and served the lowest entry number, so a parked request's completion waited
   while first lookups kept being rejected (over 2,000 cycles in bench run one_bank). The runs one_bank
-  and completion_order fail on the earlier RTL. Each bank gained 80 flops (250 cells at
-  synthesis, 22,387 in all).
+  and completion_order fail on the earlier RTL. Each bank gained 80 flops (about 250 cells at
+  synthesis, 22,384 in R30).
 - ``atg_control``: a write strobe that reaches the core while the core reset's event is still held is
   dropped. A write taken at the first cfg edge of a core reset acted after the release, so REMAP and
   ECC_INJECT kept the written value and an invalidate walked (bench run core_reset).
@@ -1198,4 +1198,17 @@ at commit 0669463 in one invocation from an empty folder, kept every setup budge
 320 ps limit, one gated clock leaf at 63.1 ps against 60 ps at the typical corner), 52 of its port
 registers came out late behind one branch of its tree (port registers of both levels 79 ps from their
 common mean), and three output hold budgets at ``u_bank_5`` missed by up to 5.1 ps. Release 1.1 is not
-declared, and these four misses stand in the sign-off configuration's pending list with their causes.
+declared.
+
+Repair layout
+-------------
+
+The three RTL changes of commit 5604176 and the crossing's 50 ps of clock-pin skew in the top's functional
+constraints were laid out once, at commit 726a6e9 in one invocation from an empty folder, after the bank's
+core sizing had been corrected for the larger netlist (section *Bank outline*; the first try, R29, missed
+the 12,800 um2 outline goal by 100 um2). The bank passed sign-off (R30, R31). The top's layout D15
+passed every check of its sign-off (T18 failed only the check of its levels, since both sign-off runs had
+started together, and T19 ran alone on the same build: ``SIGNOFF PASS``, setup +3.9 ps, hold +2.6 ps). Flat timing (F15) kept every budget,
+the project's checks passed, and the port registers of both levels lay 47 ps from their common mean at
+the slow corner and 15 ps at the fast one, against 47 ps. The pending list is empty. The build was not
+followed by ``make release``, so it is not declared.

@@ -1163,6 +1163,38 @@ n/r: not recorded by that run.
   ``clkbuf_3_3_0`` and ``clkbuf_3_3_1`` drive 5.5 fF and 10.1 fF of wire on T14, 14.8 fF and 22.3 fF on
   T16, where ``clkbuf_5_14_0`` (not in T14's tree) drives 23.6 fF.
 
+- R29, C17 and G19: ``make -j3 signoff SIGNOFF_FLAGS=--record`` at a0558fe (the repaired RTL, the
+  crossing held to 50 ps of clock-pin skew) on an empty build folder in a clean clone. R29 ``SIGNOFF FAIL
+  atg_bank`` on one goal (``die_area_um2 12900 (at most 12800)``; setup +13.9 ps, hold +6.1 ps); C17 after
+  its repair -32.3 ps; G19 -7.5 ps after its setup repair. The machine was shut down during G19's hold
+  repair.
+- R30, C18, G20, D15 and T17: ``make -j3 signoff SIGNOFF_FLAGS=--record`` at 726a6e9 (the bank's core
+  sized from its cells less 1.6%) on an empty build folder in a clean clone. R30 ``SIGNOFF PASS atg_bank``
+  (setup +18.5 ps, hold +5.0 ps, 12,789 um2); C18 matched the port registers to -12.8 ps slow and 7.1 ps
+  fast and read -24.8 ps after its repair; G20 -22.5 ps; D15 routed with no violation, and its ECO took
+  setup from -40.5 to +3.9 ps and hold from -8.2 to +2.6 ps (511 swaps). T17 failed ``electrical`` and
+  ``clocks`` only on their pending rows ("nothing fails under the pending row"), and was stopped in
+  ``drc``. The scan flush, the four-state check and all 23 targets passed (port registers 47 ps slow,
+  15 ps fast).
+- R31, T18 and F15: ``make -j3 signoff SIGNOFF_FLAGS=--record`` at 1bb29e8 (those rows removed) on the
+  same build, every layout stage kept (3,027 s). R31 ``SIGNOFF PASS atg_bank`` as R30; T18 ``SIGNOFF FAIL
+  atg_top`` on ``levels`` alone ("no run of its own has judged this GDS"), since both sign-off runs
+  started together (setup +3.9 ps, hold +2.6 ps); F15 passes both modes at both corners and keeps every
+  budget (least margins +10.9 ps setup, +16.5 ps hold); the checks passed again.
+- T19: ``signoff run signoff/atg_top.toml -j 8 --record`` at e6ef3af on the same build, after R31.
+  T19 ``SIGNOFF PASS atg_top`` (29 checks; setup +3.9 ps, hold +2.6 ps, 255.8 mW, IR drop 1.64%;
+  2,747 s).
+- L17 to L20: ``make gates`` at e6ef3af on D15's netlists and R30's bank: hit latency 11 and response
+  latency 9 in every bank, 4.000 translations and responses per cycle, 2.694 with random banks,
+  ``core_reset`` and ``cfg_reset`` BENCH PASS (619 s).
+- ``make handoff`` on the same build stopped in ``views_slow`` of the top ("no output load in
+  constraints/atg_top.func.sdc"); with the fix of the view stage, its three top views and
+  ``scripts/handoff.sh`` gave 26 files with checksums, every view read back.
+- Function checks (``signoff run --only lock,design,bench,coverage,mutants``) at 726a6e9 and at 25cd2a4,
+  both levels: every check passes; the top's control draw rose from 75% to 85% with the second part of
+  run ``credits``; record *Repair: local completion order, register writes around resets, clock-pin
+  skew*.
+
 Bench runs are in the record *Bench bring-up*.
 
 Records
@@ -1179,3 +1211,5 @@ Records
 - *Release 1.0* (R11, R12, C11, P23, G14, D10, T9, F7, R14, T10, F8, R15, T11, L9 to L12)
 - *Release 1.1* (R16 to R28, P24 to P38, C12 to C16, G15 to G18, D11 to D14, T12 to T16, F9 to F14,
   L13 to L16; not declared)
+- *Repair: local completion order, register writes around resets, clock-pin skew* (R29 to R31, C17,
+  C18, G19, G20, D15, T17 to T19, F15)

@@ -7,18 +7,18 @@ atg_bank,bench_response_latency_max,9
 atg_bank,bench_response_latency_min,9
 atg_bank,bench_responses_per_cycle,4
 atg_bank,bench_translations_per_cycle,4
-atg_bank,cell_area_um2,3875.92
-atg_bank,core_area_um2,12208.5
-atg_bank,die_area_um2,12711
+atg_bank,cell_area_um2,3970.1
+atg_bank,core_area_um2,12285.1
+atg_bank,die_area_um2,12789.2
 atg_bank,excepted_endpoints,0
 atg_bank,exceptions,2
-atg_bank,hold_slack_ns,0.004234
+atg_bank,hold_slack_ns,0.004955
 atg_bank,period_ns,0.941
-atg_bank,power_mw,29.2893
-atg_bank,setup_slack_ns,0.012295
-atg_bank,synth_cells,22134
-atg_bank,timed_endpoints,20022
-atg_bank,wire_length_um,161106
+atg_bank,power_mw,29.5133
+atg_bank,setup_slack_ns,0.018497
+atg_bank,synth_cells,22384
+atg_bank,timed_endpoints,20342
+atg_bank,wire_length_um,167718
 atg_top,bench_cycles,4417
 atg_top,bench_hit_latency_max,11
 atg_top,bench_hit_latency_min,11
@@ -27,18 +27,18 @@ atg_top,bench_response_latency_max,9
 atg_top,bench_response_latency_min,9
 atg_top,bench_responses_per_cycle,4
 atg_top,bench_translations_per_cycle,4
-atg_top,cell_area_um2,6225.92
-atg_top,core_area_um2,148344
-atg_top,die_area_um2,150128
+atg_top,cell_area_um2,6345.92
+atg_top,core_area_um2,149093
+atg_top,die_area_um2,150882
 atg_top,excepted_endpoints,8
 atg_top,exceptions,6
 atg_top,hit_latency_spread,0
-atg_top,hold_slack_ns,0.003333
+atg_top,hold_slack_ns,0.002598
 atg_top,max_delays_ns,0.941
 atg_top,period_ns,0.941
-atg_top,power_mw,253.625
+atg_top,power_mw,255.84
 atg_top,response_latency_spread,0
-atg_top,setup_slack_ns,0.008426
-atg_top,synth_cells,29284
+atg_top,setup_slack_ns,0.003946
+atg_top,synth_cells,29394
 atg_top,timed_endpoints,30152
-atg_top,wire_length_um,791764
+atg_top,wire_length_um,782591

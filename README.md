@@ -10,103 +10,102 @@ in the middle. Each bank holds a 4-way, 256-set window table in two 256x128 SRAM
 
 ![Top: eight banks, four R0 below the 76 um spine and four MX above it, routed, with the power grid](doc/atg_top_routed.png)
 
-The picture shows the routed top of run D10, release 1.0 (see `runs/runs.rst`), drawn by `flow/image.tcl`
-from its final-stage database; it is byte for byte the picture of D9, since D10's ECO changed only
-threshold flavours.
+The picture shows the routed top of run D15 (see `runs/runs.rst`), drawn by `flow/image.tcl` from its
+final-stage database (`make top-image-routed`).
 
-**Status: release 1.0, commit ff7328a, is the signed-off design. Release 1.1 is not declared.** Release 1.0
-was built from an empty build folder by `make -j3 signoff SIGNOFF_FLAGS=--record` and gave
-`SIGNOFF PASS atg_bank` (R14) and `SIGNOFF PASS atg_top` (T10) on the layout D10, with flat timing (F8),
-the scan flush, the four-state check and the targets passing, and `make release` passed (R15, T11). Its
-commit builds as before. The targets script now reads the port registers of both levels at both corners,
-and D10 reads 48 ps at the fast corner against 47 ps (33 ps at the slow one).
+**Status: release 1.0, commit ff7328a, is the last declared release. The head is signed off at both levels
+but not declared.** Release 1.0 was built from an empty build folder by `make -j3 signoff
+SIGNOFF_FLAGS=--record` and gave `SIGNOFF PASS atg_bank` (R14) and `SIGNOFF PASS atg_top` (T10) on the
+layout D10, with flat timing (F8), the scan flush, the four-state check and the targets passing, and `make
+release` passed (R15, T11). Release 1.1 (bank budgets from the eight placements, carried in the bank's
+views, and the banks' clock matched by their port registers' latency) was never declared (record
+*Release 1.1*).
 
-Release 1.1 (bank budgets from the eight placements, carried in the bank's views, and the banks' clock
-matched by their port registers' latency) is not declared. Its fourth release run, one invocation of
-`make -j3 signoff SIGNOFF_FLAGS=--record` on an empty build folder at commit 0669463, gave
-`SIGNOFF PASS atg_bank` (R28: setup +15.4 ps, hold +5.7 ps) and `SIGNOFF FAIL atg_top` (T16 on the layout
-D14: setup +6.0 ps, hold +2.8 ps, 254.3 mW, but ten pins of one net over the slew limit and one gated clock
-leaf at 63.1 ps of clock slew at the typical corner). Flat timing (F14) passes both modes at both corners
-and keeps every setup budget, which the third run's F11 had missed eight times; it misses three output hold
-budgets at `u_bank_5` by up to 5.1 ps. The targets fail on the port registers of both levels, 79 ps from
-their common mean at the slow corner, because 52 of the top's port registers came out late behind one branch
-of its tree. The four misses stand in `signoff/pending`, and the README keeps release 1.0 as the signed-off
-design. The record *Release 1.1* gives the four runs, their causes and the fixes between them. The tables in
-the integration notes are from F14.
+The repair of the local completion order, of register writes and STATUS around resets and of the clock
+crossing's pin skew (commit 5604176 and the constraints of 86e6ee0) was laid out once from an empty build
+folder at commit 726a6e9 (R30, C18, G20, D15). On that layout the bank gives `SIGNOFF PASS atg_bank` (R31:
+setup +18.5 ps, hold +5.0 ps, 12,789 um2) and the top `SIGNOFF PASS atg_top` (T19: setup +3.9 ps, hold +2.6 ps, 255.8 mW). Flat timing (F15) passes both modes at
+both corners and keeps every bank budget, and the scan flush, the four-state check and all 23 targets pass.
+`make gates` passed on its netlists (L17 to L20), and the hand-off was written from it and read back.
+`make release` was not run on this build, so no release is declared on it.
+The record *Repair: local completion order, register writes around resets, clock-pin skew* gives the runs,
+including the first layout's failure on the bank's outline and the two sign-off runs that failed on the
+pending list and on the order of the runs. The integration notes' timing tables are from F15, and their power and IR-drop tables from R31 and T19.
 
 **RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
-commit. Two changes have been made since: the AXI readies in test mode (flat timing, run F1), and the lane
-queue's read pointer, which served only an assertion (commit c056547, with a proof); the specification's
-section *RTL freeze* lists both.
+commit. Five changes have been made since: the AXI readies in test mode (flat timing, run F1), the lane
+queue's read pointer, which served only an assertion (commit c056547, with a proof), and in commit 5604176
+the order of a bank's local completions, write strobes dropped in a core reset and STATUS busy held to the
+walk's done event (bench runs one_bank, completion_order, core_reset and cfg_reset, which fail on the RTL
+before it). The plan's section *RTL freeze* lists them.
 
 ## Targets and results
 
-Figures come from release 1.0 at commit ff7328a: the bank's layout rebuilt from an empty build (its
-sign-off runs R14 and R15), the top's runs C11, G14, D10, T10, T11 and F8, and the bench on D10's netlists
-(L9 to L12), on this repository's own flow and the sign-off command; each row names its run
-(`runs/runs.rst`). Timing is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
+Figures come from the repair's layout at commit 726a6e9 (R30, C18, G20, D15), signed off by R31 and
+T19 and timed flat by F15, and from the bench and the function checks at 25cd2a4, on this repository's own
+flow and the sign-off command; each row names its run (`runs/runs.rst`). Release 1.0's figures are in the
+record *Release 1.0*. Timing is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
 (FF), with 5% derates and 28 ps setup uncertainty. The SRAM views are typical-only, with a 10% derate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 941 ps | setup slack +15.1 ps, signed off | R14, R15 |
-| Hold, bank | no violation | +5.0 ps, signed off | R14, R15 |
-| Core clock, top | 941 ps | setup slack +8.4 ps, signed off (`fill_req_ready` into `fill_req_window[15]`) | T10, T11 |
-| Hold, top | no violation | +3.3 ps, signed off (`u_control.event_way[14]` into a scan input of `u_ingress.g_maint[1].data[11]`) | T10, T11 |
-| Flat timing, both levels | no violation | func slow setup +8.4 ps, fast hold +3.3 ps; shift passes; least setup into a bank +41.7 ps, out of one +22.0 ps; every bank instance on its own extraction | F8 |
-| Translations per cycle, sustained | at least 3.96 | 4.000 on RTL and on D10's netlists | bench `workload`, L9, T10 |
-| Responses per cycle, sustained | at least 3.96 | 4.000 on RTL and netlists | bench `workload`, L9, T10 |
-| Request hit latency | at most 11, equal for every bank | 11 for every bank, RTL and netlists | bench `workload`, L9, R14 |
-| Response latency | at most 9, equal for every bank | 9 for every bank, RTL and netlists | bench `workload`, L9, R14 |
-| Translations per cycle, uniform random banks | reported | 2.694 on RTL and netlists | bench `random_banks`, L10 |
-| Partition utilisation | 54% | 53.5% at placement (targets script) | F8's checks |
-| Top outline | 1:1 to 1.3:1 | 386.688 x 388.240 um die (150,128 um2), 1.004:1 | T10 |
-| Channels between partitions | at most 12 um, plain | 12.00 um, no cells | D10 |
-| SLVT share | at most 25% of cells | bank 18.2%, top 8.7%, 16.6% over the gateway | D10 |
-| Cells | planned 22,137 a bank and 29,292 at the top (the plan's *Sizing*; first estimates 22,000 and 18,000) | 22,137 a bank and 29,292 at the top at synthesis | S4, S5 |
-| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.60%; top 1.61% (VDD, 11.3 mV) and 1.49% (VSS, 10.5 mV) with each bank at 29.3 mW | R14, T10 |
-| Skew at port registers | at most 47 ps | bank 14.5 ps; top 34.1 ps (slow, worst corner); across both levels 33 ps from their common mean at the slow corner and 48 ps at the fast one, which misses (targets script, which read only the slow corner at release 1.0) | R14, T10, D10 |
-| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | on their layers; both clean | R14, T10 |
-| Mutants, top draw | 85% overall, 70% in control | 96.7% and 85% (29 of 30, 17 of 20 with 2 more proved equivalent); survivors 17 (reset value of a lane queue phase bit, proved equivalent by P22), 92, 95 and 107 | T10, *Bench bring-up* |
-| Mutants, bank draw | 85% overall, 70% in control | 29 of 30 and 20 of 20 with the bank's own bench added (survivor 8, equivalent); 93.3% and 95% with the top's bench alone, which is what binds at a release (survivors 8, 20 and 99) | R14, R15, *Bench bring-up* |
-| Coverage | 90% of lines and branches | passed at both levels (bank 100% and 100%, top 99.8% of lines and 99.3% of branches) | R14, T10 |
+| Core clock, bank | 941 ps | setup slack +18.5 ps, signed off | R31 |
+| Hold, bank | no violation | +5.0 ps, signed off | R31 |
+| Core clock, top | 941 ps | setup slack +3.9 ps, signed off (`u_bank_4/ecc_double` into `u_control.event_double[4]`) | T19 |
+| Hold, top | no violation | +2.6 ps, signed off (`u_ingress.u_scheduler.cal[6][4]` into a scan input of `u_remap_table.g_row[53].requester_q[7]`) | T19 |
+| Flat timing, both levels | no violation | func slow setup +16.0 ps, fast hold +2.6 ps; shift passes; least setup into a bank +58.3 ps, out of one +71.6 ps; every bank budget kept, the least by +10.9 ps; every bank instance on its own extraction | F15 |
+| Clock-pin skew between `core_clk` and `cfg_clk` | 50 ps either way (interface specification, clock table) | held in the top's functional constraints and signed off; the layout tolerates 53.4 ps with `core_clk` late and 65.5 ps with `cfg_clk` late at the fast corner | T19, F15 |
+| Translations per cycle, sustained | at least 3.96 | 4.000 on RTL and on D15's netlists | bench `workload`, L17, T19 |
+| Responses per cycle, sustained | at least 3.96 | 4.000 on RTL and on D15's netlists | bench `workload`, L17, T19 |
+| Request hit latency | at most 11, equal for every bank | 11 for every bank, RTL and netlists | bench `workload`, L17, R31, T19 |
+| Response latency | at most 9, equal for every bank | 9 for every bank, RTL and netlists | bench `workload`, L17, R31, T19 |
+| Translations per cycle, uniform random banks | reported | 2.694 on RTL and netlists | bench `random_banks`, L18 |
+| Partition utilisation | 54% | 54.0% at placement (targets script) | R30's checks |
+| Bank outline | at most 12,800 um2 (the sign-off goal) | 84.888 x 150.660 um (12,789 um2) | R31 |
+| Top outline | 1:1 to 1.3:1 | 387.552 x 389.320 um die (150,882 um2), 1.005:1 | T19 |
+| Channels between partitions | at most 12 um, plain | 11.98 um (targets script) | R30's checks |
+| SLVT share | at most 25% of cells | bank 17.7%, top 9.8%, 16.3% over the gateway | targets script on D15 |
+| Cells | planned 22,137 a bank and 29,292 at the top (the plan's *Sizing*; first estimates 22,000 and 18,000) | 22,384 a bank and 29,394 at the top at synthesis (the completion order added about 250 a bank) | R31, T19 |
+| Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.59%; top 1.64% (VDD, 11.5 mV) and 1.50% (VSS, 10.5 mV) with each bank at 29.5 mW | R31, T19 |
+| Skew at port registers | at most 47 ps | bank 13.3 ps; top 32.0 ps (slow, worst corner); across both levels 47 ps from their common mean at the slow corner, the limit itself, and 15 ps at the fast one (targets script) | R31, T19, D15 |
+| Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | on their layers; both clean | R31, T19 |
+| Mutants, top draw | 85% overall, 70% in control | 96.7% and 85% (29 of 30, 17 of 20, with 1 more of each proved equivalent by the command); survivors 17 (reset value of a lane queue phase bit, proved equivalent by P22), 93, 99 and 107, each equivalent at the ports by reasoning (record *Repair: local completion order, register writes around resets, clock-pin skew*) | function checks at 25cd2a4 |
+| Mutants, bank draw | 85% overall, 70% in control | 93.3% and 95% (28 of 30, 19 of 20, 2 more of each proved equivalent by the command) with the bank's own bench added; 90% and 70% with the top's bench alone, which is what binds at a release; survivors 8, 22 and 93, each equivalent by reasoning | function checks at 25cd2a4 |
+| Coverage | 90% of lines and branches | passed at both levels (bank 100% and 100%, top 99.9% of lines and 99.3% of branches) | R31, T19 |
 
 ## What is open
 
-- Release 1.0's layout D10 reads the port registers of both levels 48 ps from their common mean at the
-  fast corner, against 47 ps. The targets script read only the slow corner then (33 ps); it now reads both.
-- The banks' clock is matched on the tree's placement estimate, and nothing after the tree corrects it.
-  On release 1.1's fourth run the tree left the port registers -8.4 ps apart at the slow corner and
-  12.1 ps at the fast one (C16), and the routed layout read 79 ps and 38 ps from their common mean (D14),
-  with 52 of the top's port registers late behind the branch `clkbuf_3_3_1`, `clkbuf_5_14_0`; the cause
-  was not traced further. The third run's layout D13 read 24 ps and 12 ps.
-- T16 fails `electrical` on one OR4x1 net (already SLVT, so the ECO's flavour swaps cannot mend it) and
-  `clocks` on one leaf of a lane queue's gated clock, which the tree's far-sink step does not cover.
-  F14 misses three output hold budgets at `u_bank_5` by up to 5.1 ps, behind the same late port
-  registers. Each stands in `signoff/pending` with its cause.
+- The head is signed off at both levels, but `make release` was not run on its build, so no release is
+  declared on it.
+- The port registers of both levels lie 47 ps from their common mean at the slow corner on D15, the limit
+  itself, with no margin. The banks' clock is matched on the tree's placement estimate, and nothing after
+  the tree corrects it: C18 left them -12.8 ps apart at the slow corner, and release 1.1's fourth run read
+  79 ps on its routed layout behind one branch of its tree, a cause that was not traced.
 - The slow view's raised clock-to-output arcs hide hold at the slow corner out of the banks from the top's
   own sign-off; flat timing and the output hold budgets cover it (design review, row 20).
-- The bank's constraints state budgets published from F13, the flat check again on F11's databases with
-  every delay taking the credit for the clock path common to the top and all banks. F14 keeps every setup
+- The bank's constraints state budgets published from F13, the flat check on release 1.1's third run with
+  every delay taking the credit for the clock path common to the top and all banks. F15 keeps every
   budget on them.
 - The bank is closed at 6 fF on its outputs. On T14's routed top (probe P34) no bank output drives more:
-  at most 5.25 fF behind the pin buffers and 5.07 fF on the 250 outputs without one.
-- `make release`, `make handoff` and `make gates` ran on the third run's build (record *Release 1.1*) and
-  not on the fourth's; they count for no release, since release 1.1 is not declared.
+  at most 5.25 fF behind the pin buffers and 5.07 fF on the 250 outputs without one. D15 was not probed.
+- The skew that the layout tolerates between the two clock pins is the constraints' 50 ps plus F15's least
+  slack each way. It was not timed at those skews.
 - The hand-off's three SPEF corners are one extraction (the command extracts once). Its resolved SDCs name
   one register's clock pin as each budget's reference, so they serve with the netlists, not with the
   abstract.
-- Bank mutants 20 and 99 are caught only by the bank's own bench, which the release bars do not count.
-  Both change a bank output only while its valid bit is low (20 `req_out_lane` in the first reset cycle,
-  99 `ecc_way` between ECC events), and the top reads those fields only together with their valid bit,
-  so no top-level port shows either. The unmutated `miss_tag`, `miss_set`, `ecc_double`, `ecc_set`
-  and `ecc_way` hold the last miss request or event while their valid bit is low, which the plan's
-  *Resets* and the interface specification (*Bank partition ports*) name as the exception to an idle
-  output reading zero.
-- Top mutants 92, 95 and 107 survive and change no output that the specification or AXI4-Lite defines
-  (*Bench bring-up*); mutant 17 is proved equivalent at the lane queue's outputs (P22) and stays a
-  survivor in the command's count.
+- Six mutants of the bank's draw are caught only by the bank's own bench, which the release bars do not
+  count. Mutant 21 (`req_out_lane` in the first reset cycle) and 101 (`ecc_way` between ECC events)
+  change a bank output only while its valid bit is low, and the top reads those fields only together with
+  their valid bit. The unmutated `miss_tag`, `miss_set`, `ecc_double`, `ecc_set` and `ecc_way` hold the
+  last miss request or event while their valid bit is low, which the plan's *Resets* and the interface
+  specification (*Bank partition ports*) name as the exception to an idle output reading zero. Mutants
+  95, 102, 104 and 111 (the post list's write and the turns between queued and entry completions) need a
+  queued and an entry completion posted in the same cycle, which the top's bench does not make.
+- The top's survivors 93, 99 and 107 and the bank's 8, 22 and 93 change no output that the
+  specification defines, by a reading of the RTL and not by a proof (record *Repair: local completion
+  order, register writes around resets, clock-pin skew*); the top's mutant 17 is proved equivalent at the
+  lane queue's outputs (P22). All stay survivors in the command's count.
 
 ## Tools
 
