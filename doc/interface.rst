@@ -1051,8 +1051,10 @@ yet sent. Each post pulse stands for one token.
 The bank posts at most one local completion a cycle. Completions of first lookups are posted in the order
 of their lookups, and those of pending entries oldest request first. When both kinds wait, they are posted
 in turn. The first lookups go first, unless the previous post was theirs while a pending entry's completion
-was already waiting. A ready completion is therefore posted within 32 cycles, and at most 27 posted
-completions of its bank are sent ahead of it.
+was already waiting. A ready completion is therefore posted within max(32, 2 x ``PENDING_DEPTH``) cycles,
+and when it is posted at most 15 + ``PENDING_DEPTH`` posted completions of its bank wait ahead of it, every
+one of which is sent before it (32 cycles and 27 completions at the default ``PENDING_DEPTH`` of 12; 40
+cycles and 35 completions at 20).
 
 A miss request is taken in a cycle in which ``miss_valid`` and ``miss_ready`` are both high at the pins.
 The bank sees ``miss_ready`` through its input register, so its miss outputs may still show the taken

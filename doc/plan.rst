@@ -314,11 +314,20 @@ when the request resolves without a queue entry (translated or deferred), or whe
 has been sent. The queue cannot overflow, because each entry holds one of the 16 reservations.
 
 The queue and the pending entries post their completions one a cycle, taking turns when both have one
-waiting, and a completion token sends the completion posted first. A 28-place list of one bit per post
-(queue or pending entry) keeps that order, and the pending queue keeps its posted entries in a list of its
-own. A queued completion has at most 15 others ahead of it and an entry's at most 11, so with turns it is
-posted within 32 cycles. The 16 queue places and 12 entries hold every posted completion not yet sent, so
-at most 27 stand ahead of it.
+waiting, and a completion token sends the completion posted first. A list of 16 + ``PENDING_DEPTH``
+places (28 at the default depth of 12), one bit per post (queue or pending entry), keeps that order, and the
+pending queue keeps its posted entries in a list of ``PENDING_DEPTH`` places of its own.
+
+The bounds follow from the turns. A queued completion waits behind at most 15 unposted queue completions
+(16 places), and each of those posts, and its own, may follow a pending entry's post: it is posted within
+16 + 16 = 32 cycles of being ready. A pending entry's completion waits behind at most ``PENDING_DEPTH`` - 1
+older entries' posts, and each of those, and its own, may follow a queue post: it is posted within
+2 x ``PENDING_DEPTH`` cycles, as when one negative fill ends every entry of one window while first lookups
+keep being rejected. So a ready completion is posted within max(32, 2 x ``PENDING_DEPTH``) cycles: 32 at
+depths 8 to 16, 40 at 20. A posted completion not yet sent holds a queue place or a pending entry, and the
+completion itself holds one of the 16 + ``PENDING_DEPTH``, so when it is posted at most 15 +
+``PENDING_DEPTH`` others stand ahead of it; tokens send in post order, so each of them goes first (27 at
+12, 35 at 20).
 
 Pseudo-LRU
 ~~~~~~~~~~
@@ -1121,7 +1130,7 @@ added to the RTL or taken out of it to reach either figure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 88f3a19, the last commit that changed ``rtl/``. The first full pass through
+The RTL was frozen at commit 88f3a19. The first full pass through
 clock trees, routing and the sign-off command's gate-level runs called for no change to it: the
 gate-level runs failed on the bench's assertion arming and the comparison with the RTL on the flop names
 that synthesis chose, and both were fixed outside the RTL. From the freeze on, a change to ``rtl/`` needs a

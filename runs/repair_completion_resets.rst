@@ -26,7 +26,7 @@ entries oldest request first, and serves tokens in the order of the posts. ``atg
 ``atg_bank_pending`` a 12-place list of its posted entries. The same request now gets its completion 24
 cycles after the fill, with 3 newer completions ahead of it. The interface specification (*Bank partition
 ports*) states the order, and the plan (*Completion queue*) derives its bounds: posted within 32 cycles,
-at most 27 completions ahead. Each bank gained 80 flops and about 250 cells at synthesis (22,384 in R30).
+at most 27 completions ahead, at the default ``PENDING_DEPTH`` of 12 (later written for every depth). Each bank gained 80 flops and about 250 cells at synthesis (22,384 in R30).
 
 A register write taken at the first cfg edge of a core reset acted after the release. The port closes at
 the first cfg edge that samples the synchronised core reset low, so with a reset of four core cycles a

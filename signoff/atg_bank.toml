@@ -39,8 +39,8 @@ top = "atg_bank_tb"
 files = ["tb/atg_bank_tb.sv"]
 plusargs = ["+test=reset_in_flight"]
 
-# Local completions leave in the order in which they became ready (interface specification, *Bank port
-# timing*), whichever of the completion queue and the pending entries holds them
+# Local completions leave in the order of their posts (interface specification, *Bank port timing*),
+# whichever of the completion queue and the pending entries holds them
 [[extra_bench]]
 top = "atg_bank_tb"
 files = ["tb/atg_bank_tb.sv"]

@@ -32,7 +32,7 @@ The record *Repair: local completion order, register writes around resets, clock
 including the first layout's failure on the bank's outline and the two sign-off runs that failed on the
 pending list and on the order of the runs. The integration notes' timing tables are from F15, and their power and IR-drop tables from R31 and T19.
 
-**RTL freeze.** The RTL is frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
+**RTL freeze.** The RTL was frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
 commit. Five changes have been made since: the AXI readies in test mode (flat timing, run F1), the lane
 queue's read pointer, which served only an assertion (commit c056547, with a proof), and in commit 5604176
