@@ -906,7 +906,10 @@ design to the outline, utilisation, pin sides, macro orientation, chains and rou
      - Credit starvation on east request and west response lanes. Then, with the west credits withheld and
        spent, every bank holds 24 posted local completions (12 of parked requests ended by negative fills,
        then 12 of unmapped agents). Once the credits return, no completion may leave west more than three
-       cycles after one that its bank posted later.
+       cycles after one that its bank posted later. Then bank 0 holds 28 (12 parked, 16 unmapped) three
+       times, with the unmapped requests posted first, last, and one a cycle from the negative fill on.
+       With the credits back on one lane they must leave in post order, with no longer run of parked
+       requests' completions between two unmapped ones than the turns allow.
    * - core_reset
      - Core reset alone in mid-traffic, cutting an invalidate short, with the port models reset too, and
        an access in the first cycle the ports open again. The reset is applied with ``test_mode``

@@ -601,6 +601,8 @@ module atg_tb;
   // leave west up to ORDER_SLACK cycles after one posted later.
   int          order_expected [8][$];
   int          post_deadline [int];      // by request: last cycle for a completion that was overtaken
+  int          sent_bank;                // bank whose completions are kept in sent_order, -1 for none
+  int          sent_order [$];           // requests in the order in which their completions left west
 
   // agent and transaction pairs of the bench's own requests, unique while open
   bit          pair_busy [64][256];
@@ -653,6 +655,7 @@ module atg_tb;
       order_expected[bank].delete();
     end
     post_deadline.delete();
+    sent_order.delete();
     window_order.delete();
     window_parked.delete();
     turn_doubts.delete();
@@ -1049,6 +1052,8 @@ module atg_tb;
     end
     request = t_request[found];
     bank = bank_of(request[59:33]);
+    if (bank == sent_bank)
+      sent_order.push_back(found);
     if (order_expected[bank].size() > 0) begin
       place = -1;
       foreach (order_expected[bank][i]) begin
@@ -2948,6 +2953,7 @@ module atg_tb;
     u_fabric.withhold = '0;
     wait_drain(3000, "credit starvation");
     completions_held_back();
+    completions_in_turn();
     finish_run();
   endtask
 
@@ -3175,17 +3181,11 @@ module atg_tb;
       order_expected[bank_of(t_request[id][59:33])].push_back(id);
   endfunction
 
-  task automatic completions_held_back();
-    int first;
+  task automatic withhold_west_credits(string what);
     int waited;
-    int left;
-    int unmapped [$];
-    int first_parked;
-
-    // spend every west credit
     u_fabric.withhold = 4'hf;
     u_link.lane_mode = 2;
-    spend_west_credits("held completions");
+    spend_west_credits(what);
     u_link.lane_mode = 1;
     waited = 0;
     while ((orders.size() > 0 || u_fabric.waiting() > 0 || held_in_state(0, S_EAST) > 0
@@ -3193,6 +3193,16 @@ module atg_tb;
       tick(1);
       waited++;
     end
+  endtask
+
+  task automatic completions_held_back();
+    int first;
+    int waited;
+    int left;
+    int unmapped [$];
+    int first_parked;
+
+    withhold_west_credits("held completions");
 
     // parked requests, one lane per bank so that acceptance order is lookup order
     first = txn_count;
@@ -3273,6 +3283,177 @@ module atg_tb;
       $display("run %s: %0d local completions held in each bank, sent in the order of their posts in %0d cycles",
                test, HELD_PARKED + HELD_UNMAPPED, waited);
     wait_drain(3000, "held completions");
+  endtask
+
+  // BOTH KINDS OF LOCAL COMPLETION HELD IN ONE BANK
+  // Twelve requests park on the negative window of bank TURN_BANK, and sixteen first lookups with no
+  // remap entry take every completion queue reservation. With the west credits withheld the bank then
+  // holds 28 posts, one in each place of its post order. The first lookups come before the negative fill,
+  // after it, or one a cycle from its acceptance on, so that both kinds wait together. The credits come
+  // back on lane 0 alone, where the completions of the bank leave in the order of their posts.
+  localparam int TURN_BANK = 0;
+  localparam int TURN_QUEUED = 16;         // every completion queue reservation
+  localparam int SCAN_BOUND = 77;          // fill written within 74 cycles of acceptance, scanned 3 later
+
+  function automatic void turn_lookups(int count, int unmapped [$]);
+    for (int i = 0; i < count; i++)
+      send(0, work_windows[TURN_BANK][i], 0, 1, 0, cycle + i, unmapped[i % unmapped.size()]);
+  endfunction
+
+  // every request from first on past its first header, then time to post
+  task automatic wait_first_headers(int first, int count, string what);
+    int waited;
+    waited = 0;
+    while ((txn_count - first != count || held_in_state(first, S_EAST) != 0) && waited < 500 && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    if (txn_count - first != count || held_in_state(first, S_EAST) != 0)
+      fail($sformatf("%s: %0d of %0d requests accepted and %0d of them still owed a header after %0d cycles", what,
+                     txn_count - first, count, held_in_state(first, S_EAST), waited));
+    tick(POST_BOUND);
+  endtask
+
+  // Each kind posts in age order, and when both wait they take turns. Two completions of parked requests
+  // posted in a row therefore mean that the next first lookup to post was not yet ready at the second. A
+  // first lookup's completion is ready a fixed time after its lookup, which issues 3 + w cycles after
+  // acceptance with a wait w of 0 to 3. A run of k completions of parked requests between two first
+  // lookups so needs those two accepted at least k - ORDER_SLACK cycles apart.
+  function automatic int check_turns(string what, int parked [$], int queued [$], int queued_before, bit mixed);
+    int expected [$];
+    int next_parked;
+    int next_queued;
+    int last_queued;
+    int run;
+    int turns;
+    int id;
+    if (sent_order.size() != parked.size() + queued.size())
+      fail($sformatf("%s: %0d of the %0d held completions of bank %0d left west", what, sent_order.size(),
+                     parked.size() + queued.size(), TURN_BANK));
+    for (int i = 0; i < queued_before; i++)
+      expected.push_back(queued[i]);
+    foreach (parked[i])
+      expected.push_back(parked[i]);
+    for (int i = queued_before; i < queued.size(); i++)
+      expected.push_back(queued[i]);
+    next_parked = 0;
+    next_queued = 0;
+    last_queued = -1;
+    run = 0;
+    turns = 0;
+    foreach (sent_order[i]) begin
+      id = sent_order[i];
+      if (!mixed && i < expected.size() && id != expected[i]) begin
+        fail($sformatf("%s: completion %0d of bank %0d is for %s, expected %s", what, i, TURN_BANK,
+                       describe(id), describe(expected[i])));
+        return turns;
+      end
+      if (next_parked < parked.size() && id == parked[next_parked]) begin
+        next_parked++;
+        run++;
+      end else if (next_queued < queued.size() && id == queued[next_queued]) begin
+        if (last_queued >= 0 && run > 0)
+          turns++;
+        if (last_queued >= 0 && run > 1 && run > t_accept[id] - t_accept[last_queued] + ORDER_SLACK)
+          fail($sformatf("%s: %0d completions of parked requests posted in a row ahead of %s, accepted %0d cycles after the first lookup posted before them",
+                         what, run, describe(id), t_accept[id] - t_accept[last_queued]));
+        next_queued++;
+        last_queued = id;
+        run = 0;
+      end else begin
+        fail($sformatf("%s: completion %0d of bank %0d is for %s, out of the order of its kind", what, i,
+                       TURN_BANK, describe(id)));
+        return turns;
+      end
+    end
+    if (mixed && turns == 0)
+      fail($sformatf("%s: no completion of a parked request was posted between two of first lookups", what));
+    return turns;
+  endfunction
+
+  task automatic turn_round(string what, int queued_before, int queued_during);
+    logic [26:0] window;
+    int          unmapped [$];
+    int          parked [$];
+    int          queued [$];
+    int          first;
+    int          waited;
+    int          turns;
+    window = negative_window[TURN_BANK];
+    for (int agent = 0; agent < 64; agent++) begin
+      if (!remap_now[agent][10])
+        unmapped.push_back(agent);
+    end
+    if (unmapped.size() == 0) begin
+      fail($sformatf("%s: every agent is mapped", what));
+      return;
+    end
+    withhold_west_credits(what);
+
+    // parked requests
+    first = txn_count;
+    u_walker.hold_window(window);
+    for (int i = 0; i < HELD_PARKED; i++)
+      send(0, window, 0, 0, META_MUST_DEFER, cycle);
+    waited = 0;
+    while (!(held_in_state(first, S_HELD) == HELD_PARKED && u_walker.outstanding() > 0) && waited < 500
+           && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    if (held_in_state(first, S_HELD) != HELD_PARKED)
+      fail($sformatf("%s: %0d of %0d requests parked after %0d cycles", what, held_in_state(first, S_HELD),
+                     HELD_PARKED, waited));
+
+    // first lookups before the negative fill
+    turn_lookups(queued_before, unmapped);
+    wait_first_headers(first, HELD_PARKED + queued_before, what);
+
+    // Once the bank has no reservation left the replay tokens for the rejected headers wait for the
+    // credits, but the completions of the ended entries are posted all the same.
+    u_walker.release_window(window);
+    waited = 0;
+    while (last_fill_window != window && waited < 500 && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    if (last_fill_window != window)
+      fail($sformatf("%s: the negative fill of window %07x was never taken", what, window));
+    turn_lookups(queued_during, unmapped);
+    tick(SCAN_BOUND);
+    wait_first_headers(first, HELD_PARKED + queued_before + queued_during, what);
+
+    // first lookups after it
+    turn_lookups(TURN_QUEUED - queued_before - queued_during, unmapped);
+    wait_first_headers(first, HELD_PARKED + TURN_QUEUED, what);
+    for (int id = first; id < txn_count; id++) begin
+      if (t_request[id][59:33] == window)
+        parked.push_back(id);
+      else
+        queued.push_back(id);
+    end
+
+    // credits back on lane 0
+    sent_order.delete();
+    sent_bank = TURN_BANK;
+    u_fabric.withhold = 4'b1110;
+    waited = 0;
+    while (sent_order.size() < parked.size() + queued.size() && waited < 1000 && !stopping) begin
+      tick(1);
+      waited++;
+    end
+    sent_bank = -1;
+    u_fabric.withhold = '0;
+    turns = check_turns(what, parked, queued, queued_before, queued_during > 0);
+    $display("run %s: %s: %0d completions of bank %0d sent in %0d cycles, %0d runs of parked ones between first lookups",
+             test, what, sent_order.size(), TURN_BANK, waited, turns);
+    wait_drain(3000, what);
+  endtask
+
+  task automatic completions_in_turn();
+    turn_round("queue first", TURN_QUEUED, 0);
+    turn_round("entries first", 0, 0);
+    turn_round("turns", 0, TURN_QUEUED);
   endtask
 
   // REGISTER WRITES AGAINST A SHORT CORE RESET
@@ -3529,6 +3710,7 @@ module atg_tb;
     wait_fill = 32'h7fff_ffff;
     wait_seen = -1;
     wait_overtaken = 0;
+    sent_bank = -1;
     write_taken = 0;
     bvalid_rise = 0;
     bvalid_before = 1'b0;
