@@ -9,7 +9,8 @@ was reviewed by a reviewer new to the design, with the requirements and the chan
 were found in the same way when the banks' feed was moved to branch off the top's tree in the spine and the
 scan enable tree was given a repair of its own at global route (release 1.1's third run). Rows 32 to 34
 were found in the same way in the buffers beside the bank outputs and the budgets' common-path credit,
-ahead of release 1.1's fourth run. The faults
+ahead of release 1.1's fourth run. Row 35 was found by a probe of short core resets (P39) on the
+repair's RTL. The faults
 below are fixed in the design as the plan and the interface specification now describe it, or are listed
 as open in the README where the fix is partial.
 
@@ -279,3 +280,14 @@ ends with a credit audit.
      - minor
      - A carried input check is held 3 ps inside its budget.
      - Flat run F14 (input margins).
+   * - 35
+     - The plan let ``core_rst_n`` be asserted for any length and said that unreset registers are used
+       only under a valid bit that is reset. The bank lookup's stage 4 and 5 kind bits are not reset and
+       qualify stage 6 on their own, and the banks are reset a cycle after the spine. After a core reset
+       of 1 or 2 cycles, stale local completions leave west after the walk, and after 1 cycle the banks'
+       last headers and responses leave and ``fill_rsp_ready`` rises during the walk.
+     - major
+     - The interface specification requires a core reset of at least 4 core cycles (3 pass). The RTL is
+       unchanged, and the limit is listed as open in the README.
+     - Probe P39 (run ``core_reset`` with the second reset during traffic, 1 to 20 cycles long, both
+       values of ``test_mode``).

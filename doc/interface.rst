@@ -26,9 +26,11 @@ Clocks, resets and modes
      - 1,882 ps in functional mode, rising edges aligned with rising edges of ``core_clk``, with at most
        50 ps of skew between the two clock pins either way. 5,000 ps in shift mode.
    * - ``core_rst_n``
-     - Active low, may be asserted at any time. Synchronised at the top (two ``core_clk`` edges).
+     - Active low, may be asserted at any time, and must then stay low for at least 4 ``core_clk`` cycles.
+       Synchronised at the top (two ``core_clk`` edges).
    * - ``cfg_rst_n``
-     - Active low, may be asserted at any time. Synchronised at the top (two ``cfg_clk`` edges).
+     - Active low, may be asserted at any time, and must then stay low for at least 4 ``cfg_clk`` cycles.
+       Synchronised at the top (two ``cfg_clk`` edges).
    * - ``test_mode``
      - 1 bypasses both reset synchronisers. 0 in functional use.
    * - ``scan_en``
@@ -734,7 +736,9 @@ Resets of one domain
 --------------------
 
 A reset of one domain leaves the other domain's ports running. Cycles below are counted in the reset's
-own clock from its pin, with ``test_mode`` at 0.
+own clock from its pin, with ``test_mode`` at 0. They hold for a core reset of at least 4 core cycles. A
+shorter one is not supported: after a pulse of 1 or 2 cycles, stale headers, responses and local
+completions can leave, and ``fill_rsp_ready`` can rise during the initialisation walk.
 
 .. list-table:: Ports under a reset of one domain
    :header-rows: 1

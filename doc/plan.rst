@@ -499,8 +499,9 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` may be asserted at any time. Each passes through one ``atg_reset_sync`` (two
 flops) in its own domain, and the flops reset synchronously from that output, because the ASAP7 scan flops
-have no asynchronous reset. Each bank gets its ``core_rst_n`` through one more top register, placed at the
-bank's column. ``test_mode`` bypasses both synchronisers.
+have no asynchronous reset. The synchroniser neither stretches nor filters, so the internal reset is as
+long as the pulse at the pin. Each bank gets its ``core_rst_n`` through one more top register, placed at the
+bank's column, so the banks are reset one cycle after the spine. ``test_mode`` bypasses both synchronisers.
 
 Control state and every output are reset, and an idle output reads zero. The bank's miss request fields
 (``miss_tag``, ``miss_set``) and ECC event fields (``ecc_double``, ``ecc_set``, ``ecc_way``) are the exception.
@@ -509,7 +510,18 @@ They read zero after reset and then hold the last miss request or ECC event whil
 take one more gate per bit that serves no function. Registers that only carry data
 beside a valid bit are not reset: pipeline data, the pending-entry and completion-queue data behind their
 clock gates, and maintenance data in the bank, and the input register, lane queue, release buffer and
-maintenance queue data in the top. They are used only under a valid bit that is reset.
+maintenance queue data in the top. They are used only under a valid bit that is reset, with one
+exception: the bank lookup's stage 4 and 5 kind bits (``s4_lookup``, ``s4_replay``, ``s4_negative``,
+``s4_maint`` and their stage 5 copies) are not reset, yet qualify stage 6, the completion queue push and
+the tag take without the valid bit.
+
+A core reset must therefore last at least 4 core cycles (interface specification, *Clocks, resets and
+modes*). Three cycles flush the stage 4 and 5 kind bits. After one or two, a stale rejected lookup pushes
+a completion that leaves west after the walk, and after one the spine, already out of reset, passes on
+the banks' last outputs and reads their ``init_done`` from before their reset, which lets
+``fill_rsp_ready`` rise for a cycle during the walk. Resetting those kind bits and holding the spine in
+reset one cycle longer would remove the limit. The RTL has not been changed for it, since that change
+needs a new layout.
 
 A reset of one domain alone:
 
