@@ -464,4 +464,8 @@ repository.
 
 The read-back loads each LEF into a fresh database, each Liberty at its corner under a harness with the
 level's ports in both modes, and each netlist with its SS extraction and its resolved constraints in both
-modes. A resolved file that still sources a file fails it.
+modes. A resolved file that still sources a file fails it. The Liberty read-back times each model with
+the level's own constraints, whose port budgets are written against the mean clock arrival at the level's
+registers, and a timing model holds no registers. Its slacks therefore show that the model links and
+times, and are not the level's margins (the top's fast model reads -93.9 ps of hold there, where the top's
+sign-off reads +2.6 ps).

@@ -1234,5 +1234,14 @@ the 12,800 um2 outline goal by 100 um2). The bank passed sign-off (R30, R31). Th
 passed every check of its sign-off (T18 failed only the check of its levels, since both sign-off runs had
 started together, and T19 ran alone on the same build: ``SIGNOFF PASS``, setup +3.9 ps, hold +2.6 ps). Flat timing (F15) kept every budget,
 the project's checks passed, and the port registers of both levels lay 47 ps from their common mean at
-the slow corner and 15 ps at the fast one, against 47 ps. The pending list is empty. The build was not
-followed by ``make release``, so it is not declared.
+the slow corner and 15 ps at the fast one, against 47 ps. The pending list is empty. The layout is
+declared as release 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 0f94958, on the repair layout's build with every stage kept. ``make release`` gave
+the release bars' ``SIGNOFF PASS`` at both levels at 9c2c0ae (R32, T20) and again at 0f94958 (R33, T21),
+which adds the third part of the bench's run ``credits`` and the specification's minimum reset length.
+The bank's control mutants at the release bars rose from 14 to 18 of 20 with that part. A core reset must
+last at least 4 core cycles (section *Resets*, probe P39). The runs are in the record *Release 1.2*.

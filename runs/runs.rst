@@ -1194,6 +1194,19 @@ n/r: not recorded by that run.
   both levels: every check passes; the top's control draw rose from 75% to 85% with the second part of
   run ``credits``; record *Repair: local completion order, register writes around resets, clock-pin
   skew*.
+- R32 and T20: ``make release`` at 9c2c0ae on the same build (3,005 s): ``SIGNOFF PASS`` at both levels,
+  every recorded figure matched (22 and 25 items); the bank's mutants at the release bars 90% and 70% in
+  control.
+- ``make handoff`` at 9c2c0ae on the same build: every stage skipped, the bank's views rewritten byte for
+  byte, 26 files, every view read back (272 s).
+- Function checks at 5271fbd (the third part of run ``credits``): the bank's control draw with the top's
+  bench alone rose from 70% to 90%; the top's draw is unchanged at 96.7% and 85%.
+- P39: run ``core_reset`` with its second reset during traffic for 1 to 20 cycles, both values of
+  ``test_mode``, on a probe copy of the bench: resets of 1 and 2 cycles break the specification's reset
+  statements (stale local completions after the walk), 3 cycles and more pass.
+- R33 and T21: ``make release`` at 0f94958 on the same build (3,038 s): ``SIGNOFF PASS`` at both
+  levels, every recorded figure matched; the bank's mutants at the release bars 90% and 90% in control.
+  Release 1.2.
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -1213,3 +1226,4 @@ Records
   L13 to L16; not declared)
 - *Repair: local completion order, register writes around resets, clock-pin skew* (R29 to R31, C17,
   C18, G19, G20, D15, T17 to T19, F15)
+- *Release 1.2* (R32, T20, P39, R33, T21)

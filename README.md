@@ -13,24 +13,22 @@ in the middle. Each bank holds a 4-way, 256-set window table in two 256x128 SRAM
 The picture shows the routed top of run D15 (see `runs/runs.rst`), drawn by `flow/image.tcl` from its
 final-stage database (`make top-image-routed`).
 
-**Status: release 1.0, commit ff7328a, is the last declared release. The head is signed off at both levels
-but not declared.** Release 1.0 was built from an empty build folder by `make -j3 signoff
-SIGNOFF_FLAGS=--record` and gave `SIGNOFF PASS atg_bank` (R14) and `SIGNOFF PASS atg_top` (T10) on the
-layout D10, with flat timing (F8), the scan flush, the four-state check and the targets passing, and `make
-release` passed (R15, T11). Release 1.1 (bank budgets from the eight placements, carried in the bank's
-views, and the banks' clock matched by their port registers' latency) was never declared (record
-*Release 1.1*).
+**Status: release 1.2, commit 0f94958, is the last declared release.** It is the repair of the local
+completion order, of register writes and STATUS around resets and of the clock crossing's pin skew
+(commit 5604176 and the constraints of 86e6ee0), laid out once from an empty build folder at commit 726a6e9
+(R30, C18, G20, D15). On that layout the bank gives `SIGNOFF PASS atg_bank` (R31: setup +18.5 ps, hold
++5.0 ps, 12,789 um2) and the top `SIGNOFF PASS atg_top` (T19: setup +3.9 ps, hold +2.6 ps, 255.8 mW), both
+recorded. Flat timing (F15) passes both modes at both corners and keeps every bank budget, and the scan
+flush, the four-state check and all 23 targets pass. `make gates` passed on its netlists (L17 to L20), and
+the hand-off was written from it and read back. `make release` passed at 0f94958 (R33, T21) on the same
+build, every stage kept, with the top's bench of commit 5271fbd, whose third part of run `credits` brings
+the bank's control mutants at the release bars from 70% to 90%. Release 1.0 (commit ff7328a) was the one
+before; release 1.1 was never declared (records *Release 1.0* and *Release 1.1*).
 
-The repair of the local completion order, of register writes and STATUS around resets and of the clock
-crossing's pin skew (commit 5604176 and the constraints of 86e6ee0) was laid out once from an empty build
-folder at commit 726a6e9 (R30, C18, G20, D15). On that layout the bank gives `SIGNOFF PASS atg_bank` (R31:
-setup +18.5 ps, hold +5.0 ps, 12,789 um2) and the top `SIGNOFF PASS atg_top` (T19: setup +3.9 ps, hold +2.6 ps, 255.8 mW). Flat timing (F15) passes both modes at
-both corners and keeps every bank budget, and the scan flush, the four-state check and all 23 targets pass.
-`make gates` passed on its netlists (L17 to L20), and the hand-off was written from it and read back.
-`make release` was not run on this build, so no release is declared on it.
-The record *Repair: local completion order, register writes around resets, clock-pin skew* gives the runs,
-including the first layout's failure on the bank's outline and the two sign-off runs that failed on the
-pending list and on the order of the runs. The integration notes' timing tables are from F15, and their power and IR-drop tables from R31 and T19.
+The record *Repair: local completion order, register writes around resets, clock-pin skew* gives the
+layout's runs, including the first layout's failure on the bank's outline and the two sign-off runs that
+failed on the pending list and on the order of the runs, and the record *Release 1.2* the release runs, the
+bench's new part and the probe of short core resets (P39). The integration notes' timing tables are from F15, and their power and IR-drop tables from R31 and T19.
 
 **RTL freeze.** The RTL was frozen at commit 88f3a19, as the specification's section *RTL freeze* states.
 From here on a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -43,7 +41,7 @@ before it). The plan's section *RTL freeze* lists them.
 ## Targets and results
 
 Figures come from the repair's layout at commit 726a6e9 (R30, C18, G20, D15), signed off by R31 and
-T19 and timed flat by F15, and from the bench and the function checks at 25cd2a4, on this repository's own
+T19 and timed flat by F15, and from the bench and the function checks at 5271fbd, on this repository's own
 flow and the sign-off command; each row names its run (`runs/runs.rst`). Release 1.0's figures are in the
 record *Release 1.0*. Timing is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
 (FF), with 5% derates and 28 ps setup uncertainty. The SRAM views are typical-only, with a 10% derate.
@@ -70,14 +68,18 @@ record *Release 1.0*. Timing is setup at the slow corner (SS, 0.63 V, 100 C) and
 | Static IR drop | at most 3% (0.75% bank, 2.25% top) | bank 0.59%; top 1.64% (VDD, 11.5 mV) and 1.50% (VSS, 10.5 mV) with each bank at 29.5 mW | R31, T19 |
 | Skew at port registers | at most 47 ps | bank 13.3 ps; top 32.0 ps (slow, worst corner); across both levels 47 ps from their common mean at the slow corner, the limit itself, and 15 ps at the fast one (targets script) | R31, T19, D15 |
 | Routing layers | bank M1-M6, top M1-M7, grid M8-M9 | on their layers; both clean | R31, T19 |
-| Mutants, top draw | 85% overall, 70% in control | 96.7% and 85% (29 of 30, 17 of 20, with 1 more of each proved equivalent by the command); survivors 17 (reset value of a lane queue phase bit, proved equivalent by P22), 93, 99 and 107, each equivalent at the ports by reasoning (record *Repair: local completion order, register writes around resets, clock-pin skew*) | function checks at 25cd2a4 |
-| Mutants, bank draw | 85% overall, 70% in control | 93.3% and 95% (28 of 30, 19 of 20, 2 more of each proved equivalent by the command) with the bank's own bench added; 90% and 70% with the top's bench alone, which is what binds at a release; survivors 8, 22 and 93, each equivalent by reasoning | function checks at 25cd2a4 |
+| Mutants, top draw | 85% overall, 70% in control | 96.7% and 85% (29 of 30, 17 of 20, with 1 more of each proved equivalent by the command); survivors 17 (reset value of a lane queue phase bit, proved equivalent by P22), 93, 99 and 107, each equivalent at the ports by reasoning (record *Repair: local completion order, register writes around resets, clock-pin skew*) | function checks at 5271fbd, T21 |
+| Mutants, bank draw | 85% overall, 70% in control | 90% and 90% with the top's bench alone, which is what binds at a release (27 of 30, 18 of 20; 21 and 101 change a field only while its valid bit is low); 93.3% and 95% with the bank's own bench added (28 of 30, 19 of 20, 2 more of each proved equivalent by the command); survivors 8, 22 and 93, each equivalent by reasoning | function checks at 5271fbd, R33 |
 | Coverage | 90% of lines and branches | passed at both levels (bank 100% and 100%, top 99.9% of lines and 99.3% of branches) | R31, T19 |
 
 ## What is open
 
-- The head is signed off at both levels, but `make release` was not run on its build, so no release is
-  declared on it.
+- A core reset shorter than 3 core cycles breaks the reset statements of the interface specification in
+  both values of `test_mode` (probe P39): stale local completions leave west after the walk, and after a
+  1-cycle reset the banks' last headers and responses leave and `fill_rsp_ready` rises during the walk.
+  The specification requires at least 4 core cycles. An RTL fix (reset the bank lookup's stage 4 and 5
+  kind bits, hold the spine in reset one cycle longer) passed every case on a scratch copy. It is not
+  made, since it needs a new layout (design review, row 35; record *Release 1.2*). Short cfg resets were not probed.
 - The port registers of both levels lie 47 ps from their common mean at the slow corner on D15, the limit
   itself, with no margin. The banks' clock is matched on the tree's placement estimate, and nothing after
   the tree corrects it: C18 left them -12.8 ps apart at the slow corner, and release 1.1's fourth run read
@@ -94,14 +96,13 @@ record *Release 1.0*. Timing is setup at the slow corner (SS, 0.63 V, 100 C) and
 - The hand-off's three SPEF corners are one extraction (the command extracts once). Its resolved SDCs name
   one register's clock pin as each budget's reference, so they serve with the netlists, not with the
   abstract.
-- Six mutants of the bank's draw are caught only by the bank's own bench, which the release bars do not
-  count. Mutant 21 (`req_out_lane` in the first reset cycle) and 101 (`ecc_way` between ECC events)
-  change a bank output only while its valid bit is low, and the top reads those fields only together with
-  their valid bit. The unmutated `miss_tag`, `miss_set`, `ecc_double`, `ecc_set` and `ecc_way` hold the
-  last miss request or event while their valid bit is low, which the plan's *Resets* and the interface
-  specification (*Bank partition ports*) name as the exception to an idle output reading zero. Mutants
-  95, 102, 104 and 111 (the post list's write and the turns between queued and entry completions) need a
-  queued and an entry completion posted in the same cycle, which the top's bench does not make.
+- Mutants 21 and 101 of the bank's draw are caught only by the bank's own bench, which the release bars
+  do not count. Mutant 21 (`req_out_lane` in the first reset cycle) and 101 (`ecc_way` between ECC
+  events) change a bank output only while its valid bit is low, and the top reads those fields only
+  together with their valid bit. The unmutated `miss_tag`, `miss_set`, `ecc_double`, `ecc_set` and
+  `ecc_way` hold the last miss request or event while their valid bit is low, which the plan's *Resets*
+  and the interface specification (*Bank partition ports*) name as the exception to an idle output
+  reading zero.
 - The top's survivors 93, 99 and 107 and the bank's 8, 22 and 93 change no output that the
   specification defines, by a reading of the RTL and not by a proof (record *Repair: local completion
   order, register writes around resets, clock-pin skew*); the top's mutant 17 is proved equivalent at the
