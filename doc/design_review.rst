@@ -9,10 +9,10 @@ was reviewed by a reviewer new to the design, with the requirements and the chan
 were found in the same way when the banks' feed was moved to branch off the top's tree in the spine and the
 scan enable tree was given a repair of its own at global route (release 1.1's third run). Rows 32 to 34
 were found in the same way in the buffers beside the bank outputs and the budgets' common-path credit,
-ahead of release 1.1's fourth run. Row 35 was found by a probe of short core resets (P39) on the
-repair's RTL. The faults
+ahead of release 1.1's fourth run. Rows 35 and 36 were found by probes of short core and cfg resets (P39, P40)
+on the repair's RTL. The faults
 below are fixed in the design as the plan and the interface specification now describe it, or are listed
-as open in the README where the fix is partial.
+as open in the README where the fix is partial or not made.
 
 Bench runs and the two Murphi models (the pipeline model and the protocol model) are described in the
 *Gatineau-ATG design plan* (Verification). Every bench run checks the exact cycle of every transfer and
@@ -291,3 +291,12 @@ ends with a credit audit.
        unchanged, and the limit is listed as open in the README.
      - Probe P39 (run ``core_reset`` with the second reset during traffic, 1 to 20 cycles long, both
        values of ``test_mode``).
+   * - 36
+     - The walk's done event crosses to the cfg side through ``done_hold``, which waits for the cfg edge by
+       the cfg phase toggle. The toggle is reset by the cfg reset, and ``done_hold`` clears on cfg edges at
+       which STATUS is still held in reset, so a walk that ends as the cfg side leaves its reset never
+       sets done, and STATUS reads busy 0, done 0.
+     - major
+     - Not fixed. The RTL is unchanged, and the fault is listed as open in the README.
+     - Probe P40 (run ``cfg_reset`` with 16 walks ending around the release, cfg resets of 1 to 10 cfg
+       cycles, both values of ``test_mode``).

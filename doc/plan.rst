@@ -492,7 +492,9 @@ passed the slew check. The move comes before the matching, which measures the tr
 and delivered with its rising edges aligned to ``core_clk``. It serves only ``atg_control``, its tree is
 matched to the core tree, and the 2:1 crossing is timed as synchronous. A core event is held in a core
 register until a cfg edge has taken it, using a cfg phase register read in the core domain, and a cfg write
-strobe acts once in the core domain. In shift mode both clocks run at 5,000 ps.
+strobe acts once in the core domain. The cfg reset resets the phase register, and the hold does not wait
+for the cfg side to leave its reset, so the done event of a walk that ends as the cfg side leaves its
+reset is lost (design review, row 36). In shift mode both clocks run at 5,000 ps.
 
 Resets
 ~~~~~~

@@ -1,7 +1,7 @@
 Release 1.2: the repair layout declared, the completion turns in the top's bench, short core resets
 ===================================================================================================
 
-Runs R32, T20, R33 and T21, probe P39 and the function checks at 5271fbd. The layout is the one built from
+Runs R32, T20, R33 and T21, probes P39 and P40, and the function checks at 5271fbd. The layout is the one built from
 an empty build folder at commit 726a6e9 (R30, C18, G20, D15) and recorded by R31 (at 1bb29e8) and T19 (at
 e6ef3af), record *Repair: local completion order, register writes around resets, clock-pin skew*. No
 stage was built again for this release: every stage of both levels was skipped by the content of its
@@ -119,6 +119,33 @@ case. The RTL was not changed, since that needs a new layout. The interface spec
 core reset of at least 4 core cycles (and a cfg reset of at least 4 cfg cycles, as the integration notes
 already did), and the plan's *Resets* section states the exception. Design review row 35.
 
+Short cfg resets (P40)
+----------------------
+
+Probe P40 ran the cfg reset of run ``cfg_reset`` for 1, 2, 3, 4 and 10 cfg cycles in both values of
+``test_mode``, with core traffic running, the fall placed at each of 34 points across a REMAP write, a
+REMAP write whose address was taken but not its data, and a STATUS read, and 16 invalidate walks placed to
+end from 6 core cycles before the pin's rise to 9 after it. Its copy of the bench judged the *Cfg reset
+alone* column from the fall.
+
+- The AXI ports meet every statement at every length and offset: the readies close by +2 and open again 3
+  cfg cycles after the rise (1 in ``test_mode`` 1), no response comes from +4 on, a transfer in flight is
+  abandoned without a response, and the first access after the reset is taken and answered.
+- STATUS breaks "Busy follows a walk that is still running, and done is set when it ends" in ``test_mode``
+  0 at every length, 4 included. A walk that ends 0 or 2 core cycles after the rise leaves STATUS at busy
+  0, done 0 (3 or 4 of the 16 walk ends fail at each length)::
+
+      BENCH FAIL cycle 50551: walk ended 2 core cycles after cfg_rst_n rose, STATUS reads 00000001, expected 00000005
+
+  In ``atg_control`` the cfg phase toggle is reset by the cfg reset, so in the first core cycle after the
+  last reset edge ``done_hold`` sees no first half and clears after one core cycle, and ``done_hold`` also
+  clears on cfg edges at which the STATUS registers are still held in reset. The done event of a walk
+  ending on either edge is lost. A scratch copy with the phase toggle unreset and ``done_hold`` kept while
+  the cfg side is in reset passed every case. The RTL was not changed. Walks that end while the pin is
+  low also leave done at 0, which the specification does not decide.
+- Run ``cfg_reset`` holds the pin for 12 and 10 core cycles (6 and 5 cfg cycles), and places its resets
+  about 4,300 cycles before each walk ends, so it never reaches the release window.
+
 The release bars at 0f94958 (R33, T21)
 --------------------------------------
 
@@ -139,17 +166,21 @@ Hand-off
 --------
 
 ``make handoff`` at 9c2c0ae on the same build (272 s): every stage skipped, 26 files with their checksums,
-and every view read back. Making it through make rewrote the bank's three timing views, whose stage had
-last run before the view script's change in 1aaeea1; the new views are byte for byte those that the top was
-built with, so no top stage ran again. The read-back's netlist timing equals sign-off's (top SS func setup
+and every view read back. The bank's view stage had last run before the view script's change in 1aaeea1,
+so a first ``make handoff`` began to write the bank's views again, and was stopped during them, since the
+top's stages read those views and the top's sign-off was running on that build. The views of the slow
+corner, and then all three from ``make bank-views``, came out byte for byte those that the top was built
+with, and every top stage's inputs were found unchanged, so ``make handoff`` was started again and ran no
+layout stage. The read-back's netlist timing equals sign-off's (top SS func setup
 +3.9 ps; bank +18.5 ps).
 
 What failed or went unchecked
 -----------------------------
 
-- Short cfg resets were not probed. AXI writes during a core reset of 1 or 2 cycles were not run, and
+- P40 cut no INVALIDATE or ECC_INJECT write, read back neither ECC_LOG nor the counters, and placed
+  every walk end on a cfg edge. AXI writes during a core reset of 1 or 2 cycles were not run, and
   whether a tag is lost after a 1-cycle reset (a tag take seen with ``s6_valid`` low) was not checked at
   the ports.
-- The probe ran on the RTL only, with no gate-level run.
+- Both probes ran on the RTL only, with no gate-level run and one stimulus seed.
 - The order part of ``credits`` was run against the mutants one at a time on the command's mutated netlist;
   the counts above are the command's own.

@@ -1204,6 +1204,9 @@ n/r: not recorded by that run.
 - P39: run ``core_reset`` with its second reset during traffic for 1 to 20 cycles, both values of
   ``test_mode``, on a probe copy of the bench: resets of 1 and 2 cycles break the specification's reset
   statements (stale local completions after the walk), 3 cycles and more pass.
+- P40: run ``cfg_reset`` with cfg resets of 1 to 10 cfg cycles, both values of ``test_mode``, on a probe
+  copy of the bench: the AXI ports pass every case; in ``test_mode`` 0 an invalidate walk that ends 0 or 2
+  core cycles after ``cfg_rst_n`` rises leaves STATUS at busy 0, done 0, at every length.
 - R33 and T21: ``make release`` at 0f94958 on the same build (3,038 s): ``SIGNOFF PASS`` at both
   levels, every recorded figure matched; the bank's mutants at the release bars 90% and 90% in control.
   Release 1.2.
@@ -1226,4 +1229,4 @@ Records
   L13 to L16; not declared)
 - *Repair: local completion order, register writes around resets, clock-pin skew* (R29 to R31, C17,
   C18, G19, G20, D15, T17 to T19, F15)
-- *Release 1.2* (R32, T20, P39, R33, T21)
+- *Release 1.2* (R32, T20, P39, P40, R33, T21)

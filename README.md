@@ -79,7 +79,13 @@ record *Release 1.0*. Timing is setup at the slow corner (SS, 0.63 V, 100 C) and
   1-cycle reset the banks' last headers and responses leave and `fill_rsp_ready` rises during the walk.
   The specification requires at least 4 core cycles. An RTL fix (reset the bank lookup's stage 4 and 5
   kind bits, hold the spine in reset one cycle longer) passed every case on a scratch copy. It is not
-  made, since it needs a new layout (design review, row 35; record *Release 1.2*). Short cfg resets were not probed.
+  made, since it needs a new layout (design review, row 35; record *Release 1.2*).
+- In functional mode, an invalidate walk that ends 0 or 2 core cycles after `cfg_rst_n` rises loses its
+  done event, and STATUS then reads busy 0, done 0, whatever the cfg reset's length (probe P40). The
+  specification says that done is set when such a walk ends. The AXI ports meet the specification for cfg
+  resets of 1 to 10 cfg cycles. An RTL fix in `atg_control` (the cfg phase toggle left unreset, the done
+  event held while the cfg side is in reset) passed every case on a scratch copy, and is not made, since
+  it needs a new layout (design review, row 36). Run `cfg_reset` does not reach that window.
 - The port registers of both levels lie 47 ps from their common mean at the slow corner on D15, the limit
   itself, with no margin. The banks' clock is matched on the tree's placement estimate, and nothing after
   the tree corrects it: C18 left them -12.8 ps apart at the slow corner, and release 1.1's fourth run read
