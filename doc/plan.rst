@@ -1178,6 +1178,12 @@ Changes after the freeze:
   ECC_INJECT kept the written value and an invalidate walked (bench run core_reset).
 - ``atg_control``: STATUS reads busy while the walk's done event waits for the cfg edge. After a cfg reset had
   cleared the pending bit, one read could see busy 0 with done 0 (bench run cfg_reset).
+- ``atg_control``: a core event (the walk's done event and the core reset's event) is cleared only at a cfg
+  edge that the cfg side takes out of its reset. The cfg reset stops the cfg phase toggle, so the core side
+  read every core cycle as a second half during the reset and in the first core cycle after it, and a walk
+  that ended as the cfg side left its reset never set done (bench run cfg_reset, part
+  ``status_at_cfg_release``, which fails on the RTL before it when ``cfg_rst_n`` rises 5 core cycles before
+  the walk's end).
 
 Release 1.0
 -----------

@@ -69,20 +69,29 @@ module atg_control (
   // verilator lint_on UNUSEDSIGNAL
 
   // CFG PHASE
-  // cfg_phase toggles on every cfg edge. The core copy differs from it in the first core cycle of a
-  // cfg cycle, which is where cfg strobes act. It is left without reset so that it tracks the cfg
-  // clock through a core reset.
+  // cfg_phase toggles on every cfg edge out of a cfg reset. The core copy differs from it in the first
+  // core cycle of a cfg cycle, which is where cfg strobes act. The copy is left without reset so that it
+  // tracks the cfg clock through a core reset.
+  // While the cfg side is in reset the toggle stands still and second_half reads 1 in every core cycle,
+  // also in the first core cycle after the release. cfg_live, the core copy of the cfg side's reset, is
+  // high in a core cycle whose cfg cycle began out of reset: there the phase is true, and a second-half
+  // cycle ends at a cfg edge that the cfg side takes. A core event is therefore cleared only at
+  // event_taken, so that none is lost in a cfg reset or in the cfg cycle of its release.
   logic cfg_phase;
   logic core_phase;
+  logic cfg_live;
   logic first_half;
   logic second_half;
+  logic event_taken;
 
   always_ff @(posedge core_clk) begin
     core_phase <= cfg_phase;
+    cfg_live <= cfg_rst_n;
   end
 
   assign first_half = cfg_phase ^ core_phase;
   assign second_half = ~first_half;
+  assign event_taken = second_half & cfg_live;
 
   // STROBE ACTION
   // A write taken in the first cfg cycle of a core reset acts after the core logic has come out of it,
@@ -123,8 +132,9 @@ module atg_control (
   end
 
   // INVALIDATE START AND EVENTS
-  // A core event is held until the end of a second-half core cycle, which is a cfg edge, so the cfg
-  // side samples it exactly once. The reset event starts set, so a core reset of any length is seen.
+  // A core event is held until the end of a core cycle with event_taken, which is a cfg edge that the
+  // cfg side takes out of reset, so the cfg side samples it exactly once. The reset event starts set,
+  // so a core reset of any length is seen.
   logic done_hold;
 
   assign invalidate_start = strobe_invalidate & strobe_act;
@@ -135,8 +145,8 @@ module atg_control (
       done_hold <= 1'b0;
       reset_hold <= 1'b1;
     end else begin
-      done_hold <= invalidate_done | (done_hold & ~second_half);
-      reset_hold <= reset_hold & ~second_half;
+      done_hold <= invalidate_done | (done_hold & ~event_taken);
+      reset_hold <= reset_hold & ~event_taken;
     end
   end
 

@@ -1309,15 +1309,23 @@ module atg_tb;
   endtask
 
   task automatic reset_cfg(int hold);
+    cfg_reset_fall();
+    tick(hold);
+    cfg_reset_rise();
+  endtask
+
+  function automatic void cfg_reset_fall();
     cfg_rst_n = 1'b0;
     cfg_model_reset = 1'b1;
     cfg_in_reset = 1;
     cfg_reset_cycle = cycle;
-    tick(hold);
+  endfunction
+
+  function automatic void cfg_reset_rise();
     cfg_rst_n = 1'b1;
     cfg_model_reset = 1'b0;
     cfg_in_reset = 0;
-  endtask
+  endfunction
 
   task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [1:0] expected);
     logic [1:0] response;
@@ -3064,6 +3072,7 @@ module atg_tb;
     traffic_on = 0;
     wait_drain(3000, "traffic across the cfg reset");
     status_across_cfg_reset();
+    status_at_cfg_release();
     finish_run();
   endtask
 
@@ -3633,6 +3642,98 @@ module atg_tb;
     end
   endtask
 
+  // STATUS WHEN A CFG RESET IS RELEASED AT THE END OF A WALK
+  // The end of a walk at the ports is the core cycle in which fill_rsp_ready rises again. A first walk, with
+  // the fill port idle, measures it from BVALID. Each further walk has a cfg reset of 4 cfg cycles, the
+  // shortest that the interface specification allows, whose pin rises from RELEASE_BEFORE core cycles before
+  // that end to RELEASE_AFTER after it, one core cycle apart, so that the release meets the end on both
+  // phases of cfg_clk. Each walk is judged by the offset that it really had. Where the pin rose before
+  // fill_rsp_ready, the walk was running when the cfg reset came and ended after the pin rose, and STATUS
+  // must read busy 0, done 1, error 0 40 core cycles after the walk's end and again 400 cycles later
+  // (Resets of one domain: done is set when the walk ends). Where the walk ended while the pin was low, the
+  // specification does not say whether done is set: STATUS must read busy 0 and error 0, and done is
+  // printed. Every offset of the range must be met once.
+  localparam int RELEASE_BEFORE = 10;
+  localparam int RELEASE_AFTER = 3;
+  localparam int RELEASE_HOLD = 8;                 // core cycles, 4 cfg cycles
+
+  task automatic walk_with_cfg_release(input logic [9:0] node, input int length, input int offset,
+                                       output int walk_end, output int rise);
+    int  written;
+    int  fall;
+    bit  ready_before;
+    written = 0;
+    walk_end = -1;
+    rise = -1;
+    reg_write(REG_INVALIDATE, {22'd0, node}, OKAY);
+    written = bvalid_rise;
+    fall = (length > 0) ? written + length + offset - RELEASE_HOLD : -1;
+    ready_before = fill_rsp_ready;
+    while ((walk_end < 0 || (length > 0 && rise < 0)) && cycle < written + 3 * WALK_READS_FROM && !stopping) begin
+      if (cycle == fall)
+        cfg_reset_fall();
+      else if (fall >= 0 && cycle == fall + RELEASE_HOLD) begin
+        cfg_reset_rise();
+        rise = cycle;
+      end
+      if (fill_rsp_ready && !ready_before && walk_end < 0)
+        walk_end = cycle;
+      ready_before = fill_rsp_ready;
+      tick(1);
+    end
+    if (walk_end < 0 && !stopping)
+      fail($sformatf("invalidate written at %0d: fill_rsp_ready did not rise again", written));
+    else
+      walk_end = walk_end - written;
+    if (rise >= 0)
+      rise = rise - written;
+  endtask
+
+  task automatic status_at_cfg_release();
+    logic [31:0] data;
+    logic [31:0] later;
+    logic [9:0]  node;
+    int          length;
+    int          walk_end;
+    int          rise;
+    int          seen [int];
+    int          offset;
+    node = fresh_node();
+
+    // the reference walk, with no reset
+    walk_with_cfg_release(node, 0, 0, length, rise);
+    tick(40);
+    reg_expect(REG_STATUS, 32'hf, 32'h5, "STATUS after the reference walk");
+    $display("run %s: reference walk, fill_rsp_ready rises again %0d cycles after BVALID", test, length);
+
+    for (int planned = -RELEASE_BEFORE; planned <= RELEASE_AFTER && !stopping && length > 0; planned++) begin
+      walk_with_cfg_release(node, length, planned, walk_end, rise);
+      if (walk_end < 0 || rise < 0)
+        continue;
+      offset = rise - walk_end;
+      seen[offset] = 1;
+      while (cycle < bvalid_rise + walk_end + 40)
+        tick(1);
+      reg_read(REG_STATUS, data, OKAY);
+      tick(400);
+      reg_read(REG_STATUS, later, OKAY);
+      if (offset < 0 && (data[3:0] != 4'h5 || later[3:0] != 4'h5))
+        fail($sformatf("cfg_rst_n rose %0d core cycles before the walk's end (%0d after BVALID): STATUS reads %08x and then %08x, expected 00000005",
+                       -offset, walk_end, data, later));
+      else if (offset >= 0 && (data[1] || data[3] || !data[0] || data != later))
+        fail($sformatf("cfg_rst_n rose %0d core cycles after the walk's end (%0d after BVALID): STATUS reads %08x and then %08x, expected busy 0, error 0",
+                       offset, walk_end, data, later));
+      if (offset < 0)
+        $display("run %s: cfg_rst_n rose %0d core cycles before the walk's end, STATUS %08x", test, -offset,
+                 data);
+      else
+        $display("run %s: cfg_rst_n rose %0d core cycles after the walk's end, STATUS %08x", test, offset, data);
+    end
+    for (int want = -RELEASE_BEFORE; want <= RELEASE_AFTER && !stopping; want++)
+      if (!seen.exists(want))
+        fail($sformatf("no walk had cfg_rst_n rise %0d core cycles from its end", want));
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -3724,7 +3825,7 @@ module atg_tb;
     case (test)
       "thrash":           max_cycles = 120000;
       "ecc":              max_cycles = 60000;
-      "cfg_reset":        max_cycles = 100000;
+      "cfg_reset":        max_cycles = 180000;
       default:            max_cycles = 40000;
     endcase
     load_cases();
