@@ -15,7 +15,7 @@ VIEW_INPUTS = --inputs $(BANK)/final.odb $(BANK)/final.spef $(BANK_BACK_END) flo
   flow/port_cone.tcl
 
 .PHONY: bank-cts bank-groute bank-route bank-eco bank-final bank-gds bank-views bank-back-end \
-	top-cts top-groute top-route top-eco top-final top-gds top-back-end top-views top-bumps top-image-routed handoff
+	top-cts top-groute top-route top-eco top-eco-wire top-final top-gds top-back-end top-views top-bumps top-image-routed handoff
 
 bank-back-end: bank-gds bank-views
 
@@ -91,10 +91,18 @@ top-eco: top-route
 	  env $(TOP_ENV) sh -c 'openroad -exit -no_init flow/eco.tcl && openroad -exit -no_init flow/eco_apply.tcl'
 	@head -n 3 $(TOP)/reports/eco_before.rpt; head -n 3 $(TOP)/reports/eco.rpt
 
-top-final: top-eco
+# A long wire on a path that still fails setup after the swaps gets a repeater at its middle, and the changed
+# nets are routed again; with no such wire the database passes unchanged
+top-eco-wire: top-eco
+	@$(STAGE) eco_wire $(TOP) --outputs $(TOP)/eco_wire.odb --inputs $(TOP)/eco.odb $(TOP_BACK_END) \
+	  flow/eco_wire.tcl -- \
+	  env $(TOP_ENV) sh -c 'ECO_WIRE_MODE=find openroad -exit -no_init -threads 8 flow/eco_wire.tcl && \
+	  ECO_WIRE_MODE=apply openroad -exit -no_init flow/eco_wire.tcl'
+
+top-final: top-eco-wire
 	@$(STAGE) final $(TOP) --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
-	  --inputs $(TOP)/eco.odb $(TOP_BACK_END) flow/finish.tcl -- \
-	  env $(TOP_ENV) ROUTED=eco openroad -exit -no_init flow/finish.tcl
+	  --inputs $(TOP)/eco_wire.odb $(TOP_BACK_END) flow/finish.tcl -- \
+	  env $(TOP_ENV) ROUTED=eco_wire openroad -exit -no_init flow/finish.tcl
 	@head -n 12 $(TOP)/reports/final.rpt
 
 top-gds: top-final bank-gds
