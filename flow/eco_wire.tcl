@@ -15,8 +15,15 @@ source flow/corners.tcl
 # (extraction drops the router's patches from the database in memory) it puts a repeater at the middle of
 # each listed wire, legalises the repeaters alone, and routes the changed nets again on top of the kept
 # routing. Where nothing is listed, the database is written unchanged.
+# The same two sessions also mend hold. On D16 with its repeater, the threshold ECO's last hold swaps had
+# left remap_read_agent[22] (from west_req_data[312] through two BUFx2 in RVT, the slowest flavour) at
+# +0.3 ps in the flow's extraction, and sign-off read it at -0.9 ps. Each endpoint under eco_wire_hold_margin
+# at the fast corner whose setup slack leaves room gets a BUFx2 in RVT beside its pin.
 set eco_wire_length 100.0                        ;# um from the driver's pin to the load's
 set eco_wire_buffer BUFx12f_ASAP7_75t_SL
+set eco_wire_hold_margin 2.5                     ;# ps; sign-off read 1.2 ps less than the flow on D16
+set eco_wire_hold_setup 30.0                     ;# ps of setup slack that a hold buffer needs
+set eco_wire_hold_buffer BUFx2_ASAP7_75t_R
 set eco_wire_list $out/eco_wire.txt
 
 proc pin_xy {pin} {
@@ -54,19 +61,46 @@ if {$mode eq "find"} {
       set length [expr {(abs([lindex $load_xy 0] - [lindex $driver_xy 0]) \
         + abs([lindex $load_xy 1] - [lindex $driver_xy 1])) / double($dbu)}]
       if {$length > $eco_wire_length} {
-        lappend entries [list [get_full_name $load] [expr {([lindex $load_xy 0] + [lindex $driver_xy 0]) / 2}] \
+        lappend entries [list wire [get_full_name $load] [expr {([lindex $load_xy 0] + [lindex $driver_xy 0]) / 2}] \
           [expr {([lindex $load_xy 1] + [lindex $driver_xy 1]) / 2}] [format %.1f $length] \
           [format %.1f [get_property $end slack]]]
       }
     }
   }
+  set entries [lsort -unique $entries]
+  # Every path is read before a pin's setup slack is asked for, which leaves the paths stale (a crash in
+  # the path's properties otherwise)
+  set hold_ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_wire_hold_margin] {
+    lappend hold_ends [list [get_property $end endpoint] [format %.1f [get_property $end slack]]]
+  }
+  set holds {}
+  foreach hold_end $hold_ends {
+    lassign $hold_end pin hold
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < $eco_wire_hold_setup} {
+      puts "eco_wire: hold $hold ps at [get_full_name $pin] left, setup slack $setup ps"
+      continue
+    }
+    set xy [pin_xy $pin]
+    if {![llength $xy]} {
+      puts "eco_wire: hold $hold ps at [get_full_name $pin] left, not a cell's pin"
+      continue
+    }
+    lappend holds [list hold [get_full_name $pin] {*}$xy 0 $hold]
+  }
   set handle [open $eco_wire_list w]
-  foreach entry [lsort -unique $entries] {
+  foreach entry [concat $entries [lsort -unique $holds]] {
     puts $handle [join $entry " "]
-    puts "eco_wire: [lindex $entry 0], [lindex $entry 3] um from its driver, path slack [lindex $entry 4] ps"
+    if {[lindex $entry 0] eq "wire"} {
+      puts "eco_wire: [lindex $entry 1], [lindex $entry 4] um from its driver, path slack [lindex $entry 5] ps"
+    } else {
+      puts "eco_wire: [lindex $entry 1], hold slack [lindex $entry 5] ps"
+    }
   }
   close $handle
-  puts "eco_wire: [llength [lsort -unique $entries]] wires listed"
+  puts "eco_wire: [llength $entries] wires and [llength [lsort -unique $holds]] hold endpoints listed"
   exit
 }
 
@@ -97,9 +131,11 @@ foreach inst [$block getInsts] {
 set count 0
 set touched {}
 foreach line $lines {
-  # Names hold brackets and backslashes, so each line is split from its end
+  # Names hold brackets and backslashes, so each line is split at spaces, the name between the kind and
+  # the last four fields
   set fields [split $line " "]
-  set load_name [join [lrange $fields 0 end-4] " "]
+  set kind [lindex $fields 0]
+  set load_name [join [lrange $fields 1 end-4] " "]
   lassign [lrange $fields end-3 end] x y length slack
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $load_name]]
   if {![llength $pin]} { set pin [get_pins -quiet $load_name] }
@@ -107,12 +143,19 @@ foreach line $lines {
   set net [[sta::sta_to_db_pin $pin] getNet]
   incr count
   # insert_buffer makes the names unique with a number of its own
-  set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_wire_buffer -load_pins $pin \
-    -buffer_name eco_wire_$count -net_name eco_wire_net_$count]]
+  if {$kind eq "wire"} {
+    set cell $eco_wire_buffer
+    set what "$length um, path slack $slack ps"
+  } else {
+    set cell $eco_wire_hold_buffer
+    set what "hold slack $slack ps"
+  }
+  set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin \
+    -buffer_name eco_${kind}_$count -net_name eco_${kind}_net_$count]]
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
   lappend touched $net [[$repeater findITerm Y] getNet]
-  puts "eco_wire: [$repeater getName] on [$net getName] before $load_name ($length um, path slack $slack ps)"
+  puts "eco_wire: [$repeater getName] on [$net getName] before $load_name ($what)"
 }
 detailed_placement
 foreach inst $held {
