@@ -15,7 +15,7 @@ VIEW_INPUTS = --inputs $(BANK)/final.odb $(BANK)/final.spef $(BANK_BACK_END) flo
   flow/port_cone.tcl
 
 .PHONY: bank-cts bank-groute bank-route bank-eco bank-final bank-gds bank-views bank-back-end \
-	top-cts top-groute top-route top-eco top-eco-wire top-final top-gds top-back-end top-views top-bumps top-image-routed handoff
+	top-cts top-groute top-route top-eco top-eco-wire top-eco-after top-final top-gds top-back-end top-views top-bumps top-image-routed handoff
 
 bank-back-end: bank-gds bank-views
 
@@ -99,10 +99,24 @@ top-eco-wire: top-eco
 	  env $(TOP_ENV) sh -c 'ECO_WIRE_MODE=find openroad -exit -no_init -threads 8 flow/eco_wire.tcl && \
 	  ECO_WIRE_MODE=apply openroad -exit -no_init flow/eco_wire.tcl'
 
-top-final: top-eco-wire
+# The repeater ECO's routing moves neighbouring wires, so the threshold swaps run once more after it. The
+# ECO's scripts read route.odb and write eco.odb in the folder OUT, so this pass runs in a folder of its own
+# beside the top's, whose route.odb is the repeater ECO's database.
+TOP_AFTER := $(BUILD)/flow_top_after
+top-eco-after: top-eco-wire
+	@$(STAGE) eco_after $(TOP) --outputs $(TOP)/eco_after.odb --inputs $(TOP)/eco_wire.odb $(TOP_BACK_END) \
+	  flow/eco.tcl flow/eco_apply.tcl -- \
+	  sh -c 'rm -rf $(TOP_AFTER) && mkdir -p $(TOP_AFTER)/reports && \
+	  ln -s $(abspath $(TOP))/eco_wire.odb $(TOP_AFTER)/route.odb && \
+	  env LEVEL=atg_top OUT=$(TOP_AFTER) openroad -exit -no_init flow/eco.tcl && \
+	  env LEVEL=atg_top OUT=$(TOP_AFTER) openroad -exit -no_init flow/eco_apply.tcl && \
+	  cp $(TOP_AFTER)/eco.odb $(TOP)/eco_after.odb'
+	@head -n 3 $(TOP_AFTER)/reports/eco_before.rpt; head -n 3 $(TOP_AFTER)/reports/eco.rpt
+
+top-final: top-eco-after
 	@$(STAGE) final $(TOP) --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
-	  --inputs $(TOP)/eco_wire.odb $(TOP_BACK_END) flow/finish.tcl -- \
-	  env $(TOP_ENV) ROUTED=eco_wire openroad -exit -no_init flow/finish.tcl
+	  --inputs $(TOP)/eco_after.odb $(TOP_BACK_END) flow/finish.tcl -- \
+	  env $(TOP_ENV) ROUTED=eco_after openroad -exit -no_init flow/finish.tcl
 	@head -n 12 $(TOP)/reports/final.rpt
 
 top-gds: top-final bank-gds
