@@ -192,10 +192,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 set_max_transition $slew_limit [current_design]
 
 # HOLD
-# Cells on a path within 2 ps of a hold miss at the fast corner move one flavour slower, the nearest to the
+# Cells on a path within eco_hold_margin (2 ps) of a hold miss at the fast corner move one flavour slower, the nearest to the
 # endpoint first, and a swap is undone where a pin of the cell then has less setup slack than the ECO's setup
 # margin (D8 and T6: -0.3 ps from bank_reset_n[3] through an RVT inverter into u_bank_3/core_rst_n).
-set eco_hold_margin 2.0
+# The top's second pass after the repeater ECO takes a wider margin from ECO_HOLD_MARGIN: on D16 sign-off read
+# hold 2.3 ps below the flow's extraction (u_ingress.g_input[1].data[22], +2.26 ps here, -0.02 ps in T23).
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 proc worst_setup {cell} {
   set worst 1e30

@@ -101,14 +101,14 @@ top-eco-wire: top-eco
 
 # The repeater ECO's routing moves neighbouring wires, so the threshold swaps run once more after it. The
 # ECO's scripts read route.odb and write eco.odb in the folder OUT, so this pass runs in a folder of its own
-# beside the top's, whose route.odb is the repeater ECO's database.
+# beside the top's, whose route.odb is the repeater ECO's database, with a hold margin of 4 ps.
 TOP_AFTER := $(BUILD)/flow_top_after
 top-eco-after: top-eco-wire
 	@$(STAGE) eco_after $(TOP) --outputs $(TOP)/eco_after.odb --inputs $(TOP)/eco_wire.odb $(TOP_BACK_END) \
 	  flow/eco.tcl flow/eco_apply.tcl -- \
 	  sh -c 'rm -rf $(TOP_AFTER) && mkdir -p $(TOP_AFTER)/reports && \
 	  ln -s $(abspath $(TOP))/eco_wire.odb $(TOP_AFTER)/route.odb && \
-	  env LEVEL=atg_top OUT=$(TOP_AFTER) openroad -exit -no_init flow/eco.tcl && \
+	  env LEVEL=atg_top OUT=$(TOP_AFTER) ECO_HOLD_MARGIN=4.0 openroad -exit -no_init flow/eco.tcl && \
 	  env LEVEL=atg_top OUT=$(TOP_AFTER) openroad -exit -no_init flow/eco_apply.tcl && \
 	  cp $(TOP_AFTER)/eco.odb $(TOP)/eco_after.odb'
 	@head -n 3 $(TOP_AFTER)/reports/eco_before.rpt; head -n 3 $(TOP_AFTER)/reports/eco.rpt
