@@ -297,6 +297,9 @@ ends with a credit audit.
        which STATUS is still held in reset, so a walk that ends as the cfg side leaves its reset never
        sets done, and STATUS reads busy 0, done 0.
      - major
-     - Not fixed. The RTL is unchanged, and the fault is listed as open in the README.
+     - Fixed in ``atg_control``: the done event and the core reset's event are cleared only at a cfg edge
+       that the cfg side takes out of its reset, found by a core copy of the synchronised cfg reset
+       (plan, *Clocks*).
      - Probe P40 (run ``cfg_reset`` with 16 walks ending around the release, cfg resets of 1 to 10 cfg
-       cycles, both values of ``test_mode``).
+       cycles, both values of ``test_mode``); bench run ``cfg_reset``, part ``status_at_cfg_release``
+       (the pin rising from 10 core cycles before the walk's end to 3 after it).

@@ -23,7 +23,7 @@ central channel to the spine and is balanced to the banks' internal flops, so th
 insertion delay per clock. The cfg tree serves only the control block with the AXI slave, and is matched to the core tree. Both
 clock pins are on the south edge at the central channel (Pins by edge).
 
-.. list-table:: Mean register clock arrival behind ``core_clk`` (views of D15's layout)
+.. list-table:: Mean register clock arrival behind ``core_clk`` (views of D15's layout, release 1.2)
    :header-rows: 1
 
    * - Corner
@@ -39,8 +39,11 @@ The banks' clock pins are fed by a tree of their own (a root, one buffer for eac
 pin). In release 1.0 the ECO moves its root and sides to SLVT so that the banks' port registers and the
 top's lie within the specification's 47 ps of their common mean at the slow corner (33 ps on D10); the
 fast corner reads 48 ps. The flow at the head of this repository matches the feed by the bank's
-port-register latency instead, without an ECO step. Its layout D15 reads 47 ps slow and 15 ps fast (record
-*Repair: local completion order, register writes around resets, clock-pin skew*).
+port-register latency instead, without an ECO step. Release 1.2's layout D15 reads 47 ps slow and 15 ps
+fast (record *Repair: local completion order, register writes around resets, clock-pin skew*), and the
+head's layout D16 37 ps and 16 ps (targets script). The views of D16 were not written (``make handoff``
+was not run on it); its sign-off (T24) reads the top's mean register clock arrival at 313.5 ps fast,
+381.5 ps typical and 502.2 ps slow, against T19's 311.0, 378.7 and 498.1 ps on D15.
 
 The gateway times the 2:1 crossing as synchronous, and its handoffs (the cfg phase copy, the event and
 reset holds, the write strobes and the register reads) are single-cycle at the shared edge, so skew between
@@ -49,7 +52,7 @@ chip cannot time them from the hand-off. The functional constraints add 50 ps to
 the two clocks in both directions, for setup and for hold, and sign-off checks every crossing path with it.
 The chip must therefore keep the skew between ``core_clk`` and ``cfg_clk`` at the pins within 50 ps either
 way, at every corner. The layout tolerates more, by the least slack of the checks that each direction
-shortens (flat timing, run F15):
+shortens (flat timing, run F15 on release 1.2's layout; it was not derived for the head's layout D16):
 
 .. list-table:: Skew between the clock pins that the layout D15 tolerates
    :header-rows: 1
@@ -94,7 +97,7 @@ What each reset alone does at every port is tabled in the interface specificatio
 A request or an AXI access offered in the first cycle after either reset waits for its ready and is then
 handled like any other. The testbench checks this with a reset of one domain in the middle of traffic
 (runs ``core_reset`` and ``cfg_reset``), which pass on the RTL (the bench check of the sign-off runs) and
-on the final netlists of both levels (L19 and L20, D15's top and R30's bank).
+on the final netlists of both levels (L23 and L24, D16's top and R30's bank).
 
 Credits
 -------
@@ -289,7 +292,7 @@ which it feeds at three points under the pad, 6 um apart.
      - 49
      - 147
 
-The feed points are written from the routed top by ``flow/bumps.tcl`` and are the sources of T19's IR-drop
+The feed points are written from the routed top by ``flow/bumps.tcl`` and are the sources of T24's IR-drop
 analysis. They model bumps with ideal supplies, and the package is not part of the analysis.
 
 Power figures
@@ -308,19 +311,19 @@ workload run (``workload``) in zero-delay simulation, so glitch power is left ou
      - Note
    * - One bank
      - 29.5
-     - R31
+     - R37
      - of which 19.3 mW in the SRAM and register file models
    * - Eight banks
      - 236.1
-     - T19
+     - T24
      - each bank at the figure of its own run
    * - Top level's own cells
-     - 19.7
-     - T19
+     - 20.0
+     - T24
      - the block's total less the eight banks
    * - Block
-     - 255.8
-     - T19
+     - 256.1
+     - T24
      -
 
 IR drop
@@ -341,15 +344,15 @@ bank cell.
      - 0.75%
      - 0.59%
      - 0.59%
-     - R31
+     - R37
    * - Top, bumps to bank pins
      - 2.25%
      - 1.64%
      - 1.50%
-     - T19
+     - T24
 
-The top's worst point is a bank, read at one node (11.5 mV on VDD and 10.5 mV on VSS at ``u_bank_0``, T19).
-The bank's own worst point is its register file (4.11 mV and 4.12 mV, R31). The sum stays within 3%.
+The top's worst point is a bank, read at one node (11.5 mV on VDD and 10.5 mV on VSS at ``u_bank_0``, T24).
+The bank's own worst point is its register file (4.11 mV and 4.12 mV, R37). The sum stays within 3%.
 
 Partition budgets
 -----------------
@@ -363,11 +366,13 @@ extractions, derives for each bank pin group the worst arrival (inputs) and requ
 the eight placements at the slow and fast corners, relative to the bank's mean register clock arrival, and
 fails if any placement needs more than the budget. Pin slacks are read without the credit for the clock
 path that launch and capture share, and every time then takes the credit of the clock path common to the
-top and all banks. ``make doc-tables`` writes the tables below from that run (F15, on the layout D15 at
-1bb29e8, whose banks were closed at these budgets). The column "Bank closed at" gives the budgets, and each
-margin is the budget less what a placement needs. F15 keeps every budget at both corners in both modes, the
-least setup margin +10.9 ps (``ecc_valid`` at ``u_bank_3``, ``func``, slow) and the least hold margin
-+16.5 ps (``ecc_set`` at ``u_bank_2``, ``func``, slow).
+top and all banks. ``make doc-tables`` writes the tables below from that run (F16, on the head's layout D16 at
+6570d6f, whose banks were closed at these budgets). The column "Bank closed at" gives the budgets, and each
+margin is the budget less what a placement needs. F16 misses two budgets: ``ecc_double``'s output hold at
+the slow corner, by 10.6 ps at ``u_bank_1`` and by 12.7 ps at ``u_bank_6``, whose capturing registers in
+the control block lie about 6 um from the banks' edges on D16. Every other budget is kept, the least setup
+margin +10.1 ps (``ecc_double`` at ``u_bank_3``, ``func``, slow). Release 1.2's F15 kept every budget (least
+margins +10.9 ps setup and +16.5 ps hold).
 
 .. include:: tables/bank_budgets.rst
 
@@ -376,10 +381,13 @@ least setup margin +10.9 ps (``ecc_valid`` at ``u_bank_3``, ``func``, slow) and 
 Eight placements
 ----------------
 
-The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F15;
-release 1.0's F8 is in the record *Release 1.0*). F15 passes both modes at both corners. In ``func`` the
-least setup slack into a bank is +58.3 ps (``u_bank_4``, slow), out of one +71.6 ps (``u_bank_4``, slow),
-and the least hold slack into one +70.7 ps (``u_bank_6``, fast) and out of one +52.4 ps (``u_bank_1``,
+The worst slack into and out of each bank instance, from the flat run on extracted parasitics (F16;
+release 1.2's F15 is in the record *Repair: local completion order, register writes around resets,
+clock-pin skew*, release 1.0's F8 in the record *Release 1.0*). F16 fails ``func`` at the fast corner on
+hold into ingress input registers of the top (up to -2.8 ps, TNS -13.8 ps; README *What is open*), and passes
+``shift`` at both corners and ``func`` at the slow one. At the banks' boundaries in ``func`` the least
+setup slack into a bank is +56.1 ps (``u_bank_4``, slow), out of one +97.7 ps (``u_bank_2``, slow), and
+the least hold slack into one +64.4 ps (``u_bank_6``, fast) and out of one +33.9 ps (``u_bank_6``,
 fast).
 
 .. include:: tables/eight_placements.rst
@@ -387,7 +395,7 @@ fast).
 Latency and throughput
 ----------------------
 
-The figures come from the testbench run on the final netlists of both levels (``make gates``, D15's top and
+The figures come from the testbench run on the final netlists of both levels (``make gates``, D16's top and
 R30's bank), with every cell at zero delay. Latency is counted in core cycles from acceptance on the input port to the transfer on
 the output port.
 
@@ -400,19 +408,19 @@ the output port.
      - Run
    * - Hit latency, west request to east header, least and greatest over the eight banks
      - 11 and 11 in each bank
-     - L17
+     - L21
    * - Response latency, east response to west response, least and greatest over the eight banks
      - 9 and 9 in each bank
-     - L17
+     - L21
    * - Translations per cycle, four different banks each cycle
      - 4.000
-     - L17
+     - L21
    * - Responses per cycle, four different banks each cycle
      - 4.000
-     - L17
+     - L21
    * - Translations per cycle, uniformly random banks
      - 2.694
-     - L18
+     - L22
 
 Estimates
 ---------
@@ -427,7 +435,7 @@ The following figures are estimates and must be treated as such in chip sign-off
   estimates.
 * Power leaves out glitches, because its activity comes from a zero-delay run.
 * The latency and throughput figures are cycle counts of a zero-delay simulation. Timing at speed rests on
-  static timing (README, T19 and F15).
+  static timing (README, T24 and F16; F16 fails hold by up to 2.8 ps).
 
 Hand-off views
 --------------

@@ -492,9 +492,10 @@ passed the slew check. The move comes before the matching, which measures the tr
 and delivered with its rising edges aligned to ``core_clk``. It serves only ``atg_control``, its tree is
 matched to the core tree, and the 2:1 crossing is timed as synchronous. A core event is held in a core
 register until a cfg edge has taken it, using a cfg phase register read in the core domain, and a cfg write
-strobe acts once in the core domain. The cfg reset resets the phase register, and the hold does not wait
-for the cfg side to leave its reset, so the done event of a walk that ends as the cfg side leaves its
-reset is lost (design review, row 36). In shift mode both clocks run at 5,000 ps.
+strobe acts once in the core domain. The cfg reset stops the phase register, so the core domain also
+copies the synchronised cfg reset, and an event is cleared only in a core cycle that ends at a cfg edge and
+whose cfg cycle began out of reset: the cfg side takes every event, also one that comes during a cfg reset
+or in the cfg cycle of its release (design review, row 36). In shift mode both clocks run at 5,000 ps.
 
 Resets
 ~~~~~~
@@ -522,8 +523,9 @@ modes*). Three cycles flush the stage 4 and 5 kind bits. After one or two, a sta
 a completion that leaves west after the walk, and after one the spine, already out of reset, passes on
 the banks' last outputs and reads their ``init_done`` from before their reset, which lets
 ``fill_rsp_ready`` rise for a cycle during the walk. Resetting those kind bits and holding the spine in
-reset one cycle longer would remove the limit. The RTL has not been changed for it, since that change
-needs a new layout.
+reset one cycle longer would remove the limit. The RTL has not been changed for it: the specification's
+minimum keeps the design within its reset statements, and the layout of the
+cfg reset's repair carries that repair alone (design review, row 36).
 
 A reset of one domain alone:
 
@@ -1253,3 +1255,23 @@ the release bars' ``SIGNOFF PASS`` at both levels at 9c2c0ae (R32, T20) and agai
 which adds the third part of the bench's run ``credits`` and the specification's minimum reset length.
 The bank's control mutants at the release bars rose from 14 to 18 of 20 with that part. A core reset must
 last at least 4 core cycles (section *Resets*, probe P39). The runs are in the record *Release 1.2*.
+
+Repair of the cfg reset's done event
+------------------------------------
+
+The repair of the cfg reset's done event (commit 1c894e6, section *Clocks*) changes ``atg_control`` alone,
+so the bank's layout is kept by the content of its inputs and the top is laid out again from its
+synthesis. The top's flow gains a stage after the threshold ECO, ``eco_wire`` (``flow/eco_wire.tcl``):
+threshold swaps keep every wire and cannot mend a path whose time goes into one long wire, so in an
+extracted session of the ECO's database the stage lists each wire longer than 100 um on a path that
+still fails setup, and in a second session it puts a BUFx12f repeater at the middle of each, legalises
+the repeaters alone and routes the changed nets again on the kept routing. With nothing listed it passes
+the database unchanged. The same two sessions put a BUFx2 in RVT beside each endpoint under 2.5 ps of hold
+slack at the fast corner whose setup slack is at least 30 ps. Its routing moves neighbouring wires, so a
+further stage, ``eco_after``, runs the threshold ECO's scripts once more on its result. On the layout D16
+``eco_wire`` split one wire, the 183 um from ``u_bank_3``'s ``ecc_double`` buffer to
+``u_control.event_double[3]``, and buffered 9 hold endpoints. Both levels passed the sign-off command
+(R37, T24), and the project's checks passed, but flat timing (F16) misses hold at the fast corner into
+ingress input registers by up to 2.8 ps and two output hold budgets of ``ecc_double`` at the slow corner,
+so the layout is not declared as a release. The runs are in the record *Repair: the done event at a cfg
+reset's release, the top laid out again*.

@@ -1210,6 +1210,28 @@ n/r: not recorded by that run.
 - R33 and T21: ``make release`` at 0f94958 on the same build (3,038 s): ``SIGNOFF PASS`` at both
   levels, every recorded figure matched; the bank's mutants at the release bars 90% and 90% in control.
   Release 1.2.
+- Function checks at 1c894e6 (the repair of the done event at a cfg reset's release, with the part
+  ``status_at_cfg_release`` of run ``cfg_reset``): every check passes at both levels, both draws as at
+  5271fbd.
+- R34, C19, G21 and D16: ``make -j3 signoff SIGNOFF_FLAGS=--record`` with the RTL of 1c894e6 on a copy of
+  the repair layout's build. Every bank stage kept; R34 ``SIGNOFF PASS atg_bank`` as R31. The top from its
+  synthesis: C19 -36.7 ps after its repair, G21 -22.8 ps, D16 routed with no violation; the threshold ECO
+  left -27.4 ps on ``u_control.event_double[3]`` (one wire of 183 um). Stopped in the top's GDS stage.
+- R35 and T22: the same at d6985ea, with the repeater ECO stage ``eco_wire``; R35 passes; T22 failed hold
+  by 0.9 ps (``remap_read_agent[22]``, fast), setup passing. Stopped after ``slack``.
+- R36 and T23: the same at 0ff43fa, ``eco_wire`` also buffering 9 hold endpoints; R36 passes; T23 failed
+  hold by 0.02 ps on an endpoint that the stage's routing had moved (``u_ingress.g_input[1].data[22]``).
+  Stopped after ``slack``.
+- R37, T24 and F16: the same at 6570d6f, with the second threshold pass ``eco_after`` at a 4 ps hold
+  margin (54 swaps; the bank's ECO and the top's first ECO ran again and wrote the same databases).
+  R37 ``SIGNOFF PASS atg_bank`` as R31; T24 ``SIGNOFF PASS atg_top`` (setup +5.8 ps, hold +0.4 ps,
+  256.1 mW, IR drop 1.64%); the scan flush, the four-state check and all 23 targets pass (port registers
+  37 ps slow, 16 ps fast); F16 fails func fast hold by up to 2.8 ps (TNS -13.8 ps, ingress input
+  registers) and two output hold budgets of ``ecc_double`` at the slow corner (-10.6 and -12.7 ps);
+  4,159 s.
+- L21 to L24: ``make gates`` on D16's netlists and R30's bank: hit latency 11 and response latency 9 in
+  every bank, 4.000 translations and responses per cycle, 2.694 with random banks, ``core_reset`` and
+  ``cfg_reset`` BENCH PASS (620 s).
 
 Bench runs are in the record *Bench bring-up*.
 
@@ -1230,3 +1252,4 @@ Records
 - *Repair: local completion order, register writes around resets, clock-pin skew* (R29 to R31, C17,
   C18, G19, G20, D15, T17 to T19, F15)
 - *Release 1.2* (R32, T20, P39, P40, R33, T21)
+- *Repair: the done event at a cfg reset's release, the top laid out again* (R34 to R37, C19, G21, D16, T22 to T24, F16, L21 to L24)

@@ -27,18 +27,18 @@ atg_top,bench_response_latency_max,9
 atg_top,bench_response_latency_min,9
 atg_top,bench_responses_per_cycle,4
 atg_top,bench_translations_per_cycle,4
-atg_top,cell_area_um2,6345.92
+atg_top,cell_area_um2,6363.54
 atg_top,core_area_um2,149093
 atg_top,die_area_um2,150882
 atg_top,excepted_endpoints,8
 atg_top,exceptions,6
 atg_top,hit_latency_spread,0
-atg_top,hold_slack_ns,0.002598
+atg_top,hold_slack_ns,0.000419
 atg_top,max_delays_ns,0.941
 atg_top,period_ns,0.941
-atg_top,power_mw,255.84
+atg_top,power_mw,256.056
 atg_top,response_latency_spread,0
-atg_top,setup_slack_ns,0.003946
-atg_top,synth_cells,29394
-atg_top,timed_endpoints,30152
-atg_top,wire_length_um,782591
+atg_top,setup_slack_ns,0.005804
+atg_top,synth_cells,29414
+atg_top,timed_endpoints,30156
+atg_top,wire_length_um,785381
