@@ -144,7 +144,7 @@ This is what CI runs (`.ci/run`): the reference model's tests, the bench, covera
 through `signoff run --only lock,design,bench,coverage,mutants`, the bank's flow through global placement with its constraint,
 macro, supply and floorplan checks, the top's synthesis, and `signoff run --early` at both levels. The steps run
 in three lanes side by side within 15 cores, and the run prints each step's verdict and time and
-`N passed, M failed`. From a clean clone of commit 8e8178e with an empty HOME it took 766 s (12 min 46 s), 7 passed, beside no other job. The top's mutants set that time (764 s).
+`N passed, M failed`. From a clean clone of commit 6570d6f with an empty HOME it took 921 s (15 min 21 s), 7 passed, with the end of a flat timing run and a layout picture beside its first minutes. The top's mutants set that time (919 s); run `cfg_reset` grew by the part `status_at_cfg_release`.
 
 ## Building
 
